@@ -1,0 +1,159 @@
+Mollymawk-2SB design review
+===========================
+
+The plan was reviewed before any design work by readers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported faults that they could show. A second review of the
+plan followed later, in the same way. Each fault below is fixed in the plan
+or in the interface document unless the table says otherwise, and each names
+the testbench run (``test=NAME``) or the layout run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Flags switched at the spectrum boundary while about 15 cycles of the
+       previous spectrum were still in the pipeline, so with back-to-back
+       spectra at M = 16 the last bins escaped the estimator and the first
+       bins of the next sub-integration added to old sums.
+     - high
+     - Every bin carries its tags from ``chan_input``, and each unit and each
+       clock-gate enable acts on the tags at its own stage.
+     - ``test=workload`` (M = 16, N = 2, interferer in bins 0 and 511 only)
+   * - R2
+     - A fixed shift of the sums into 32 bits dropped 36 bits of S2, so weak
+       noise bins read an estimator far below 1 and were flagged, and the
+       long accumulator saturated at -12 dBFS with N = 16.
+     - high
+     - S1, S2, the accumulator and the dump words use a 32-bit unsigned
+       floating format with a 6-bit exponent and a 26-bit mantissa, rounded
+       at each add.
+     - ``make model-check`` (noise from 2\ :sup:`14` to 2\ :sup:`30` at
+       M = 16 and 64), ``test=flags``
+   * - R3
+     - With short or malformed spectra an address came round before its
+       write, so one address was read and written in one cycle, and a short
+       first spectrum left old sums or power-up weights in use.
+     - high
+     - The framing rule (D cycles after an incomplete spectrum), the restart
+       of the sub-integration in first-pass mode, and first-pass weights until
+       one whole spectrum after a start.
+     - ``test=framing`` with the port-collision assertion in the SRAM wrapper
+   * - R4
+     - With toggle handshakes a ring reset alone made core copy the reset
+       values, and a status request during a core reset completed with no
+       snapshot.
+     - high
+     - Four-phase level handshakes, idle at 0 after reset, acting only on a
+       rising request with the acknowledge low, and the ring holding its
+       requests while core is in reset.
+     - ``test=commit``, ``test=resets``
+   * - R5
+     - Gating the whole datapath while stopped also stopped constant loads,
+       and the readback word had no crossing.
+     - high
+     - The constant memory and its load control stay on the ungated clock,
+       and a qualified crossing carries the readback word to the ring.
+     - ``test=constants``, the crossing report of sign-off
+   * - R6
+     - Scanned reset synchronizers reset their domain during shift, so no
+       chain could unload.
+     - high
+     - The reset synchronizers are not scanned, and the tester holds the
+       reset pins inactive in shift.
+     - the scan shift simulation of the stitched netlist (not yet run)
+   * - R7
+     - The ring's 45 ns budget cannot be met in shift at 40 ns.
+     - high
+     - In shift the ring ports take the south tester budget of 2 and 18 ns.
+     - sign-off timing in ``shift`` (placed design: ``signoff --early``)
+   * - R8
+     - A commit took effect in the middle of a sub-integration, so M changed
+       inside a sum and every bin was flagged.
+     - medium
+     - Superseded by S3 below: a commit takes effect only at the start of a
+       long integration, or at once while stopped.
+     - ``test=commit``
+   * - R9
+     - The dump buffer counted as free while an offered frame was unread, so
+       the next dump overwrote it.
+     - medium
+     - The buffer is busy from the request until the frame has been sent,
+       and a dump that falls due meanwhile is dropped and counted.
+     - ``test=backpressure``
+   * - R10
+     - The cells limit of 58,000 allows three times the planned logic.
+     - medium
+     - None. It is a ceiling against a runaway synthesis, and the size
+       target is the placed instance count, recorded in runs/.
+     - first synthesis and placement records in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A framing error in the last spectrum of a sub-integration, after part
+       of the band had already been added to the accumulator, left those bins
+       with one sub-integration more than the rest.
+     - high
+     - An incomplete last spectrum abandons the whole long integration, no
+       dump is offered for it, and the event is counted.
+     - ``test=framing``
+   * - S2
+     - The D-cycle rule refused a correct spectrum whose ``chan_first`` came
+       two cycles after bin 511, halving the throughput.
+     - high
+     - The D-cycle gap applies only after an incomplete spectrum, a start or
+       a reset.
+     - ``test=workload`` (``FIGURE cycles_per_spectrum``)
+   * - S3
+     - New M or N applied at a sub-integration boundary gave a dump of mixed
+       settings, and an N lowered below the count missed or misplaced the
+       dump.
+     - high
+     - Committed values take effect at the start of a long integration, or
+       at once while stopped and drained. Each unit switches when the first
+       bin of that integration reaches it, and core acknowledges after the
+       last switch.
+     - ``test=commit``
+   * - S4
+     - A core reset cleared the record that fmt was still reading the dump
+       buffer, so a new dump overwrote the frame being sent.
+     - high
+     - fmt holds its acknowledge from the start of reading until the last
+       word is accepted, and core treats the buffer as busy while its request
+       or the synchronized acknowledge is high, also after its own reset.
+     - ``test=resets``
+   * - S5
+     - A pending commit with no input spectra blocked STOP for ever, and with
+       it every constant load.
+     - high
+     - START and STOP have their own four-phase request, served at once. A
+       stop makes core apply and acknowledge the pending commit once drained.
+     - ``test=commit``
+   * - S6
+     - An asynchronous core reset could change the constant memory's address
+       and enables inside its setup window and disturb stored words.
+     - medium
+     - The core reset asserts through its synchronizer, so every register
+       that drives an SRAM pin changes only just after a clock edge.
+     - ``test=resets`` (all constants read back after a core reset in
+       mid-traffic); the memory disturbance itself is not modelled

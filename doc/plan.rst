@@ -1,0 +1,323 @@
+Mollymawk-2SB plan
+==================
+
+Mollymawk-2SB is the back end of the limb sounder's digital sideband-separating
+receiver. It separates the two sidebands of the channelizer's spectra, cancels
+the interference that a reference horn sees, flags bins with interference by
+spectral kurtosis and integrates the clean bins into a spectrum that the
+downlink formatter reads as a 32-bit AXI4-Stream. It also carries the
+autocorrelator's 129-bit science bus from west to east and is configured over
+the controller ring. The block is one flat level, ``mollymawk``, in IHP SG13G2,
+with six of the kit's SRAM macros and about 29,000 placed instances.
+
+This plan is the specification of the implementation. What is seen at the
+ports and in the registers, with the bit-exact arithmetic, is in the
+interface document (Mollymawk-2SB interface). The faults found in review and
+their fixes are in the design review table.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - setup uncertainty
+     - what it clocks
+   * - ``clk_core``
+     - north
+     - 10 ns
+     - 0.3 ns
+     - the datapath, the sequencer and every SRAM port except the dump
+       buffer's read port
+   * - ``clk_fmt``
+     - east
+     - 25 ns
+     - 0.8 ns
+     - the pass-through, the dump reader and the stream output
+   * - ``clk_ring``
+     - south
+     - 100 ns
+     - 2 ns
+     - the ring node and its registers
+
+The clocks are asynchronous to each other. In the ``func`` mode they run at the
+periods above. In the ``shift`` mode the tester drives one 25 MHz clock on all
+three pins, so the shift constraints create the same three clocks at 40 ns with
+the same waveform and time them together. Hold uncertainty is 50 ps in both
+modes. Both modes are timed at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C`` with 5% on-chip variation, early and late.
+
+Each domain has its own active-low reset pin and a two-flop synchronizer. The
+fmt and ring resets assert at once and release through the synchronizer. The
+core reset asserts through its synchronizer as well, two edges late, because
+every register that drives an SRAM pin must change only just after a clock
+edge (see the design review table, case S6). The reset synchronizers are
+never scanned, and the tester holds the reset pins inactive in ``shift``.
+
+Pipeline
+--------
+
+A bin of I, Q and R arrives at most every second ``clk_core`` cycle, and the
+datapath handles each bin twice, once per sideband, so it carries exactly one
+sideband-bin per cycle. Every unit is fully pipelined, with a valid bit, the
+10-bit address ``{bin, sideband}`` and the tags travelling with the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - work
+     - memory
+   * - input and framing
+     - ``chan_input``
+     - registers the bus at the pins, applies the framing rule, tags each bin
+     - none
+   * - separator
+     - ``separator``
+     - reads the bin's constant word, forms y = I + cQ for each sideband
+     - ``u_const_ram``
+   * - canceller
+     - ``canceller``
+     - z = y - wr and the sign-error LMS update of w
+     - ``u_weight_ram``
+   * - kurtosis
+     - ``kurtosis``
+     - p, P, Q, the sums S1 and S2, and the estimator in the last spectrum
+     - ``u_psum_ram``, ``u_sqsum_ram``
+   * - integrator
+     - ``integrator``
+     - adds clean S1 to the long accumulator, writes the dump
+     - ``u_acc_ram``, ``u_dump_ram`` port A
+   * - dump reader
+     - ``dump_reader``
+     - sends a dump as one 1,024-word frame on fmt
+     - ``u_dump_ram`` port B
+   * - pass-through
+     - ``passthrough``
+     - three register stages on fmt
+     - none
+   * - ring node
+     - ``ring_node``
+     - ring frames and the register file on ring
+     - none
+   * - sequencer
+     - ``sequencer``
+     - run state, spectrum and sub-integration counts, tags, commits,
+       constant access, status and the dump hand-off
+     - none
+
+Each accepted bin carries seven tags, copied at the acceptance of its
+spectrum: weights in first-pass mode, first and last spectrum of a
+sub-integration, first and last sub-integration of a long integration, dump
+written, and configuration load. Each unit acts on the tags at its own stage,
+so nothing switches at the spectrum boundary while the previous spectrum is
+still in the pipeline. The clock-gate enables come from the valid and tag bits
+inside the gated stages.
+
+Every read-modify-write reads on port A and writes on port B of its two-port
+macro. In a well-formed stream an address comes round only after 1,024 cycles.
+After an incomplete spectrum the framing rule waits D cycles after the last
+passed bin, where D is the deepest read-to-write distance of the four loops,
+so an address is never read and written in the same cycle. An assertion in
+the SRAM wrapper checks this in every simulation.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_const_ram``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784 x 191
+     - separation constants, read once per bin, loaded over the ring while
+       stopped
+   * - ``u_weight_ram``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 685.49 x 385.37
+     - canceller weights
+   * - ``u_psum_ram``, ``u_sqsum_ram``
+     - same
+     - same
+     - S1 and S2
+   * - ``u_acc_ram``
+     - same
+     - same
+     - long accumulator
+   * - ``u_dump_ram``
+     - same
+     - same
+     - dump buffer, written on core, read on fmt
+
+Each macro sits behind a wrapper (``ram_2p_1024x32``, ``ram_1p_512x64``) that
+ties the BIST inputs low and ``A_DLY`` and ``B_DLY`` high, and registers the
+read data at the macro's pins. The read access is 7.5 ns at the slow corner,
+so nothing sits between ``DOUT`` and that register. The constant memory, its
+wrapper registers and its load control stay on the ungated core clock, since
+loads happen only while the datapath clock is stopped.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - what
+     - scheme
+   * - ring
+     - core
+     - run request with its level (START, STOP)
+     - synchronizer and qualified data
+   * - ring
+     - core
+     - configuration commit
+     - synchronizer and qualified data
+   * - ring
+     - core
+     - constant load or readback request
+     - synchronizer and qualified data
+   * - core
+     - ring
+     - constant readback word, status snapshot
+     - synchronizer and qualified data
+   * - core
+     - fmt
+     - dump request and acknowledge
+     - synchronizer
+   * - pins
+     - each domain
+     - resets
+     - reset synchronizer
+
+Every handshake is four-phase with levels. A request is idle at 0 after reset,
+and the responder acts only on a rising synchronized request while its own
+acknowledge is low, so a reset of one side can cut a transfer short but never
+start or repeat one. Held data is captured into registers whose names end in
+``_cdc_q``. Each crossing is bounded in timing by ``set_max_delay
+-ignore_clock_latency`` of at most 10 ns to those capture registers and to the
+synchronizers' first stages, with ``set_false_path -hold`` on the same paths.
+
+Floorplan
+---------
+
+The six macros take 1.471 mm\ :sup:`2` (five at 0.2642 mm\ :sup:`2` and one at
+0.1497 mm\ :sup:`2`). With standard cells of about 0.49 mm\ :sup:`2` and 52%
+utilization at the floorplan, the core is (0.49 + 1.471) / 0.52 =
+3.77 mm\ :sup:`2`, which at 1.8:1 gives about 2.6 mm by 1.45 mm. The floorplan
+script computes the core from the first synthesis's cell area in the same way.
+
+The macros sit in two rows, flush with the north and south core edges, with
+their pin edges facing a central logic band. With two 385 um rows the band is
+1.45 - 2 x 0.385 = 0.68 mm high. The north row holds three 685 um macros and
+two 60 um channels, 2.18 mm in all, which leaves about 0.42 mm at the west end
+for the channelizer's 74 pins and ``clk_core``. The south row holds 784 +
+2 x 685 um of macros and two channels, 2.27 mm, which leaves a free span of
+about 0.33 mm for the ring, scan and reset pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west
+     - centre
+     - east
+   * - north (R0, pins down)
+     - channelizer pin gap, then ``u_weight_ram``
+     - ``u_psum_ram``
+     - ``u_acc_ram``
+   * - band
+     - inputs, separator, canceller, pass-through stage 1
+     - kurtosis, estimator, pass-through stage 2
+     - integrator, dump reader, pass-through stage 3
+   * - south (MX, pins up)
+     - ``u_const_ram``
+     - ``u_sqsum_ram``
+     - ``u_dump_ram``
+
+The data flows west to east through the band, in the order of the memories
+that each unit uses. Signals route on Metal1 to Metal5, and over the macros
+only Metal5 is open, so the pass-through bus runs straight through the band.
+Pins on the west and east edges are on horizontal layers, and those on the
+north and south edges on vertical ones. The pass-through keeps its bit order
+on both edges, with bit 0 southmost.
+
+The power grid has Metal1 rails, horizontal Metal5 stripes that also cross the
+macros' Metal4 supply pins, and vertical TopMetal1 stripes that are the
+block's supply pins. TopMetal2 belongs to the chip. The chip feeds the grid
+where its TopMetal2 straps cross our TopMetal1, and the static drop must stay
+within 3% on each rail.
+
+Clock trees and scan
+--------------------
+
+``clk_core`` enters at the north pin gap and is built as a balanced tree over
+the band and the ten core SRAM clock pins on its two edges. ``clk_fmt``
+enters east and needs a trunk along the band to the first pass-through stage
+at the west edge. ``clk_ring`` stays local to the ring logic near the south
+pins. The targets for each domain, over every sink, SRAM clock pins included,
+are a skew within 0.6 ns and an insertion delay within 2.7 ns, with the port
+registers within 0.5 ns of their domain's mean arrival.
+
+Scan flip-flops replace the plain ones after the floorplan and are stitched by
+location after global placement into 12 chains within 10% of each other in
+length. A chain crosses from one clock tree to another at most once, through a
+lockup latch, and no chain ends on a synchronizer's first stage. In ``shift``
+those hops are the only paths between domains that must meet hold, so the
+crossing exceptions name the capture registers and never whole clocks.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - basis
+   * - SRAM read path, slow
+     - about 1.2 ns of slack
+     - 10 ns less the derated 7.9 ns access, 0.3 ns uncertainty and the
+       register at the pins
+   * - SRAM input hold, slow
+     - 0.6 to 0.9 ns of added delay on each data and address pin
+     - the macros' hold of about 1 ns on about 360 driven pins
+   * - port input hold, slow
+     - 1.0 to 1.4 ns on each of the 203 input bits
+     - minimum delays of 0.8 and 1.0 ns against 2.0 to 2.4 ns of insertion
+   * - east outputs, fast
+     - at least 0.9 ns of ``clk_fmt`` insertion
+     - the formatter's 1.0 ns hold
+   * - ``clk_fmt`` trunk, slow
+     - about 1.0 ns over 2.6 mm
+     - strong buffers about 600 um apart
+   * - hold buffers
+     - at most 8% of standard-cell area
+     - counted on the routed database by domain and by class
+   * - standard cells
+     - 0.45 to 0.55 mm\ :sup:`2`
+     - 29,000 instances, about 3,500 of them scan flip-flops
+   * - cells limit
+     - 58,000
+     - twice the planned size, a ceiling against a runaway synthesis
+
+Verification
+------------
+
+The interface document and the bit-exact reference model come before the
+RTL. The self-checking top-level testbench is written from the interface
+document, uses the model as its scoreboard, and runs in the simulator that
+sign-off uses. Its runs cover the sustained workload, which measures the
+throughput and gives the activity for power, the pass-through, each reset
+alone, constant load and readback, flagging at both bounds, back-pressure and
+dump overrun, framing errors, stop and start, and commits. Each fault of the
+design review table names the run or report that covers it.
