@@ -1,0 +1,65 @@
+# Layout settings of mollymawk for OpenROAD-flow-scripts
+export DESIGN_NAME = mollymawk
+export DESIGN_NICKNAME = mollymawk
+export PLATFORM = ihp-sg13g2
+
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Inputs
+export SDC_FILE = $(FUNC_SDC)
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Floorplan: die and core sized from the netlist, macros and pins placed by query
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export CORE_UTILIZATION_TARGET = 0.52
+# Width over height
+export CORE_ASPECT = 1.8
+
+# Macro rows, west to east
+export MACROS_NORTH = u_weight_ram u_psum_ram u_acc_ram
+export MACROS_SOUTH = u_const_ram u_sqsum_ram u_dump_ram
+export MACRO_CHANNEL = 60
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+# Least open span at the end of each macro row, for the pins there
+export MACRO_END_GAP = 300
+
+# Pins and signal layers
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal4
+export IO_PLACER_H = $(PIN_LAYER_HORIZONTAL)
+export IO_PLACER_V = $(PIN_LAYER_VERTICAL)
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan
+export SCAN_EXCLUDE = u_rst_core.* u_rst_fmt.* u_rst_ring.*
+export SCAN_CHAINS = 12
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl

@@ -1,0 +1,63 @@
+# Block flow: synthesis, floorplan, placement and the equivalence check of the placed netlist
+include tools/flow.mk
+
+BLOCK = mollymawk
+BUILD = build/$(BLOCK)
+design_list = $(if $(wildcard design.json),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['$(1)'] or []))"))
+RTL_FILES ?= $(call design_list,files)
+RTL_INCLUDES ?= $(call design_list,inc)
+FUNC_SDC ?= constraints/mollymawk_func.sdc
+RESULTS = $(BUILD)/results/ihp-sg13g2/$(BLOCK)/base
+
+# Stock flow with the project's settings and hooks. The full paths of the synthesis results go to -o,
+# so that the stock flow never synthesizes itself.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(BLOCK).v) \
+  -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
+
+FLOORPLAN_SCRIPTS = flow/config.mk flow/checks.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
+  flow/pins.tcl flow/tapcell.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/check_grid.tcl
+PLACE_SCRIPTS = flow/config.mk flow/checks.tcl flow/scan_stitch.tcl flow/check_place.tcl
+
+.PHONY: synth floorplan place eqcheck check_floorplan
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+$(BUILD)/synth/$(BLOCK).v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	@test -n "$(RTL_FILES)" || { echo "No RTL: design.json lists no files"; exit 1; }
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	RTL_INCLUDES="$(RTL_INCLUDES)" $(call synthesize,$(BUILD)/synth,$(FUNC_SDC),$(RTL_FILES)) > $(BUILD)/synth/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(BUILD)/synth/synth.log
+
+$(RESULTS)/1_synth.odb: $(BUILD)/synth/$(BLOCK).v
+	mkdir -p $(RESULTS)
+	cp $< $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(ORFS) do-place
+
+# Floorplan and scan targets, on the floorplan and on the placed design
+check_floorplan: $(RESULTS)/3_place.odb
+	LAYOUT_DB=$(RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan $(call pnr_script,scripts/check_floorplan.tcl)
+	LAYOUT_DB=$(RESULTS)/3_place.odb CHECK_STAGE=place $(call pnr_script,scripts/check_floorplan.tcl)
+
+# The placed netlist against the RTL, in functional mode
+EQUIV = $(BUILD)/equivalence
+eqcheck: $(RESULTS)/3_place.odb
+	rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
+	$(call reference,$(BLOCK),$(EQUIV)/in/reference.v,$(RTL_FILES)) > $(EQUIV)/reference.log 2>&1 \
+	  || { tail -20 $(EQUIV)/reference.log; exit 1; }
+	LAYOUT_DB=$(RESULTS)/3_place.odb NETLIST_OUT=$(EQUIV)/in/layout.v $(call pnr_script,flow/write_netlist.tcl) \
+	  > $(EQUIV)/netlist.log 2>&1 || { tail -20 $(EQUIV)/netlist.log; exit 1; }
+	cp -r $(BUILD)/synth/stages $(EQUIV)/in/stages
+	$(call equivalence,$(EQUIV),$(BLOCK))

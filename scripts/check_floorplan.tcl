@@ -1,0 +1,343 @@
+# Holds a layout and the flow's settings to the floorplan and scan targets of the plan.
+# LAYOUT_DB names the database, CHECK_STAGE is floorplan or place. Exits 1 on any miss.
+
+set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan place}} {
+  error "CHECK_STAGE must be floorplan or place, not $stage"
+}
+read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+set misses 0
+
+proc judge {ok what} {
+  if {$ok} {
+    puts "pass: $what"
+  } else {
+    puts "MISS: $what"
+    incr ::misses
+  }
+}
+
+proc um {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+# Flow settings as written in flow/config.mk
+set settings [dict create]
+set config [open flow/config.mk]
+foreach line [split [read $config] \n] {
+  if {[regexp {^export\s+(\w+)\s*:?=\s*(.*)$} $line -> name value]} {
+    dict set settings $name [string trim $value]
+  }
+}
+close $config
+foreach name {MAX_ROUTING_LAYER MIN_ROUTING_LAYER MACRO_HALO SCAN_CHAINS} {
+  if {![dict exists $settings $name]} {
+    error "flow/config.mk sets no $name"
+  }
+}
+
+# Core size and shape
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+judge [expr {abs($aspect - 1.8) <= 0.05}] [format "core %.1f x %.1f um, aspect %.3f (1.8 +- 0.05, east-west long)" $core_width $core_height $aspect]
+
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
+if {$stage eq "floorplan"} {
+  judge [expr {abs($utilization - 52.0) <= 2.0}] [format "utilization at the floorplan %.1f%% (52 +- 2)" $utilization]
+} else {
+  puts [format "note: utilization after placement %.1f%%" $utilization]
+}
+
+# Macros: two rows flush with the north and south core edges, pins towards the band
+judge [expr {[llength $macros] == 6}] "[llength $macros] macros (6)"
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set name [$macro getName]
+  if {[$box yMin] > $centre_y} {
+    judge [expr {[$macro getOrient] eq "R0" && [$box yMax] == [$core yMax]}] "$name in the north row, R0 and flush ([$macro getOrient])"
+  } else {
+    judge [expr {[$macro getOrient] eq "MX" && [$box yMin] == [$core yMin]}] "$name in the south row, MX and flush ([$macro getOrient])"
+  }
+}
+
+# Channels between macros that face each other
+set least_channel 1e9
+foreach macro $macros {
+  set box [$macro getBBox]
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set box2 [$other getBBox]
+    set overlap_y [expr {min([$box yMax], [$box2 yMax]) - max([$box yMin], [$box2 yMin])}]
+    set overlap_x [expr {min([$box xMax], [$box2 xMax]) - max([$box xMin], [$box2 xMin])}]
+    if {$overlap_y > 0 && [$box2 xMin] >= [$box xMax]} {
+      set least_channel [expr {min($least_channel, [um [expr {[$box2 xMin] - [$box xMax]}]])}]
+    }
+    if {$overlap_x > 0 && [$box2 yMin] >= [$box yMax]} {
+      set least_channel [expr {min($least_channel, [um [expr {[$box2 yMin] - [$box yMax]}]])}]
+    }
+  }
+}
+judge [expr {$least_channel >= 60.0}] [format "narrowest channel between macros %.2f um (60 or more)" $least_channel]
+
+# Keep-outs: placement blockages cover each macro with its halo, and no cell enters them
+set halo [ord::microns_to_dbu [dict get $settings MACRO_HALO]]
+judge [expr {$halo > 0}] "macro halo of [dict get $settings MACRO_HALO] um"
+set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
+set keep_outs {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set xl [expr {max([$core xMin], [$box xMin] - $halo)}]
+  set yl [expr {max([$core yMin], [$box yMin] - $halo)}]
+  set xh [expr {min([$core xMax], [$box xMax] + $halo)}]
+  set yh [expr {min([$core yMax], [$box yMax] + $halo)}]
+  lappend keep_outs [list $xl $yl $xh $yh]
+  set covered 0
+  foreach blockage $blockages {
+    if {[$blockage xMin] <= $xl && [$blockage yMin] <= $yl && [$blockage xMax] >= $xh && [$blockage yMax] >= $yh} {
+      set covered 1
+    }
+  }
+  judge $covered "keep-out round [$macro getName]"
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach keep_out $keep_outs {
+    lassign $keep_out xl yl xh yh
+    if {[$box xMin] < $xh && [$box xMax] > $xl && [$box yMin] < $yh && [$box yMax] > $yl} {
+      incr intruders
+    }
+  }
+}
+judge [expr {$intruders == 0}] "$intruders cells inside macro keep-outs"
+
+# Pins: side, layer direction and the pass-through order
+set sides {
+  chan_* north clk_core north rst_core_n north
+  pt_in_* west
+  pt_out_* east m_axis_* east clk_fmt east
+  ring_* south scan_* south clk_ring south rst_ring_n south rst_fmt_n south
+}
+set die [$block getDieArea]
+set wrong {}
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    incr unplaced
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set direction [[$box getTechLayer] getDirection]
+  if {[$box xMin] == [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set side east
+  } elseif {[$box yMax] == [$die yMax]} {
+    set side north
+  } elseif {[$box yMin] == [$die yMin]} {
+    set side south
+  } else {
+    set side inside
+  }
+  set wanted ""
+  foreach {pattern want} $sides {
+    if {[string match $pattern $name]} {
+      set wanted $want
+      break
+    }
+  }
+  set layer_ok [expr {$side in {west east} ? $direction eq "HORIZONTAL" : $direction eq "VERTICAL"}]
+  if {$side ne $wanted || !$layer_ok} {
+    lappend wrong "$name on $side ([$box getTechLayer] getName)"
+  }
+  set centre_of($name) [expr {([$box yMin] + [$box yMax]) / 2}]
+  set layer_of($name) [[$box getTechLayer] getName]
+}
+judge [expr {$unplaced == 0}] "$unplaced ports without a pin"
+judge [expr {[llength $wrong] == 0}] "pin sides and layers [lrange $wrong 0 4]"
+
+set in_order 1
+set previous_y ""
+for {set bit 0} {$bit < 129} {incr bit} {
+  set west pt_in_data\[$bit\]
+  set east pt_out_data\[$bit\]
+  if {![info exists centre_of($west)] || ![info exists centre_of($east)]} {
+    set in_order 0
+    break
+  }
+  if {$centre_of($west) != $centre_of($east) || ($previous_y ne "" && $centre_of($west) <= $previous_y)} {
+    set in_order 0
+  }
+  set previous_y $centre_of($west)
+}
+judge $in_order "pass-through bit 0 southmost, same order and height on both edges"
+
+# Signal routing layers
+set top [dict get $settings MAX_ROUTING_LAYER]
+set tech [[ord::get_db] getTech]
+set top_level [[$tech findLayer Metal5] getRoutingLevel]
+judge [expr {$top eq "Metal5"}] "MAX_ROUTING_LAYER $top (Metal5)"
+judge [expr {[[$tech findLayer [dict get $settings MIN_ROUTING_LAYER]] getRoutingLevel] >= 1}] \
+  "MIN_ROUTING_LAYER [dict get $settings MIN_ROUTING_LAYER] (Metal1 or above)"
+set high_pins [lmap name [array names layer_of] {
+  expr {[[$tech findLayer $layer_of($name)] getRoutingLevel] > $top_level ? $name : [continue]}
+}]
+judge [expr {[llength $high_pins] == 0}] "signal pins on Metal5 or below [lrange $high_pins 0 4]"
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  foreach shape [[$net getWire] getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      incr high_wires
+    }
+  }
+}
+judge [expr {$high_wires == 0}] "$high_wires signal wires above Metal5"
+
+# Scan chains, traced from each scan input to its scan output
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set source ""
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      foreach input [[$driver getInst] getITerms] {
+        if {[[$input getMTerm] getName] in {A CLK}} {
+          set source $input
+        }
+      }
+    }
+    if {$source eq ""} break
+    set net [$source getNet]
+  }
+  return ""
+}
+
+# The next element of the shift path behind a net: a scan pin, a lockup latch or a scan output,
+# looking through buffers.
+proc shift_loads {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$load getMTerm] getName]
+    if {$pin eq "SCD"} {
+      lappend found [list flop $inst]
+    } elseif {$pin eq "D" && [string match sg13g2_dllrq* $master]} {
+      lappend found [list latch $inst]
+    } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+      lappend found {*}[shift_loads [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+if {$stage eq "place"} {
+  set chain_count [dict get $settings SCAN_CHAINS]
+  judge [expr {$chain_count == 12}] "SCAN_CHAINS $chain_count (12)"
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      judge 0 "scan_in\[$chain\] drives a chain"
+      continue
+    }
+    set net [$port getNet]
+    set flops 0
+    set last ""
+    set last_domain ""
+    set crossings 0
+    set bare_crossings 0
+    set end ""
+    set latch_before 0
+    while {1} {
+      set next [shift_loads $net]
+      if {[llength $next] != 1} {
+        set end "a fork or a dead end after $flops flops"
+        break
+      }
+      lassign [lindex $next 0] kind what
+      if {$kind eq "port"} {
+        set end $what
+        break
+      }
+      if {$kind eq "latch"} {
+        set latch_before 1
+        set net [[$what findITerm Q] getNet]
+        continue
+      }
+      set domain [clock_root [$what findITerm CLK]]
+      if {$last_domain ne "" && $domain ne $last_domain} {
+        incr crossings
+        if {!$latch_before} {
+          incr bare_crossings
+        }
+      }
+      set latch_before 0
+      set last_domain $domain
+      set last $what
+      incr flops
+      set net [[$what findITerm Q] getNet]
+      if {$net eq "NULL" || $flops > 100000} {
+        set end "an open scan output"
+        break
+      }
+    }
+    lappend lengths $flops
+    judge [expr {$end eq "scan_out\[$chain\]"}] "chain $chain: $flops flops, ends at $end"
+    judge [expr {$crossings <= 1 && $bare_crossings == 0}] "chain $chain: $crossings crossings between clock trees, $bare_crossings without a lockup latch"
+    if {$last ne ""} {
+      judge [expr {![string match *.meta_q* [$last getName]]}] "chain $chain ends on [$last getName], no synchronizer's first stage"
+    }
+  }
+  if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    judge [expr {$longest <= 1.1 * $shortest}] "chain lengths $shortest to $longest, within 10%"
+  } else {
+    judge 0 "every chain holds flops"
+  }
+  set unchained 0
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm SCD] getNet] eq "NULL"} {
+      incr unchained
+    }
+  }
+  judge [expr {$unchained == 0}] "$unchained scan flops outside the chains"
+  judge [expr {[tcl::mathop::+ {*}$lengths] > 0}] "[tcl::mathop::+ {*}$lengths] flops on the chains"
+}
+
+if {$misses} {
+  puts "check_floorplan: $misses misses on $::env(LAYOUT_DB)"
+  exit 1
+}
+puts "check_floorplan: all targets met on $::env(LAYOUT_DB)"
