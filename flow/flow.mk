@@ -21,7 +21,7 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/checks.tcl flow/floorplan.tcl flow/scan_
   flow/pins.tcl flow/tapcell.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/check_grid.tcl
 PLACE_SCRIPTS = flow/config.mk flow/checks.tcl flow/scan_stitch.tcl flow/check_place.tcl
 
-.PHONY: synth floorplan place eqcheck check_floorplan
+.PHONY: synth floorplan place equivalence check_floorplan
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -53,7 +53,7 @@ check_floorplan: $(RESULTS)/3_place.odb
 
 # The placed netlist against the RTL, in functional mode
 EQUIV = $(BUILD)/equivalence
-eqcheck: $(RESULTS)/3_place.odb
+equivalence: $(RESULTS)/3_place.odb
 	rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
 	$(call reference,$(BLOCK),$(EQUIV)/in/reference.v,$(RTL_FILES)) > $(EQUIV)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV)/reference.log; exit 1; }
