@@ -1,0 +1,77 @@
+Mollymawk-2SB integration notes
+===============================
+
+These notes are for the chip team that places ``mollymawk`` beside the
+channelizer (north), the downlink formatter (east) and the controller ring
+(south). The ports and registers are specified in the interface document, and
+the floorplan and clocking in the plan.
+
+Hand-off views
+--------------
+
+The hand-off views are the GDS, the LEF abstract, Liberty for each corner,
+the final netlist, SPEF for each corner, the constraints of both modes and the
+pin order. They are written from the routed database, and none of them is
+committed, since every one is rebuilt from the sources. The flow currently
+ends at placement, so only the constraints and the placed pin order exist
+yet.
+
+Pins and supplies
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - north
+     - ``clk_core``, ``rst_core_n``, ``chan_*``
+     - vertical
+   * - west
+     - ``pt_in_data``, bit 0 southmost
+     - horizontal
+   * - east
+     - ``pt_out_data`` at the same heights as ``pt_in_data``, ``clk_fmt``,
+       ``m_axis_*``
+     - horizontal
+   * - south
+     - ``clk_ring``, ``rst_fmt_n``, ``rst_ring_n``, ``ring_*``, ``scan_*``
+     - vertical
+
+The supplies ``VDD`` and ``VSS`` are vertical TopMetal1 stripes over the whole
+block. The chip connects them from its TopMetal2 straps, which must cross
+every stripe. The block's own static drop is held to 3% of the supply. Since
+the drops of the chip's grid and the block's add, the chip's budget down to
+our TopMetal1 comes on top of that figure. Signals stay on Metal1 to Metal5,
+so TopMetal2 is free over the block.
+
+Timing
+------
+
+Every port budget counts from the block's own clock pin, because each clock
+arrives from a neighbour and no chip-level tree hides our insertion delay.
+The budgets are those of the requirements. The formatter's ready input
+``m_axis_tready`` has no budget there, so we assume the formatter's own 11 ns
+and 1.0 ns, as for the other stream signals. The formatter's 1.0 ns hold is
+applied to both east output groups, the stream and the pass-through.
+
+The reset pins are asynchronous. Each is synchronized in its own domain, and
+``rst_core_n`` takes effect two ``clk_core`` edges after it falls, so the core
+clock must run for a reset to act.
+
+Test
+----
+
+In the shift mode the tester drives one 25 MHz clock on all three clock pins,
+holds the three reset pins high and drives ``scan_en`` high while shifting.
+There are 12 chains between ``scan_in[i]`` and ``scan_out[i]``, with a lockup
+latch wherever a chain passes from one clock tree to another. The reset
+synchronizers are not on any chain.
+
+Ring
+----
+
+The block answers ring frames addressed to node 5, the ``NODE_ID`` parameter
+of the top. Another node number needs a new build, because the parameter
+changes the netlist.
