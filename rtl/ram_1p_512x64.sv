@@ -1,0 +1,41 @@
+// Single-port 512x64 SRAM with registered read data
+
+module ram_1p_512x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] dout;
+  logic [63:0] rdata_q;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(enable),
+    .A_WEN(enable & write),
+    .A_REN(enable & ~write),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(dout),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN(64'd0),
+    .A_BIST_BM(64'd0)
+  );
+
+  always_ff @(posedge clk) begin
+    rdata_q <= dout;
+  end
+
+  assign rdata = rdata_q;
+
+endmodule
