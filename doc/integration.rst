@@ -58,7 +58,10 @@ applied to both east output groups, the stream and the pass-through.
 
 The reset pins are asynchronous. Each is synchronized in its own domain, and
 ``rst_core_n`` takes effect two ``clk_core`` edges after it falls, so the core
-clock must run for a reset to act.
+clock must run for a reset to act. At power-up ``rst_core_n`` and
+``rst_fmt_n`` must be low together for at least two ``clk_core`` edges: the
+core's offer of a dump survives a core reset alone, so that a frame being sent
+is never overwritten, and only the two resets together clear it.
 
 Test
 ----

@@ -142,10 +142,11 @@ the datapath.
 * After a complete spectrum, a bin with ``chan_first`` starts the next
   spectrum.
 * After an incomplete spectrum, after a start and after a reset, a bin with
-  ``chan_first`` starts a spectrum only if it comes at least D cycles after
-  the last passed bin. D is 24 ``clk_core`` cycles, the deepest
-  read-to-write distance of the four read-modify-write loops (the long
-  accumulator's). Bins before that are discarded without further counting.
+  ``chan_first`` starts a spectrum only if it comes at least D = 5
+  ``clk_core`` cycles after the last passed bin. The weight loop has the
+  deepest read-to-write distance of the four read-modify-write loops, 4
+  cycles, and the second sideband of a bin follows the first by one cycle.
+  Bins before that are discarded without further counting.
 
 The following are framing errors. Each one is counted once in
 ``FRAME_ERRORS``, the spectrum in progress is left incomplete, and the bin
@@ -195,7 +196,7 @@ Canceller
 ~~~~~~~~~
 
 The weight of each sideband-bin is ``w = w_re + j w_im``, two signed fields
-of W = ``WEIGHT_WIDTH`` bits (14 to 16, 16 as built), with W - 2 fractional
+of W = ``WEIGHT_WIDTH`` bits (14 to 16, 14 as built), with W - 2 fractional
 bits, so its range is -2 to just under 2. The weight word is
 ``{w_im, w_re}`` in the low 2W bits of the 32-bit memory word. With W' =
 W - 3::
@@ -303,7 +304,7 @@ START makes the block run and starts afresh. The next accepted spectrum is
 the first of a new long integration, in first-pass mode for the weights as
 well. A START while running restarts in the same way. STOP takes effect at
 once. No further bin is passed, the current long integration is abandoned
-without a dump, and the pipeline drains within D cycles. Bins passed before
+without a dump, and the pipeline drains within 24 cycles. Bins passed before
 the stop complete, so a spectrum whose bin 511 was passed before the stop
 still counts, and its dump (if it was the last) is still offered. STOP does
 not wait for a commit in progress. A pending commit is applied once the
