@@ -7,7 +7,9 @@ SRAM_SLOW_LIBS = $(foreach macro,RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # Synthesis: $(call synthesize,OUT_DIR,SDC,RTL_FILES)
-synthesize = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3)
+SYNTH_CORE_MARGIN ?= 1.0
+SYNTH_EFFORT ?= medium
+synthesize = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) SYNTH_CORE_MARGIN=$(SYNTH_CORE_MARGIN) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl $(1) $(2) $(3)
 
 # Place and route through OpenROAD-flow-scripts
 PNR_EXE = /usr/local/bin/laypnr

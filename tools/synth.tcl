@@ -37,7 +37,12 @@ foreach dir $::env(RTL_INCLUDES) {
 read_rtl -top mollymawk -ignore_assertions {*}$includes {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+# Room on the core clock for what layout adds: scan flops, placed wires and
+# repair buffers cost about 0.7 ns on the longest core paths of the first
+# placements, and synthesis keeps no margin of its own.
+set_clock_uncertainty -setup [expr {0.3 + $::env(SYNTH_CORE_MARGIN)}] [get_clocks clk_core]
+
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
