@@ -50,7 +50,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Scan
-export SCAN_EXCLUDE = u_rst_core.* u_rst_fmt.* u_rst_ring.*
+export SCAN_EXCLUDE = u_rst_core.* u_rst_fmt.* u_rst_ring.* u_sequencer.u_rst_fmt_seen.*
 export SCAN_CHAINS = 12
 
 # Power grid

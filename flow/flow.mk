@@ -61,3 +61,10 @@ equivalence: $(RESULTS)/3_place.odb
 	  > $(EQUIV)/netlist.log 2>&1 || { tail -20 $(EQUIV)/netlist.log; exit 1; }
 	cp -r $(BUILD)/synth/stages $(EQUIV)/in/stages
 	$(call equivalence,$(EQUIV),$(BLOCK))
+
+# Picture of the placed layout, for the records
+runs/mollymawk_place.png: $(RESULTS)/3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/3_place.def PICTURE=$@ openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+.PHONY: picture
+picture: runs/mollymawk_place.png
