@@ -1,0 +1,75 @@
+Runs of Mollymawk-2SB
+=====================
+
+One row per run that decided something. Slack is setup at ``slow_1p08V_125C``
+with the functional constraints (5% derates, uncertainty), ideal clocks and
+placement parasitics, for ``clk_core`` unless stated. Hold is not judged
+before the clock trees exist. Overflow is the global placer's density
+overflow until a run reaches global routing. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um\ :sup:`2`)
+     - instances
+   * - `r01 <r01_first_synthesis.rst>`_ first synthesis, W = 16
+     - placement
+     - -0.99
+     - -2.45
+     - not judged
+     - 0.0996
+     - not run
+     - 394,600 (synthesis)
+     - 29,967 synthesized, 34,050 placed
+   * - `r02 <r02_pipeline_and_weight_width.rst>`_ W = 16
+     - placement
+     - -0.76
+     - -4.17
+     - not judged
+     - about 0.10
+     - not run
+     - not recorded
+     - 30,078 synthesized, 34,295 placed
+   * - r02, W = 15
+     - placement
+     - -0.69
+     - -2.31
+     - not judged
+     - about 0.10
+     - not run
+     - not recorded
+     - 30,037 synthesized, 34,297 placed
+   * - r02, W = 14
+     - placement
+     - -0.48
+     - -4.21
+     - not judged
+     - about 0.10
+     - not run
+     - not recorded
+     - 29,706 synthesized, 33,882 placed
+   * - `r03 <r03_synthesis_margin.rst>`_ W = 14, 1.0 ns margin
+     - placement
+     - +0.21
+     - 0.00
+     - not judged
+     - 0.0994
+     - not run
+     - 408,779 (synthesis), 489,097 (placed)
+     - 29,863 synthesized, 34,071 placed
+   * - r03, same with high synthesis effort
+     - placement
+     - -0.35
+     - not recorded
+     - not judged
+     - about 0.10
+     - not run
+     - not recorded
+     - 28,926 synthesized, 33,060 placed
