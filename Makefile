@@ -5,3 +5,21 @@ all: place
 
 # Synthesis, floorplan, placement and equivalence
 include flow/flow.mk
+
+# Checks of the layout beyond sign-off
+include flow/checks.mk
+
+# Sign-off checks of the sources: lock, design description and testbench
+SIGNOFF_CONFIG = signoff/mollymawk.toml
+SIGNOFF_CHECKS ?= lock,design,bench
+.PHONY: bench early ci
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) --out build/signoff/bench -j 8
+
+# Constraints and taps on the placed design
+early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/early -j 8
+
+# What CI runs on every landing
+ci:
+	scripts/ci_steps.sh

@@ -1,9 +1,9 @@
 # Holds a layout and the flow's settings to the floorplan and scan targets of the plan.
-# LAYOUT_DB names the database, CHECK_STAGE is floorplan or place. Exits 1 on any miss.
+# LAYOUT_DB names the database, CHECK_STAGE is floorplan, place or final. Exits 1 on any miss.
 
 set stage $::env(CHECK_STAGE)
-if {$stage ni {floorplan place}} {
-  error "CHECK_STAGE must be floorplan or place, not $stage"
+if {$stage ni {floorplan place final}} {
+  error "CHECK_STAGE must be floorplan, place or final, not $stage"
 }
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
@@ -48,6 +48,8 @@ set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Fill and decap cells take no share of the utilization.
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -58,7 +60,7 @@ set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
 if {$stage eq "floorplan"} {
   judge [expr {abs($utilization - 52.0) <= 2.0}] [format "utilization at the floorplan %.1f%% (52 +- 2)" $utilization]
 } else {
-  puts [format "note: utilization after placement %.1f%%" $utilization]
+  puts [format "note: utilization %s %.1f%%" [dict get {place "after placement" final "of the routed layout"} $stage] $utilization]
 }
 
 # Macros: two rows flush with the north and south core edges, pins towards the band
@@ -202,9 +204,12 @@ set high_pins [lmap name [array names layer_of] {
 }]
 judge [expr {[llength $high_pins] == 0}] "signal pins on Metal5 or below [lrange $high_pins 0 4]"
 set high_wires 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  foreach shape [[$net getWire] getShapes] {
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
     if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
       incr high_wires
     }
@@ -237,12 +242,12 @@ proc clock_root {iterm} {
 }
 
 # The next element of the shift path behind a net: a scan pin, a lockup latch or a scan output,
-# looking through buffers.
-proc shift_loads {net} {
+# looking through buffers, delay cells and inverters, each with the number of inversions on the way
+proc shift_loads {net {inverted 0}} {
   set found {}
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-      lappend found [list port [$bterm getName]]
+      lappend found [list port [$bterm getName] $inverted]
     }
   }
   foreach load [$net getITerms] {
@@ -251,17 +256,19 @@ proc shift_loads {net} {
     set master [[$inst getMaster] getName]
     set pin [[$load getMTerm] getName]
     if {$pin eq "SCD"} {
-      lappend found [list flop $inst]
+      lappend found [list flop $inst $inverted]
     } elseif {$pin eq "D" && [string match sg13g2_dllrq* $master]} {
-      lappend found [list latch $inst]
-    } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
-      lappend found {*}[shift_loads [[$inst findITerm X] getNet]]
+      lappend found [list latch $inst $inverted]
+    } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+      lappend found {*}[shift_loads [[$inst findITerm X] getNet] $inverted]
+    } elseif {$pin eq "A" && [string match sg13g2_inv_* $master]} {
+      lappend found {*}[shift_loads [[$inst findITerm Y] getNet] [expr {$inverted + 1}]]
     }
   }
   return $found
 }
 
-if {$stage eq "place"} {
+if {$stage in {place final}} {
   set chain_count [dict get $settings SCAN_CHAINS]
   judge [expr {$chain_count == 12}] "SCAN_CHAINS $chain_count (12)"
   set lengths {}
@@ -279,13 +286,15 @@ if {$stage eq "place"} {
     set bare_crossings 0
     set end ""
     set latch_before 0
+    set inversions 0
     while {1} {
       set next [shift_loads $net]
       if {[llength $next] != 1} {
         set end "a fork or a dead end after $flops flops"
         break
       }
-      lassign [lindex $next 0] kind what
+      lassign [lindex $next 0] kind what inverted
+      incr inversions $inverted
       if {$kind eq "port"} {
         set end $what
         break
@@ -314,6 +323,7 @@ if {$stage eq "place"} {
     }
     lappend lengths $flops
     judge [expr {$end eq "scan_out\[$chain\]"}] "chain $chain: $flops flops, ends at $end"
+    judge [expr {$inversions % 2 == 0}] "chain $chain: $inversions inverters on the shift path, an even number"
     judge [expr {$crossings <= 1 && $bare_crossings == 0}] "chain $chain: $crossings crossings between clock trees, $bare_crossings without a lockup latch"
     if {$last ne ""} {
       judge [expr {![string match *.meta_q* [$last getName]]}] "chain $chain ends on [$last getName], no synchronizer's first stage"

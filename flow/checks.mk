@@ -1,0 +1,70 @@
+# Checks of the layout that sign-off does not make
+include tools/checks.mk
+
+CHECKS = build/checks
+SCAN_REPORT = $(BUILD)/reports/ihp-sg13g2/$(BLOCK)/base/scan_chains.rpt
+
+# Databases under check. The simulations take the routed one unless told otherwise, for example
+# SIM_DB=$(RESULTS)/3_place.odb before routing.
+ROUTED_DB ?= $(BUILD)/final/$(BLOCK).odb
+SIM_DB ?= $(ROUTED_DB)
+CLOCK_DB ?= $(ROUTED_DB)
+HOLD_DB ?= $(ROUTED_DB)
+
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS = $(KIT_MODELS)/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+# The netlist is named after the database's path, so that one from another build is never taken.
+SIM_NETLIST = $(CHECKS)/netlist/$(subst /,.,$(basename $(SIM_DB))).v
+
+# A check passes only when its tool exits 0 and its log holds its pass line. The log's table is
+# printed either way.
+# $(call judge,LOG,FIRST_LINE_OF_TABLE,PASS_LINE)
+judge = sed -n '/$(2)/,$$p' $(1); \
+  if [ $$status -ne 0 ] || ! grep -q '$(3)' $(1); then \
+    grep -q '$(2)' $(1) || tail -30 $(1); echo "FAILED, see $(1)"; exit 1; fi
+
+.PHONY: scan_shift xcheck clock_targets hold_buffers check_floorplan_final layout_checks
+layout_checks: scan_shift xcheck clock_targets hold_buffers check_floorplan_final
+
+$(SIM_NETLIST): $(SIM_DB) scripts/layout_netlist.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_DB=$< NETLIST_OUT=$@ $(call pnr_script,scripts/layout_netlist.tcl) > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
+
+# Every chain of the stitched netlist shifts a pattern through in exactly its length
+scan_shift: $(SIM_NETLIST) $(SCAN_REPORT) tb/scan_shift_tb.sv
+	$(call netlist_sim,scan_shift_tb,tb/scan_shift_tb.sv $(SIM_NETLIST) $(SIM_MODELS),+scan_report=$(SCAN_REPORT)) \
+	  > $(CHECKS)/scan_shift.log 2>&1; status=$$?; \
+	  $(call judge,$(CHECKS)/scan_shift.log,^chain  expected,^SCAN SHIFT PASS)
+
+# No control output or SRAM enable unknown once reset has acted, in functional mode
+xcheck: $(SIM_NETLIST) tb/xcheck_tb.sv
+	$(call netlist_sim,xcheck_tb,tb/xcheck_tb.sv $(SIM_NETLIST) $(SIM_MODELS)) \
+	  > $(CHECKS)/xcheck.log 2>&1; status=$$?; \
+	  $(call judge,$(CHECKS)/xcheck.log,^signal  *samples,^XCHECK PASS)
+
+# Skew, insertion delay and port registers of each domain at the slow and fast corners
+CLOCK_CORNERS = slow fast
+clock_targets: $(CLOCK_DB) scripts/clock_targets.tcl $(FUNC_SDC)
+	mkdir -p $(CHECKS)
+	failed=0; for corner in $(CLOCK_CORNERS); do \
+	  LAYOUT_DB=$(CLOCK_DB) CHECK_CORNER=$$corner FUNC_SDC=$(FUNC_SDC) CHECK_OUT=$(CHECKS) \
+	    $(call pnr_script,scripts/clock_targets.tcl) > $(CHECKS)/clock_targets_$$corner.log 2>&1; status=$$?; \
+	  ( $(call judge,$(CHECKS)/clock_targets_$$corner.log,^Clock arrivals,^clock_targets: all targets met) ) || failed=1; \
+	done; exit $$failed
+
+# Hold-buffer area by domain and class on the routed database. The flow's hold repair names its
+# buffers hold*, and any delay cell counts as well.
+HOLD_BUFFER_NAMES ?= hold*
+hold_buffers: $(HOLD_DB) scripts/hold_buffers.tcl $(FUNC_SDC)
+	mkdir -p $(CHECKS)
+	LAYOUT_DB=$(HOLD_DB) FUNC_SDC=$(FUNC_SDC) HOLD_BUFFER_NAMES='$(HOLD_BUFFER_NAMES)' $(call pnr_script,scripts/hold_buffers.tcl) \
+	  > $(CHECKS)/hold_buffers.log 2>&1; status=$$?; \
+	  $(call judge,$(CHECKS)/hold_buffers.log,^Hold buffers in,^pass: hold buffers)
+
+# Floorplan and scan targets on the routed database
+check_floorplan_final: $(ROUTED_DB) scripts/check_floorplan.tcl
+	LAYOUT_DB=$(ROUTED_DB) CHECK_STAGE=final $(call pnr_script,scripts/check_floorplan.tcl)

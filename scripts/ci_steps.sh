@@ -1,0 +1,33 @@
+#!/bin/bash
+# CI steps of the block: each runs to its end, and any failure fails the whole run.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    echo "--- $name FAILED in $((SECONDS - started)) s, last lines of build/ci/$name.log:"
+    tail -40 "build/ci/$name.log"
+  fi
+  grep -h '^SIGNOFF ' "build/ci/$name.log" || true
+}
+
+step bench make bench
+step model make model-check
+step place make place
+step floorplan_targets make check_floorplan
+step equivalence make equivalence
+step early make early
+
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0

@@ -1,0 +1,211 @@
+# Clock tree targets of each domain at one corner, on a database after the clock tree
+set skew_limit 0.6
+set insertion_limit 2.7
+set port_limit 0.5
+
+# Libraries of the corner
+set corner $::env(CHECK_CORNER)
+set views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $views $corner]} {
+  error "CHECK_CORNER must be one of [dict keys $views], not $corner"
+}
+lassign [dict get $views $corner] stdcell_view sram_view
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+read_liberty $platform/lib/$stdcell_view.lib
+foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  read_liberty $sram_dir/${macro}_$sram_view.lib
+}
+
+read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+
+# Arrivals are read without the on-chip variation derates, so that a sink's early and late arrival
+# are one figure and the spread is that of the tree itself.
+read_sdc $::env(FUNC_SDC)
+unset_timing_derate
+set_propagated_clock [all_clocks]
+
+# Parasitics: extracted where the database is routed, else estimated from the placement
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  set spef $::env(CHECK_OUT)/clock_targets_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extracted"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from the placement"
+}
+
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || $value > 1e6} {
+    error "Clock targets: no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+# Sinks of each domain: register, latch and SRAM clock pins
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+if {[llength $clocks] == 0} {
+  error "Clock targets: $::env(FUNC_SDC) creates no clock"
+}
+array set arrival_of {}
+array set domain_of {}
+foreach clock $clocks {
+  set sinks [all_registers -clock $clock -clock_pins]
+  if {[llength $sinks] == 0} {
+    error "Clock targets: $clock has no sinks"
+  }
+  set sink_names [lmap pin $sinks {get_full_name $pin}]
+  set port_net [[$block findBTerm [get_full_name [get_property [get_clocks $clock] sources]]] getNet]
+  set direct 0
+  foreach iterm [$port_net getITerms] {
+    if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $sink_names} {
+      incr direct
+    }
+  }
+  if {$direct > 8} {
+    error "Clock targets: $clock drives $direct of its sinks straight from the pin, so the tree is not built"
+  }
+  foreach pin $sinks {
+    # A macro with two ports is listed under both clocks, with both its clock pins.
+    if {$clock ni [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} continue
+    set name [get_full_name $pin]
+    set arrival_of($name) [arrival $pin]
+    set domain_of($name) $clock
+    dict lappend sinks_of $clock $name
+  }
+}
+
+# Port registers: those that a data input reaches and those that drive a data output, where a
+# macro counts by the clock pin of its port
+proc sink_of {pin} {
+  set cell [get_cells -of_objects $pin]
+  set cell_name [get_full_name $cell]
+  if {[[[[ord::get_db_block] findInst $cell_name] getMaster] isBlock]} {
+    set port [string index [lindex [split [get_full_name $pin] /] end] 0]
+    return "$cell_name/${port}_CLK"
+  }
+  foreach candidate [get_pins -of_objects $cell] {
+    if {[info exists ::domain_of([get_full_name $candidate])]} {
+      return [get_full_name $candidate]
+    }
+  }
+  return ""
+}
+
+# Antenna diodes end a path without a clock.
+proc is_antenna {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}
+}
+
+set data_inputs {}
+set data_outputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {![string match clk_* $name] && ![string match rst_* $name] && ![string match scan_* $name]} {
+    lappend data_inputs $port
+  }
+}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_sinks {}
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+  if {![get_property $pin is_port] && ![is_antenna $pin]} {
+    lappend port_sinks [sink_of $pin]
+  }
+}
+foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    lappend port_sinks [sink_of $pin]
+  }
+}
+set port_sinks [lsort -unique $port_sinks]
+if {[llength $port_sinks] == 0} {
+  error "Clock targets: no register found on a port path"
+}
+if {"" in $port_sinks} {
+  error "Clock targets: a port path ends on a cell with no clock sink"
+}
+
+# Figures of each domain
+set misses 0
+proc judge {ok what} {
+  if {$ok} {
+    puts "pass: $what"
+  } else {
+    puts "MISS: $what"
+    incr ::misses
+  }
+}
+
+puts "Clock arrivals at the $corner corner, parasitics $parasitics, in ns"
+puts [format "%-9s %6s %5s %7s %7s %7s %7s %11s %6s %9s" domain sinks srams earliest latest mean skew "srams from" ports "port off"]
+set verdicts {}
+foreach clock $clocks {
+  set names [dict get $sinks_of $clock]
+  set arrivals [lmap name $names {set arrival_of($name)}]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set skew [expr {$latest - $earliest}]
+
+  set sram_arrivals {}
+  foreach name $names {
+    if {[string match *.u_macro/?_CLK $name]} {
+      lappend sram_arrivals $arrival_of($name)
+    }
+  }
+  set sram_range [expr {[llength $sram_arrivals] ? [format "%.3f-%.3f" [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]] : "-"}]
+
+  set port_count 0
+  set port_off 0.0
+  set port_worst ""
+  foreach name $port_sinks {
+    if {$domain_of($name) ne $clock} continue
+    incr port_count
+    set off [expr {abs($arrival_of($name) - $mean)}]
+    if {$off >= $port_off} {
+      set port_off $off
+      set port_worst $name
+    }
+  }
+
+  puts [format "%-9s %6d %5d %7.3f %7.3f %7.3f %7.3f %11s %6d %9.3f" $clock [llength $names] [llength $sram_arrivals] \
+    $earliest $latest $mean $skew $sram_range $port_count $port_off]
+  set first [lindex $names [lsearch -exact -real $arrivals $earliest]]
+  set last [lindex $names [lsearch -exact -real $arrivals $latest]]
+  lappend verdicts [list [expr {$skew <= $skew_limit}] [format "%s skew %.3f ns (%s), from %s to %s" $clock $skew $skew_limit $first $last]]
+  lappend verdicts [list [expr {$latest <= $insertion_limit}] [format "%s insertion delay %.3f ns (%s)" $clock $latest $insertion_limit]]
+  if {$port_count} {
+    lappend verdicts [list [expr {$port_off <= $port_limit}] [format "%s port registers within %.3f ns of the mean (%s), worst %s" $clock $port_off $port_limit $port_worst]]
+  }
+}
+foreach verdict $verdicts {
+  judge {*}$verdict
+}
+
+if {$misses} {
+  puts "clock_targets: $misses misses at the $corner corner on $::env(LAYOUT_DB)"
+  exit 1
+}
+puts "clock_targets: all targets met at the $corner corner on $::env(LAYOUT_DB)"
