@@ -1,0 +1,5 @@
+# Simulator of the layout checks
+
+# Netlist simulation in four states from X, with the kit's cell and SRAM models and no timing:
+# $(call netlist_sim,TOP,FILES,PLUSARGS)
+netlist_sim = poppy sim -nospecify -DFUNCTIONAL --top $(1) $(2) $(3)
