@@ -63,3 +63,39 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+
+# Pass-through stages at the west edge, the middle and the east edge of the band
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export PASSTHROUGH_REGION_WIDTH = 50
+
+# Clock trees by the project's own script. The stock step only keeps them, and timing is
+# repaired in the hook after it, once the constraints are read with the trees built.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -keep_tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SHIFT_SDC = $(abspath $(FLOW_DIR)/../constraints/mollymawk_shift.sdc)
+# The Liberty fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+# The target is 0.6 ns, and routing adds up to about 50 ps.
+export CTS_MAX_SKEW = 0.5
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TRUNK_SPACING = 600
+export CLOCK_PAD_BUFFER = sg13g2_buf_8
+export CLOCK_TAP_STEP = 0.05
+
+# Timing is repaired at both corners in both modes, with 0.1 ns of hold in hand for the change
+# from estimated to extracted wires.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+# Metal2 carries most of the pin access and Metal3 the pass-through bus, so they keep the most
+# room back. With 0.65 on Metal2, three gcell edges stayed over capacity.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
+
+# Fill cells only: the decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FILLCELL_TCL = $(FLOW_DIR)/post_fill.tcl

@@ -68,3 +68,39 @@ runs/mollymawk_place.png: $(RESULTS)/3_place.odb flow/picture.tcl
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 .PHONY: picture
 picture: runs/mollymawk_place.png
+
+# Layout after placement: clock trees, routing and the final views. Each target starts from the
+# saved result of the stage before it.
+$(RESULTS)/3_place.odb: flow/global_place.tcl tools/layout_settings.tcl
+SHIFT_SDC = constraints/mollymawk_shift.sdc
+CTS_SCRIPTS = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+GRT_SCRIPTS = flow/config.mk flow/global_route.tcl flow/post_global_route.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ROUTE_SCRIPTS = flow/config.mk flow/post_detail_route.tcl flow/post_fill.tcl
+FINAL = $(BUILD)/final
+
+# grt stops at global routing, where changes are judged before the long detailed route.
+.PHONY: cts grt route final layout
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(FINAL)/$(BLOCK).gds
+layout: final
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_SCRIPTS)
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF and GDS with the SRAM layouts merged, under the names that sign-off reads
+$(FINAL)/$(BLOCK).gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.gds $(FINAL)/$(BLOCK).gds
+	cp $(RESULTS)/6_final.odb $(FINAL)/$(BLOCK).odb
+	cp $(RESULTS)/6_final.def $(FINAL)/$(BLOCK).def
+$(FINAL)/$(BLOCK).odb $(FINAL)/$(BLOCK).def: $(FINAL)/$(BLOCK).gds ;

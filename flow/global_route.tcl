@@ -1,0 +1,9 @@
+# Global routing: capacity by layer, and both modes for the repairs on the routes
+source $::env(FLOW_DIR)/modes.tcl
+
+# The placer reads these figures too, so the flat share of fastroute.tcl stands until here.
+foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+load_modes
