@@ -24,3 +24,6 @@ space = $(subst x, ,x)
 eqcheck_libs = $(subst $(space),$(comma) ,$(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),'$(lib)'))
 equivalence = sed -e 's|@TOP@|$(2)|' -e "s|@LIBS@|$(eqcheck_libs)|" -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(1)/job.yaml \
   && cd "$$(realpath $(1))" && eqcheck --config job.yaml
+
+# Settings of laypnr's own that the layout hooks source
+export LAYOUT_TOOL_SETTINGS = $(abspath tools/layout_settings.tcl)
