@@ -1,0 +1,64 @@
+{
+  "top": "mollymawk",
+  "files": [
+    "rtl/mollymawk_pkg.sv",
+    "rtl/canceller.sv",
+    "rtl/chan_input.sv",
+    "rtl/clock_gate.sv",
+    "rtl/dump_reader.sv",
+    "rtl/estimator_compare.sv",
+    "rtl/integrator.sv",
+    "rtl/kurtosis.sv",
+    "rtl/mollymawk.sv",
+    "rtl/passthrough.sv",
+    "rtl/ram_1p_512x64.sv",
+    "rtl/ram_2p_1024x32.sv",
+    "rtl/request_responder.sv",
+    "rtl/reset_sync.sv",
+    "rtl/ring_node.sv",
+    "rtl/separator.sv",
+    "rtl/sequencer.sv",
+    "rtl/sum_adder.sv",
+    "rtl/sum_convert.sv",
+    "rtl/sync_bit.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 10, "target_ns": 10},
+    {"port": "clk_fmt", "period_ns": 25, "target_ns": 25},
+    {"port": "clk_ring", "period_ns": 100, "target_ns": 100}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_fmt_n", "active": "low", "sync": false},
+    {"port": "rst_ring_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "mollymawk_tb",
+    "files": ["tb/mollymawk_model.sv", "tb/mollymawk_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 15,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=passthrough",
+      "+test=resets",
+      "+test=constants",
+      "+test=ring",
+      "+test=flags",
+      "+test=backpressure",
+      "+test=ownership",
+      "+test=framing",
+      "+test=stopstart",
+      "+test=commit"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/mollymawk_model.sv",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mollymawk_func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_spectrum", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

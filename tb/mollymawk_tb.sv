@@ -1,0 +1,927 @@
+// Self-checking top-level testbench of Mollymawk-2SB
+`timescale 1ns/1ps
+
+interface mollymawk_tb_clocks (input logic clk_core, input logic clk_fmt, input logic clk_ring, input longint core_cycle);
+endinterface
+
+module mollymawk_tb;
+  import mollymawk_model_pkg::*;
+
+  // Ports
+  logic clk_core = 1'b0;
+  logic clk_fmt = 1'b0;
+  logic clk_ring = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_fmt_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+  logic chan_valid = 1'b0;
+  logic chan_first = 1'b0;
+  logic [11:0] chan_i_re = '0;
+  logic [11:0] chan_i_im = '0;
+  logic [11:0] chan_q_re = '0;
+  logic [11:0] chan_q_im = '0;
+  logic [11:0] chan_r_re = '0;
+  logic [11:0] chan_r_im = '0;
+  logic [128:0] pt_in_data = '0;
+  wire [128:0] pt_out_data;
+  wire [31:0] m_axis_tdata;
+  wire m_axis_tvalid;
+  wire m_axis_tlast;
+  logic m_axis_tready = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_valid = 1'b0;
+  wire [7:0] ring_out_data;
+  wire ring_out_valid;
+  logic scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  wire [11:0] scan_out;
+
+  mollymawk dut (
+    .clk_core(clk_core),
+    .clk_fmt(clk_fmt),
+    .clk_ring(clk_ring),
+    .rst_core_n(rst_core_n),
+    .rst_fmt_n(rst_fmt_n),
+    .rst_ring_n(rst_ring_n),
+    .chan_valid(chan_valid),
+    .chan_first(chan_first),
+    .chan_i_re(chan_i_re),
+    .chan_i_im(chan_i_im),
+    .chan_q_re(chan_q_re),
+    .chan_q_im(chan_q_im),
+    .chan_r_re(chan_r_re),
+    .chan_r_im(chan_r_im),
+    .pt_in_data(pt_in_data),
+    .pt_out_data(pt_out_data),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tready(m_axis_tready),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Slot numbers
+  longint core_cycle = 0;
+  longint fmt_slot = 0;
+  longint ring_slot = 0;
+
+  // Tasks wait for clock edges through a class. Verilator builds a class
+  // method once, where it would copy an event control into every call of a
+  // task, and a thousand such copies made the runs about forty times slower.
+  mollymawk_tb_clocks clock_pins (
+    .clk_core(clk_core),
+    .clk_fmt(clk_fmt),
+    .clk_ring(clk_ring),
+    .core_cycle(core_cycle)
+  );
+
+  class clock_edges;
+    virtual mollymawk_tb_clocks clocks;
+
+    function new(virtual mollymawk_tb_clocks pins);
+      clocks = pins;
+    endfunction
+
+    task core();
+      @(posedge clocks.clk_core);
+    endtask
+
+    task fmt();
+      @(posedge clocks.clk_fmt);
+    endtask
+
+    task ring();
+      @(posedge clocks.clk_ring);
+    endtask
+  endclass
+
+  clock_edges edges = new(clock_pins);
+
+  localparam longint FAR = 64'sd1 << 60;
+  localparam logic [7:0] READ_HEADER = 8'h05;
+  localparam logic [7:0] WRITE_HEADER = 8'h45;
+
+  mollymawk_model model;
+  ring_model ring;
+
+  string test;
+  real core_period = 10.0;
+  real fmt_period = 25.0;
+  real ring_period = 100.0;
+  int errors = 0;
+
+  // Comparisons made, by kind
+  int ring_compared = 0;
+  int words_compared = 0;
+  int frames_compared = 0;
+  int passthrough_compared = 0;
+  int low_compared = 0;
+  int frames_cut = 0;
+  int frames_expected = 0;
+  bit flags_seen = 1;
+  int pt_mode = 0;
+
+  int error_lines = 30;
+
+  function automatic void fail(string what);
+    errors++;
+    if (errors <= error_lines)
+      $display("ERROR: %0.1f ns: %s", $realtime, what);
+  endfunction
+
+  // Clocks
+  initial begin
+    #3.3;
+    forever #(fmt_period / 2.0) clk_fmt = ~clk_fmt;
+  end
+
+  initial begin
+    #7.1;
+    forever #(ring_period / 2.0) clk_ring = ~clk_ring;
+  end
+
+  initial begin
+    #5.0;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  // Slot n is the time after rising edge n, in which the bench drives at 20%
+  // of the period and samples at 80%
+  always @(posedge clk_core)
+    core_cycle <= core_cycle + 1;
+
+  always @(posedge clk_fmt)
+    fmt_slot <= fmt_slot + 1;
+
+  always @(posedge clk_ring)
+    ring_slot <= ring_slot + 1;
+
+  task automatic core_slots(int count);
+    repeat (count)
+      edges.core();
+    #(0.2 * core_period);
+  endtask
+
+  task automatic goto_core_slot(longint target, real phase = 0.2);
+    do begin
+      edges.core();
+      #(phase * core_period);
+    end while (core_cycle < target);
+  endtask
+
+  task automatic wait_us(real microseconds);
+    #(microseconds * 1000.0);
+  endtask
+
+  // Channelizer
+
+  typedef struct {
+    int gap;
+    int length;
+    int first_bins;
+    int fast_at;
+    int pause_after;
+  } spectrum_plan_t;
+
+  // Kinds of bin content
+  localparam byte unsigned NOISE = 0;
+  localparam byte unsigned STEADY = 1;
+  localparam byte unsigned BURST = 2;
+  localparam byte unsigned TONE = 3;
+  localparam byte unsigned LOUD = 4;
+
+  spectrum_plan_t plan [$];
+  byte unsigned bin_kind [BINS];
+  int noise_rms = 120;
+  int steady_amplitude = 1400;
+  int burst_amplitude = 1500;
+  int burst_period = 16;
+  int burst_on = 2;
+  int tone_amplitude = 1200;
+  int loud_rms = 512;
+  int cosine [64];
+  int sine [64];
+
+  longint spectra_sent = 0;
+  longint sent_spectrum = -1;
+  int sent_bin = -1;
+  longint last_sent_cycle = -FAR;
+  longint first_sent_cycle = -FAR;
+  bit traffic_paused = 0;
+  bit traffic_busy = 0;
+
+  function automatic int gaussian(int rms);
+    int sum;
+    sum = 0;
+    for (int k = 0; k < 4; k++)
+      sum += int'($urandom_range(4095)) - 2048;
+    return (sum * rms) / 2365;
+  endfunction
+
+  function automatic int sample12(int x);
+    return int'(clamp(x, -2048, 2047));
+  endfunction
+
+  function automatic void make_bin(longint spectrum, int b, output int v [6]);
+    int phase;
+    int x_re;
+    int x_im;
+    int amplitude;
+    for (int k = 0; k < 6; k++)
+      v[k] = gaussian(noise_rms);
+    phase = int'($urandom_range(63));
+    case (bin_kind[b])
+      STEADY, BURST: begin
+        amplitude = steady_amplitude;
+        if (bin_kind[b] == BURST)
+          amplitude = ((spectrum + b) % burst_period < burst_on) ? burst_amplitude : 0;
+        x_re = amplitude * cosine[phase] / 1024;
+        x_im = amplitude * sine[phase] / 1024;
+        v[4] += x_re;
+        v[5] += x_im;
+        v[0] += 3 * x_re / 5;
+        v[1] += 3 * x_im / 5;
+        v[2] -= 2 * x_im / 5;
+        v[3] += 2 * x_re / 5;
+      end
+      TONE: begin
+        phase = int'((spectrum * 5 + b) % 64);
+        v[0] += tone_amplitude * cosine[phase] / 1024;
+        v[1] += tone_amplitude * sine[phase] / 1024;
+        v[2] += tone_amplitude * cosine[(phase + 16) % 64] / 2048;
+        v[3] += tone_amplitude * sine[(phase + 16) % 64] / 2048;
+      end
+      LOUD: begin
+        for (int k = 0; k < 6; k++)
+          v[k] = gaussian(loud_rms);
+      end
+      default: ;
+    endcase
+    for (int k = 0; k < 6; k++)
+      v[k] = sample12(v[k]);
+  endfunction
+
+  task automatic send_bin(longint spectrum, int b, bit first);
+    int v [6];
+    make_bin(spectrum, b, v);
+    chan_valid = 1'b1;
+    chan_first = first;
+    chan_i_re = 12'(v[0]);
+    chan_i_im = 12'(v[1]);
+    chan_q_re = 12'(v[2]);
+    chan_q_im = 12'(v[3]);
+    chan_r_re = 12'(v[4]);
+    chan_r_im = 12'(v[5]);
+    model.bin(core_cycle, first, v[0], v[1], v[2], v[3], v[4], v[5]);
+    last_sent_cycle = core_cycle;
+    if (b == 0)
+      first_sent_cycle = core_cycle;
+    sent_spectrum = spectrum;
+    sent_bin = b;
+  endtask
+
+  event plan_queued;
+  event traffic_resumed;
+
+  task automatic idle_bus();
+    chan_valid = 1'b0;
+    chan_first = 1'b0;
+  endtask
+
+  // The driver clears the bus in every slot between bins
+  initial begin : channelizer
+    spectrum_plan_t s;
+    longint target;
+    forever begin
+      while (plan.size() == 0)
+        @(plan_queued);
+      traffic_busy = 1;
+      s = plan[0];
+      for (int b = 0; b < s.length; b++) begin
+        if (b == 0)
+          target = last_sent_cycle + s.gap;
+        else
+          target = last_sent_cycle + ((b == s.fast_at) ? 1 : 2);
+        do begin
+          edges.core();
+          #(0.2 * core_period);
+          if (core_cycle < target)
+            idle_bus();
+        end while (core_cycle < target);
+        send_bin(spectra_sent, b, b < s.first_bins);
+        if (b == s.pause_after) begin
+          traffic_paused = 1;
+          edges.core();
+          #(0.2 * core_period);
+          idle_bus();
+          while (traffic_paused)
+            @(traffic_resumed);
+        end
+      end
+      if (plan.size() > 0)
+        void'(plan.pop_front());
+      spectra_sent++;
+      traffic_busy = plan.size() > 0;
+      if (!traffic_busy) begin
+        edges.core();
+        #(0.2 * core_period);
+        idle_bus();
+      end
+    end
+  end
+
+  function automatic void queue_spectrum(spectrum_plan_t s);
+    plan.push_back(s);
+    ->plan_queued;
+  endfunction
+
+  function automatic spectrum_plan_t spectrum_entry(int gap = 2, int length = BINS, int first_bins = 1, int fast_at = -1, int pause_after = -1);
+    spectrum_plan_t s;
+    s.gap = gap;
+    s.length = length;
+    s.first_bins = first_bins;
+    s.fast_at = fast_at;
+    s.pause_after = pause_after;
+    return s;
+  endfunction
+
+  task automatic spectra(int count, int gap = 2);
+    for (int k = 0; k < count; k++)
+      queue_spectrum(spectrum_entry(k == 0 ? gap : 2));
+  endtask
+
+  task automatic wait_traffic();
+    while (!(plan.size() == 0 && !traffic_busy))
+      edges.core();
+    core_slots(2);
+  endtask
+
+  task automatic wait_bin(longint spectrum_number, int b);
+    while (!(sent_spectrum > spectrum_number || (sent_spectrum == spectrum_number && sent_bin >= b)))
+      edges.core();
+  endtask
+
+  task automatic resume_traffic();
+    traffic_paused = 0;
+    ->traffic_resumed;
+  endtask
+
+  function automatic void scene(byte unsigned kind, int first, int count);
+    for (int b = first; b < first + count; b++)
+      bin_kind[b] = kind;
+  endfunction
+
+  // Controller ring
+
+  typedef struct {
+    bit valid;
+    logic [7:0] data;
+    int tag;
+    longint not_before;
+  } ring_byte_t;
+
+  ring_expect_t ring_expected [64];
+  bit ring_in_reset = 1;
+  longint ring_low_until = FAR;
+  longint ring_first_slot = FAR;
+  bit ring_checking = 0;
+
+  always @(posedge clk_ring) begin
+    ring_byte_t next;
+    bit accepted;
+    #(0.2 * ring_period);
+    next.valid = 0;
+    next.data = 8'($urandom);
+    next.tag = -1;
+    if (controller.queue.size() > 0 && controller.queue[0].not_before <= ring_slot) begin
+      next = controller.queue.pop_front();
+      if (next.tag >= 0) begin
+        controller.last_tag = next.tag;
+        controller.tag_slot = ring_slot;
+      end
+    end
+    ring_in_valid = next.valid;
+    ring_in_data = next.data;
+    accepted = !ring_in_reset && ring_slot >= ring_first_slot;
+    if (accepted) begin
+      // The node answers a header before it can see a cut, so the response
+      // bit of a cut frame's header is not compared
+      if (!next.valid && ring.addressed && ring.position == 1)
+        ring_expected[(ring_slot + 1) % 64].mask[7] = 1'b0;
+      if (!next.valid && ring.addressed && ring.position == 2)
+        ring_expected[ring_slot % 64].mask[7] = 1'b0;
+      ring_expected[(ring_slot + 2) % 64] = ring.step(next.valid, next.data, core_cycle);
+    end else begin
+      ring_expected[(ring_slot + 2) % 64] = '{defined: 1, low: 0, valid: 0, data: 8'h00, mask: 8'h00};
+    end
+
+    #(0.6 * ring_period);
+    check_ring_slot();
+  end
+
+  function automatic void check_ring_slot();
+    ring_expect_t e;
+    int index;
+    index = int'(ring_slot % 64);
+    e = ring_expected[index];
+    controller.observed[index] = ring_out_data;
+    controller.sampled_slot = ring_slot;
+    ring_expected[index].defined = 0;
+    if (!ring_checking)
+      return;
+    if (ring_in_reset || ring_slot <= ring_low_until) begin
+      low_compared++;
+      if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)
+        fail($sformatf("ring output not low in reset (valid %b data %h)", ring_out_valid, ring_out_data));
+      return;
+    end
+    if (!e.defined)
+      return;
+    ring_compared++;
+    if (ring_out_valid !== e.valid)
+      fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, e.valid));
+    else if (e.valid && ((ring_out_data ^ e.data) & e.mask) !== 8'h00)
+      fail($sformatf("ring_out_data %h, expected %h (mask %h)", ring_out_data, e.data, e.mask));
+  endfunction
+
+  // The controller side of the ring: frames, register access and the
+  // request sequences that software would use
+  class ring_controller;
+    virtual mollymawk_tb_clocks clocks;
+    ring_model ring;
+    ring_byte_t queue [$];
+    logic [7:0] observed [64];
+    longint sampled_slot = -1;
+    int last_tag = -1;
+    longint tag_slot = 0;
+    int tags = 0;
+    int reads = 0;
+    int errors = 0;
+
+    function new(virtual mollymawk_tb_clocks pins, ring_model node);
+      clocks = pins;
+      ring = node;
+    endfunction
+
+    function void complain(string what);
+      errors++;
+      $display("ERROR: %0.1f ns: %s", $realtime, what);
+    endfunction
+
+    function void push(bit valid, logic [7:0] data, int tag = -1, longint not_before = 0);
+      ring_byte_t b;
+      b.valid = valid;
+      b.data = data;
+      b.tag = tag;
+      b.not_before = not_before;
+      queue.push_back(b);
+    endfunction
+
+    // Sends a frame and returns what left in place of its data byte
+    task frame(logic [7:0] header, logic [7:0] address, logic [7:0] data, output logic [7:0] answer, input longint not_before = 0);
+      int tag;
+      longint slot;
+      tag = tags++;
+      push(1, header, -1, not_before);
+      push(1, address);
+      push(1, data, tag);
+      while (last_tag != tag)
+        @(posedge clocks.clk_ring);
+      slot = tag_slot;
+      while (sampled_slot < slot + 2)
+        @(posedge clocks.clk_ring);
+      answer = observed[(slot + 2) % 64];
+    endtask
+
+    task read(logic [7:0] address, output logic [7:0] value);
+      frame(READ_HEADER, address, 8'($urandom), value);
+      reads++;
+      if (address == REG_BUSY)
+        ring.busy_seen(value, clocks.core_cycle);
+    endtask
+
+    task write(logic [7:0] address, logic [7:0] value);
+      logic [7:0] answer;
+      frame(WRITE_HEADER, address, value, answer);
+    endtask
+
+    task read_check(logic [7:0] address);
+      logic [7:0] value;
+      read(address, value);
+    endtask
+
+    task write_if_changed(logic [7:0] address, logic [7:0] value);
+      if (ring.registers[address] !== value)
+        write(address, value);
+    endtask
+
+    task command(int bits);
+      write(REG_COMMAND, 8'(bits));
+    endtask
+
+    // Polls BUSY until the given bits are low
+    task wait_done(logic [7:0] bits, real timeout_us = 50.0);
+      logic [7:0] value;
+      realtime limit;
+      limit = $realtime + timeout_us * 1000.0;
+      do begin
+        read(REG_BUSY, value);
+        if ($realtime > limit) begin
+          complain($sformatf("BUSY %h still set after %0.1f us", value, timeout_us));
+          return;
+        end
+      end while ((value & bits) != 0);
+    endtask
+
+    task start_block();
+      command(1 << CMD_START);
+      wait_done(1 << BUSY_RUN);
+    endtask
+
+    task stop_block();
+      command(1 << CMD_STOP);
+      wait_done(1 << BUSY_RUN);
+    endtask
+
+    task configure(int m, int n, int mu, int low, int high, bit wait_commit);
+      write_if_changed(REG_M, 8'(m));
+      write_if_changed(REG_N, 8'(n));
+      write_if_changed(REG_N + 1, 8'(n >> 8));
+      write_if_changed(REG_MU, 8'(mu));
+      write_if_changed(REG_LOW, 8'(low));
+      write_if_changed(REG_LOW + 1, 8'(low >> 8));
+      write_if_changed(REG_HIGH, 8'(high));
+      write_if_changed(REG_HIGH + 1, 8'(high >> 8));
+      command(1 << CMD_COMMIT);
+      if (wait_commit)
+        wait_done(1 << BUSY_COMMIT);
+    endtask
+
+    task snapshot();
+      command(1 << CMD_SNAPSHOT);
+      wait_done(1 << BUSY_SNAPSHOT);
+      for (int a = REG_STATUS; a <= REG_DUMPS_OFFERED; a++)
+        read_check(8'(a));
+    endtask
+
+    task set_constant_address(int address);
+      write_if_changed(REG_CONST_ADDR, 8'(address));
+      write_if_changed(REG_CONST_ADDR + 1, 8'(address >> 8));
+    endtask
+
+    task write_constant(int address, logic [63:0] word);
+      set_constant_address(address);
+      for (int i = 0; i < 8; i++)
+        write_if_changed(8'(REG_CONST_DATA + i), word[8 * i +: 8]);
+      command(1 << CMD_CONST_WRITE);
+      wait_done(1 << BUSY_CONST);
+    endtask
+
+    task read_constant(int address);
+      set_constant_address(address);
+      command(1 << CMD_CONST_READ);
+      wait_done(1 << BUSY_CONST);
+      for (int i = 0; i < 8; i++)
+        read_check(8'(REG_CONST_DATA + i));
+    endtask
+
+    // Separation constants near +j and -j for the two sidebands, with two
+    // bytes that change from bin to bin, or every bit random
+    task load_constants(bit random_words);
+      logic [63:0] base;
+      logic [63:0] word;
+      base[15:0] = 16'($urandom_range(1000) - 500);
+      base[31:16] = 16'(16384 + $urandom_range(1000) - 500);
+      base[47:32] = 16'($urandom_range(1000) - 500);
+      base[63:48] = 16'(-16384 + $urandom_range(1000) - 500);
+      for (int b = 0; b < BINS; b++) begin
+        word = base;
+        word[7:0] = 8'($urandom);
+        word[55:48] = 8'($urandom);
+        if (random_words)
+          word = {$urandom, $urandom};
+        write_constant(b, word);
+      end
+    endtask
+  endclass
+
+  ring_controller controller;
+
+  // Shorthands for the runs
+  function automatic void ring_push(bit valid, logic [7:0] data, int tag = -1, longint not_before = 0);
+    controller.push(valid, data, tag, not_before);
+  endfunction
+
+  task automatic ring_frame(logic [7:0] header, logic [7:0] address, logic [7:0] data, output logic [7:0] answer, input longint not_before = 0);
+    controller.frame(header, address, data, answer, not_before);
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [7:0] value);
+    controller.write(address, value);
+  endtask
+
+  task automatic read_check(logic [7:0] address);
+    controller.read_check(address);
+  endtask
+
+  task automatic write_if_changed(logic [7:0] address, logic [7:0] value);
+    controller.write_if_changed(address, value);
+  endtask
+
+  task automatic command(int bits);
+    controller.command(bits);
+  endtask
+
+  task automatic wait_done(logic [7:0] bits, real timeout_us = 50.0);
+    controller.wait_done(bits, timeout_us);
+  endtask
+
+  task automatic start_block();
+    controller.start_block();
+  endtask
+
+  task automatic stop_block();
+    controller.stop_block();
+  endtask
+
+  task automatic configure(int m, int n, int mu, int low, int high, bit wait_commit = 1);
+    controller.configure(m, n, mu, low, high, wait_commit);
+  endtask
+
+  task automatic snapshot();
+    controller.snapshot();
+  endtask
+
+  task automatic set_constant_address(int address);
+    controller.set_constant_address(address);
+  endtask
+
+  task automatic write_constant(int address, logic [63:0] word);
+    controller.write_constant(address, word);
+  endtask
+
+  task automatic read_constant(int address);
+    controller.read_constant(address);
+  endtask
+
+  task automatic load_constants(bit random_words);
+    controller.load_constants(random_words);
+  endtask
+
+  // Formatter side: pass-through and dump stream
+
+  logic [128:0] pt_history [8];
+  bit fmt_in_reset = 1;
+  longint fmt_low_until = FAR;
+  longint fmt_first_slot = FAR;
+  bit fmt_checking = 0;
+
+  int tready_percent = 100;
+  int tready_stop_word = -1;
+  bit tready_hold = 0;
+  int word_index = 0;
+  bit frame_started = 0;
+  bit valid_waiting = 0;
+  longint frames_started = 0;
+
+  always @(posedge clk_fmt) begin
+    #(0.2 * fmt_period);
+    case (pt_mode)
+      1: pt_in_data = 129'd1 << (fmt_slot % 129);
+      2: pt_in_data = ~(129'd1 << (fmt_slot % 129));
+      default: pt_in_data = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    endcase
+    pt_history[fmt_slot % 8] = pt_in_data;
+    m_axis_tready = !tready_hold && (tready_stop_word < 0 || word_index < tready_stop_word) &&
+                    (int'($urandom_range(99)) < tready_percent);
+    #(0.6 * fmt_period);
+    if (fmt_checking) begin
+      check_passthrough();
+      check_stream();
+    end
+  end
+
+  function automatic bit fmt_low();
+    return fmt_in_reset || fmt_slot <= fmt_low_until;
+  endfunction
+
+  function automatic void check_passthrough();
+    logic [128:0] expected;
+    expected = '0;
+    if (!fmt_low() && fmt_slot - 3 >= fmt_first_slot)
+      expected = pt_history[(fmt_slot - 3) % 8];
+    passthrough_compared++;
+    if (pt_out_data !== expected)
+      fail($sformatf("pt_out_data %h, expected %h", pt_out_data, expected));
+  endfunction
+
+  function automatic void check_stream();
+    if (fmt_low()) begin
+      low_compared++;
+      if (m_axis_tvalid !== 1'b0 || m_axis_tlast !== 1'b0 || m_axis_tdata !== 32'h0)
+        fail("stream outputs not low in reset");
+      return;
+    end
+    if (m_axis_tvalid === 1'b1) begin
+      if (!model.buffer_busy) begin
+        fail("m_axis_tvalid with no dump offered");
+        return;
+      end
+      if (!frame_started)
+        frames_started++;
+      frame_started = 1;
+      words_compared++;
+      if (m_axis_tdata !== model.offered_frame[word_index] || m_axis_tlast !== (word_index == ADDRESSES - 1))
+        fail($sformatf("dump word %0d: %h last %b, expected %h", word_index, m_axis_tdata, m_axis_tlast,
+                       model.offered_frame[word_index]));
+      valid_waiting = !m_axis_tready;
+      if (m_axis_tready) begin
+        word_index++;
+        if (word_index == ADDRESSES) begin
+          frames_compared++;
+          word_index = 0;
+          frame_started = 0;
+          model.release_frame(core_cycle);
+        end
+      end
+    end else begin
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid unknown");
+      else if (valid_waiting)
+        fail("m_axis_tvalid fell before its word was taken");
+      valid_waiting = 0;
+    end
+  endfunction
+
+  // Resets
+
+  task automatic assert_fmt_reset();
+    edges.fmt();
+    #(0.5 * fmt_period);
+    rst_fmt_n = 1'b0;
+    fmt_in_reset = 1;
+    fmt_first_slot = FAR;
+    if (frame_started) begin
+      model.release_frame(core_cycle);
+      word_index = 0;
+      frame_started = 0;
+      frames_cut++;
+    end else if (model.buffer_busy && core_cycle - model.offer_cycle < 300) begin
+      model.hazard(core_cycle, "fmt reset as a dump is offered");
+    end
+    valid_waiting = 0;
+  endtask
+
+  // The third rising edge after the pin rises samples pt_in from slot r + 2
+  task automatic release_fmt_reset();
+    edges.fmt();
+    #(0.5 * fmt_period);
+    rst_fmt_n = 1'b1;
+    fmt_in_reset = 0;
+    fmt_low_until = fmt_slot + 2;
+    fmt_first_slot = fmt_slot + 2;
+  endtask
+
+  task automatic assert_ring_reset();
+    edges.ring();
+    #(0.5 * ring_period);
+    rst_ring_n = 1'b0;
+    ring_in_reset = 1;
+    ring_first_slot = FAR;
+    ring.reset();
+  endtask
+
+  // With first_access, a stray byte in the last ignored slot and a read frame
+  // whose header is the first byte sampled
+  task automatic release_ring_reset(bit first_access = 0, logic [7:0] address = REG_M);
+    logic [7:0] value;
+    longint release_slot;
+    edges.ring();
+    #(0.5 * ring_period);
+    rst_ring_n = 1'b1;
+    ring_in_reset = 0;
+    release_slot = ring_slot;
+    ring_low_until = release_slot + 2;
+    ring_first_slot = release_slot + 2;
+    if (first_access) begin
+      ring_push(1, WRITE_HEADER, -1, release_slot + 1);
+      ring_frame(READ_HEADER, address, 8'h5A, value, release_slot + 2);
+      if (controller.tag_slot != release_slot + 4)
+        fail("first ring access after reset was not sampled at the third edge");
+    end
+  endtask
+
+  task automatic assert_core_reset(real phase);
+    edges.core();
+    #(phase * core_period);
+    rst_core_n = 1'b0;
+    model.reset_core(core_cycle);
+  endtask
+
+  // Core samples the channelizer first in slot r + 2
+  task automatic release_core_reset(output longint first_slot);
+    longint release_slot;
+    edges.core();
+    #(0.5 * core_period);
+    rst_core_n = 1'b1;
+    release_slot = core_cycle;
+    first_slot = release_slot + 2;
+    goto_core_slot(first_slot, 0.1);
+    model.release_core(core_cycle);
+    ring.core_released(core_cycle);
+  endtask
+
+  task automatic bring_up();
+    longint first_slot;
+    model.reset_core(0);
+    wait_us(1.0);
+    release_ring_reset();
+    ring_checking = 1;
+    release_fmt_reset();
+    fmt_checking = 1;
+    release_core_reset(first_slot);
+    wait_us(0.5);
+    read_check(REG_ID);
+  endtask
+
+  // Every offered dump must reach the formatter
+  task automatic drain_dumps(real timeout_us = 300.0);
+    realtime limit;
+    tready_percent = 100;
+    tready_hold = 0;
+    tready_stop_word = -1;
+    limit = $realtime + timeout_us * 1000.0;
+    while (model.buffer_busy && $realtime < limit)
+      wait_us(1.0);
+    if (model.buffer_busy)
+      fail("an offered dump was never sent");
+    wait_us(2.0);
+  endtask
+
+  // Runs
+
+  `include "mollymawk_tb_runs.svh"
+
+  initial begin
+    real watchdog_us;
+    int seed;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    void'($value$plusargs("fmt_ns=%f", fmt_period));
+    void'($value$plusargs("ring_ns=%f", ring_period));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("error_lines=%d", error_lines));
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us))
+      watchdog_us = 30000.0;
+
+    for (int k = 0; k < 64; k++) begin
+      cosine[k] = int'(1024.0 * $cos(6.283185307179586 * k / 64.0));
+      sine[k] = int'(1024.0 * $sin(6.283185307179586 * k / 64.0));
+    end
+    for (int b = 0; b < BINS; b++)
+      bin_kind[b] = NOISE;
+
+    model = new();
+    ring = new(model);
+    controller = new(clock_pins, ring);
+
+    fork
+      begin
+        wait_us(watchdog_us);
+        fail($sformatf("watchdog: run %s still going after %0.0f us", test, watchdog_us));
+        finish_run(0);
+      end
+    join_none
+
+    bring_up();
+    run_test();
+    finish_run(1);
+  end
+
+  task automatic finish_run(bit complete);
+    int compared;
+    compared = ring_compared + words_compared + passthrough_compared;
+    $display("run %s: %0d ring bytes (%0d reads), %0d dump words in %0d frames, %0d pass-through words, %0d reset checks, %0d spectra accepted by the model",
+             test, ring_compared, controller.reads, words_compared, frames_compared, passthrough_compared, low_compared, model.spectra_accepted);
+    errors += model.errors + model.hazards + controller.errors;
+    if (complete && frames_compared + frames_cut != model.frames_offered_total) begin
+      $display("ERROR: %0d dumps offered, %0d compared and %0d cut by fmt resets", model.frames_offered_total, frames_compared, frames_cut);
+      errors++;
+    end
+    if (!complete || errors > 0 || compared == 0 || !required_checks())
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+endmodule

@@ -1,0 +1,683 @@
+// Runs of the top-level testbench, included in mollymawk_tb
+
+  localparam int SAMPLE_BINS [8] = '{0, 1, 127, 255, 256, 300, 510, 511};
+
+  // Pushes single spectra until the next accepted spectrum is the given one
+  // of its long integration
+  task automatic run_until(int sub, int position);
+    while (!(model.integration_open ? (model.sub_in_integration == sub && model.spectrum_in_sub == position)
+                                    : (sub == 0 && position == 0))) begin
+      queue_spectrum(spectrum_entry());
+      wait_traffic();
+    end
+  endtask
+
+  // Checks that both bounds flagged bins in the last sub-integration
+  task automatic expect_flags();
+    if (model.flags_high == 0 || model.flags_low == 0) begin
+      fail($sformatf("stimulus flagged %0d bins above and %0d below the bounds, and both sides are needed", model.flags_high, model.flags_low));
+      flags_seen = 0;
+    end
+  endtask
+
+  task automatic read_constants(int first, int count);
+    for (int b = first; b < first + count; b++)
+      read_constant(b);
+  endtask
+
+  task automatic read_constant_sample();
+    foreach (SAMPLE_BINS[i])
+      read_constant(SAMPLE_BINS[i]);
+  endtask
+
+  // Sustained spectra at the real periods, with a steady interferer in bins 0
+  // and 511 only across every sub-integration boundary
+  task automatic run_workload();
+    realtime start_time;
+    realtime end_time;
+    longint cycles;
+    scene(STEADY, 0, 1);
+    scene(STEADY, 511, 1);
+    scene(TONE, 40, 4);
+    scene(BURST, 80, 4);
+    scene(LOUD, 300, 8);
+    load_constants(0);
+    configure(16, 2, 6, 16'h1400, 16'h3800);
+    start_block();
+
+    spectra(96, 40);
+    wait_bin(0, 0);
+    start_time = $realtime;
+    wait_traffic();
+    end_time = $realtime;
+    drain_dumps();
+    wait_us(2.0);
+    snapshot();
+
+    frames_expected = 3;
+    if (model.spectra_accepted != 96 || frames_compared != 3)
+      fail($sformatf("%0d spectra accepted and %0d dumps compared, expected 96 and 3", model.spectra_accepted, frames_compared));
+    cycles = (model.last_accepted_cycle - model.first_accepted_cycle + (model.spectra_accepted - 1) / 2) / (model.spectra_accepted - 1);
+    $display("FIGURE cycles_per_spectrum %0d", cycles);
+    $display("FIGURE workload_start_ns %0d", longint'(start_time));
+    $display("FIGURE workload_end_ns %0d", longint'(end_time));
+  endtask
+
+  // Pass-through with random data every cycle, walking ones and fmt resets
+  task automatic run_passthrough();
+    wait_us(20.0);
+    pt_mode = 1;
+    wait_us(129 * fmt_period / 1000.0);
+    pt_mode = 2;
+    wait_us(129 * fmt_period / 1000.0);
+    pt_mode = 0;
+    wait_us(5.0);
+    assert_fmt_reset();
+    repeat (4)
+      edges.fmt();
+    release_fmt_reset();
+    wait_us(5.0);
+
+    // Shortest pulse: released in the slot after it was asserted
+    assert_fmt_reset();
+    release_fmt_reset();
+    wait_us(5.0);
+    pt_mode = 1;
+    assert_fmt_reset();
+    repeat (2)
+      edges.fmt();
+    release_fmt_reset();
+    wait_us(129 * fmt_period / 1000.0);
+    pt_mode = 0;
+    wait_us(5.0);
+  endtask
+
+  // Each reset alone in mid-traffic, with an access in the first cycle after it
+  task automatic run_resets();
+    longint first_slot;
+    scene(BURST, 20, 4);
+    scene(TONE, 200, 4);
+    load_constants(0);
+    configure(16, 1, 5, 16'h1400, 16'h3800);
+    start_block();
+    spectra(39, 40);
+
+    // Ring reset: registers return to reset values, core keeps mu = 5 and the bounds
+    wait_bin(3, 200);
+    assert_ring_reset();
+    repeat (3)
+      edges.ring();
+    release_ring_reset(1, REG_MU);
+    for (int a = REG_M; a <= REG_HIGH + 1; a++)
+      read_check(8'(a));
+
+    // Fmt reset while the first dump is being sent: that frame is lost and the next one whole
+    while (!(frame_started && word_index >= 500))
+      edges.fmt();
+    assert_fmt_reset();
+    repeat (4)
+      edges.fmt();
+    release_fmt_reset();
+
+    // Core reset in mid-spectrum at an arbitrary phase, with a SNAPSHOT held
+    // across it and a bin 0 in the first sampled slot
+    wait_bin(36, 250);
+    assert_core_reset(real'($urandom_range(99)) / 100.0);
+    plan.delete();
+    wait_us(0.5);
+    command(1 << CMD_SNAPSHOT);
+    read_check(REG_BUSY);
+    wait_traffic();
+    edges.core();
+    #(0.5 * core_period);
+    rst_core_n = 1'b1;
+    queue_spectrum(spectrum_entry(int'(core_cycle + 2 - last_sent_cycle)));
+    first_slot = core_cycle + 2;
+    goto_core_slot(first_slot, 0.1);
+    model.release_core(core_cycle);
+    ring.core_released(core_cycle);
+    wait_traffic();
+    if (first_sent_cycle != first_slot)
+      fail("bin 0 was not sent in the first slot after the core reset");
+    wait_done(1 << BUSY_SNAPSHOT);
+    for (int a = REG_STATUS; a <= REG_DUMPS_OFFERED; a++)
+      read_check(8'(a));
+    read_constant_sample();
+
+    // Software commits again after a core reset
+    configure(16, 1, 5, 16'h1400, 16'h3800);
+    start_block();
+    spectra(17, 40);
+    wait_traffic();
+    drain_dumps();
+
+    // A START written while core is in reset starts the block after it
+    stop_block();
+    wait_us(2.0);
+    assert_core_reset(0.3);
+    wait_us(0.2);
+    command(1 << CMD_START);
+    read_check(REG_BUSY);
+    wait_us(0.5);
+    release_core_reset(first_slot);
+    wait_done(1 << BUSY_RUN);
+    spectra(17, 40);
+    wait_traffic();
+    drain_dumps();
+    wait_us(2.0);
+    snapshot();
+    frames_expected = 3;
+  endtask
+
+  // Constant load and readback, with every bit random in a sample of words,
+  // both bits together, requests while running (R5), and every word read back
+  // after a core reset while running
+  task automatic run_constants();
+    logic [63:0] word;
+    int address;
+    longint first_slot;
+    load_constants(0);
+    foreach (SAMPLE_BINS[i])
+      write_constant(SAMPLE_BINS[i], {$urandom, $urandom});
+    for (int k = 0; k < 56; k++)
+      write_constant(int'($urandom_range(BINS - 1)), {$urandom, $urandom});
+    read_constant_sample();
+    for (int k = 0; k < 24; k++)
+      read_constant(int'($urandom_range(BINS - 1)));
+
+    // CONST_WRITE and CONST_READ together: the write wins
+    word = {$urandom, $urandom};
+    set_constant_address(77);
+    for (int i = 0; i < 8; i++)
+      write_if_changed(8'(REG_CONST_DATA + i), word[8 * i +: 8]);
+    command((1 << CMD_CONST_WRITE) | (1 << CMD_CONST_READ));
+    wait_done(1 << BUSY_CONST);
+    for (int i = 0; i < 8; i++)
+      read_check(8'(REG_CONST_DATA + i));
+    write_constant(76, {$urandom, $urandom});
+    read_constant(77);
+
+    // A write requested while running waits for the stop, and its registers hold
+    configure(16, 1, 8, 16'h0000, 16'hFFFF);
+    start_block();
+    address = 5;
+    word = {$urandom, $urandom};
+    set_constant_address(address);
+    for (int i = 0; i < 8; i++)
+      write_if_changed(8'(REG_CONST_DATA + i), word[8 * i +: 8]);
+    command(1 << CMD_CONST_WRITE);
+    wait_us(3.0);
+    for (int k = 0; k < 4; k++) begin
+      read_check(REG_BUSY);
+      wait_us(2.0);
+    end
+    ring_write(REG_CONST_ADDR, 8'd6);
+    ring_write(REG_CONST_DATA, ~word[7:0]);
+    read_check(REG_CONST_ADDR);
+    read_check(REG_CONST_DATA);
+    command(1 << CMD_CONST_WRITE);
+    stop_block();
+    wait_done(1 << BUSY_CONST);
+    read_constant(address);
+    read_constant(6);
+
+    // A read requested while running waits too
+    start_block();
+    set_constant_address(300);
+    command(1 << CMD_CONST_READ);
+    wait_us(3.0);
+    read_check(REG_BUSY);
+    stop_block();
+    wait_done(1 << BUSY_CONST);
+    for (int i = 0; i < 8; i++)
+      read_check(8'(REG_CONST_DATA + i));
+
+    // Core reset at an arbitrary time while running, then every word
+    scene(BURST, 30, 4);
+    start_block();
+    spectra(6, 40);
+    wait_bin(3, int'($urandom_range(BINS - 1)));
+    repeat (int'($urandom_range(7)))
+      edges.core();
+    assert_core_reset(real'($urandom_range(99)) / 100.0);
+    repeat (12)
+      edges.core();
+    release_core_reset(first_slot);
+    wait_traffic();
+    read_constants(0, BINS);
+  endtask
+
+  // Ring node: forwarding, responses, cut frames, unmapped and read-only registers
+  task automatic run_ring();
+    logic [7:0] value;
+    int address;
+    bit addressed;
+    bit write;
+    int length;
+    int node;
+    logic [7:0] fixed [10] = '{REG_ID, REG_BUSY, 8'h03, 8'h0E, 8'h18, REG_STATUS, REG_FRAME_ERRORS, REG_DUMPS_OFFERED, 8'h25, 8'hFF};
+    for (int a = 0; a < 8'h30; a++)
+      read_check(8'(a));
+    read_check(8'h80);
+    read_check(8'hFF);
+
+    // Read-only and unmapped registers ignore writes
+    foreach (fixed[i])
+      ring_write(fixed[i], 8'hA5);
+    for (int a = 0; a < 8'h30; a++)
+      read_check(8'(a));
+
+    // Read-write registers, values within their fields
+    ring_write(REG_M, 8'h3F);
+    ring_write(REG_N, 8'h34);
+    ring_write(REG_N + 1, 8'h12);
+    ring_write(REG_MU, 8'h0C);
+    ring_write(REG_LOW, 8'h78);
+    ring_write(REG_LOW + 1, 8'h56);
+    ring_write(REG_HIGH, 8'hBC);
+    ring_write(REG_HIGH + 1, 8'h9A);
+    ring_write(REG_CONST_ADDR, 8'hFE);
+    ring_write(REG_CONST_ADDR + 1, 8'h01);
+    for (int i = 0; i < 8; i++)
+      ring_write(8'(REG_CONST_DATA + i), 8'(8'h11 * (i + 1)));
+    for (int a = 0; a < 8'h30; a++)
+      read_check(8'(a));
+
+    // Frames for other nodes, and responses, pass unchanged
+    ring_frame(8'h44, REG_M, 8'h21, value);
+    ring_frame(8'h7F, REG_MU, 8'h01, value);
+    ring_frame(8'h04, REG_ID, 8'h00, value);
+    ring_frame(8'hC5, REG_M, 8'h22, value);
+    ring_frame(8'h85, REG_ID, 8'h33, value);
+    read_check(REG_M);
+    read_check(REG_MU);
+
+    // Cut frames write nothing, and the next valid byte is a header
+    ring_push(1, WRITE_HEADER);
+    ring_push(0, 8'h00);
+    ring_push(1, WRITE_HEADER);
+    ring_push(1, REG_M);
+    ring_push(0, 8'h00);
+    ring_push(1, READ_HEADER);
+    ring_push(1, REG_M);
+    ring_push(0, 8'h00);
+    read_check(REG_M);
+    ring_push(1, WRITE_HEADER);
+    ring_push(1, REG_M);
+    read_check(REG_M);
+
+    // Random traffic with gaps, in which node 5 gets reads and register writes but no commands
+    for (int k = 0; k < 300; k++) begin
+      addressed = $urandom_range(2) != 0;
+      write = $urandom_range(1);
+      length = ($urandom_range(9) == 0) ? int'($urandom_range(1, 2)) : 3;
+      address = int'($urandom_range(8'h2F));
+      if (addressed && write && !(address >= REG_N && address <= REG_N + 1 || address >= REG_LOW && address <= REG_HIGH + 1 ||
+                                  address >= REG_CONST_DATA && address <= REG_CONST_DATA + 7 || address == REG_CONST_ADDR))
+        write = 0;
+      node = addressed ? NODE_ID : int'($urandom_range(63));
+      if (!addressed && node == NODE_ID)
+        node = NODE_ID + 1;
+      ring_push(1, {($urandom_range(7) == 0), write, 6'(node)});
+      if (length > 1)
+        ring_push(1, 8'(address));
+      if (length > 2)
+        ring_push(1, 8'($urandom));
+      repeat (int'($urandom_range(2)))
+        ring_push(0, 8'($urandom));
+    end
+    while (controller.queue.size() > 0)
+      edges.ring();
+    for (int a = 0; a < 8'h30; a++)
+      read_check(8'(a));
+  endtask
+
+  // Flagging at both bounds with M = 16 and M = 64
+  task automatic run_flags();
+    noise_rms = 100;
+    scene(BURST, 10, 8);
+    scene(TONE, 100, 8);
+    scene(LOUD, 200, 8);
+    scene(STEADY, 300, 4);
+    load_constants(0);
+    configure(16, 1, 8, 16'h1400, 16'h3800);
+    start_block();
+    spectra(16, 40);
+    wait_traffic();
+    expect_flags();
+    drain_dumps();
+
+    stop_block();
+    burst_period = 64;
+    burst_on = 4;
+    configure(64, 1, 8, 16'h1880, 16'h2D00);
+    start_block();
+    spectra(64, 40);
+    wait_traffic();
+    expect_flags();
+    drain_dumps();
+    wait_us(2.0);
+    snapshot();
+    frames_expected = 2;
+  endtask
+
+  // Random back-pressure, then a dump overrun
+  task automatic run_backpressure();
+    scene(BURST, 50, 4);
+    load_constants(0);
+    configure(16, 1, 8, 16'h1400, 16'h3800);
+    start_block();
+    tready_percent = 50;
+    spectra(48, 40);
+    wait_traffic();
+
+    // Hold the fourth frame after 100 words until the fifth dump has been dropped
+    while (model.buffer_busy)
+      wait_us(1.0);
+    tready_percent = 70;
+    tready_stop_word = 100;
+    spectra(48);
+    wait_bin(82, 0);
+    tready_stop_word = -1;
+    wait_traffic();
+    drain_dumps();
+    wait_us(2.0);
+    snapshot();
+    frames_expected = 5;
+  endtask
+
+  // Dump buffer ownership: fmt held in reset across a dump and released at
+  // several points of the next write (R9), and a core reset while the
+  // formatter is part way through a frame
+  task automatic run_ownership();
+    int release_bin [3] = '{10, 256, 500};
+    longint first_slot;
+    scene(TONE, 60, 4);
+    load_constants(0);
+    configure(16, 1, 8, 16'h1400, 16'h3800);
+    start_block();
+    spectra(112, 40);
+    for (int i = 0; i < 3; i++) begin
+      wait_bin(16 * (1 + 2 * i) + 8, 0);
+      if (model.buffer_busy)
+        fail("dump buffer still busy before the fmt reset");
+      assert_fmt_reset();
+      wait_bin(16 * (2 + 2 * i) + 15, release_bin[i]);
+      release_fmt_reset();
+    end
+    wait_traffic();
+    drain_dumps();
+    wait_us(2.0);
+    snapshot();
+
+    // Core reset while the formatter holds the frame after 400 words
+    tready_stop_word = 400;
+    spectra(20);
+    while (!(frame_started && word_index == 400))
+      edges.fmt();
+    wait_us(1.0);
+    wait_bin(sent_spectrum + 1, 100);
+    assert_core_reset(0.7);
+    repeat (20)
+      edges.core();
+    release_core_reset(first_slot);
+    wait_traffic();
+    wait_us(2.0);
+    snapshot();
+    configure(16, 1, 8, 16'h1400, 16'h3800);
+    start_block();
+    spectra(19, 40);
+    wait_traffic();
+    wait_us(2.0);
+    snapshot();
+    tready_stop_word = -1;
+    spectra(16);
+    wait_traffic();
+    drain_dumps();
+    frames_expected = 6;
+  endtask
+
+  // Framing errors
+  task automatic run_framing();
+    int cut_after [3] = '{1, 3, 255};
+    configure(16, 1, 8, 16'h0000, 16'hFFFF);
+    load_constants(0);
+    start_block();
+
+    // chan_first high on the first 40 bins
+    queue_spectrum(spectrum_entry(40, BINS, 40));
+    spectra(2);
+    wait_traffic();
+    wait_us(2.0);
+    snapshot();
+
+    // Spectra cut after 1, 3 and 255 bins
+    foreach (cut_after[i]) begin
+      queue_spectrum(spectrum_entry(2, cut_after[i]));
+      spectra(3);
+    end
+    wait_traffic();
+    wait_us(2.0);
+    snapshot();
+
+    // A 513th bin at the end of a sub-integration
+    run_until(0, 15);
+    queue_spectrum(spectrum_entry(2, BINS + 1));
+    queue_spectrum(spectrum_entry(30));
+    spectra(1);
+
+    // Two bins one cycle apart, in a spectrum and at bin 0
+    queue_spectrum(spectrum_entry(2, BINS, 1, 100));
+    spectra(1);
+    queue_spectrum(spectrum_entry(1));
+    spectra(2);
+
+    // chan_first D - 1 and D cycles after the last bin of an incomplete spectrum,
+    // behind the bin 0 that cut it
+    queue_spectrum(spectrum_entry(2, 100));
+    queue_spectrum(spectrum_entry(2, 1));
+    queue_spectrum(spectrum_entry(RESTART_GAP - 3));
+    spectra(1);
+    queue_spectrum(spectrum_entry(2, 100));
+    queue_spectrum(spectrum_entry(2, 1));
+    queue_spectrum(spectrum_entry(RESTART_GAP - 2));
+    spectra(1);
+    wait_traffic();
+    run_until(0, 0);
+    wait_us(2.0);
+    snapshot();
+    drain_dumps();
+
+    // Cut in the last spectrum of each sub-integration with N = 2: the long
+    // integration is abandoned each time and the next dump is whole
+    stop_block();
+    configure(16, 2, 8, 16'h1400, 16'h3800);
+    start_block();
+    run_until(0, 15);
+    queue_spectrum(spectrum_entry(2, 300));
+    spectra(1);
+    wait_traffic();
+    run_until(1, 15);
+    queue_spectrum(spectrum_entry(2, 300));
+    spectra(1);
+    wait_traffic();
+    run_until(0, 0);
+    wait_us(2.0);
+    snapshot();
+    drain_dumps();
+
+    // A 256-bin first spectrum at M = 64
+    stop_block();
+    configure(64, 1, 8, 16'h1880, 16'h2D00);
+    start_block();
+    queue_spectrum(spectrum_entry(40, 256));
+    spectra(66);
+    wait_traffic();
+    drain_dumps();
+    wait_us(2.0);
+    snapshot();
+    frames_expected = 3;
+  endtask
+
+  // Stop and start in mid-spectrum
+  task automatic run_stopstart();
+    scene(STEADY, 150, 2);
+    load_constants(0);
+    configure(16, 1, 8, 16'h1400, 16'h3800);
+    start_block();
+
+    // Stop at bin 300 with the channelizer held there
+    spectra(5, 40);
+    queue_spectrum(spectrum_entry(2, BINS, 1, -1, 300));
+    spectra(3);
+    while (!traffic_paused)
+      edges.core();
+    stop_block();
+    wait_us(2.0);
+    snapshot();
+    resume_traffic();
+    wait_traffic();
+    read_constant_sample();
+
+    // First-pass weights after the start
+    start_block();
+    spectra(17, 40);
+    wait_traffic();
+    drain_dumps();
+
+    // Stop and start with the channelizer running
+    spectra(40, 40);
+    wait_bin(sent_spectrum + 2, 300);
+    stop_block();
+    wait_bin(sent_spectrum + 2, 100);
+    start_block();
+    wait_bin(sent_spectrum + 3, 200);
+    start_block();
+    wait_traffic();
+    drain_dumps();
+
+    // Stop right after the last bin of a long integration: its dump is still offered
+    spectra(40, 40);
+    while (!(model.integration_open && model.tag_last_of_integration && model.framer == mollymawk_model::IN_SPECTRUM))
+      edges.core();
+    wait_bin(sent_spectrum, BINS - 1);
+    stop_block();
+    plan.delete();
+    wait_traffic();
+    drain_dumps();
+    wait_us(2.0);
+    snapshot();
+    frames_expected = 3;
+  endtask
+
+  // Commits while running take effect at the next long integration (R8),
+  // ring resets after commits (R4), and a pending commit with no input
+  task automatic run_commit();
+    scene(BURST, 64, 8);
+    scene(TONE, 400, 8);
+    load_constants(0);
+    configure(64, 1, 7, 16'h1880, 16'h2D00);
+    start_block();
+    spectra(96, 40);
+
+    // M from 64 to 16 at spectrum 20: pending, its registers hold
+    wait_bin(20, 200);
+    configure(16, 1, 7, 16'h1400, 16'h3800, 0);
+    wait_us(3.0);
+    read_check(REG_BUSY);
+    snapshot();
+    ring_write(REG_M, 8'h20);
+    read_check(REG_M);
+    command(1 << CMD_COMMIT);
+    wait_done(1 << BUSY_COMMIT, 700.0);
+
+    // New bounds in the middle of the last spectrum of a long integration
+    wait_bin(79, 256);
+    configure(16, 1, 7, 16'h1000, 16'h3000, 0);
+    wait_done(1 << BUSY_COMMIT, 300.0);
+    wait_traffic();
+    drain_dumps();
+
+    // New M and N in the middle of a long integration
+    stop_block();
+    configure(16, 2, 6, 16'h1400, 16'h3800);
+    start_block();
+    spectra(53, 40);
+    wait_bin(sent_spectrum + 20, 100);
+    configure(20, 1, 6, 16'h1400, 16'h3800, 0);
+    wait_done(1 << BUSY_COMMIT, 400.0);
+    wait_traffic();
+    drain_dumps();
+
+    // One commit, then two, each followed by a ring reset in mid-spectrum
+    for (int commits = 1; commits <= 2; commits++) begin
+      stop_block();
+      for (int k = 0; k < commits; k++)
+        configure(16, 1, 5 - k, 16'h1300 + k, 16'h3900 - k);
+      start_block();
+      spectra(17, 40);
+      wait_bin(sent_spectrum + 5, 250);
+      assert_ring_reset();
+      repeat (2)
+        edges.ring();
+      release_ring_reset(1, REG_MU);
+      wait_traffic();
+      drain_dumps();
+    end
+
+    // A commit that core has seen, then a ring reset: core still carries it out
+    spectra(33, 40);
+    wait_bin(sent_spectrum + 5, 100);
+    configure(16, 1, 3, 16'h1500, 16'h3600, 0);
+    wait_us(3.0);
+    assert_ring_reset();
+    release_ring_reset();
+    wait_traffic();
+    drain_dumps();
+    stop_block();
+    read_constant_sample();
+
+    // A pending commit with no input doesn't hold up STOP, and constants load after it
+    start_block();
+    configure(16, 1, 8, 16'h1400, 16'h3800, 0);
+    wait_us(3.0);
+    stop_block();
+    wait_done(1 << BUSY_COMMIT);
+    write_constant(9, {$urandom, $urandom});
+    read_constant(9);
+    wait_us(2.0);
+    snapshot();
+    frames_expected = 8;
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "workload": run_workload();
+      "passthrough": run_passthrough();
+      "resets": run_resets();
+      "constants": run_constants();
+      "ring": run_ring();
+      "flags": run_flags();
+      "backpressure": run_backpressure();
+      "ownership": run_ownership();
+      "framing": run_framing();
+      "stopstart": run_stopstart();
+      "commit": run_commit();
+      default: fail($sformatf("no run named %s", test));
+    endcase
+  endtask
+
+  // Each run must have compared what it is about
+  function automatic bit required_checks();
+    bit good;
+    good = frames_compared >= frames_expected && flags_seen;
+    case (test)
+      "passthrough": good &= passthrough_compared > 2000 && low_compared > 0;
+      "resets": good &= low_compared > 0 && ring_compared > 0;
+      "constants", "ring": good &= controller.reads > 100;
+      default: good &= words_compared > 0;
+    endcase
+    if (!good)
+      $display("ERROR: run %s compared too little (%0d frames of %0d expected)", test, frames_compared, frames_expected);
+    return good;
+  endfunction
