@@ -274,7 +274,7 @@ module ring_node #(
     end else if (const_read_done) begin
       const_data_cdc_q <= const_rdata;
     end else if (const_data_write) begin
-      const_data_cdc_q[address_q[2:0]*8 +: 8] <= in_data_q;
+      const_data_cdc_q[{address_q[2:0], 3'b000} +: 8] <= in_data_q;
     end
   end
 
@@ -309,7 +309,7 @@ module ring_node #(
   always_comb begin
     read_value = 8'h00;
     if (address_q[7:3] == ADDR_CONST_DATA) begin
-      read_value = const_data_cdc_q[address_q[2:0]*8 +: 8];
+      read_value = const_data_cdc_q[{address_q[2:0], 3'b000} +: 8];
     end else begin
       case (address_q)
         ADDR_ID: read_value = BLOCK_ID;
