@@ -16,6 +16,12 @@ SIGNOFF_CHECKS ?= lock,design,bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) --out build/signoff/bench -j 8
 
+# The reference model against worked vectors, and its flag rate on noise against the bounds' design rate
+.PHONY: model-check
+model-check:
+	$(call model_sim,model_vectors_tb,tb/mollymawk_model.sv tests/model_vectors_tb.sv)
+	$(call model_sim,model_noise_tb,tb/mollymawk_model.sv tests/model_noise_tb.sv)
+
 # Constraints and taps on the placed design
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/early -j 8
