@@ -3,3 +3,6 @@
 # Netlist simulation in four states from X, with the kit's cell and SRAM models and no timing:
 # $(call netlist_sim,TOP,FILES,PLUSARGS)
 netlist_sim = poppy sim -nospecify -DFUNCTIONAL --top $(1) $(2) $(3)
+
+# Model-only simulation, four states: $(call model_sim,TOP,FILES)
+model_sim = poppy sim --top $(1) $(2)
