@@ -274,7 +274,11 @@ module ring_node #(
     end else if (const_read_done) begin
       const_data_cdc_q <= const_rdata;
     end else if (const_data_write) begin
-      const_data_cdc_q[{address_q[2:0], 3'b000} +: 8] <= in_data_q;
+      for (int index = 0; index < 8; index++) begin
+        if (address_q[2:0] == 3'(index)) begin
+          const_data_cdc_q[index*8 +: 8] <= in_data_q;
+        end
+      end
     end
   end
 
@@ -309,7 +313,11 @@ module ring_node #(
   always_comb begin
     read_value = 8'h00;
     if (address_q[7:3] == ADDR_CONST_DATA) begin
-      read_value = const_data_cdc_q[{address_q[2:0], 3'b000} +: 8];
+      for (int index = 0; index < 8; index++) begin
+        if (address_q[2:0] == 3'(index)) begin
+          read_value = const_data_cdc_q[index*8 +: 8];
+        end
+      end
     end else begin
       case (address_q)
         ADDR_ID: read_value = BLOCK_ID;
