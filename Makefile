@@ -29,3 +29,9 @@ early: $(RESULTS)/3_place.odb
 # What CI runs on every landing
 ci:
 	scripts/ci_steps.sh
+
+# Whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own checks
+.PHONY: signoff
+signoff: $(FINAL)/$(BLOCK).gds signoff/power_sources.toml
+	signoff run $(SIGNOFF_CONFIG) -j 8; verdict=$$?; $(MAKE) layout_checks; checks=$$?; \
+	  test $$verdict -eq 0 -a $$checks -eq 0

@@ -40,8 +40,10 @@ Pins and supplies
      - vertical
 
 The supplies ``VDD`` and ``VSS`` are vertical TopMetal1 stripes over the whole
-block. The chip connects them from its TopMetal2 straps, which must cross
-every stripe. The block's own static drop is held to 3% of the supply. Since
+block, one pair every 60 um. The chip connects them from horizontal TopMetal2
+straps, which must cross every stripe. Our drop figure assumes a strap of each
+net every 200 um, VDD from 50 um and VSS from 150 um above the block's lower
+edge. Sparser straps raise the drop. The block's own static drop is held to 3% of the supply. Since
 the drops of the chip's grid and the block's add, the chip's budget down to
 our TopMetal1 comes on top of that figure. Signals stay on Metal1 to Metal5,
 so TopMetal2 is free over the block.

@@ -251,20 +251,36 @@ Pins on the west and east edges are on horizontal layers, and those on the
 north and south edges on vertical ones. The pass-through keeps its bit order
 on both edges, with bit 0 southmost.
 
-The power grid has Metal1 rails, horizontal Metal5 stripes that also cross the
-macros' Metal4 supply pins, and vertical TopMetal1 stripes that are the
-block's supply pins. TopMetal2 belongs to the chip. The chip feeds the grid
-where its TopMetal2 straps cross our TopMetal1, and the static drop must stay
-within 3% on each rail.
+The power grid has Metal1 rails, horizontal Metal5 stripes over the macros
+that cross their Metal4 supply pins, and vertical TopMetal1 stripes (4 um wide,
+one pair every 60 um) that are the block's supply pins. The Metal1 rails join
+the TopMetal1 stripes directly. Metal5 stripes over the logic band would run
+along the rails, and the grid generator takes the gaps between them for
+channels that it cannot repair, so Metal5 carries power over the macros only.
+TopMetal2 belongs to the chip. The chip feeds the grid where its TopMetal2
+straps cross our TopMetal1, and the static drop must stay within 3% on each
+rail. The drop analysis assumes horizontal chip straps every 200 um on each
+net (``signoff/power_sources.toml``, written from the routed grid by
+``scripts/power_sources.tcl``).
+
+The three pass-through stages are held in placement regions 50 um wide at
+the west edge, in the middle and at the east edge of the band. Without them
+the placer put all three stages near the east pins.
 
 Clock trees and scan
 --------------------
 
 ``clk_core`` enters at the north pin gap and is built as a balanced tree over
-the band and the ten core SRAM clock pins on its two edges. ``clk_fmt``
-enters east and needs a trunk along the band to the first pass-through stage
-at the west edge. ``clk_ring`` stays local to the ring logic near the south
-pins. The targets for each domain, over every sink, SRAM clock pins included,
+the band and the ten core SRAM clock pins on its two edges, with its skew
+bounded to 0.5 ns so that the builder cannot pull the SRAM clock pins far
+ahead of the registers. ``clk_fmt`` enters east and needs to reach the first
+pass-through stage at the west edge. It is built as an H-shaped trunk of
+strong buffers about 600 um apart, from the pin to the middle of the band and
+out in two equal arms to the three stage regions, with pad buffers that match
+the deeper dump-reader tap. A chain from east to west would leave its taps
+unbalanced. ``clk_ring`` stays local to the ring logic, which is placed beside
+the sequencer that it talks to rather than by the south pins (a fence by the
+pins cost 19% of wire length). The targets for each domain, over every sink, SRAM clock pins included,
 are a skew within 0.6 ns and an insertion delay within 2.7 ns, with the port
 registers within 0.5 ns of their domain's mean arrival.
 

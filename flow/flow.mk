@@ -104,3 +104,7 @@ $(FINAL)/$(BLOCK).gds: $(RESULTS)/5_route.odb
 	cp $(RESULTS)/6_final.odb $(FINAL)/$(BLOCK).odb
 	cp $(RESULTS)/6_final.def $(FINAL)/$(BLOCK).def
 $(FINAL)/$(BLOCK).odb $(FINAL)/$(BLOCK).def: $(FINAL)/$(BLOCK).gds ;
+
+# Feed points of the sign-off's drop analysis, from the routed grid
+signoff/power_sources.toml: $(FINAL)/$(BLOCK).odb scripts/power_sources.tcl
+	LAYOUT_DB=$< SOURCES=$@ $(call pnr_script,scripts/power_sources.tcl)

@@ -1,12 +1,19 @@
 # Mollymawk-2SB back end: sign-off of the implementation
 
-include = "signoff/mollymawk.limits.toml"
+include = ["signoff/mollymawk.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/mollymawk/synth/mollymawk.v"
 def = "build/mollymawk/final/mollymawk.def"
 gds = "build/mollymawk/final/mollymawk.gds"
+
+# Power of the sustained workload, after the constants are loaded, fed where
+# the chip's TopMetal2 straps cross our TopMetal1 (power_sources.toml)
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # Modes
 [[mode]]
