@@ -9,9 +9,9 @@ include flow/flow.mk
 # Checks of the layout beyond sign-off
 include flow/checks.mk
 
-# Sign-off checks of the sources: lock, design description and testbench
+# Sign-off checks of the sources: lock, design description, testbench and mutants
 SIGNOFF_CONFIG = signoff/mollymawk.toml
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
 .PHONY: bench early ci
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) --out build/signoff/bench -j 8
