@@ -70,12 +70,13 @@ First review
      - high
      - The reset synchronizers are not scanned, and the tester holds the
        reset pins inactive in shift.
-     - the scan shift simulation of the stitched netlist (not yet run)
+     - ``make scan_shift``, the shift simulation through all 12 chains of
+       the routed netlist
    * - R7
      - The ring's 45 ns budget cannot be met in shift at 40 ns.
      - high
      - In shift the ring ports take the south tester budget of 2 and 18 ns.
-     - sign-off timing in ``shift`` (placed design: ``signoff --early``)
+     - sign-off timing in ``shift`` at three corners on the routed design
    * - R8
      - A commit took effect in the middle of a sub-integration, so M changed
        inside a sum and every bin was flagged.
@@ -89,7 +90,8 @@ First review
      - medium
      - The buffer is busy from the request until the frame has been sent,
        and a dump that falls due meanwhile is dropped and counted.
-     - ``test=backpressure``
+     - ``test=ownership`` (fmt reset held across a dump and released at
+       three points of the next write), ``test=backpressure``
    * - R10
      - The cells limit of 58,000 allows three times the planned logic.
      - medium
@@ -141,7 +143,8 @@ Second review
      - fmt holds its acknowledge from the start of reading until the last
        word is accepted, and core treats the buffer as busy while its request
        or the synchronized acknowledge is high, also after its own reset.
-     - ``test=resets``
+     - ``test=ownership`` (core reset after 400 words with ``m_axis_tready``
+       held low)
    * - S5
      - A pending commit with no input spectra blocked STOP for ever, and with
        it every constant load.
@@ -155,5 +158,6 @@ Second review
      - medium
      - The core reset asserts through its synchronizer, so every register
        that drives an SRAM pin changes only just after a clock edge.
-     - ``test=resets`` (all constants read back after a core reset in
-       mid-traffic); the memory disturbance itself is not modelled
+     - ``test=constants`` (all 512 words read back after a core reset at a
+       random time while running); the memory disturbance itself is not
+       modelled, so only the synchronous assertion is shown, by design
