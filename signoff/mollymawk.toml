@@ -86,7 +86,7 @@ reason = "status snapshot request, a four-phase level held on clk_ring"
 # Crossings from clk_core to clk_ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sequencer.cfg_ack*", "u_sequencer.const_ack*", "u_sequencer.run_ack*", "u_sequencer.snap_ack*"]
+from = ["u_sequencer.u_cfg_request.ack_q", "u_sequencer.u_const_request.ack_q", "u_sequencer.u_run_request.ack_q", "u_sequencer.u_snap_request.ack_q"]
 reason = "acknowledges of the four ring requests, four-phase levels held on clk_core"
 
 [[crossing]]
@@ -103,7 +103,7 @@ reason = "dump offer, a four-phase level held on clk_core; the words pass throug
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dump_reader.dump_ack*"]
+from = ["u_dump_reader.ack_q"]
 reason = "dump acknowledge, a four-phase level held on clk_fmt"
 
 # Resets
