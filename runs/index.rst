@@ -73,3 +73,12 @@ overflow until a run reaches global routing. Area is standard-cell area.
      - not run
      - not recorded
      - 28,926 synthesized, 33,060 placed
+   * - `r04 <r04_first_full_signoff.rst>`_ first whole sign-off, commit ba3e33d
+     - GDS, sign-off
+     - +1.261 (func, slow)
+     - 0.00
+     - +0.065 (fast, both modes)
+     - 0 (global route)
+     - 0
+     - 524,402 (routed)
+     - 29,857 synthesized, 36,659 placed and routed
