@@ -2,10 +2,12 @@ Runs of Mollymawk-2SB
 =====================
 
 One row per run that decided something. Slack is setup at ``slow_1p08V_125C``
-with the functional constraints (5% derates, uncertainty), ideal clocks and
-placement parasitics, for ``clk_core`` unless stated. Hold is not judged
-before the clock trees exist. Overflow is the global placer's density
-overflow until a run reaches global routing. Area is standard-cell area.
+with the functional constraints (5% derates, uncertainty), for ``clk_core``
+unless stated: with ideal clocks and placement parasitics up to r03, and from
+r04 on as the sign-off command measures it on the routed, extracted design
+with propagated clocks. Hold is not judged before the clock trees exist.
+Overflow is the global placer's density overflow until a run reaches global
+routing. Area is standard-cell area.
 
 .. list-table::
    :header-rows: 1
