@@ -67,7 +67,7 @@ runs/mollymawk_place.png: $(RESULTS)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/3_place.def PICTURE=$@ openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 .PHONY: picture
-picture: runs/mollymawk_place.png
+picture: runs/mollymawk_place.png runs/mollymawk_final.png
 
 # Layout after placement: clock trees, routing and the final views. Each target starts from the
 # saved result of the stage before it.
@@ -108,3 +108,8 @@ $(FINAL)/$(BLOCK).odb $(FINAL)/$(BLOCK).def: $(FINAL)/$(BLOCK).gds ;
 # Feed points of the sign-off's drop analysis, from the routed grid
 signoff/power_sources.toml: $(FINAL)/$(BLOCK).odb scripts/power_sources.tcl
 	LAYOUT_DB=$< SOURCES=$@ $(call pnr_script,scripts/power_sources.tcl)
+
+# Picture of the routed layout
+runs/mollymawk_final.png: $(FINAL)/$(BLOCK).gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL)/$(BLOCK).def PICTURE=$@ openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture_final.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture_final.log; exit 1; }
