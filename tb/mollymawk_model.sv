@@ -440,6 +440,10 @@ package mollymawk_model_pkg;
       if (!running && drain_cycle > cycle - HAZARD_CYCLES && drain_cycle < cycle + HAZARD_CYCLES)
         hazard(cycle, "SNAPSHOT while the pipeline drains");
       last_snapshot_cycle = cycle;
+      status_values(cycle, values, unsure);
+    endfunction
+
+    function void status_values(longint cycle, output logic [7:0] values [5], output logic [7:0] unsure [5]);
       values[0] = {4'd0, commit_waiting, buffer_busy, idle(cycle), running};
       values[1] = 8'(frame_errors);
       values[2] = 8'(dumps_dropped);
@@ -672,6 +676,12 @@ package mollymawk_model_pkg;
     logic [7:0] snapshot_unsure [5];
     logic [7:0] readable_unsure [256];
 
+    // SNAPSHOT written together with START or STOP: the order is free, so the
+    // copy may come from either side of the run change, but never from both
+    bit snapshot_paired;
+    logic [7:0] snapshot_after [5];
+    logic [7:0] snapshot_after_unsure [5];
+
     // Commands wait here while core is in reset
     bit held [4];
     bit held_run_level;
@@ -710,6 +720,7 @@ package mollymawk_model_pkg;
         held[i] = 0;
         busy_cycle[i] = NEVER;
       end
+      snapshot_paired = 0;
       position = 0;
     endfunction
 
@@ -785,12 +796,34 @@ package mollymawk_model_pkg;
     endfunction
 
     function void command(logic [7:0] bits, longint cycle);
-      if ((bits[CMD_START] || bits[CMD_STOP]) && !busy[BUSY_RUN]) begin
+      bit run_request;
+      bit paired;
+      run_request = (bits[CMD_START] || bits[CMD_STOP]) && !busy[BUSY_RUN];
+      paired = run_request && bits[CMD_SNAPSHOT] && !busy[BUSY_SNAPSHOT] && !core.in_reset;
+
+      // Paired with a run change, the copy is taken on both sides of it here
+      if (paired) begin
+        longint previous_snapshot;
+        previous_snapshot = core.last_snapshot_cycle;
+        core.snapshot(cycle, snapshot_values, snapshot_unsure);
+        core.last_snapshot_cycle = previous_snapshot;
+      end
+
+      if (run_request) begin
         busy[BUSY_RUN] = 1;
         busy_cycle[BUSY_RUN] = cycle;
         held_run_level = !bits[CMD_STOP];
         send_request(BUSY_RUN, cycle);
       end
+
+      if (paired) begin
+        core.status_values(cycle, snapshot_after, snapshot_after_unsure);
+        core.last_snapshot_cycle = cycle;
+        snapshot_paired = 1;
+        busy[BUSY_SNAPSHOT] = 1;
+        busy_cycle[BUSY_SNAPSHOT] = cycle;
+      end
+
       if (bits[CMD_COMMIT] && !busy[BUSY_COMMIT]) begin
         busy[BUSY_COMMIT] = 1;
         busy_cycle[BUSY_COMMIT] = cycle;
@@ -805,7 +838,8 @@ package mollymawk_model_pkg;
         held_const_data = const_data();
         send_request(BUSY_CONST, cycle);
       end
-      if (bits[CMD_SNAPSHOT] && !busy[BUSY_SNAPSHOT]) begin
+      if (bits[CMD_SNAPSHOT] && !busy[BUSY_SNAPSHOT] && !paired) begin
+        snapshot_paired = 0;
         busy[BUSY_SNAPSHOT] = 1;
         busy_cycle[BUSY_SNAPSHOT] = cycle;
         send_request(BUSY_SNAPSHOT, cycle);
@@ -875,9 +909,27 @@ package mollymawk_model_pkg;
           for (int i = 0; i < 5; i++) begin
             registers[REG_STATUS + i] = snapshot_values[i];
             readable_unsure[REG_STATUS + i] = snapshot_unsure[i];
+            if (snapshot_paired)
+              readable_unsure[REG_STATUS + i] |= snapshot_after_unsure[i] | (snapshot_values[i] ^ snapshot_after[i]);
           end
         end
       endcase
+    endfunction
+
+    // Whether five registers read from STATUS on all come from one side of
+    // the run change of a paired SNAPSHOT
+    function bit snapshot_whole(logic [7:0] seen [5]);
+      bit earlier;
+      bit later;
+      earlier = 1;
+      later = 1;
+      for (int i = 0; i < 5; i++) begin
+        if (((seen[i] ^ snapshot_values[i]) & ~snapshot_unsure[i]) != 8'h00)
+          earlier = 0;
+        if (((seen[i] ^ snapshot_after[i]) & ~snapshot_after_unsure[i]) != 8'h00)
+          later = 0;
+      end
+      return earlier || later;
     endfunction
 
     // One byte sampled by the node; returns what leaves one cycle later

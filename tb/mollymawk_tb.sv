@@ -187,6 +187,7 @@ module mollymawk_tb;
     int first_bins;
     int fast_at;
     int pause_after;
+    int spread;    // up to this many more cycles between bins
   } spectrum_plan_t;
 
   // Kinds of bin content
@@ -195,6 +196,7 @@ module mollymawk_tb;
   localparam byte unsigned BURST = 2;
   localparam byte unsigned TONE = 3;
   localparam byte unsigned LOUD = 4;
+  localparam byte unsigned FIXED = 5;
 
   spectrum_plan_t plan [$];
   byte unsigned bin_kind [BINS];
@@ -207,6 +209,12 @@ module mollymawk_tb;
   int loud_rms = 512;
   int cosine [64];
   int sine [64];
+
+  // Inputs of FIXED bins without noise, {I, Q, R} for each spectrum from
+  // fixed_from on, the last entry held
+  typedef int bin_inputs_t [6];
+  bin_inputs_t fixed_inputs [int][$];
+  longint fixed_from = 0;
 
   longint spectra_sent = 0;
   longint sent_spectrum = -1;
@@ -261,6 +269,11 @@ module mollymawk_tb;
         for (int k = 0; k < 6; k++)
           v[k] = gaussian(loud_rms);
       end
+      FIXED: begin
+        int step;
+        step = int'(clamp(spectrum - fixed_from, 0, fixed_inputs[b].size() - 1));
+        v = fixed_inputs[b][step];
+      end
       default: ;
     endcase
     for (int k = 0; k < 6; k++)
@@ -306,8 +319,12 @@ module mollymawk_tb;
       for (int b = 0; b < s.length; b++) begin
         if (b == 0)
           target = last_sent_cycle + s.gap;
+        else if (b == s.fast_at)
+          target = last_sent_cycle + 1;
+        else if (s.spread > 0)
+          target = last_sent_cycle + 2 + int'($urandom_range(s.spread));
         else
-          target = last_sent_cycle + ((b == s.fast_at) ? 1 : 2);
+          target = last_sent_cycle + 2;
         do begin
           edges.core();
           #(0.2 * core_period);
@@ -341,13 +358,15 @@ module mollymawk_tb;
     ->plan_queued;
   endfunction
 
-  function automatic spectrum_plan_t spectrum_entry(int gap = 2, int length = BINS, int first_bins = 1, int fast_at = -1, int pause_after = -1);
+  function automatic spectrum_plan_t spectrum_entry(int gap = 2, int length = BINS, int first_bins = 1, int fast_at = -1, int pause_after = -1,
+                                                    int spread = 0);
     spectrum_plan_t s;
     s.gap = gap;
     s.length = length;
     s.first_bins = first_bins;
     s.fast_at = fast_at;
     s.pause_after = pause_after;
+    s.spread = spread;
     return s;
   endfunction
 
@@ -375,6 +394,13 @@ module mollymawk_tb;
   function automatic void scene(byte unsigned kind, int first, int count);
     for (int b = first; b < first + count; b++)
       bin_kind[b] = kind;
+  endfunction
+
+  function automatic void fixed_bin(int b, int i_re, int i_im, int q_re, int q_im, int r_re = 0, int r_im = 0);
+    bin_inputs_t v;
+    v = '{i_re, i_im, q_re, q_im, r_re, r_im};
+    bin_kind[b] = FIXED;
+    fixed_inputs[b].push_back(v);
   endfunction
 
   // Controller ring
@@ -550,6 +576,13 @@ module mollymawk_tb;
     endtask
 
     task configure(int m, int n, int mu, int low, int high, bit wait_commit);
+      set_registers(m, n, mu, low, high);
+      command(1 << CMD_COMMIT);
+      if (wait_commit)
+        wait_done(1 << BUSY_COMMIT);
+    endtask
+
+    task set_registers(int m, int n, int mu, int low, int high);
       write_if_changed(REG_M, 8'(m));
       write_if_changed(REG_N, 8'(n));
       write_if_changed(REG_N + 1, 8'(n >> 8));
@@ -558,9 +591,6 @@ module mollymawk_tb;
       write_if_changed(REG_LOW + 1, 8'(low >> 8));
       write_if_changed(REG_HIGH, 8'(high));
       write_if_changed(REG_HIGH + 1, 8'(high >> 8));
-      command(1 << CMD_COMMIT);
-      if (wait_commit)
-        wait_done(1 << BUSY_COMMIT);
     endtask
 
     task snapshot();
@@ -652,6 +682,10 @@ module mollymawk_tb;
 
   task automatic configure(int m, int n, int mu, int low, int high, bit wait_commit = 1);
     controller.configure(m, n, mu, low, high, wait_commit);
+  endtask
+
+  task automatic set_registers(int m, int n, int mu, int low, int high);
+    controller.set_registers(m, n, mu, low, high);
   endtask
 
   task automatic snapshot();
@@ -791,6 +825,10 @@ module mollymawk_tb;
   task automatic assert_ring_reset();
     edges.ring();
     #(0.5 * ring_period);
+    ring_reset_now();
+  endtask
+
+  task automatic ring_reset_now();
     rst_ring_n = 1'b0;
     ring_in_reset = 1;
     ring_first_slot = FAR;

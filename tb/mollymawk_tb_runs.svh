@@ -30,6 +30,57 @@
       read_constant(SAMPLE_BINS[i]);
   endtask
 
+  // Checks that the model holds a FIXED bin exactly on both bounds, with
+  // power, so that only the strict comparisons keep it unflagged
+  task automatic expect_on_bounds(int b);
+    wide_t left;
+    wide_t square;
+    for (int a = 2 * b; a < 2 * b + 2; a++) begin
+      left = wide_t'(model.active.m) * sum_value(model.square_sum[a]) * 4096;
+      square = sum_value(model.power_sum[a]) * sum_value(model.power_sum[a]);
+      if (square == 0 || left != wide_t'(model.active.high) * square || left != wide_t'(model.active.low) * square) begin
+        fail($sformatf("stimulus left sideband-bin %0d off the bounds", a));
+        flags_seen = 0;
+      end
+    end
+  endtask
+
+  // SNAPSHOT written with a run command must copy status and counters from
+  // one moment, before or after the run change
+  task automatic snapshot_with_run(int run_bits);
+    logic [7:0] seen [5];
+    int changed;
+    command(run_bits | (1 << CMD_SNAPSHOT));
+    wait_done((1 << BUSY_RUN) | (1 << BUSY_SNAPSHOT));
+    changed = 0;
+    for (int i = 0; i < 5; i++) begin
+      controller.read(8'(REG_STATUS + i), seen[i]);
+      if (ring.snapshot_after[i] != ring.snapshot_values[i])
+        changed++;
+    end
+    if (!ring.snapshot_paired || changed < 2)
+      fail($sformatf("stimulus changed %0d snapshot registers across the run change, and two are needed", changed));
+    else if (!ring.snapshot_whole(seen))
+      fail($sformatf("snapshot %p is neither the status before the run change nor the one after it", seen));
+  endtask
+
+  // A COMMIT frame, then a ring reset the given number of ring periods
+  // after the edge that samples its data byte
+  task automatic commit_then_ring_reset(real delay);
+    int tag;
+    tag = controller.tags++;
+    ring_push(1, WRITE_HEADER);
+    ring_push(1, REG_COMMAND);
+    ring_push(1, 8'(1 << CMD_COMMIT), tag);
+    while (controller.last_tag != tag)
+      edges.ring();
+    #(delay * ring_period);
+    ring_reset_now();
+    repeat (2)
+      edges.ring();
+    release_ring_reset(1, REG_M);
+  endtask
+
   // Sustained spectra at the real periods, with a steady interferer in bins 0
   // and 511 only across every sub-integration boundary
   task automatic run_workload();
@@ -332,7 +383,8 @@
       read_check(8'(a));
   endtask
 
-  // Flagging at both bounds with M = 16 and M = 64
+  // Flagging at both bounds with M = 16 and M = 64, and bins that sit
+  // exactly on the bounds
   task automatic run_flags();
     noise_rms = 100;
     scene(BURST, 10, 8);
@@ -358,7 +410,31 @@
     drain_dumps();
     wait_us(2.0);
     snapshot();
-    frames_expected = 2;
+
+    // Bins of constant power with no noise give M S2 / S1^2 = 1 exactly, and
+    // the comparisons are strict, so L = H = 1.0 leaves them clean while
+    // every noisy bin is flagged. M = 100 must be taken as 64, and the
+    // channelizer sends each bin 2 to 4 cycles after the one before.
+    stop_block();
+    fixed_bin(0, 1, 0, 0, 0);
+    fixed_bin(21, 3, 0, 0, 0);
+    fixed_bin(150, 3, -4, 0, 0);
+    fixed_bin(257, 1024, 0, 0, 0);
+    fixed_bin(400, 0, -512, 0, 0);
+    fixed_bin(511, -2048, 0, 0, 0);
+    configure(100, 1, 8, 16'h1000, 16'h1000);
+    start_block();
+    fixed_from = spectra_sent;
+    queue_spectrum(spectrum_entry(40, BINS, 1, -1, -1, 2));
+    for (int k = 1; k < 64; k++)
+      queue_spectrum(spectrum_entry(2, BINS, 1, -1, -1, 2));
+    wait_traffic();
+    foreach (fixed_inputs[b])
+      expect_on_bounds(b);
+    drain_dumps();
+    wait_us(2.0);
+    snapshot();
+    frames_expected = 3;
   endtask
 
   // Random back-pressure, then a dump overrun
@@ -516,10 +592,15 @@
     drain_dumps();
     wait_us(2.0);
     snapshot();
+
+    // SNAPSHOT and START together, with a frame error and a dump counted
+    snapshot_with_run(1 << CMD_START);
+    wait_us(2.0);
+    snapshot();
     frames_expected = 3;
   endtask
 
-  // Stop and start in mid-spectrum
+  // Stop and start in mid-spectrum, then full-scale inputs after a start
   task automatic run_stopstart();
     scene(STEADY, 150, 2);
     load_constants(0);
@@ -567,11 +648,74 @@
     drain_dumps();
     wait_us(2.0);
     snapshot();
-    frames_expected = 3;
+
+    // Full-scale inputs after a start, with mu = 0 so that one update can
+    // move a weight across its range: z saturates high and low in each part,
+    // weights clamp, and sums round up into the next exponent
+    full_scale_spectra();
+    frames_expected = 4;
+  endtask
+
+  // Bins 400 to 405 replay set inputs from the first-pass spectrum on, so
+  // their weights and z are known. Bins 420 to 435 carry loud noise.
+  task automatic full_scale_spectra();
+    logic [63:0] full_negative;
+    full_negative = 64'h8000_8000_8000_8000;
+
+    // c = 1.5 and R = 0 give y = 2 I + 3 Q. The first two spectra give
+    // P = 67108786 and F(67108941) = 67108940, which sum exactly to
+    // 2^27 - 2, a mantissa of all ones. The tie p = 1 then rounds up to
+    // {2, 2^25}.
+    write_constant(400, {16'd0, 16'd24576, 16'd0, 16'd24576});
+    fixed_bin(400, 2046, 2047, 1161, -325);
+    fixed_bin(400, 2046, 2046, 1293, -734);
+    fixed_bin(400, -1, 0, 1, 0);
+    fixed_bin(400, 0, 0, 0, 0);
+
+    // c = -2 - 2j. The first spectrum sets w = 2000 + 2000j, and then
+    // z = 22997 + 2830j, whose p = 2^29 - 3 rounds up to {4, 2^25}.
+    write_constant(401, full_negative);
+    fixed_bin(401, 1000, 1000, 0, 0, 1000, 0);
+    fixed_bin(401, 2047, 1413, -2048, 2047, -1292, 1292);
+    fixed_bin(401, 0, 0, 0, 0);
+
+    // c = -2 - 2j. Two spectra drive w to 8188 + 8188j and the third asks
+    // for z_re = 36846. The other three bins are the same inputs turned by
+    // -1, j and -j.
+    for (int b = 402; b <= 405; b++)
+      write_constant(b, full_negative);
+    fixed_bin(402, 1000, 1000, 0, 0, 2047, 0);
+    fixed_bin(402, 2047, 2047, -2048, 0, 2047, 0);
+    fixed_bin(402, 2047, 0, -2048, 2047, -2048, 2047);
+    fixed_bin(402, 0, 0, 0, 0);
+    fixed_bin(403, -1000, -1000, 0, 0, -2047, 0);
+    fixed_bin(403, -2047, -2047, 2047, 0, -2047, 0);
+    fixed_bin(403, -2047, 0, 2047, -2047, 2047, -2047);
+    fixed_bin(403, 0, 0, 0, 0);
+    fixed_bin(404, -1000, 1000, 0, 0, 0, 2047);
+    fixed_bin(404, -2047, 2047, 0, -2048, 0, 2047);
+    fixed_bin(404, 0, 2047, -2047, -2048, -2047, -2048);
+    fixed_bin(404, 0, 0, 0, 0);
+    fixed_bin(405, 1000, -1000, 0, 0, 0, -2047);
+    fixed_bin(405, 2047, -2047, 0, 2047, 0, -2047);
+    fixed_bin(405, 0, -2047, 2047, 2047, 2047, 2047);
+    fixed_bin(405, 0, 0, 0, 0);
+
+    loud_rms = 3000;
+    scene(LOUD, 420, 16);
+    configure(16, 1, 0, 16'h0000, 16'hFFFF);
+    start_block();
+    fixed_from = spectra_sent;
+    spectra(16, 40);
+    wait_traffic();
+    drain_dumps();
+    wait_us(2.0);
+    snapshot();
   endtask
 
   // Commits while running take effect at the next long integration (R8),
-  // ring resets after commits (R4), and a pending commit with no input
+  // ring resets after commits (R4), a pending commit with no input, and ring
+  // resets as a commit reaches core
   task automatic run_commit();
     scene(BURST, 64, 8);
     scene(TONE, 400, 8);
@@ -647,7 +791,21 @@
     read_constant(9);
     wait_us(2.0);
     snapshot();
-    frames_expected = 8;
+
+    // Ring resets at 20 points in the two ring cycles after a commit of the
+    // values in use. Core may take the commit or drop it, and either way
+    // keeps these values, but it must never take the cleared registers.
+    configure(20, 1, 6, 16'h1300, 16'h3900);
+    for (int k = 0; k < 20; k++) begin
+      set_registers(20, 1, 6, 16'h1300, 16'h3900);
+      commit_then_ring_reset(0.05 + 0.1 * k);
+    end
+    read_check(REG_BUSY);
+    start_block();
+    spectra(21, 40);
+    wait_traffic();
+    drain_dumps();
+    frames_expected = 9;
   endtask
 
   task automatic run_test();
