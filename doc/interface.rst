@@ -532,3 +532,6 @@ Where requests meet on one address or resource, the outcome is as follows.
        integration, or for the drain after a stop
    * - ring write to a register held by a busy request
      - ignored
+   * - SNAPSHOT written together with START or STOP
+     - the order is free, but the snapshot is whole: every counter in it is
+       from before the START or every one from after it
