@@ -9,9 +9,9 @@ include flow/flow.mk
 # Checks of the layout beyond sign-off
 include flow/checks.mk
 
-# Sign-off checks of the sources: lock, design description, testbench and mutants
+# Sign-off checks of the sources: lock, design description, testbench, mutants and coverage
 SIGNOFF_CONFIG = signoff/mollymawk.toml
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: bench early ci
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) --out build/signoff/bench -j 8
