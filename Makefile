@@ -9,6 +9,9 @@ include flow/flow.mk
 # Checks of the layout beyond sign-off
 include flow/checks.mk
 
+# Hand-off views
+include flow/handoff.mk
+
 # Sign-off checks of the sources: lock, design description, testbench, mutants and coverage
 SIGNOFF_CONFIG = signoff/mollymawk.toml
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
