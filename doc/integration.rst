@@ -9,12 +9,16 @@ the floorplan and clocking in the plan.
 Hand-off views
 --------------
 
-The hand-off views are the GDS, the LEF abstract, Liberty for each corner,
-the final netlist, SPEF for each corner, the constraints of both modes and the
-pin order. They are written from the routed database, and none of them is
-committed, since every one is rebuilt from the sources. The flow currently
-ends at placement, so only the constraints and the placed pin order exist
-yet.
+``make handoff`` writes the hand-off views into
+``build/mollymawk/handoff/``: the GDS, DEF and routed database, the abstract
+LEF, Liberty for each corner, the final netlist, SPEF for each corner, the
+constraints of both modes, the pin order (``mollymawk_pins.csv``) and the
+hold-buffer report. None of them is committed, since every one is rebuilt
+from the sources. Each Liberty view is written in a session that loads only
+its own corner, from the functional constraints without the driving cell, so
+the fast view keeps the fast clock-to-output. The views hold the functional
+mode only, with the 5% derates of our constraints, and the timing model
+leaves out the exceptions that end on internal pins (the crossing bounds).
 
 Pins and supplies
 -----------------
