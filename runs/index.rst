@@ -84,3 +84,12 @@ routing. Area is standard-cell area.
      - 0
      - 524,402 (routed)
      - 29,857 synthesized, 36,659 placed and routed
+   * - `r05 <r05_signoff_pass.rst>`_ whole sign-off, SIGNOFF PASS
+     - GDS, sign-off
+     - +1.261 (func, slow)
+     - 0.00
+     - +0.065 (fast, both modes)
+     - 0 (global route)
+     - 0
+     - 524,402 (routed)
+     - 29,857 synthesized, 36,659 placed and routed
