@@ -85,3 +85,9 @@ What was not checked: the SRAM macros are black boxes in LVS and their fast
 view is characterized at -55 C, the drop analysis rests on the assumed chip
 straps, and the scan shift and four-state simulations have no delays, so
 shift timing rests on the sign-off's timing of the shift mode.
+
+A fresh clone of commit 198eccb then ran ``make signoff`` from an empty build
+folder: synthesis to GDS, the whole sign-off and the project's checks in 28
+minutes. It gave SIGNOFF PASS with 30 checks passed, the record check among
+them (18 of 18 figures within 2% of ``runs/signoff.csv``), the regenerated
+feed points equal to the committed ones, and every own check passed.
