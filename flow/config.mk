@@ -20,7 +20,12 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# Floorplan: die and core sized from the netlist, macros and pins placed by query
+# Floorplan: the outline frozen with the RTL, macros and pins placed by query. The core was sized
+# once from the first full synthesis at 52% utilization and 1.8:1 (see the plan's floorplan section),
+# with a margin of 16 sites and 2 rows round it. The floorplan hook reports each netlist's
+# utilization in it and stops when it no longer fits.
+export DIE_AREA = 0 0 2598.24 1451.52
+export CORE_AREA = 7.68 7.56 2590.56 1443.96
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -29,8 +34,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export CORE_UTILIZATION_TARGET = 0.52
-# Width over height
-export CORE_ASPECT = 1.8
+export CORE_UTILIZATION_MARGIN = 0.02
 
 # Macro rows, west to east
 export MACROS_NORTH = u_weight_ram u_psum_ram u_acc_ram

@@ -31,14 +31,23 @@ foreach line [split [read $config] \n] {
   }
 }
 close $config
-foreach name {MAX_ROUTING_LAYER MIN_ROUTING_LAYER MACRO_HALO SCAN_CHAINS} {
+foreach name {MAX_ROUTING_LAYER MIN_ROUTING_LAYER MACRO_HALO SCAN_CHAINS DIE_AREA CORE_AREA CORE_UTILIZATION_TARGET CORE_UTILIZATION_MARGIN} {
   if {![dict exists $settings $name]} {
     error "flow/config.mk sets no $name"
   }
 }
 
-# Core size and shape
+# Outline as frozen in the settings
+set die [$block getDieArea]
+set die_setting [lmap value [dict get $settings DIE_AREA] {format %.2f $value}]
+set die_built [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.2f [um $dbu]}]
+judge [expr {$die_built eq $die_setting}] "die $die_built (frozen outline $die_setting)"
 set core [$block getCoreArea]
+set core_setting [lmap value [dict get $settings CORE_AREA] {format %.2f $value}]
+set core_built [lmap dbu [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.2f [um $dbu]}]
+judge [expr {$core_built eq $core_setting}] "core $core_built (frozen outline $core_setting)"
+
+# Core size and shape
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
@@ -58,7 +67,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
 if {$stage eq "floorplan"} {
-  judge [expr {abs($utilization - 52.0) <= 2.0}] [format "utilization at the floorplan %.1f%% (52 +- 2)" $utilization]
+  set target [expr {100.0 * [dict get $settings CORE_UTILIZATION_TARGET]}]
+  set margin [expr {100.0 * [dict get $settings CORE_UTILIZATION_MARGIN]}]
+  judge [expr {abs($utilization - $target) <= $margin}] [format "utilization at the floorplan %.1f%% (%.0f +- %.0f)" $utilization $target $margin]
 } else {
   puts [format "note: utilization %s %.1f%%" [dict get {place "after placement" final "of the routed layout"} $stage] $utilization]
 }

@@ -126,3 +126,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_spectrum"
 max = 1024
+
+# Outline at RTL freeze: the routed die of the 52% starting utilization, 1.8:1
+[[goal]]
+figure = "die_area_um2"
+max = 3772000
