@@ -8,7 +8,9 @@ spectral kurtosis and integrates the clean bins into a spectrum that the
 downlink formatter reads as a 32-bit AXI4-Stream. It also carries the
 autocorrelator's 129-bit science bus from west to east and is configured over
 the controller ring. The block is one flat level, ``mollymawk``, in IHP SG13G2,
-with six of the kit's SRAM macros and about 29,000 placed instances.
+with six of the kit's SRAM macros. It was planned at about 29,000 placed
+instances and was built with 34,071 (run r03), because the estimator's exact
+16 x 52-bit products are larger than the estimate allowed for.
 
 This plan is the specification of the implementation. What is seen at the
 ports and in the registers, with the bit-exact arithmetic, is in the
@@ -214,7 +216,12 @@ The six macros take 1.471 mm\ :sup:`2` (five at 0.2642 mm\ :sup:`2` and one at
 0.1497 mm\ :sup:`2`). With standard cells of about 0.49 mm\ :sup:`2` and 52%
 utilization at the floorplan, the core is (0.49 + 1.471) / 0.52 =
 3.77 mm\ :sup:`2`, which at 1.8:1 gives about 2.6 mm by 1.45 mm. The floorplan
-script computes the core from the first synthesis's cell area in the same way.
+core was computed in this way once from the first full synthesis, with a
+margin of 16 sites and two rows round it, and has been fixed in the flow's
+settings since the RTL freeze: a die of 2598.24 by 1451.52 um and a core of
+2582.88 by 1436.40 um. The floorplan script reports the utilization of each
+new netlist in that core (51.9% in r03) and stops above 54%, since a netlist
+that needs more would no longer fit the outline that the chip has placed.
 
 The macros sit in two rows, flush with the north and south core edges, with
 their pin edges facing a central logic band. With two 385 um rows the band is
@@ -321,7 +328,12 @@ Budgets
      - counted on the routed database by domain and by class
    * - standard cells
      - 0.45 to 0.55 mm\ :sup:`2`
-     - 29,000 instances, about 3,500 of them scan flip-flops
+     - planned at 29,000 instances, about 3,500 of them scan flip-flops
+   * - placed instances as built
+     - 34,071 (r03), 17% above the plan
+     - ``WEIGHT_WIDTH`` = 14, the smallest of its range; the estimator's
+       exact products dominate, and the weight width moves the count by
+       about 400 only
    * - cells limit
      - 58,000
      - twice the planned size, a ceiling against a runaway synthesis
