@@ -46,8 +46,8 @@ xcheck: $(SIM_NETLIST) tb/xcheck_tb.sv
 	  > $(CHECKS)/xcheck.log 2>&1; status=$$?; \
 	  $(call judge,$(CHECKS)/xcheck.log,^signal  *samples,^XCHECK PASS)
 
-# Skew, insertion delay and port registers of each domain at the slow and fast corners
-CLOCK_CORNERS = slow fast
+# Skew, insertion delay and port registers of each domain at every corner, in functional mode
+CLOCK_CORNERS = slow typ fast
 clock_targets: $(CLOCK_DB) scripts/clock_targets.tcl $(FUNC_SDC)
 	mkdir -p $(CHECKS)
 	failed=0; for corner in $(CLOCK_CORNERS); do \
