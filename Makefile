@@ -25,6 +25,18 @@ model-check:
 	$(call model_sim,model_vectors_tb,tb/mollymawk_model.sv tests/model_vectors_tb.sv)
 	$(call model_sim,model_noise_tb,tb/mollymawk_model.sv tests/model_noise_tb.sv)
 
+# Two long integrations at M = 64 and N = 16 with noise at -12 dBFS, about 2.1 million core cycles
+# and too long for the sign-off runs. The run prints its largest dump word as figures.
+LONG_RUN_LOG = $(CHECKS)/long_run.log
+LONG_RUN_ARGS ?=
+.PHONY: long-run
+long-run:
+	mkdir -p $(CHECKS)
+	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) tb/mollymawk_model.sv tb/mollymawk_tb.sv,+test=long +watchdog_us=60000 $(LONG_RUN_ARGS)) \
+	  > $(LONG_RUN_LOG) 2>&1; status=$$?; \
+	  $(call judge,$(LONG_RUN_LOG),^long run:,^BENCH PASS); \
+	  grep -q '^FIGURE long_max_exponent' $(LONG_RUN_LOG) || { echo "FAILED, no figure in $(LONG_RUN_LOG)"; exit 1; }
+
 # Constraints and taps on the placed design
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/early -j 8

@@ -821,6 +821,7 @@
       "framing": run_framing();
       "stopstart": run_stopstart();
       "commit": run_commit();
+      "long": run_long();
       default: fail($sformatf("no run named %s", test));
     endcase
   endtask
@@ -839,3 +840,97 @@
       $display("ERROR: run %s compared too little (%0d frames of %0d expected)", test, frames_compared, frames_expected);
     return good;
   endfunction
+
+  // Dump words of the long run, as fmt takes them
+  real long_expected [ADDRESSES];
+  int long_words = 0;
+  int long_over_32_bits = 0;
+  int long_max_exponent = 0;
+  logic [31:0] long_max_word = '0;
+  real long_ratio_sum = 0.0;
+  real long_ratio_low = 1.0e9;
+  real long_ratio_high = 0.0;
+
+  task automatic watch_long_words();
+    logic [31:0] word;
+    real ratio;
+    forever begin
+      edges.fmt();
+      #(0.9 * fmt_period);
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        word = m_axis_tdata;
+        if (word[31:26] == 6'h3F || word == 32'hFFFF_FFFF)
+          fail($sformatf("dump word %0d at the top of the format: %h", long_words % ADDRESSES, word));
+        if (word > long_max_word)
+          long_max_word = word;
+        if (int'(word[31:26]) > long_max_exponent)
+          long_max_exponent = int'(word[31:26]);
+        if (word[31:26] > 6'd6)
+          long_over_32_bits++;
+        ratio = real'(word[25:0]) * (2.0 ** int'(word[31:26])) / long_expected[long_words % ADDRESSES];
+        long_ratio_sum += ratio;
+        if (ratio < long_ratio_low)
+          long_ratio_low = ratio;
+        if (ratio > long_ratio_high)
+          long_ratio_high = ratio;
+        long_words++;
+      end
+    end
+  endtask
+
+  // Long integrations at M = 64 and N = 16 with noise at -12 dBFS on every
+  // input (R2). The bounds are open, so each dump word sums all 1,024
+  // spectra and can be held to the input power as well as to the model.
+  // About half the words pass 2^32, which a fixed 32-bit accumulator would
+  // have clipped. Too long for the sign-off runs, so make long-run runs it.
+  task automatic run_long();
+    int dumps;
+    real variance;
+    real mean;
+    if (!$value$plusargs("long_dumps=%d", dumps))
+      dumps = 2;
+    noise_rms = 514;
+    load_constants(0);
+    configure(64, 16, 8, 16'h0000, 16'hFFFF);
+
+    // Mean of p for each sideband-bin is 8 sigma^2 (1 + |c|^2), with y in
+    // half input LSBs. The canceller adds well under 1% with mu = 8.
+    variance = 4.0 * (4096.0 * 4096.0 - 1.0) / 12.0 * real'(noise_rms * noise_rms) / (2365.0 * 2365.0);
+    for (int a = 0; a < ADDRESSES; a++) begin
+      logic [63:0] constant;
+      real c_re;
+      real c_im;
+      constant = model.constants[a / 2];
+      c_re = real'($signed(constant[32 * (a % 2) +: 16])) / 16384.0;
+      c_im = real'($signed(constant[32 * (a % 2) + 16 +: 16])) / 16384.0;
+      long_expected[a] = 64.0 * 16.0 * 8.0 * variance * (1.0 + c_re * c_re + c_im * c_im);
+    end
+
+    fork
+      watch_long_words();
+    join_none
+    start_block();
+    spectra(1024 * dumps, 40);
+    wait_traffic();
+    drain_dumps();
+    wait_us(2.0);
+    snapshot();
+    frames_expected = dumps;
+
+    // Each word sums 1,024 powers, so it spreads by about 3% around its
+    // expected value, and the band mean by far less
+    mean = (long_words > 0) ? long_ratio_sum / long_words : 0.0;
+    if (long_words != ADDRESSES * dumps || model.spectra_accepted != 1024 * dumps)
+      fail($sformatf("%0d words of %0d spectra, expected %0d of %0d", long_words, model.spectra_accepted, ADDRESSES * dumps, 1024 * dumps));
+    else if (long_ratio_low < 0.8 || long_ratio_high > 1.2 || mean < 0.98 || mean > 1.02)
+      fail($sformatf("dump words against the input power: %0.4f to %0.4f, mean %0.4f", long_ratio_low, long_ratio_high, mean));
+    if (model.flags_high + model.flags_low != 0)
+      fail($sformatf("%0d sideband-bins flagged with open bounds", model.flags_high + model.flags_low));
+    if (long_over_32_bits == 0)
+      fail("no dump word passed 2^32, so the run did not reach the case");
+    $display("long run: %0d frames, %0d words, %0d spectra, words over their expected value %0.4f to %0.4f, mean %0.4f",
+             frames_compared, long_words, model.spectra_accepted, long_ratio_low, long_ratio_high, mean);
+    $display("FIGURE long_max_exponent %0d", long_max_exponent);
+    $display("FIGURE long_max_word %h", long_max_word);
+    $display("FIGURE long_words_over_32_bits %0d", long_over_32_bits);
+  endtask
