@@ -38,7 +38,11 @@ First review
        floating format with a 6-bit exponent and a 26-bit mantissa, rounded
        at each add.
      - ``make model-check`` (noise from 2\ :sup:`14` to 2\ :sup:`30` at
-       M = 16 and 64), ``test=flags``
+       M = 16 and 64), ``test=flags``, and ``make long-run`` (two dumps at
+       M = 64 and N = 16 with noise at -12 dBFS, checked against the model
+       and the input power). In that run 1,146 of the 2,048 dump words lie
+       above 2\ :sup:`32`, and the largest exponent is 7 of 63
+       (``FIGURE long_max_exponent``).
    * - R3
      - With short or malformed spectra an address came round before its
        write, so one address was read and written in one cycle, and a short
