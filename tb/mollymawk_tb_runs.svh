@@ -853,6 +853,7 @@
 
   task automatic watch_long_words();
     logic [31:0] word;
+    real value;
     real ratio;
     forever begin
       edges.fmt();
@@ -867,7 +868,10 @@
           long_max_exponent = int'(word[31:26]);
         if (word[31:26] > 6'd6)
           long_over_32_bits++;
-        ratio = real'(word[25:0]) * (2.0 ** int'(word[31:26])) / long_expected[long_words % ADDRESSES];
+        value = real'(word[25:0]);
+        for (int e = 0; e < int'(word[31:26]); e++)
+          value *= 2.0;
+        ratio = value / long_expected[long_words % ADDRESSES];
         long_ratio_sum += ratio;
         if (ratio < long_ratio_low)
           long_ratio_low = ratio;
