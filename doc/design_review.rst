@@ -171,9 +171,9 @@ Surviving mutant
 
 One mutant of the sign-off's draw survives every run: the snapshot request's
 pending bit in core (``u_sequencer.u_snap_request.pending_q``) without its
-reset. The mutants check passes with it (29 of 30 over all modules against a
-bar of 26), and it stays listed here because no input can make an output
-differ.
+reset. The mutants check of ``make bench`` passes with it (29 of 30 over all
+modules against a bar of 26, and 20 of 20 in control logic), and it stays
+listed here because no input can make an output differ.
 
 The core reset leaves its synchronizer only just after a clock edge and is
 still low at the next edge. At that edge the request synchronizer, the
@@ -182,15 +182,14 @@ found set then clears itself, because the snapshot's done input is the bit
 itself, and from that edge on the mutant holds the same state as the design.
 Before that edge the bit reaches only the responder's own next state and the
 capture term, which also needs the synchronized request, and that is 0 in
-reset. The sign-off's proof cuts
-instances out, so there the synchronized request is a free input that may be
-high during a reset, which the block never allows, and the proof does not
-close.
+reset. The sign-off's proof cuts instances out, so there the synchronized
+request is a free input that may be high during a reset, which the block never
+allows, and the proof does not close.
 
 A scratch sweep (not kept in the repository) in the sign-off's mutant build
 agreed with this. Core resets of one, two and three cycles, asserted at each
-of the first 70 core cycles after the SNAPSHOT command's data byte, and a long
-reset released at each of those 70 cycles, gave the same ring output byte for
-byte with and without the mutant (24,598 ring slots). Across the sweep the
-snapshot moved from after the reset (status 0x02) to before it (0x01), so the
-cycle in which the bit is set was met.
+of the first 70 core cycles after the ring slot of the SNAPSHOT command's data
+byte, and a long reset released at each of those 70 cycles, gave the same ring
+output byte for byte with and without the mutant (22,918 ring slots). Across
+the sweep the snapshot moved from after the reset (status 0x02) to before it
+(0x01), so the cycle in which the bit is set was met.
