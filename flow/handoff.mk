@@ -2,18 +2,22 @@
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES = func shift
 
 HANDOFF_VIEWS = $(foreach suffix,.gds .def .odb .lef .v _pins.csv _func.sdc _shift.sdc _hold_buffers.rpt \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef),$(HANDOFF)/$(BLOCK)$(suffix))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).lib)), \
+  $(HANDOFF)/$(BLOCK)$(suffix))
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS) flow/handoff_check.tcl
 	@missing=0; for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "Missing or empty: $$view"; missing=1; }; done; test $$missing -eq 0
-	BLOCK=$(BLOCK) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	  PROBE_NETLIST=$(HANDOFF_WORK)/view_probe.v openroad -no_init -exit flow/handoff_check.tcl > $(HANDOFF_WORK)/check.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/check.log; exit 1; }
-	@sed -n '/^LEF:/,$$p' $(HANDOFF_WORK)/check.log
+	@for mode in $(HANDOFF_MODES); do \
+	  BLOCK=$(BLOCK) HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	    TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef PROBE_NETLIST=$(HANDOFF_WORK)/view_probe_$$mode.v \
+	    openroad -no_init -exit flow/handoff_check.tcl > $(HANDOFF_WORK)/check_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/check_$$mode.log; exit 1; }; \
+	  sed -n '/^LEF:/,$$p' $(HANDOFF_WORK)/check_$$mode.log; done
 
 # Layout and constraints as built
 $(HANDOFF)/$(BLOCK).gds $(HANDOFF)/$(BLOCK).def $(HANDOFF)/$(BLOCK).odb: $(HANDOFF)/$(BLOCK)%: $(FINAL)/$(BLOCK)%
@@ -57,20 +61,29 @@ $(HANDOFF)/$(BLOCK)_%.spef: $(HANDOFF_WORK)/$(BLOCK)_nominal.spef
 	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(capacitance_scale_$*) PF/' $< > $@
 	grep -q '^\*C_UNIT $(capacitance_scale_$*) PF$$' $@
 
-# Timing view of each corner, in a session of its own with only that corner's Liberty loaded.
-# The SDC loses its input driver, which the model would otherwise count into every arc from an
-# input. The kit characterizes the SRAMs' fast view at -55 C.
+# Timing view of each mode and corner, in a session of its own with only that corner's Liberty
+# loaded. The SDC loses its input driver, which the model would otherwise count into every arc from
+# an input. The kit characterizes the SRAMs' fast view at -55 C.
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 HANDOFF_SRAMS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
   $(foreach sram,$(HANDOFF_SRAMS),$(SRAM_LIB_DIR)/$(sram)_$(subst m40C,m55C,$(1)).lib)
 
-$(HANDOFF_WORK)/view.sdc: $(FUNC_SDC)
-	mkdir -p $(HANDOFF_WORK)
-	grep -v '^set_driving_cell' $< > $@
-	! grep -q 'set_driving_cell' $@
+without_driver = mkdir -p $(HANDOFF_WORK); grep -v '^set_driving_cell' $< > $@; ! grep -q 'set_driving_cell' $@
 
-$(HANDOFF)/$(BLOCK)_%.lib: $(HANDOFF)/$(BLOCK)_%.spef $(HANDOFF_WORK)/view.sdc $(FINAL)/$(BLOCK).odb flow/handoff_timing.tcl
-	LAYOUT_DB=$(FINAL)/$(BLOCK).odb VIEW_CORNER=$* CORNER_LIBS="$(call corner_libs,$*)" VIEW_SDC=$(HANDOFF_WORK)/view.sdc \
-	  CORNER_SPEF=$< VIEW_LIB=$@ $(call pnr_script,flow/handoff_timing.tcl) > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
+$(HANDOFF_WORK)/view_func.sdc: $(FUNC_SDC)
+	$(without_driver)
+
+$(HANDOFF_WORK)/view_shift.sdc: $(SHIFT_SDC)
+	$(without_driver)
+
+# $(call timing_view,MODE), with the corner as the stem
+timing_view = LAYOUT_DB=$(FINAL)/$(BLOCK).odb VIEW_MODE=$(1) VIEW_CORNER=$* CORNER_LIBS="$(call corner_libs,$*)" \
+  VIEW_SDC=$(HANDOFF_WORK)/view_$(1).sdc CORNER_SPEF=$< VIEW_LIB=$@ $(call pnr_script,flow/handoff_timing.tcl) \
+  > $(HANDOFF_WORK)/timing_$(1)_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/timing_$(1)_$*.log; exit 1; }
+
+$(HANDOFF)/$(BLOCK)_func_%.lib: $(HANDOFF)/$(BLOCK)_%.spef $(HANDOFF_WORK)/view_func.sdc $(FINAL)/$(BLOCK).odb flow/handoff_timing.tcl
+	$(call timing_view,func)
+
+$(HANDOFF)/$(BLOCK)_shift_%.lib: $(HANDOFF)/$(BLOCK)_%.spef $(HANDOFF_WORK)/view_shift.sdc $(FINAL)/$(BLOCK).odb flow/handoff_timing.tcl
+	$(call timing_view,shift)

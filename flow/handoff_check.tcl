@@ -1,6 +1,7 @@
-# Reads the abstract and the Liberty views back and compares them
+# Reads the abstract and one mode's Liberty views back and compares them
 set block $::env(BLOCK)
 set views $::env(HANDOFF_DIR)
+set mode $::env(HANDOFF_MODE)
 set corners $::env(HANDOFF_CORNERS)
 
 # Abstract
@@ -37,23 +38,25 @@ if {[lsort $listed] ne [lsort $lef_signals]} {
   error "the pin order lists [llength $listed] pins and the abstract [llength $lef_signals]"
 }
 
-# Liberty views, one corner each
+# Liberty views of the mode, one corner each
+# Views of the other mode hold other arcs under the same cell name, so they are read in a session
+# of their own.
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $views/${block}_$corner.lib
+  read_liberty -corner $corner $views/${block}_${mode}_$corner.lib
 }
 
 # Each view has exactly the pins of the abstract, bit by bit
 foreach corner $corners {
   set lib_signals {}
-  foreach pin [get_lib_pins ${block}_$corner/$block/*] {
+  foreach pin [get_lib_pins ${block}_${mode}_$corner/$block/*] {
     if {![$pin is_bus]} {
       lappend lib_signals [get_name $pin]
     }
   }
-  puts "$corner: [llength $lib_signals] signal pins"
+  puts "${mode}_$corner: [llength $lib_signals] signal pins"
   if {[lsort $lib_signals] ne [lsort $lef_signals]} {
-    error "${block}_$corner.lib and the abstract have different pins"
+    error "${block}_${mode}_$corner.lib and the abstract have different pins"
   }
 }
 
@@ -63,10 +66,18 @@ foreach corner $corners {
 set clock_outputs {clk_fmt m_axis_tvalid clk_ring ring_out_valid}
 set clocks [dict keys $clock_outputs]
 set outputs [dict values $clock_outputs]
-set connections [lmap port [concat $clocks $outputs] {string cat .$port ($port)}]
+
+# Inputs that tell the modes apart: shift holds the resets off and times scan_en, and the
+# functional mode does the opposite.
+set mode_inputs {scan_en rst_core_n}
+set timed_inputs [dict get {func rst_core_n shift scan_en} $mode]
+set inputs [concat clk_core $mode_inputs]
+
+set ports [concat $clocks $inputs $outputs]
+set connections [lmap port $ports {string cat .$port ($port)}]
 set probe [open $::env(PROBE_NETLIST) w]
-puts $probe "module view_probe ([join [concat $clocks $outputs] {, }]);"
-puts $probe "  input [join $clocks {, }];"
+puts $probe "module view_probe ([join $ports {, }]);"
+puts $probe "  input [join [concat $clocks $inputs] {, }];"
 puts $probe "  output [join $outputs {, }];"
 puts $probe "  $block u_block ([join $connections {, }]);"
 puts $probe "endmodule"
@@ -77,12 +88,31 @@ dict for {clock output} $clock_outputs {
   create_clock -name $clock -period 100 [get_ports $clock]
   set_output_delay 0 -clock $clock [get_ports $output]
 }
+create_clock -name clk_core -period 100 [get_ports clk_core]
+set_input_delay 0 -clock clk_core [get_ports $mode_inputs]
 set_load 0.020 [all_outputs]
 set_propagated_clock [all_clocks]
 
-# The corners are listed slow first, so the delays must rise along the reversed list.
+# A setup check on the mode's own inputs at every corner, and none on the other mode's
 set failed 0
-puts [format "%-16s %-8s %-16s %8s %8s" corner clock output "min ns" "max ns"]
+puts [format "%-22s %-12s %10s" view input "slack ns"]
+foreach corner $corners {
+  foreach input $mode_inputs {
+    set path [lindex [find_timing_paths -corner $corner -path_delay max -to [get_pins u_block/$input]] 0]
+    set timed [expr {$path ne "" && [get_property $path endpoint_clock] ne ""}]
+    puts [format "%-22s %-12s %10s" ${mode}_$corner $input [expr {$timed ? [format %.3f [get_property $path slack]] : "untimed"}]]
+    if {$timed != ($input in $timed_inputs)} {
+      puts "Error: $input is [expr {$timed ? "timed" : "untimed"}] in ${mode}_$corner"
+      set failed 1
+    }
+  }
+}
+if {$failed} {
+  error "the $mode views do not time the inputs of their mode"
+}
+
+# The corners are listed slow first, so the delays must rise along the reversed list.
+puts [format "%-22s %-8s %-16s %8s %8s" view clock output "min ns" "max ns"]
 dict for {clock output} $clock_outputs {
   set previous {}
   foreach corner [lreverse $corners] {
@@ -91,9 +121,9 @@ dict for {clock output} $clock_outputs {
       set path [find_timing_paths -corner $corner -path_delay $side -to [get_ports $output]]
       lappend delays [get_property [lindex [get_property $path points] end] arrival]
     }
-    puts [format "%-16s %-8s %-16s %8.3f %8.3f" $corner $clock $output {*}$delays]
+    puts [format "%-22s %-8s %-16s %8.3f %8.3f" ${mode}_$corner $clock $output {*}$delays]
     if {[llength $previous] && ([lindex $delays 0] <= [lindex $previous 0] || [lindex $delays 1] <= [lindex $previous 1])} {
-      puts "Error: $output is no later at $corner than at the corner before"
+      puts "Error: $output is no later at ${mode}_$corner than at the corner before"
       set failed 1
     }
     set previous $delays
@@ -102,4 +132,4 @@ dict for {clock output} $clock_outputs {
 if {$failed} {
   error "clock to output does not rise from the fast corner to the slow one"
 }
-puts "pass: hand-off views read back"
+puts "pass: $mode hand-off views read back"

@@ -1,4 +1,4 @@
-# Liberty view of the routed block at one corner, in a session with only that corner loaded
+# Liberty view of the routed block in one mode at one corner, in a session with only that corner loaded
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }
@@ -21,4 +21,4 @@ report_parasitic_annotation
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name ${name}_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+write_timing_model -library_name ${name}_$::env(VIEW_MODE)_$::env(VIEW_CORNER) $::env(VIEW_LIB)
