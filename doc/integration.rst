@@ -9,16 +9,125 @@ the floorplan and clocking in the plan.
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off views into
-``build/mollymawk/handoff/``: the GDS, DEF and routed database, the abstract
-LEF, Liberty for each corner, the final netlist, SPEF for each corner, the
-constraints of both modes, the pin order (``mollymawk_pins.csv``) and the
-hold-buffer report. None of them is committed, since every one is rebuilt
-from the sources. Each Liberty view is written in a session that loads only
-its own corner, from the functional constraints without the driving cell, so
-the fast view keeps the fast clock-to-output. The views hold the functional
-mode only, with the 5% derates of our constraints, and the timing model
-leaves out the exceptions that end on internal pins (the crossing bounds).
+``make handoff`` writes the views of the routed block into
+``build/mollymawk/handoff/`` and reads the abstract, the pin order and every
+Liberty view back. None of them is committed, since every one is rebuilt from
+the sources. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - checked by
+   * - layout
+     - ``mollymawk.gds``, ``mollymawk.def``, ``mollymawk.odb``
+     - ``make signoff``, on the GDS and DEF in ``build/mollymawk/final/``
+       that these copy
+   * - abstract
+     - ``mollymawk.lef``
+     - ``make handoff``: supplies ``VDD`` and ``VSS`` only, and the same
+       signal pins as the pin order and every Liberty view
+   * - pin order
+     - ``mollymawk_pins.csv``
+     - ``make handoff``, against the abstract
+   * - netlist
+     - ``mollymawk.v``, without fill and decap cells
+     - ``make handoff`` checks only that it is not empty
+   * - parasitics
+     - ``mollymawk_<corner>.spef``
+     - ``make handoff`` checks the capacitance scale of the corner, and the
+       timing views of that corner are extracted with it
+   * - constraints
+     - ``mollymawk_func.sdc``, ``mollymawk_shift.sdc``
+     - ``make signoff``, on the same files in ``constraints/``
+   * - timing, functional
+     - ``mollymawk_func_<corner>.lib``
+     - ``make handoff``: pins against the abstract, ``rst_core_n`` timed and
+       ``scan_en`` untimed, clock to output rising from fast to slow
+   * - timing, shift
+     - ``mollymawk_shift_<corner>.lib``
+     - ``make handoff``: as for the functional views, with ``scan_en`` timed
+       and ``rst_core_n`` untimed
+   * - hold buffers
+     - ``mollymawk_hold_buffers.rpt``
+     - ``make hold_buffers``, whose report is taken only when it passes
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view models the whole block as one cell, ``mollymawk``, in one
+mode at one corner. The library is named after both, for example
+``mollymawk_shift_fast_1p32V_m40C``. Every view is written in a session that
+loads only its own corner's libraries and parasitics, because with several
+corners loaded the fast view would get the slow clock-to-output delays and hide
+hold misses at the chip. The session reads the mode's constraints without
+``set_driving_cell``, which the model would otherwise count into every arc from
+an input. Clocks are propagated.
+
+A view contains:
+
+- setup and hold arcs of each timed input against the clock pin that captures
+  it, as tables over the input and clock slews,
+- late and early clock-to-output arcs of each output, as tables over the
+  output load (the early arcs are the groups with an ``sdf_cond``),
+- the insertion delay of each clock pin (``min_clock_tree_path`` and
+  ``max_clock_tree_path``), its minimum pulse width and its minimum period.
+
+The arcs count from the block's clock pins and already hold our insertion
+delay, so the chip times the block with propagated clocks. The port delays,
+output loads and input drivers of our constraints are not in the views. The
+chip's own constraints give them.
+
+To find what the model keeps, we wrote the slow functional view again without
+each part of our constraints in turn and compared the tables. The table below gives the result and what the
+chip's analysis has to do about it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item of our constraints
+     - in the views
+     - at the chip
+   * - 5% derates, early and late, on cells and nets
+     - in the input setup and hold arcs, pulse widths and minimum periods,
+       not in the clock-to-output or insertion-delay arcs
+     - derate the block's delay arcs like any cell's, but apply no check
+       derate (``-cell_check``) to the block, which would count our margin
+       twice
+   * - clock uncertainty (setup 0.3, 0.8 and 2 ns for ``clk_core``,
+       ``clk_fmt`` and ``clk_ring``, hold 0.05 ns)
+     - only the setup uncertainty, and only in each clock pin's minimum
+       period
+     - apply the chip's own uncertainty to the paths into and out of the block
+   * - crossing bounds between the three clocks (``set_max_delay
+       -ignore_clock_latency`` with ``set_false_path -hold`` to synchronizer
+       and qualified-data registers)
+     - nothing, because they begin and end inside the block
+     - nothing, since they are signed off with the block
+   * - 10 ns bound on ``scan_in`` and the reset pins, functional mode
+     - an ordinary setup arc to the capturing clock and no hold arc
+     - bound these pins as asynchronous inputs in the chip's constraints
+   * - false path to ``scan_out``, functional mode
+     - clock-to-output arcs are kept, because the model leaves out
+       exceptions given with ``-to`` or ``-through``
+     - declare the same false path at the chip
+
+The functional views time ``rst_core_n``, ``rst_fmt_n`` and ``rst_ring_n`` and
+leave ``scan_en`` untimed, since our constraints hold it low. The shift views
+time ``scan_en`` against all three clock pins and each ``scan_in`` bit against
+the clock of the first flop of its chain, with setup and hold, and leave the
+reset pins untimed, since the tester holds them high.
+The chain hops between clock trees lie inside the block, behind lockup
+latches, and are checked there. The clock-to-output arcs of the two modes
+differ by less than 1 ps.
+
+The kit has no SRAM view at -40 C, so the fast views take the SRAMs' fast
+view, characterized at 1.32 V and -55 C. No path from a data input or to an
+output starts or ends at an SRAM, so the colder characterization enters no
+input or output arc. It can reach only the arcs of the clock pins (insertion
+delay, minimum period and pulse width).
 
 Pins and supplies
 -----------------
