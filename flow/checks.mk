@@ -46,15 +46,18 @@ xcheck: $(SIM_NETLIST) tb/xcheck_tb.sv
 	  > $(CHECKS)/xcheck.log 2>&1; status=$$?; \
 	  $(call judge,$(CHECKS)/xcheck.log,^signal  *samples,^XCHECK PASS)
 
-# Skew, insertion delay and port registers of each domain at every corner, in functional mode
+# Skew, insertion delay and port registers of each domain at every corner in functional mode, and in
+# shift mode each tree with the difference in arrival at every chain hop between trees
 CLOCK_CORNERS = slow typ fast
-clock_targets: $(CLOCK_DB) scripts/clock_targets.tcl $(FUNC_SDC)
+CLOCK_MODES = func shift
+clock_targets: $(CLOCK_DB) scripts/clock_targets.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SCAN_REPORT)
 	mkdir -p $(CHECKS)
-	failed=0; for corner in $(CLOCK_CORNERS); do \
-	  LAYOUT_DB=$(CLOCK_DB) CHECK_CORNER=$$corner FUNC_SDC=$(FUNC_SDC) CHECK_OUT=$(CHECKS) \
-	    $(call pnr_script,scripts/clock_targets.tcl) > $(CHECKS)/clock_targets_$$corner.log 2>&1; status=$$?; \
-	  ( $(call judge,$(CHECKS)/clock_targets_$$corner.log,^Clock arrivals,^clock_targets: all targets met) ) || failed=1; \
-	done; exit $$failed
+	failed=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  log=$(CHECKS)/clock_targets_$${mode}_$$corner.log; \
+	  LAYOUT_DB=$(CLOCK_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	    SCAN_REPORT=$(SCAN_REPORT) CHECK_OUT=$(CHECKS) $(call pnr_script,scripts/clock_targets.tcl) > $$log 2>&1; status=$$?; \
+	  ( $(call judge,$$log,^Clock arrivals,^clock_targets: all targets met) ) || failed=1; \
+	done; done; exit $$failed
 
 # Hold-buffer area by domain and class on the routed database. The flow's hold repair names its
 # buffers hold*, and any delay cell counts as well.
