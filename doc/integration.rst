@@ -71,7 +71,8 @@ A view contains:
 - setup and hold arcs of each timed input against the clock pin that captures
   it, as tables over the input and clock slews,
 - late and early clock-to-output arcs of each output, as tables over the
-  output load (the early arcs are the groups with an ``sdf_cond``),
+  clock slew and the output load (the early arcs are the groups with an
+  ``sdf_cond``),
 - the insertion delay of each clock pin (``min_clock_tree_path`` and
   ``max_clock_tree_path``), its minimum pulse width and its minimum period.
 
