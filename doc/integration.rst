@@ -82,8 +82,8 @@ output loads and input drivers of our constraints are not in the views. The
 chip's own constraints give them.
 
 To find what the model keeps, we wrote the slow functional view again without
-each part of our constraints in turn and compared the tables. The table below gives the result and what the
-chip's analysis has to do about it.
+each part of our constraints in turn and compared the tables. The table below
+gives the result and what the chip's analysis has to do about it.
 
 .. list-table::
    :header-rows: 1
@@ -119,10 +119,10 @@ The functional views time ``rst_core_n``, ``rst_fmt_n`` and ``rst_ring_n`` and
 leave ``scan_en`` untimed, since our constraints hold it low. The shift views
 time ``scan_en`` against all three clock pins and each ``scan_in`` bit against
 the clock of the first flop of its chain, with setup and hold, and leave the
-reset pins untimed, since the tester holds them high.
-The chain hops between clock trees lie inside the block, behind lockup
-latches, and are checked there. The clock-to-output arcs of the two modes
-differ by less than 1 ps.
+reset pins untimed, since the tester holds them high. The chain hops between
+clock trees lie inside the block, behind lockup latches, and are checked there
+(``make clock_targets`` gives the difference in clock arrival at each). The
+clock-to-output arcs of the two modes differ by less than 1 ps.
 
 The kit has no SRAM view at -40 C, so the fast views take the SRAMs' fast
 view, characterized at 1.32 V and -55 C. No path from a data input or to an
