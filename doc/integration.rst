@@ -130,8 +130,8 @@ output starts or ends at an SRAM, so the colder characterization enters no
 input or output arc. It can reach only the arcs of the clock pins (insertion
 delay, minimum period and pulse width).
 
-Pins and supplies
------------------
+Pins
+----
 
 .. list-table::
    :header-rows: 1
@@ -141,56 +141,236 @@ Pins and supplies
      - layer
    * - north
      - ``clk_core``, ``rst_core_n``, ``chan_*``
-     - vertical
+     - Metal4
    * - west
      - ``pt_in_data``, bit 0 southmost
-     - horizontal
+     - Metal3
    * - east
      - ``pt_out_data`` at the same heights as ``pt_in_data``, ``clk_fmt``,
        ``m_axis_*``
-     - horizontal
+     - Metal3
    * - south
      - ``clk_ring``, ``rst_fmt_n``, ``rst_ring_n``, ``ring_*``, ``scan_*``
-     - vertical
+     - Metal4
+
+The pin order file ``mollymawk_pins.csv`` is written from the routed database
+by ``flow/handoff_layout.tcl`` during ``make handoff``. It has one row for
+each of the 416 signal pins, with the columns below. The rows run north, east,
+south and west, west to east along the north and south edges and south to
+north along the east and west edges. Every pin has exactly one shape on the
+die edge, and the script stops if one does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``pin``
+     - port name, with the bit index for a bus bit (``chan_i_re[0]``)
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``edge``
+     - ``north``, ``east``, ``south`` or ``west``
+   * - ``layer``
+     - routing layer of the pin shape
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape from the die's lower left corner, in um
+
+Clock pins
+----------
+
+Every port budget counts from the block's own clock pin, so the chip balances
+its trees to our pins with the insertion delays below. They are the clock
+arrivals at every sink of each tree, SRAM clock pins included, with
+parasitics extracted, as ``make clock_targets`` reports them on the routed
+database of run r05. The skew is the spread between the earliest and the
+latest sink. The arrivals are the same in both modes, since the trees are the
+same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - sinks
+     - corner
+     - earliest ns
+     - latest ns
+     - mean ns
+     - skew ns
+   * - ``clk_core``
+     - 2,452
+     - slow
+     - 1.092
+     - 1.591
+     - 1.533
+     - 0.499
+   * - 
+     - 
+     - typical
+     - 0.702
+     - 1.022
+     - 0.986
+     - 0.320
+   * - 
+     - 
+     - fast
+     - 0.465
+     - 0.687
+     - 0.657
+     - 0.222
+   * - ``clk_fmt``
+     - 626
+     - slow
+     - 1.029
+     - 1.441
+     - 1.402
+     - 0.412
+   * - 
+     - 
+     - typical
+     - 0.676
+     - 0.931
+     - 0.906
+     - 0.255
+   * - 
+     - 
+     - fast
+     - 0.477
+     - 0.646
+     - 0.628
+     - 0.169
+   * - ``clk_ring``
+     - 215
+     - slow
+     - 1.187
+     - 1.267
+     - 1.236
+     - 0.080
+   * - 
+     - 
+     - typical
+     - 0.777
+     - 0.823
+     - 0.804
+     - 0.046
+   * - 
+     - 
+     - fast
+     - 0.541
+     - 0.562
+     - 0.550
+     - 0.021
+
+The specification allows 0.6 ns of skew and 2.7 ns of insertion delay in each
+domain. The earliest ``clk_core`` and ``clk_fmt`` sinks are SRAM clock pins,
+which the trees reach first. The port registers sit within 0.089 ns of their
+domain's mean at the slow corner, so the mean is the figure to balance
+against. The Liberty views give each clock pin's insertion delay as a table
+over the slew at the pin, which a chip-level timer reads in place of these
+figures.
+
+Power grid
+----------
 
 The supplies ``VDD`` and ``VSS`` are vertical TopMetal1 stripes over the whole
-block, one pair every 60 um. The chip connects them from horizontal TopMetal2
-straps, which must cross every stripe. Our drop figure assumes a strap of each
-net every 200 um, VDD from 50 um and VSS from 150 um above the block's lower
-edge. Sparser straps raise the drop. The block's own static drop is held to 3% of the supply. Since
-the drops of the chip's grid and the block's add, the chip's budget down to
-our TopMetal1 comes on top of that figure. Signals stay on Metal1 to Metal5,
-so TopMetal2 is free over the block.
+block, 4 um wide, a ``VDD`` and ``VSS`` pair every 60 um. They are the
+block's supply pins, and the abstract gives their positions. The cells' Metal1 rails join the stripes directly, and horizontal
+Metal5 stripes over the six SRAMs connect the macros' Metal4 supply pins to
+them. Signals stay on Metal1 to Metal5, so TopMetal2 is free over the block.
+
+The chip must run horizontal TopMetal2 straps of both nets over the block and
+connect them to every TopMetal1 stripe that they cross. Our drop figure
+assumes one strap of each net every 200 um, ``VDD`` from 50 um and ``VSS``
+from 150 um above the block's lower edge (``signoff/power_sources.toml``,
+which ``scripts/power_sources.tcl`` writes from the routed grid). Sparser
+straps raise our drop.
+
+The specification allows a static drop of 3% on each rail, from the chip's
+supply to the cells. The drops of the chip's grid and of ours add, so we split
+the 3% as follows: 1% (12 mV) from the TopMetal2 crossings to the cells, which
+is ours, and 2% (24 mV) from the chip's supply down to its TopMetal2 straps over
+the block, which is the chip's. With the straps assumed above, the sustained
+workload (58.9 mW, about 49 mA) gave a drop of 0.036% on ``VDD`` (0.44 mV) and
+0.032% on ``VSS`` (0.38 mV) in the sign-off of run r05, far inside our 1%.
+The sign-off itself holds our part to the whole 3%.
 
 Timing
 ------
 
-Every port budget counts from the block's own clock pin, because each clock
-arrives from a neighbour and no chip-level tree hides our insertion delay.
-The budgets are those of the requirements. The formatter's ready input
+The port budgets are those of the specification. The formatter's ready input
 ``m_axis_tready`` has no budget there, so we assume the formatter's own 11 ns
 and 1.0 ns, as for the other stream signals. The formatter's 1.0 ns hold is
-applied to both east output groups, the stream and the pass-through.
+applied to both east output groups, the stream and the pass-through. Both
+modes' constraints are in the hand-off, as ``mollymawk_func.sdc`` and
+``mollymawk_shift.sdc``.
 
-The reset pins are asynchronous. Each is synchronized in its own domain, and
-``rst_core_n`` takes effect two ``clk_core`` edges after it falls, so the core
-clock must run for a reset to act. At power-up ``rst_core_n`` and
-``rst_fmt_n`` must be low together for at least two ``clk_core`` edges: the
-core's offer of a dump survives a core reset alone, so that a frame being sent
-is never overwritten, and only the two resets together clear it.
+Resets and power-up
+-------------------
+
+The three reset pins are asynchronous and active low. Each is synchronized in
+its own domain, so its clock must run for the reset to act and to end
+(``rst_core_n`` takes effect two ``clk_core`` edges after it falls). Each
+domain can be reset alone. The interface document's section on resets gives
+the edges and what each reset clears and keeps.
+
+At power-up ``rst_core_n`` and ``rst_fmt_n`` must be low together for at least
+two ``clk_core`` edges, with ``clk_fmt`` running. The core's offer of a dump
+survives a core reset alone, so that a frame being sent is never overwritten,
+and only the two resets together clear it. The three pins can then be
+released in any order, since the ring node holds its requests while the core
+is in reset.
 
 Test
 ----
 
 In the shift mode the tester drives one 25 MHz clock on all three clock pins,
 holds the three reset pins high and drives ``scan_en`` high while shifting.
-There are 12 chains between ``scan_in[i]`` and ``scan_out[i]``, with a lockup
-latch wherever a chain passes from one clock tree to another. The reset
-synchronizers are not on any chain.
+``scan_en`` and ``scan_in`` must arrive between 2 ns and 18 ns after the
+tester clock's rising edge at our pins, and ``scan_out`` is captured with the
+same budget. The 12 chains run from ``scan_in[i]`` to ``scan_out[i]``. The
+scan report of the placement (``scan_chains.rpt``) gives them as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flip-flops
+     - clock trees, in shift order
+     - lockup latch
+   * - 0
+     - 273
+     - ``clk_ring``, then ``clk_core``
+     - ``scan_lockup_0``, on ``clk_ring``
+   * - 1 to 7
+     - 273
+     - ``clk_core``
+     - none
+   * - 8
+     - 272
+     - ``clk_core``
+     - none
+   * - 9
+     - 272
+     - ``clk_core``, then ``clk_fmt``
+     - ``scan_lockup_9``, on ``clk_core``
+   * - 10 and 11
+     - 272
+     - ``clk_fmt``
+     - none
+
+A chain passes from one tree to another at most once, through a lockup latch
+that holds the data for half a tester period. At the slow corner the capture
+side's clock arrives 0.310 ns after the launch side's at the hop of chain 0
+and 0.115 ns before it at the hop of chain 9 (``make clock_targets``, run r05's
+database). The reset synchronizers are on no chain, and no chain ends on a
+synchronizer's first stage. Capture is not a mode of the specification, so no
+capture timing is given.
 
 Ring
 ----
 
-The block answers ring frames addressed to node 5, the ``NODE_ID`` parameter
-of the top. Another node number needs a new build, because the parameter
-changes the netlist.
+The block answers ring frames addressed to node 5. The number is the
+``NODE_ID`` parameter of ``ring_node``, set where ``rtl/mollymawk.sv``
+instantiates it. Another node number changes the netlist, so it needs a new
+build from synthesis to GDS and a new sign-off, and the chip must take the new
+views.
