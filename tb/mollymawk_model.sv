@@ -2,10 +2,11 @@
 //
 // The model takes each bin as the channelizer sends it and works it through
 // at once, with no pipeline, keeping only the state that the ports and
-// registers can show. Times are clk_core cycle numbers from the bench. Where
-// the block may act a few cycles later than the model (crossings and the
-// pipeline tail), an event that falls inside that window is reported as a
-// stimulus hazard, because its outcome is not defined by the specification.
+// registers can show. Times are clk_core edge numbers from the bench. Where
+// the block acts some cycles after the event at its ports (crossings and the
+// pipeline tail), the model places the effect on the edge that the
+// specification states, and where a synchronizer leaves a choice of edges it
+// accepts the outcome of each of them and nothing else.
 `timescale 1ns/1ps
 
 package mollymawk_model_pkg;
@@ -13,11 +14,26 @@ package mollymawk_model_pkg;
   localparam int BINS = 512;
   localparam int ADDRESSES = 1024;
   localparam int RESTART_GAP = 5;
-  localparam int DRAIN_CYCLES = 24;
   localparam int WEIGHT_WIDTH = 14;
   localparam int NODE_ID = 5;
-  localparam int HAZARD_CYCLES = 150;
   localparam longint NEVER = -64'sd1000000000;
+  localparam longint LATER = 64'sd1000000000000;
+
+  // Core edges from a bin's slot (sampled at the next edge) to its effect
+  localparam int COUNT_CYCLES = 3;
+  localparam int OFFER_CYCLES = 22;
+  localparam int SWITCH_CYCLES = 15;
+  localparam int DRAIN_CYCLES = 19;
+
+  // Core edges from the first edge that samples a ring request
+  localparam int CAPTURE_CYCLES = 1;
+  localparam int SNAPSHOT_ACK_CYCLES = 3;
+  localparam int PENDING_CYCLES = 5;
+  localparam int RUN_CYCLES = 6;
+  localparam int ACCESS_CYCLES = 5;
+
+  // Core edges from the pin to the reset, and from a release to the first request sample
+  localparam int RESET_CYCLES = 2;
 
   // Register addresses
   localparam byte unsigned REG_ID = 8'h00;
@@ -171,9 +187,69 @@ package mollymawk_model_pkg;
     return 0;
   endfunction
 
+  // Edge n of a clock lies at first + (n - 1) * period
+  class clock_plan;
+    real core_first = 10.0;
+    real core_period = 10.0;
+    real ring_first = 57.1;
+    real ring_period = 100.0;
+    real fmt_first = 15.8;
+    real fmt_period = 25.0;
+
+    function real core_time(longint at);
+      return core_first + real'(at - 1) * core_period;
+    endfunction
+
+    function real ring_time(longint at);
+      return ring_first + real'(at - 1) * ring_period;
+    endfunction
+
+    function real fmt_time(longint at);
+      return fmt_first + real'(at - 1) * fmt_period;
+    endfunction
+
+    // First edge strictly after time t
+    function longint core_after(real t);
+      return longint'($floor((t - core_first) / core_period + 1.0e-9)) + 2;
+    endfunction
+
+    function longint ring_after(real t);
+      return longint'($floor((t - ring_first) / ring_period + 1.0e-9)) + 2;
+    endfunction
+
+    function longint fmt_after(real t);
+      return longint'($floor((t - fmt_first) / fmt_period + 1.0e-9)) + 2;
+    endfunction
+  endclass
+
+  // Status fields as SNAPSHOT copies them
+  localparam int FIELD_RUNNING = 0;
+  localparam int FIELD_IDLE = 1;
+  localparam int FIELD_BUFFER = 2;
+  localparam int FIELD_COMMIT = 3;
+  localparam int FIELD_FRAME_ERRORS = 4;
+  localparam int FIELD_DROPPED = 5;
+  localparam int FIELD_ABANDONED = 6;
+  localparam int FIELD_OFFERED = 7;
+  localparam int FIELDS = 8;
+
+  typedef logic [7:0] status_t [5];
+
+  // A ring request as core carries it out: the edge that first samples it,
+  // and the edge of its acknowledge once known
+  typedef struct {
+    bit waiting;
+    bit executed;
+    longint sample;
+    longint ack;
+    longint ack_fall;
+    bit run_level;
+  } request_t;
+
   class mollymawk_model;
 
     int weight_width;
+    clock_plan clocks;
 
     // Memories
     logic [63:0] constants [BINS];
@@ -190,20 +266,31 @@ package mollymawk_model_pkg;
     settings_t active;
     settings_t waiting_settings;
     bit commit_waiting;
-    longint commit_cycle;
+    longint commit_visible;
 
     // Constant request that waits for a stop
     bit constant_waiting;
+    longint constant_visible;
     bit constant_is_write;
     int constant_address;
     logic [63:0] constant_data;
     logic [63:0] constant_result;
 
+    // Ring requests: run, commit, const, snapshot
+    request_t requests [4];
+    settings_t request_settings;
+    bit request_const_write;
+    int request_const_address;
+    logic [63:0] request_const_data;
+
     bit running;
+    longint running_from;
     bit in_reset;
-    longint run_change_cycle;
-    longint run_settled_cycle;
-    longint drain_cycle;
+    longint reset_edge;
+    longint release_sample;
+    longint idle_from;
+    longint last_bin_edge;
+    longint now;
 
     // Framing
     typedef enum {WAITING, IN_SPECTRUM, COMPLETE} framer_t;
@@ -226,20 +313,26 @@ package mollymawk_model_pkg;
     bit tag_dump_write;
     bit tag_weights_first;
 
-    // Dump buffer
+    // Dump buffer: free for a last spectrum whose bin 0 is sampled at or after release_edge
     bit buffer_busy;
-    longint offer_cycle;
-    longint release_cycle;
+    longint offer_edge;
+    longint release_edge;
 
-    // Counters and what the model can't decide about them
+    // Counters
     int frame_errors;
     int dumps_dropped;
     int integrations_abandoned;
     int dumps_offered;
-    bit abandoned_unsure;
-    bit dropped_unsure;
-    longint status_change_cycle;
-    longint last_snapshot_cycle;
+
+    // Status history: each change holds from its edge on
+    typedef struct {
+      longint at;
+      int field;
+      int value;
+    } change_t;
+    change_t changes [$];
+    int status_base [FIELDS];
+    int status_now [FIELDS];
 
     // Figures for the bench
     int spectra_accepted;
@@ -253,6 +346,7 @@ package mollymawk_model_pkg;
 
     function new(int width = WEIGHT_WIDTH);
       weight_width = width;
+      clocks = new();
       for (int a = 0; a < ADDRESSES; a++) begin
         weight_re[a] = 0;
         weight_im[a] = 0;
@@ -266,11 +360,15 @@ package mollymawk_model_pkg;
         constants[b] = '0;
         constant_loaded[b] = 0;
       end
-      last_snapshot_cycle = NEVER;
-      status_change_cycle = NEVER;
+      for (int f = 0; f < FIELDS; f++) begin
+        status_base[f] = 0;
+        status_now[f] = 0;
+      end
+      for (int r = 0; r < 4; r++)
+        requests[r] = '{waiting: 0, executed: 0, sample: NEVER, ack: NEVER, ack_fall: NEVER, run_level: 0};
       buffer_busy = 0;
-      offer_cycle = NEVER;
-      release_cycle = NEVER;
+      offer_edge = NEVER;
+      release_edge = NEVER;
       commit_waiting = 0;
       constant_waiting = 0;
       hazards = 0;
@@ -281,13 +379,18 @@ package mollymawk_model_pkg;
       last_accepted_cycle = NEVER;
       last_bin_cycle = NEVER;
       last_passed_cycle = NEVER;
-      run_change_cycle = NEVER;
-      run_settled_cycle = NEVER;
-      reset_core(0);
+      last_bin_edge = NEVER;
+      release_sample = NEVER;
+      reset_edge = NEVER;
+      idle_from = LATER;
+      running_from = 0;
+      now = 0;
+      reset_core(-RESET_CYCLES);
       in_reset = 0;
+      idle_from = 0;
     endfunction
 
-    // The bench made an event whose outcome depends on crossing latency
+    // The bench made an event that the specification leaves to the user
     function void hazard(longint cycle, string what);
       hazards++;
       $display("ERROR: stimulus hazard at core cycle %0d: %s", cycle, what);
@@ -298,40 +401,106 @@ package mollymawk_model_pkg;
       $display("ERROR: %s", what);
     endfunction
 
-    // Status and counters may change in the block a little after the model,
-    // so a SNAPSHOT must keep clear of every change
-    function void note_status(longint cycle);
-      status_change_cycle = cycle;
-      if (cycle - last_snapshot_cycle < HAZARD_CYCLES)
-        hazard(cycle, "status changed close to a SNAPSHOT");
+    // Status history
+    function void set_status(int field, int value, longint at);
+      change_t change;
+      if (status_now[field] == value && field != FIELD_IDLE)
+        return;
+      status_now[field] = value;
+      change.at = at;
+      change.field = field;
+      change.value = value;
+      changes.push_back(change);
+      while (changes.size() > 0 && changes[0].at < at - 20000) begin
+        status_base[changes[0].field] = changes[0].value;
+        void'(changes.pop_front());
+      end
     endfunction
 
-    function void clear_counters();
+    // Drops what a core reset at the given edge prevented
+    function void forget_status(longint at);
+      change_t kept [$];
+      foreach (changes[i])
+        if (changes[i].at < at)
+          kept.push_back(changes[i]);
+      changes = kept;
+    endfunction
+
+    // Status and counters as a capture at this edge holds them
+    function void status_at(longint at, output status_t values);
+      int field_value [FIELDS];
+      longint field_edge [FIELDS];
+      for (int f = 0; f < FIELDS; f++) begin
+        field_value[f] = status_base[f];
+        field_edge[f] = NEVER;
+      end
+      foreach (changes[i]) begin
+        if (changes[i].at <= at && changes[i].at >= field_edge[changes[i].field]) begin
+          field_value[changes[i].field] = changes[i].value;
+          field_edge[changes[i].field] = changes[i].at;
+        end
+      end
+      values[0] = {4'd0, 1'(field_value[FIELD_COMMIT]), 1'(field_value[FIELD_BUFFER]), 1'(field_value[FIELD_IDLE]),
+                   1'(field_value[FIELD_RUNNING])};
+      values[1] = 8'(field_value[FIELD_FRAME_ERRORS]);
+      values[2] = 8'(field_value[FIELD_DROPPED]);
+      values[3] = 8'(field_value[FIELD_ABANDONED]);
+      values[4] = 8'(field_value[FIELD_OFFERED]);
+    endfunction
+
+    function void clear_counters(longint at);
       frame_errors = 0;
       dumps_dropped = 0;
       integrations_abandoned = 0;
       dumps_offered = 0;
-      abandoned_unsure = 0;
-      dropped_unsure = 0;
       flags_high = 0;
       flags_low = 0;
+      set_status(FIELD_FRAME_ERRORS, 0, at);
+      set_status(FIELD_DROPPED, 0, at);
+      set_status(FIELD_ABANDONED, 0, at);
+      set_status(FIELD_OFFERED, 0, at);
     endfunction
 
-    // Core reset pin falls: stop with the reset settings, keep the memories.
-    // Nothing can be read while core is in reset, so the reset itself is no
-    // status change for a SNAPSHOT that core carries out after it.
+    function bit idle(longint at);
+      return !running && !in_reset && at >= idle_from;
+    endfunction
+
+    // Core reset pin falls in this slot: from two edges later the block is
+    // stopped with the reset settings and its memories kept. A dump whose
+    // offer falls on a later edge is never offered, and a request that the
+    // ring has not seen acknowledged is carried out again after the reset.
     function void reset_core(longint cycle);
-      if (offer_cycle > cycle - HAZARD_CYCLES && offer_cycle <= cycle && frames_offered_total > 0)
-        hazard(cycle, "core reset right after a dump was offered");
-      if (framer == IN_SPECTRUM && tag_last_of_integration && tag_dump_write && bins_passed >= BINS - 2)
-        hazard(cycle, "core reset at the last bin of a long integration");
-      if (cycle - last_snapshot_cycle < HAZARD_CYCLES)
-        hazard(cycle, "core reset close to a SNAPSHOT");
+      longint at;
+      at = cycle + RESET_CYCLES;
+      advance(at - 1);
+      for (int r = 0; r < 4; r++) begin
+        if (!requests[r].waiting || !requests[r].executed)
+          continue;
+        if (requests[r].ack != NEVER && requests[r].ack < at && ring_saw_ack(r, at)) begin
+          requests[r].ack_fall = at;
+        end else begin
+          requests[r].executed = 0;
+          requests[r].ack = NEVER;
+        end
+      end
       in_reset = 1;
+      reset_edge = at;
       running = 0;
-      drain_cycle = cycle;
+      idle_from = LATER;
+      if (buffer_busy && offer_edge > at) begin
+        buffer_busy = 0;
+        frames_offered_total--;
+        offer_edge = NEVER;
+      end
+      forget_status(at);
+      status_now[FIELD_BUFFER] = buffer_busy;
       active = reset_settings();
-      clear_counters();
+      commit_waiting = 0;
+      constant_waiting = 0;
+      clear_counters(at);
+      set_status(FIELD_RUNNING, 0, at);
+      set_status(FIELD_IDLE, 0, at);
+      set_status(FIELD_COMMIT, 0, at);
       framer = WAITING;
       bins_passed = 0;
       weights_first_pass = 1;
@@ -341,22 +510,111 @@ package mollymawk_model_pkg;
       tag_last_spectrum = 0;
     endfunction
 
-    // Core leaves reset: requests it had not acknowledged are carried out
+    // The channelizer's first sampled slot after a core reset
     function void release_core(longint cycle);
       in_reset = 0;
-      if (commit_waiting)
-        apply_commit(cycle);
-      if (constant_waiting)
-        run_constant(cycle);
+      release_sample = cycle + 1;
+      idle_from = cycle + 1;
+      set_status(FIELD_IDLE, 1, cycle + 1);
+      for (int r = 0; r < 4; r++) begin
+        if (requests[r].waiting && !requests[r].executed)
+          requests[r].sample = release_sample;
+      end
     endfunction
 
-    function void apply_commit(longint cycle);
+    // Ring requests, from the first core edge that samples them
+    function void request(int kind, longint sample);
+      requests[kind].waiting = 1;
+      requests[kind].executed = 0;
+      requests[kind].sample = sample;
+      requests[kind].ack = NEVER;
+      requests[kind].ack_fall = NEVER;
+    endfunction
+
+    // Whether a ring edge sampled the acknowledge before a core reset at this edge cleared it
+    function bit ring_saw_ack(int kind, longint at);
+      return clocks.ring_time(clocks.ring_after(clocks.core_time(requests[kind].ack))) < clocks.core_time(at);
+    endfunction
+
+    // Carries out the requests and timed work that fall on edges up to this one
+    function void advance(longint at);
+      if (at <= now)
+        return;
+      now = at;
+      if (in_reset)
+        return;
+      for (int r = 0; r < 4; r++) begin
+        longint sample;
+        if (!requests[r].waiting || requests[r].executed)
+          continue;
+        sample = requests[r].sample;
+        if (sample < release_sample)
+          sample = release_sample;
+        requests[r].sample = sample;
+        case (r)
+          0: if (at >= sample + RUN_CYCLES) run_now(r, sample + RUN_CYCLES);
+          1: if (at >= sample + PENDING_CYCLES) commit_now(r, sample + PENDING_CYCLES);
+          2: if (at >= sample + PENDING_CYCLES) constant_now(r, sample + PENDING_CYCLES);
+          3: if (at >= sample + CAPTURE_CYCLES) begin
+            requests[r].executed = 1;
+            requests[r].ack = sample + SNAPSHOT_ACK_CYCLES;
+          end
+        endcase
+      end
+      waiting_work(at);
+    endfunction
+
+    // A commit or constant request that waits for the pipeline to drain
+    function void waiting_work(longint at);
+      longint due;
+      if (running || in_reset)
+        return;
+      if (commit_waiting && requests[1].executed && requests[1].ack == NEVER) begin
+        due = ((idle_from > commit_visible) ? idle_from : commit_visible) + 1;
+        if (at >= due) begin
+          apply_commit(due);
+          requests[1].ack = due;
+          set_status(FIELD_IDLE, 0, due);
+          set_status(FIELD_IDLE, 1, due + 2);
+        end
+      end
+      if (constant_waiting && requests[2].executed && requests[2].ack == NEVER) begin
+        due = ((idle_from > constant_visible) ? idle_from : constant_visible) + 1;
+        if (at >= due) begin
+          run_constant(due);
+          requests[2].ack = due + ACCESS_CYCLES - 1;
+        end
+      end
+    endfunction
+
+    function void run_now(int r, longint at);
+      requests[r].executed = 1;
+      requests[r].ack = at;
+      if (requests[r].run_level)
+        start(at);
+      else
+        stop(at);
+    endfunction
+
+    function void commit_now(int r, longint at);
+      requests[r].executed = 1;
+      requests[r].ack = NEVER;
+      commit(request_settings, at);
+    endfunction
+
+    function void constant_now(int r, longint at);
+      requests[r].executed = 1;
+      requests[r].ack = NEVER;
+      constant_request(request_const_write, request_const_address, request_const_data, at);
+    endfunction
+
+    function void apply_commit(longint at);
       active = waiting_settings;
       commit_waiting = 0;
-      note_status(cycle);
+      set_status(FIELD_COMMIT, 0, at);
     endfunction
 
-    function void run_constant(longint cycle);
+    function void run_constant(longint at);
       if (constant_is_write) begin
         constants[constant_address] = constant_data;
         constant_loaded[constant_address] = 1;
@@ -365,128 +623,125 @@ package mollymawk_model_pkg;
       constant_waiting = 0;
     endfunction
 
-    // Requests from the ring, at the cycle that core may first see them
-    function void commit(settings_t values, longint cycle);
+    // A commit pending from this edge: applied on the next edge if the
+    // block is stopped and drained, else by the next long integration
+    function void commit(settings_t values, longint at);
       waiting_settings.m = int'(clamp(values.m, 16, 64));
       waiting_settings.n = (values.n == 0) ? 1 : values.n;
       waiting_settings.mu = values.mu;
       waiting_settings.low = values.low;
       waiting_settings.high = values.high;
       commit_waiting = 1;
-      commit_cycle = cycle;
-      note_status(cycle);
-      if (!running && !in_reset)
-        apply_commit(cycle);
+      commit_visible = at;
+      set_status(FIELD_COMMIT, 1, at);
+      if (!running && !in_reset && at >= idle_from) begin
+        apply_commit(at + 1);
+        requests[1].ack = at + 1;
+        set_status(FIELD_IDLE, 0, at + 1);
+        set_status(FIELD_IDLE, 1, at + 3);
+      end
     endfunction
 
-    function void constant_request(bit write, int address, logic [63:0] data, longint cycle);
+    function void constant_request(bit write, int address, logic [63:0] data, longint at);
       constant_waiting = 1;
       constant_is_write = write;
       constant_address = address;
       constant_data = data;
-      if (!running && !in_reset)
-        run_constant(cycle);
+      constant_visible = at;
+      if (!running && !in_reset && at >= idle_from) begin
+        run_constant(at + 1);
+        requests[2].ack = at + ACCESS_CYCLES;
+      end
     endfunction
 
-    function void start(longint cycle);
+    // START and STOP change the run state at this edge; bins sampled at
+    // later edges see the new state
+    function void start(longint at);
       running = 1;
-      run_change_cycle = cycle;
-      run_settled_cycle = -NEVER;
-      clear_counters();
+      running_from = at + 1;
+      idle_from = LATER;
+      clear_counters(at);
+      set_status(FIELD_RUNNING, 1, at);
+      set_status(FIELD_IDLE, 0, at);
       framer = WAITING;
       weights_first_pass = 1;
       integration_open = 0;
       spectrum_in_sub = 0;
       sub_in_integration = 0;
       tag_last_spectrum = 0;
-      note_status(cycle);
     endfunction
 
-    function void stop(longint cycle);
-      if (running && integration_open)
-        abandoned_unsure = 1;
-      if (running)
-        drain_cycle = cycle + DRAIN_CYCLES;
+    function void stop(longint at);
+      if (running) begin
+        idle_from = at;
+        if (last_bin_edge + DRAIN_CYCLES > idle_from)
+          idle_from = last_bin_edge + DRAIN_CYCLES;
+      end
       running = 0;
-      run_change_cycle = cycle;
-      run_settled_cycle = -NEVER;
+      set_status(FIELD_RUNNING, 0, at);
+      set_status(FIELD_IDLE, 1, idle_from);
       framer = WAITING;
       integration_open = 0;
       spectrum_in_sub = 0;
       sub_in_integration = 0;
       tag_last_spectrum = 0;
-      note_status(cycle);
-      if (commit_waiting)
-        apply_commit(cycle);
-      if (constant_waiting)
-        run_constant(cycle);
     endfunction
 
-    // The formatter has sent the last word of the frame, or was reset while sending it
-    function void release_frame(longint cycle);
+    // The formatter's acknowledge falls at this time: the buffer is free two
+    // core edges later
+    function void release_frame(real fall_time);
       buffer_busy = 0;
-      release_cycle = cycle;
-      note_status(cycle);
+      release_edge = clocks.core_after(fall_time) + 1;
+      set_status(FIELD_BUFFER, 0, release_edge);
     endfunction
 
-    function bit idle(longint cycle);
-      return !running && cycle >= drain_cycle;
+    // Whether the dump reader has raised its acknowledge for the offered
+    // frame before this time: it samples the offer from its next fmt edge,
+    // or from the third after its reset
+    longint fmt_sample_from = 0;
+
+    function longint reader_start();
+      longint first;
+      first = clocks.fmt_after(clocks.core_time(offer_edge));
+      if (first < fmt_sample_from)
+        first = fmt_sample_from;
+      return first + 2;
     endfunction
 
-    // Status and counters as SNAPSHOT copies them; unsure bits are set in the mask
-    function void snapshot(longint cycle, output logic [7:0] values [5], output logic [7:0] unsure [5]);
-      if (cycle - status_change_cycle < HAZARD_CYCLES)
-        hazard(cycle, "SNAPSHOT close to a status change");
-      if (!running && drain_cycle > cycle - HAZARD_CYCLES && drain_cycle < cycle + HAZARD_CYCLES)
-        hazard(cycle, "SNAPSHOT while the pipeline drains");
-      last_snapshot_cycle = cycle;
-      status_values(cycle, values, unsure);
+    function bit frame_taken(real t);
+      return clocks.fmt_time(reader_start()) < t;
     endfunction
 
-    function void status_values(longint cycle, output logic [7:0] values [5], output logic [7:0] unsure [5]);
-      values[0] = {4'd0, commit_waiting, buffer_busy, idle(cycle), running};
-      values[1] = 8'(frame_errors);
-      values[2] = 8'(dumps_dropped);
-      values[3] = 8'(integrations_abandoned);
-      values[4] = 8'(dumps_offered);
-      for (int i = 0; i < 5; i++)
-        unsure[i] = 8'h00;
-      if (abandoned_unsure)
-        unsure[3] = 8'hFF;
-      if (dropped_unsure)
-        unsure[2] = 8'hFF;
-      if (commit_waiting && !integration_open)
-        unsure[0][3] = 1'b1;
+    // An fmt reset after the reader took the frame and before its first
+    // word: core saw the acknowledge, so the frame is lost and the buffer free
+    function void release_taken_frame(real t);
+      longint dropped;
+      release_frame(t);
+      dropped = clocks.core_after(clocks.fmt_time(reader_start())) + 2;
+      if (dropped > release_edge) begin
+        release_edge = dropped;
+        set_status(FIELD_BUFFER, 0, release_edge);
+      end
     endfunction
 
     function int bump(int count);
       return (count < 255) ? count + 1 : 255;
     endfunction
 
-    // Once BUSY.run has been seen low, core has surely applied the run level
-    function bit running_changed_near(longint cycle);
-      return cycle <= run_change_cycle + HAZARD_CYCLES && cycle >= run_change_cycle - 2 && cycle <= run_settled_cycle;
-    endfunction
-
-    // One bin sampled at the pins
+    // One bin sampled at the pins at the edge after this slot
     function void bin(longint cycle, bit first, int i_re, int i_im, int q_re, int q_im, int r_re, int r_im);
       bit too_fast;
+      advance(cycle + 1);
       if (in_reset)
         return;
       too_fast = (cycle - last_bin_cycle) < 2;
       last_bin_cycle = cycle;
-      if (running_changed_near(cycle)) begin
-        if (first || (framer == IN_SPECTRUM && bins_passed == BINS - 1) || framer == COMPLETE)
-          hazard(cycle, "spectrum boundary close to a start, stop or core reset");
-      end
-      if (!running)
+      if (!running || cycle + 1 < running_from)
         return;
       case (framer)
         WAITING: begin
-          if (!first || cycle - last_passed_cycle < RESTART_GAP)
+          if (!first || cycle - last_passed_cycle < RESTART_GAP || too_fast)
             return;
-          if (too_fast)
-            hazard(cycle, "bin 0 in the cycle after a discarded bin");
           start_spectrum(cycle);
         end
         IN_SPECTRUM: begin
@@ -508,29 +763,27 @@ package mollymawk_model_pkg;
 
     function void framing_error(longint cycle);
       frame_errors = bump(frame_errors);
-      note_status(cycle);
+      set_status(FIELD_FRAME_ERRORS, frame_errors, cycle + COUNT_CYCLES);
       if (framer == IN_SPECTRUM)
         spectrum_cut(cycle);
       framer = WAITING;
     endfunction
 
     function void spectrum_cut(longint cycle);
-      if (tag_last_of_integration && !tag_dump_write)
-        dropped_unsure = 1;
       if (tag_last_spectrum) begin
         integration_open = 0;
         sub_in_integration = 0;
         integrations_abandoned = bump(integrations_abandoned);
+        set_status(FIELD_ABANDONED, integrations_abandoned, cycle + COUNT_CYCLES);
       end
       spectrum_in_sub = 0;
     endfunction
 
     function void start_spectrum(longint cycle);
       if (!integration_open) begin
-        if (commit_waiting) begin
-          if (cycle - commit_cycle < HAZARD_CYCLES)
-            hazard(cycle, "long integration starts right after a commit");
-          apply_commit(cycle);
+        if (commit_waiting && cycle + 1 >= commit_visible) begin
+          apply_commit(cycle + SWITCH_CYCLES);
+          requests[1].ack = cycle + SWITCH_CYCLES;
         end
         integration_open = 1;
         sub_in_integration = 0;
@@ -543,12 +796,10 @@ package mollymawk_model_pkg;
       tag_weights_first = weights_first_pass;
       tag_dump_write = 0;
       if (tag_last_of_integration) begin
-        if (cycle - release_cycle < HAZARD_CYCLES)
-          hazard(cycle, "last spectrum starts as the dump buffer is released");
-        tag_dump_write = !buffer_busy;
-        if (buffer_busy) begin
+        tag_dump_write = !buffer_busy && cycle + 1 >= release_edge;
+        if (!tag_dump_write) begin
           dumps_dropped = bump(dumps_dropped);
-          note_status(cycle);
+          set_status(FIELD_DROPPED, dumps_dropped, cycle + COUNT_CYCLES);
         end
       end
       framer = IN_SPECTRUM;
@@ -575,6 +826,7 @@ package mollymawk_model_pkg;
       end
       bins_passed++;
       last_passed_cycle = cycle;
+      last_bin_edge = cycle;
       if (bins_passed == BINS)
         spectrum_complete(cycle);
     endfunction
@@ -646,10 +898,11 @@ package mollymawk_model_pkg;
         for (int a = 0; a < ADDRESSES; a++)
           offered_frame[a] = dump_buffer[a];
         buffer_busy = 1;
-        offer_cycle = cycle;
+        offer_edge = cycle + OFFER_CYCLES;
         dumps_offered = (dumps_offered + 1) % 256;
         frames_offered_total++;
-        note_status(cycle);
+        set_status(FIELD_BUFFER, 1, offer_edge);
+        set_status(FIELD_OFFERED, dumps_offered, offer_edge);
       end
     endfunction
 
@@ -664,31 +917,37 @@ package mollymawk_model_pkg;
     logic [7:0] mask;
   } ring_expect_t;
 
-  // Ring node and its register file
+  // Ring node and its register file. Slot s is the ring cycle after edge s;
+  // a byte driven in slot s is sampled at edge s + 1.
   class ring_model;
 
     mollymawk_model core;
     logic [7:0] registers [256];
-
-    bit busy [4];
-    longint busy_cycle [4];
-    logic [7:0] snapshot_values [5];
-    logic [7:0] snapshot_unsure [5];
     logic [7:0] readable_unsure [256];
+
+    // Requests: busy from the command, and the slots from which BUSY may
+    // and must read low and the copied registers may and must read new
+    bit busy [4];
+    bit timed [4];
+    longint copy_early [4];
+    longint copy_late [4];
+    longint free_early [4];
+    longint free_late [4];
+    bit copied [4];
+
+    // Snapshot registers: every status that the copy may hold, narrowed by
+    // each read, and the registers before the copy
+    status_t candidates [$];
+    status_t fresh [$];
+    status_t previous;
 
     // SNAPSHOT written together with START or STOP: the order is free, so the
     // copy may come from either side of the run change, but never from both
     bit snapshot_paired;
-    logic [7:0] snapshot_after [5];
-    logic [7:0] snapshot_after_unsure [5];
+    status_t snapshot_values;
+    status_t snapshot_after;
 
-    // Commands wait here while core is in reset
-    bit held [4];
-    bit held_run_level;
-    settings_t held_settings;
-    bit held_const_write;
-    int held_const_address;
-    logic [63:0] held_const_data;
+    logic [63:0] const_previous;
 
     // Frame parser
     int position;
@@ -715,25 +974,52 @@ package mollymawk_model_pkg;
       registers[REG_MU] = 8'h08;
       registers[REG_HIGH] = 8'hFF;
       registers[REG_HIGH + 1] = 8'hFF;
-      for (int i = 0; i < 4; i++) begin
-        busy[i] = 0;
-        held[i] = 0;
-        busy_cycle[i] = NEVER;
+      for (int r = 0; r < 4; r++) begin
+        busy[r] = 0;
+        timed[r] = 0;
       end
+      candidates.delete();
       snapshot_paired = 0;
       position = 0;
     endfunction
 
-    function bit writable(logic [7:0] a);
-      if (a == REG_M || a == REG_N || a == REG_N + 1 || a == REG_MU)
-        return !busy[BUSY_COMMIT];
-      if (a >= REG_LOW && a <= REG_HIGH + 1)
-        return !busy[BUSY_COMMIT];
-      if (a == REG_CONST_ADDR || a == REG_CONST_ADDR + 1)
-        return !busy[BUSY_CONST];
-      if (a >= REG_CONST_DATA && a <= REG_CONST_DATA + 7)
-        return !busy[BUSY_CONST];
-      return 0;
+    // Ring reset pin falls now: core drops a request that it had not yet
+    // confirmed, and carries out the others
+    function void reset_now(real now);
+      longint low_edge;
+      low_edge = core.clocks.core_after(now);
+      for (int r = 0; r < 4; r++) begin
+        if (busy[r] && core.requests[r].waiting && !core.requests[r].executed) begin
+          if (low_edge <= core.requests[r].sample + ((r == BUSY_SNAPSHOT) ? 0 : 3))
+            core.requests[r].waiting = 0;
+        end
+      end
+      reset();
+    endfunction
+
+    // Whether a request is busy as a byte driven in this slot sees it: 1, 0, or 2 for either
+    function int busy_state(int request, longint slot);
+      if (!busy[request])
+        return 0;
+      if (!timed[request] || slot < free_early[request])
+        return 1;
+      if (slot >= free_late[request])
+        return 0;
+      return 2;
+    endfunction
+
+    function bit writable(logic [7:0] a, longint slot);
+      int request;
+      request = -1;
+      if (a == REG_M || a == REG_N || a == REG_N + 1 || a == REG_MU || (a >= REG_LOW && a <= REG_HIGH + 1))
+        request = BUSY_COMMIT;
+      if (a == REG_CONST_ADDR || a == REG_CONST_ADDR + 1 || (a >= REG_CONST_DATA && a <= REG_CONST_DATA + 7))
+        request = BUSY_CONST;
+      if (request < 0)
+        return 0;
+      if (busy_state(request, slot) == 2)
+        core.hazard(core.now, $sformatf("register %h written while its request completes", a));
+      return busy_state(request, slot) == 0;
     endfunction
 
     function logic [7:0] field_mask(logic [7:0] a);
@@ -766,154 +1052,191 @@ package mollymawk_model_pkg;
       return {registers[REG_CONST_ADDR + 1][0], registers[REG_CONST_ADDR]};
     endfunction
 
-    // Pass a request to core now, or when it leaves reset
-    function void send_request(int request, longint cycle);
-      if (core.in_reset) begin
-        held[request] = 1;
+    // The request is raised at edge slot + 2, and core first samples it at the next core edge
+    function void send_request(int request, longint slot);
+      longint sample;
+      sample = core.clocks.core_after(core.clocks.ring_time(slot + 2));
+      busy[request] = 1;
+      timed[request] = 0;
+      copied[request] = 0;
+      core.request(request, sample);
+    endfunction
+
+    // The ring edges of a request's end, from the core edge of its
+    // acknowledge. The late bounds take one more edge at each synchronizer.
+    function void time_request(int request);
+      longint ack;
+      longint ack_fall;
+      longint seen;
+      longint seen_late;
+      longint dropped;
+      longint dropped_late;
+      longint fall;
+      longint fall_late;
+      ack = core.requests[request].ack;
+      ack_fall = core.requests[request].ack_fall;
+      seen = core.clocks.ring_after(core.clocks.core_time(ack));
+      seen_late = core.clocks.ring_after(core.clocks.core_time(ack + 1)) + 1;
+      copy_early[request] = seen + 1;
+      copy_late[request] = seen_late + 1;
+      if (ack_fall == NEVER) begin
+        dropped = core.clocks.core_after(core.clocks.ring_time(seen + 2)) + 2;
+        dropped_late = core.clocks.core_after(core.clocks.ring_time(seen_late + 2)) + 3;
+        free_early[request] = core.clocks.ring_after(core.clocks.core_time(dropped));
+        free_late[request] = core.clocks.ring_after(core.clocks.core_time(dropped_late)) + 1;
+      end else begin
+        fall = core.clocks.ring_after(core.clocks.core_time(ack_fall));
+        fall_late = fall + 1;
+        free_early[request] = (seen + 1 > fall) ? seen + 1 : fall;
+        free_late[request] = (seen_late + 1 > fall_late) ? seen_late + 1 : fall_late;
+      end
+      timed[request] = 1;
+    endfunction
+
+    // Status that a SNAPSHOT copies, from its capture edge or the next
+    function void snapshot_candidates();
+      status_t values;
+      longint capture;
+      capture = core.requests[BUSY_SNAPSHOT].sample + CAPTURE_CYCLES;
+      fresh.delete();
+      for (longint at = capture; at <= capture + 1; at++) begin
+        core.status_at(at, values);
+        fresh.push_back(values);
+      end
+      snapshot_values = fresh[0];
+      if (snapshot_paired) begin
+        core.status_at(core.requests[BUSY_RUN].sample + RUN_CYCLES, snapshot_after);
+        fresh.push_back(snapshot_after);
+      end
+    endfunction
+
+    // Moves the requests on to this slot
+    function void update(longint slot);
+      for (int r = 0; r < 4; r++) begin
+        if (!busy[r])
+          continue;
+        if (!timed[r]) begin
+          if (!core.requests[r].waiting) begin
+            busy[r] = 0;
+            continue;
+          end
+          if (!core.requests[r].executed || core.requests[r].ack == NEVER || core.requests[r].ack > core.now)
+            continue;
+          time_request(r);
+        end
+        if (slot >= copy_early[r] && !copied[r]) begin
+          copied[r] = 1;
+          if (r == BUSY_SNAPSHOT) begin
+            for (int i = 0; i < 5; i++)
+              previous[i] = registers[REG_STATUS + i];
+            snapshot_candidates();
+            candidates = fresh;
+            candidates.push_back(previous);
+          end
+          if (r == BUSY_CONST && !core.constant_is_write) begin
+            const_previous = const_data();
+            for (int i = 0; i < 8; i++) begin
+              registers[REG_CONST_DATA + i] = core.constant_result[8 * i +: 8];
+              readable_unsure[REG_CONST_DATA + i] = registers[REG_CONST_DATA + i] ^ const_previous[8 * i +: 8];
+            end
+          end
+        end
+        if (copied[r] && slot >= copy_late[r]) begin
+          if (r == BUSY_SNAPSHOT && candidates.size() > fresh.size())
+            narrow_to(fresh);
+          if (r == BUSY_CONST)
+            for (int i = 0; i < 8; i++)
+              readable_unsure[REG_CONST_DATA + i] = 8'h00;
+        end
+        if (slot >= free_late[r]) begin
+          busy[r] = 0;
+          core.requests[r].waiting = 0;
+        end
+      end
+    endfunction
+
+    // Keeps the candidates that are also in the given list
+    function void narrow_to(status_t allowed [$]);
+      status_t kept [$];
+      foreach (candidates[i])
+        foreach (allowed[j])
+          if (candidates[i] == allowed[j]) begin
+            kept.push_back(candidates[i]);
+            break;
+          end
+      candidates = kept;
+    endfunction
+
+    // A snapshot register was read with this value
+    function void status_seen(int index, logic [7:0] value);
+      status_t kept [$];
+      if (candidates.size() == 0)
         return;
-      end
-      case (request)
-        BUSY_RUN: begin
-          if (held_run_level)
-            core.start(cycle);
-          else
-            core.stop(cycle);
-        end
-        BUSY_COMMIT: core.commit(held_settings, cycle);
-        BUSY_CONST: core.constant_request(held_const_write, held_const_address, held_const_data, cycle);
-        BUSY_SNAPSHOT: core.snapshot(cycle, snapshot_values, snapshot_unsure);
-      endcase
+      foreach (candidates[i])
+        if (candidates[i][index] == value)
+          kept.push_back(candidates[i]);
+      if (kept.size() == 0)
+        core.complain($sformatf("STATUS register %0d read %h, which no whole snapshot holds", index, value));
+      else
+        candidates = kept;
     endfunction
 
-    function void core_released(longint cycle);
-      for (int request = 0; request < 4; request++) begin
-        if (held[request]) begin
-          held[request] = 0;
-          busy_cycle[request] = cycle;
-          send_request(request, cycle);
-        end
-      end
-    endfunction
-
-    function void command(logic [7:0] bits, longint cycle);
+    function void command(logic [7:0] bits, longint slot);
       bit run_request;
       bit paired;
-      run_request = (bits[CMD_START] || bits[CMD_STOP]) && !busy[BUSY_RUN];
-      paired = run_request && bits[CMD_SNAPSHOT] && !busy[BUSY_SNAPSHOT] && !core.in_reset;
-
-      // Paired with a run change, the copy is taken on both sides of it here
-      if (paired) begin
-        longint previous_snapshot;
-        previous_snapshot = core.last_snapshot_cycle;
-        core.snapshot(cycle, snapshot_values, snapshot_unsure);
-        core.last_snapshot_cycle = previous_snapshot;
-      end
+      foreach (busy[r])
+        if (busy_state(r, slot) == 2 && (bits & command_bits(r)) != 0)
+          core.hazard(core.now, $sformatf("COMMAND %h written while its request completes", bits));
+      run_request = (bits[CMD_START] || bits[CMD_STOP]) && busy_state(BUSY_RUN, slot) == 0;
+      paired = run_request && bits[CMD_SNAPSHOT] && busy_state(BUSY_SNAPSHOT, slot) == 0;
 
       if (run_request) begin
-        busy[BUSY_RUN] = 1;
-        busy_cycle[BUSY_RUN] = cycle;
-        held_run_level = !bits[CMD_STOP];
-        send_request(BUSY_RUN, cycle);
+        core.requests[BUSY_RUN].run_level = !bits[CMD_STOP];
+        send_request(BUSY_RUN, slot);
       end
-
-      if (paired) begin
-        core.status_values(cycle, snapshot_after, snapshot_after_unsure);
-        core.last_snapshot_cycle = cycle;
-        snapshot_paired = 1;
-        busy[BUSY_SNAPSHOT] = 1;
-        busy_cycle[BUSY_SNAPSHOT] = cycle;
+      if (bits[CMD_COMMIT] && busy_state(BUSY_COMMIT, slot) == 0) begin
+        core.request_settings = settings();
+        send_request(BUSY_COMMIT, slot);
       end
-
-      if (bits[CMD_COMMIT] && !busy[BUSY_COMMIT]) begin
-        busy[BUSY_COMMIT] = 1;
-        busy_cycle[BUSY_COMMIT] = cycle;
-        held_settings = settings();
-        send_request(BUSY_COMMIT, cycle);
+      if ((bits[CMD_CONST_WRITE] || bits[CMD_CONST_READ]) && busy_state(BUSY_CONST, slot) == 0) begin
+        core.request_const_write = bits[CMD_CONST_WRITE];
+        core.request_const_address = const_address();
+        core.request_const_data = const_data();
+        send_request(BUSY_CONST, slot);
       end
-      if ((bits[CMD_CONST_WRITE] || bits[CMD_CONST_READ]) && !busy[BUSY_CONST]) begin
-        busy[BUSY_CONST] = 1;
-        busy_cycle[BUSY_CONST] = cycle;
-        held_const_write = bits[CMD_CONST_WRITE];
-        held_const_address = const_address();
-        held_const_data = const_data();
-        send_request(BUSY_CONST, cycle);
-      end
-      if (bits[CMD_SNAPSHOT] && !busy[BUSY_SNAPSHOT] && !paired) begin
-        snapshot_paired = 0;
-        busy[BUSY_SNAPSHOT] = 1;
-        busy_cycle[BUSY_SNAPSHOT] = cycle;
-        send_request(BUSY_SNAPSHOT, cycle);
+      if (bits[CMD_SNAPSHOT] && busy_state(BUSY_SNAPSHOT, slot) == 0) begin
+        snapshot_paired = paired;
+        send_request(BUSY_SNAPSHOT, slot);
       end
     endfunction
 
-    // Whether core has surely not finished a request yet
-    function bit surely_busy(int request, longint cycle);
-      if (!busy[request])
-        return 0;
-      if (held[request])
-        return 1;
-      if (cycle - busy_cycle[request] < HAZARD_CYCLES)
-        return 0;
+    function logic [7:0] command_bits(int request);
       case (request)
-        BUSY_COMMIT: return core.commit_waiting && core.integration_open;
-        BUSY_CONST: return core.constant_waiting;
-        default: return 0;
+        BUSY_RUN: return 8'h03;
+        BUSY_COMMIT: return 8'h04;
+        BUSY_CONST: return 8'h18;
+        default: return 8'h20;
       endcase
     endfunction
 
-    function void read_value(logic [7:0] a, longint cycle, output logic [7:0] value, output logic [7:0] mask);
+    function void read_value(logic [7:0] a, longint slot, output logic [7:0] value, output logic [7:0] mask);
       value = registers[a];
       mask = 8'hFF & ~readable_unsure[a];
       if (a == REG_BUSY) begin
         value = 8'h00;
-        mask = 8'hFF;
         for (int request = 0; request < 4; request++) begin
-          if (busy[request]) begin
-            if (surely_busy(request, cycle))
-              value[request] = 1'b1;
-            else
-              mask[request] = 1'b0;
-          end
+          case (busy_state(request, slot))
+            1: value[request] = 1'b1;
+            2: mask[request] = 1'b0;
+            default: ;
+          endcase
         end
       end
-    endfunction
-
-    // A BUSY read came back: requests seen idle have completed
-    function void busy_seen(logic [7:0] value, longint cycle);
-      for (int request = 0; request < 4; request++) begin
-        if (busy[request] && !value[request])
-          complete(request, cycle);
+      if (a >= REG_STATUS && a <= REG_DUMPS_OFFERED && candidates.size() > 0) begin
+        value = candidates[0][a - REG_STATUS];
+        foreach (candidates[i])
+          mask &= ~(candidates[i][a - REG_STATUS] ^ value);
       end
-    endfunction
-
-    function void complete(int request, longint cycle);
-      busy[request] = 0;
-      case (request)
-        // Between long integrations the block may take a commit at once
-        BUSY_COMMIT: begin
-          if (core.commit_waiting && core.integration_open)
-            core.complain($sformatf("BUSY.commit fell at core cycle %0d in the middle of a long integration", cycle));
-          else if (core.commit_waiting)
-            core.apply_commit(cycle);
-        end
-        BUSY_CONST: begin
-          if (core.constant_waiting)
-            core.complain($sformatf("BUSY.const fell at core cycle %0d while the block is running", cycle));
-          if (!held_const_write) begin
-            for (int i = 0; i < 8; i++)
-              registers[REG_CONST_DATA + i] = core.constant_result[8 * i +: 8];
-          end
-        end
-        BUSY_RUN: core.run_settled_cycle = cycle;
-        BUSY_SNAPSHOT: begin
-          for (int i = 0; i < 5; i++) begin
-            registers[REG_STATUS + i] = snapshot_values[i];
-            readable_unsure[REG_STATUS + i] = snapshot_unsure[i];
-            if (snapshot_paired)
-              readable_unsure[REG_STATUS + i] |= snapshot_after_unsure[i] | (snapshot_values[i] ^ snapshot_after[i]);
-          end
-        end
-      endcase
     endfunction
 
     // Whether five registers read from STATUS on all come from one side of
@@ -924,17 +1247,18 @@ package mollymawk_model_pkg;
       earlier = 1;
       later = 1;
       for (int i = 0; i < 5; i++) begin
-        if (((seen[i] ^ snapshot_values[i]) & ~snapshot_unsure[i]) != 8'h00)
+        if (seen[i] != snapshot_values[i])
           earlier = 0;
-        if (((seen[i] ^ snapshot_after[i]) & ~snapshot_after_unsure[i]) != 8'h00)
+        if (seen[i] != snapshot_after[i])
           later = 0;
       end
       return earlier || later;
     endfunction
 
-    // One byte sampled by the node; returns what leaves one cycle later
-    function ring_expect_t step(bit valid, logic [7:0] data, longint cycle);
+    // One byte driven in this slot; returns what leaves two edges later
+    function ring_expect_t step(bit valid, logic [7:0] data, longint slot);
       ring_expect_t out;
+      update(slot);
       out.defined = 1;
       out.low = 0;
       out.valid = valid;
@@ -962,12 +1286,12 @@ package mollymawk_model_pkg;
             if (header[6]) begin
               writes_applied++;
               if (address == REG_COMMAND)
-                command(data, cycle);
-              else if (writable(address))
+                command(data, slot);
+              else if (writable(address, slot))
                 registers[address] = data & field_mask(address);
             end else begin
               reads_answered++;
-              read_value(address, cycle, out.data, out.mask);
+              read_value(address, slot, out.data, out.mask);
             end
           end
         end

@@ -156,6 +156,13 @@ module mollymawk_tb;
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
 
+  // Timed work of the model, each core cycle
+  always @(posedge clk_core) begin
+    #(0.1 * core_period);
+    if (model != null)
+      model.advance(core_cycle);
+  end
+
   always @(posedge clk_fmt)
     fmt_slot <= fmt_slot + 1;
 
@@ -442,7 +449,7 @@ module mollymawk_tb;
         ring_expected[(ring_slot + 1) % 64].mask[7] = 1'b0;
       if (!next.valid && ring.addressed && ring.position == 2)
         ring_expected[ring_slot % 64].mask[7] = 1'b0;
-      ring_expected[(ring_slot + 2) % 64] = ring.step(next.valid, next.data, core_cycle);
+      ring_expected[(ring_slot + 2) % 64] = ring.step(next.valid, next.data, ring_slot);
     end else begin
       ring_expected[(ring_slot + 2) % 64] = '{defined: 1, low: 0, valid: 0, data: 8'h00, mask: 8'h00};
     end
@@ -528,8 +535,8 @@ module mollymawk_tb;
     task read(logic [7:0] address, output logic [7:0] value);
       frame(READ_HEADER, address, 8'($urandom), value);
       reads++;
-      if (address == REG_BUSY)
-        ring.busy_seen(value, clocks.core_cycle);
+      if (address >= REG_STATUS && address <= REG_DUMPS_OFFERED)
+        ring.status_seen(address - REG_STATUS, value);
     endtask
 
     task write(logic [7:0] address, logic [7:0] value);
@@ -781,7 +788,7 @@ module mollymawk_tb;
           frames_compared++;
           word_index = 0;
           frame_started = 0;
-          model.release_frame(core_cycle);
+          model.release_frame($realtime + 1.2 * fmt_period);
         end
       end
     end else begin
@@ -802,12 +809,13 @@ module mollymawk_tb;
     fmt_in_reset = 1;
     fmt_first_slot = FAR;
     if (frame_started) begin
-      model.release_frame(core_cycle);
+      model.release_frame($realtime);
       word_index = 0;
       frame_started = 0;
       frames_cut++;
-    end else if (model.buffer_busy && core_cycle - model.offer_cycle < 300) begin
-      model.hazard(core_cycle, "fmt reset as a dump is offered");
+    end else if (model.buffer_busy && model.frame_taken($realtime)) begin
+      model.release_taken_frame($realtime);
+      frames_cut++;
     end
     valid_waiting = 0;
   endtask
@@ -820,6 +828,7 @@ module mollymawk_tb;
     fmt_in_reset = 0;
     fmt_low_until = fmt_slot + 2;
     fmt_first_slot = fmt_slot + 2;
+    model.fmt_sample_from = fmt_slot + 3;
   endtask
 
   task automatic assert_ring_reset();
@@ -832,7 +841,7 @@ module mollymawk_tb;
     rst_ring_n = 1'b0;
     ring_in_reset = 1;
     ring_first_slot = FAR;
-    ring.reset();
+    ring.reset_now($realtime);
   endtask
 
   // With first_access, a stray byte in the last ignored slot and a read frame
@@ -872,7 +881,6 @@ module mollymawk_tb;
     first_slot = release_slot + 2;
     goto_core_slot(first_slot, 0.1);
     model.release_core(core_cycle);
-    ring.core_released(core_cycle);
   endtask
 
   task automatic bring_up();
@@ -929,6 +937,12 @@ module mollymawk_tb;
       bin_kind[b] = NOISE;
 
     model = new();
+    model.clocks.core_first = 5.0 + core_period / 2.0;
+    model.clocks.core_period = core_period;
+    model.clocks.ring_first = 7.1 + ring_period / 2.0;
+    model.clocks.ring_period = ring_period;
+    model.clocks.fmt_first = 3.3 + fmt_period / 2.0;
+    model.clocks.fmt_period = fmt_period;
     ring = new(model);
     controller = new(clock_pins, ring);
 

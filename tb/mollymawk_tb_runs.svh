@@ -186,7 +186,6 @@
     first_slot = core_cycle + 2;
     goto_core_slot(first_slot, 0.1);
     model.release_core(core_cycle);
-    ring.core_released(core_cycle);
     wait_traffic();
     if (first_sent_cycle != first_slot)
       fail("bin 0 was not sent in the first slot after the core reset");
