@@ -24,6 +24,7 @@ package mollymawk_model_pkg;
   localparam int OFFER_CYCLES = 22;
   localparam int SWITCH_CYCLES = 15;
   localparam int DRAIN_CYCLES = 19;
+  localparam int DRAIN_LAST_CYCLES = 22;
 
   // Core edges from the first edge that samples a ring request
   localparam int CAPTURE_CYCLES = 1;
@@ -289,7 +290,7 @@ package mollymawk_model_pkg;
     longint reset_edge;
     longint release_sample;
     longint idle_from;
-    longint last_bin_edge;
+    longint drained_from;
     longint now;
 
     // Framing
@@ -379,7 +380,7 @@ package mollymawk_model_pkg;
       last_accepted_cycle = NEVER;
       last_bin_cycle = NEVER;
       last_passed_cycle = NEVER;
-      last_bin_edge = NEVER;
+      drained_from = NEVER;
       release_sample = NEVER;
       reset_edge = NEVER;
       idle_from = LATER;
@@ -673,9 +674,7 @@ package mollymawk_model_pkg;
 
     function void stop(longint at);
       if (running) begin
-        idle_from = at;
-        if (last_bin_edge + DRAIN_CYCLES > idle_from)
-          idle_from = last_bin_edge + DRAIN_CYCLES;
+        idle_from = (drained_from > at) ? drained_from : at;
       end
       running = 0;
       set_status(FIELD_RUNNING, 0, at);
@@ -826,7 +825,11 @@ package mollymawk_model_pkg;
       end
       bins_passed++;
       last_passed_cycle = cycle;
-      last_bin_edge = cycle;
+      drained_from = cycle + DRAIN_CYCLES;
+      if (tag_last_spectrum && (tag_dump_write || !tag_last_of_integration))
+        drained_from = cycle + DRAIN_LAST_CYCLES;
+      if (tag_dump_write && bins_passed == BINS)
+        drained_from = cycle + OFFER_CYCLES + 1;
       if (bins_passed == BINS)
         spectrum_complete(cycle);
     endfunction
@@ -1127,11 +1130,17 @@ package mollymawk_model_pkg;
         if (slot >= copy_early[r] && !copied[r]) begin
           copied[r] = 1;
           if (r == BUSY_SNAPSHOT) begin
-            for (int i = 0; i < 5; i++)
-              previous[i] = registers[REG_STATUS + i];
+            status_t older [$];
+            older = candidates;
+            if (older.size() == 0) begin
+              for (int i = 0; i < 5; i++)
+                previous[i] = registers[REG_STATUS + i];
+              older.push_back(previous);
+            end
             snapshot_candidates();
             candidates = fresh;
-            candidates.push_back(previous);
+            foreach (older[i])
+              candidates.push_back(older[i]);
           end
           if (r == BUSY_CONST && !core.constant_is_write) begin
             const_previous = const_data();

@@ -807,6 +807,361 @@
     frames_expected = 9;
   endtask
 
+  // Requests that meet: each event placed at several core edges across its
+  // window, from before the first edge that can change the outcome to after
+  // the last
+
+  localparam int M_WINDOWS = 16;
+  int window_trials = 0;
+
+  // The first core edge that samples a ring request whose data byte is driven in this slot
+  function automatic longint request_sample(longint slot);
+    return model.clocks.core_after(model.clocks.ring_time(slot + 2));
+  endfunction
+
+  function automatic longint ring_slot_after(longint cycle);
+    return model.clocks.ring_after(model.clocks.core_time(cycle));
+  endfunction
+
+  // A ring write whose data byte is driven in the given slot
+  task automatic write_at(logic [7:0] address, logic [7:0] value, longint slot);
+    logic [7:0] answer;
+    if (slot - 2 <= ring_slot)
+      fail($sformatf("ring slot %0d has passed", slot));
+    ring_frame(WRITE_HEADER, address, value, answer, slot - 2);
+    if (controller.tag_slot != slot)
+      fail($sformatf("write meant for ring slot %0d went in slot %0d", slot, controller.tag_slot));
+  endtask
+
+  // Bins in the given core slots, the bus idle between them
+  task automatic bins_at(longint slots [$], bit firsts [$]);
+    if (plan.size() > 0 || traffic_busy || slots[0] <= core_cycle)
+      fail($sformatf("bins for slot %0d can't be placed", slots[0]));
+    foreach (slots[i]) begin
+      while (core_cycle < slots[i]) begin
+        edges.core();
+        #(0.2 * core_period);
+        if (core_cycle < slots[i])
+          idle_bus();
+      end
+      send_bin(spectra_sent, firsts[i] ? 0 : 1, firsts[i]);
+    end
+    edges.core();
+    #(0.2 * core_period);
+    idle_bus();
+  endtask
+
+  task automatic read_status(output logic [7:0] seen [5]);
+    wait_done(1 << BUSY_SNAPSHOT);
+    for (int i = 0; i < 5; i++)
+      controller.read(8'(REG_STATUS + i), seen[i]);
+  endtask
+
+  task automatic note_trial(string window, int offset, string outcome);
+    window_trials++;
+    $display("WINDOW %s offset %0d: %s", window, offset, outcome);
+  endtask
+
+  // Sends count spectra from a long integration's start and returns the
+  // slot of the last one's bin 511
+  task automatic lead_spectra(int count, output longint last_bin);
+    longint queued;
+    wait_traffic();
+    if (model.integration_open)
+      fail("lead spectra do not start a long integration");
+    queued = core_cycle;
+    spectra(count, 40);
+    while (first_sent_cycle <= queued)
+      edges.core();
+    last_bin = first_sent_cycle + (count - 1) * 1024 + 1022;
+  endtask
+
+  // The next spectrum, with bin 0 in the given slot
+  task automatic spectrum_at(longint lead_end, longint first_slot);
+    if (first_slot - lead_end < 2)
+      fail($sformatf("bin 0 at %0d is too close to the lead's end at %0d", first_slot, lead_end));
+    queue_spectrum(spectrum_entry(int'(first_slot - lead_end)));
+  endtask
+
+  // Bin 0 the cycle after a discarded bin is discarded too, and not counted
+  task automatic window_discarded_bin();
+    logic [7:0] seen [5];
+    longint c;
+    c = core_cycle + 20;
+    bins_at('{c, c + 1, c + 3, c + 5}, '{0, 1, 1, 1});
+    snapshot();
+    read_status(seen);
+    note_trial("bin0_after_discarded", 1, $sformatf("frame errors %0d", seen[1]));
+  endtask
+
+  // SNAPSHOT against a framing error counted on the edges around its capture
+  task automatic window_snapshot_count();
+    logic [7:0] seen [5];
+    longint slot;
+    longint capture;
+    longint c;
+    for (int d = -2; d <= 2; d++) begin
+      slot = ring_slot + 8;
+      capture = request_sample(slot) + CAPTURE_CYCLES;
+      c = capture - COUNT_CYCLES + d;
+      fork
+        write_at(REG_COMMAND, 1 << CMD_SNAPSHOT, slot);
+        bins_at('{c - 2, c}, '{1, 1});
+      join
+      read_status(seen);
+      note_trial("snapshot_count", d, $sformatf("frame errors %0d", seen[1]));
+    end
+  endtask
+
+  // START against bin 0: a bin 0 sampled from the start's edge on begins a
+  // spectrum, and a second bin 0 two cycles later then counts an error
+  task automatic window_start_bin();
+    logic [7:0] seen [5];
+    longint slot;
+    longint change;
+    for (int d = -1; d <= 1; d++) begin
+      stop_block();
+      slot = ring_slot + 8;
+      change = request_sample(slot) + RUN_CYCLES;
+      fork
+        write_at(REG_COMMAND, 1 << CMD_START, slot);
+        bins_at('{change + d, change + d + 2}, '{1, 1});
+      join
+      wait_done(1 << BUSY_RUN);
+      snapshot();
+      read_status(seen);
+      note_trial("start_bin0", d, $sformatf("frame errors %0d", seen[1]));
+    end
+  endtask
+
+  // Core reset around a SNAPSHOT's capture and acknowledge, held for 600 ns
+  task automatic window_reset_snapshot();
+    int offsets [6] = '{2, 3, 4, 9, 10, 11};
+    logic [7:0] seen [5];
+    longint slot;
+    longint sample;
+    longint first_slot;
+    foreach (offsets[i]) begin
+      bins_at('{core_cycle + 10, core_cycle + 12}, '{1, 1});
+      slot = ring_slot + 8;
+      sample = request_sample(slot);
+      fork
+        write_at(REG_COMMAND, 1 << CMD_SNAPSHOT, slot);
+        begin
+          goto_core_slot(sample + offsets[i] - RESET_CYCLES, 0.5);
+          rst_core_n = 1'b0;
+          model.reset_core(core_cycle);
+        end
+      join
+      goto_core_slot(core_cycle + 60, 0.2);
+      release_core_reset(first_slot);
+      read_status(seen);
+      note_trial("reset_snapshot", offsets[i], $sformatf("frame errors %0d", seen[1]));
+      start_block();
+    end
+  endtask
+
+  // BUSY, STATUS and CONST_DATA read in every ring slot while a request completes
+  task automatic window_busy_reads();
+    logic [7:0] seen [5];
+    for (int k = 0; k < 3; k++) begin
+      command(1 << CMD_SNAPSHOT);
+      repeat (k)
+        edges.ring();
+      for (int n = 0; n < 6; n++) begin
+        read_check(REG_BUSY);
+        read_check(REG_STATUS + 1);
+      end
+      read_status(seen);
+      note_trial("busy_snapshot", k, "read through");
+    end
+    stop_block();
+    for (int k = 0; k < 3; k++) begin
+      set_constant_address(100 + k);
+      command(1 << CMD_CONST_READ);
+      repeat (k)
+        edges.ring();
+      for (int n = 0; n < 6; n++) begin
+        read_check(REG_BUSY);
+        read_check(REG_CONST_DATA + k);
+      end
+      wait_done(1 << BUSY_CONST);
+      note_trial("busy_const", k, "read through");
+    end
+    start_block();
+  endtask
+
+  task automatic goto_fmt_slot(longint target);
+    do begin
+      edges.fmt();
+      #(0.1 * fmt_period);
+    end while (fmt_slot < target);
+  endtask
+
+  // SNAPSHOT against a dump offer on the edges around its capture
+  task automatic window_snapshot_offer();
+    logic [7:0] seen [5];
+    longint lead_end;
+    longint slot;
+    longint capture;
+    for (int d = 0; d <= 2; d++) begin
+      lead_spectra(M_WINDOWS - 1, lead_end);
+      slot = ring_slot_after(lead_end + 1100);
+      capture = request_sample(slot) + CAPTURE_CYCLES;
+      spectrum_at(lead_end, capture + d - OFFER_CYCLES - 1022);
+      write_at(REG_COMMAND, 1 << CMD_SNAPSHOT, slot);
+      read_status(seen);
+      note_trial("snapshot_offer", d, $sformatf("dumps offered %0d, buffer busy %0d", seen[4], seen[0][2]));
+      wait_traffic();
+      drain_dumps();
+    end
+  endtask
+
+  // The last spectrum's bin 0 against the free_edge of the frame before,
+  // whose last word the formatter holds until then
+  task automatic window_release_last();
+    int offsets [3] = '{1, 0, -1};
+    logic [7:0] seen [5];
+    longint lead_end;
+    longint release_slot;
+    longint free_edge;
+    tready_stop_word = ADDRESSES - 1;
+    lead_spectra(M_WINDOWS, lead_end);
+    foreach (offsets[i]) begin
+      lead_spectra(M_WINDOWS - 1, lead_end);
+      release_slot = model.clocks.fmt_after(model.clocks.core_time(lead_end + 200));
+      free_edge = model.clocks.core_after(model.clocks.fmt_time(release_slot + 2)) + 1;
+      spectrum_at(lead_end, free_edge - 1 + offsets[i]);
+      goto_fmt_slot(release_slot);
+      if (!(frame_started && word_index == ADDRESSES - 1))
+        fail("the frame is not held at its last word");
+      tready_stop_word = -1;
+      while (model.buffer_busy)
+        edges.fmt();
+      if (model.release_edge != free_edge)
+        fail($sformatf("buffer released at core edge %0d, planned %0d", model.release_edge, free_edge));
+      tready_stop_word = ADDRESSES - 1;
+      wait_traffic();
+      snapshot();
+      read_status(seen);
+      note_trial("release_last", offsets[i], $sformatf("dumps dropped %0d", seen[2]));
+    end
+    drain_dumps();
+  endtask
+
+  // Fmt reset in the fmt slots around the dump reader's start on an offer
+  task automatic window_fmt_reset();
+    longint lead_end;
+    longint start;
+    int cut;
+    for (int j = 0; j <= 3; j++) begin
+      lead_spectra(M_WINDOWS, lead_end);
+      wait_traffic();
+      start = model.reader_start();
+      cut = frames_cut;
+      goto_fmt_slot(start - 3 + j);
+      assert_fmt_reset();
+      repeat (4)
+        edges.fmt();
+      release_fmt_reset();
+      wait_traffic();
+      drain_dumps();
+      note_trial("fmt_reset_offer", j - 2, (frames_cut > cut) ? "frame lost" : "frame sent whole");
+    end
+  endtask
+
+  // COMMIT against the first bin 0 of a long integration
+  task automatic window_commit();
+    int offsets [3] = '{1, 0, -1};
+    longint lead_end;
+    longint slot;
+    longint visible;
+    foreach (offsets[i]) begin
+      set_registers(M_WINDOWS, 1, 6 + i, 16'h1300 + 16'(i), 16'h3900 - 16'(i));
+      lead_spectra(M_WINDOWS, lead_end);
+      slot = ring_slot_after(lead_end + 100);
+      visible = request_sample(slot) + PENDING_CYCLES;
+      spectrum_at(lead_end, visible - 1 + offsets[i]);
+      spectra(M_WINDOWS - 1);
+      write_at(REG_COMMAND, 1 << CMD_COMMIT, slot);
+      wait_traffic();
+      note_trial("commit_first_bin", offsets[i], model.commit_waiting ? "next integration" : "this integration");
+      if (model.commit_waiting)
+        lead_spectra(M_WINDOWS, lead_end);
+      wait_done(1 << BUSY_COMMIT);
+      drain_dumps();
+    end
+  endtask
+
+  // STOP against bin 511 of a long integration's last spectrum, with a
+  // SNAPSHOT written with the STOP or right after it
+  task automatic window_stop_last();
+    logic [7:0] seen [5];
+    longint lead_end;
+    longint slot;
+    longint change;
+    for (int d = 0; d <= 2; d++) begin
+      lead_spectra(M_WINDOWS - 1, lead_end);
+      slot = ring_slot_after(lead_end + 1100);
+      change = request_sample(slot) + RUN_CYCLES;
+      spectrum_at(lead_end, change - 2 + d - 1022);
+      if (d == 1) begin
+        write_at(REG_COMMAND, (1 << CMD_STOP) | (1 << CMD_SNAPSHOT), slot);
+      end else begin
+        write_at(REG_COMMAND, 1 << CMD_STOP, slot);
+        command(1 << CMD_SNAPSHOT);
+      end
+      read_status(seen);
+      note_trial("stop_last_bin", d, $sformatf("dumps offered %0d, status %h", seen[4], seen[0]));
+      wait_traffic();
+      drain_dumps();
+      start_block();
+    end
+  endtask
+
+  // Core reset on the edges around a dump offer, and at the last bin
+  task automatic window_reset_offer();
+    int offsets [4] = '{-2, -1, 0, -OFFER_CYCLES};
+    longint lead_end;
+    longint first_slot;
+    int offered;
+    foreach (offsets[i]) begin
+      lead_spectra(M_WINDOWS, lead_end);
+      offered = model.frames_offered_total;
+      goto_core_slot(lead_end + OFFER_CYCLES + offsets[i] - RESET_CYCLES + ((i == 3) ? 1 : 0), 0.5);
+      rst_core_n = 1'b0;
+      model.reset_core(core_cycle);
+      plan.delete();
+      goto_core_slot(core_cycle + 60, 0.2);
+      wait_traffic();
+      release_core_reset(first_slot);
+      note_trial("reset_offer", offsets[i], (model.frames_offered_total > offered) ? "offered" : "not offered");
+      drain_dumps();
+      start_block();
+    end
+  endtask
+
+  task automatic run_windows();
+    load_constants(0);
+    configure(M_WINDOWS, 1, 8, 16'h1400, 16'h3800);
+    start_block();
+    window_discarded_bin();
+    window_snapshot_count();
+    window_start_bin();
+    window_busy_reads();
+    window_reset_snapshot();
+    stop_block();
+    configure(M_WINDOWS, 1, 8, 16'h1400, 16'h3800);
+    start_block();
+    window_snapshot_offer();
+    window_release_last();
+    window_fmt_reset();
+    window_commit();
+    window_stop_last();
+    window_reset_offer();
+    frames_expected = 12;
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": run_workload();
@@ -821,6 +1176,7 @@
       "stopstart": run_stopstart();
       "commit": run_commit();
       "long": run_long();
+      "windows": run_windows();
       default: fail($sformatf("no run named %s", test));
     endcase
   endtask
@@ -833,6 +1189,7 @@
       "passthrough": good &= passthrough_compared > 2000 && low_compared > 0;
       "resets": good &= low_compared > 0 && ring_compared > 0;
       "constants", "ring": good &= controller.reads > 100;
+      "windows": good &= words_compared > 0 && window_trials >= 30;
       default: good &= words_compared > 0;
     endcase
     if (!good)
