@@ -374,3 +374,21 @@ The block answers ring frames addressed to node 5. The number is the
 instantiates it. Another node number changes the netlist, so it needs a new
 build from synthesis to GDS and a new sign-off, and the chip must take the new
 views.
+
+Usage rules
+-----------
+
+The interface document gives the outcome of every pair of events that meet
+at a crossing. Two uses are left out, because no outcome can be promised for
+them, and the testbench treats them as errors of its stimulus.
+
+* ``rst_core_n`` must stay low for at least four ``clk_ring`` periods
+  (400 ns) whenever a ring request may be in progress. If the ring samples a
+  SNAPSHOT's or CONST_READ's acknowledge just before a core reset clears it,
+  the ring copies the core's held data two ring cycles later. A shorter reset
+  lets core take the still raised request again and change that data while
+  the ring copies it, which could mix the bits of two copies.
+* Software writes a COMMAND bit, or a register that a request carries (M to
+  HIGH_BOUND for COMMIT, CONST_ADDR and CONST_DATA for the constant
+  requests), only after it has read the request's BUSY bit low. While the
+  acknowledge is crossing back, such a write may be taken or ignored.

@@ -535,3 +535,154 @@ Where requests meet on one address or resource, the outcome is as follows.
    * - SNAPSHOT written together with START or STOP
      - the order is free, but the snapshot is whole: every counter in it is
        from before the START or every one from after it
+
+Requests that meet in time
+--------------------------
+
+Some events change the outcome of others when they come a few cycles apart,
+for example a SNAPSHOT taken as a counter steps, or a dump that falls due as
+the formatter frees the buffer. This section gives the edge at which each
+such event takes effect. Within ``clk_core`` the outcome is exact. Where a
+synchronizer lies between the two events, it may take one edge more than the
+table says, so both outcomes of that one edge are allowed, and from the next
+edge on only the later outcome remains. Core edges are numbered, and a bin is
+sampled at edge k when it is on the bus in the cycle before edge k.
+
+Core timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - takes effect
+   * - framing error in a bin sampled at edge k
+     - ``FRAME_ERRORS``, and ``INTEGRATIONS_ABANDONED`` if counted, step at
+       edge k + 2
+   * - dump dropped, bin 0 of the last spectrum sampled at edge k
+     - ``DUMPS_DROPPED`` steps at edge k + 2
+   * - bin 511 of a written dump sampled at edge k
+     - the dump is offered at edge k + 21: ``DUMPS_OFFERED`` steps, STATUS
+       buffer busy rises and the fmt side is asked to send it
+   * - commit taken by bin 0 of a long integration sampled at edge k
+     - the commit completes at edge k + 14 (STATUS commit pending falls)
+   * - last bin passed before a STOP, sampled at edge k
+     - STATUS idle rises at edge k + 18, k + 21 if the bin writes the long
+       accumulator or the dump buffer, and k + 22 if it is bin 511 of a
+       written dump, or at the STOP's edge if that is later
+   * - commit applied while stopped and drained, at edge c
+     - STATUS idle reads 0 at edges c and c + 1, because the new mu is loaded
+       into the datapath
+   * - ``rst_core_n`` sampled low at edge r
+     - the reset acts after edge r + 1: what edge r + 1 registers is
+       cleared, except an offer of a dump, which survives
+   * - ``rst_core_n`` released
+     - STATUS idle rises at the edge after the core leaves reset
+
+Framing has no crossing, so bin 0 in the cycle after a bin that was discarded
+has one outcome: it is discarded as well and nothing is counted, because two
+bins closer than two cycles never start a spectrum.
+
+Ring requests in core
+~~~~~~~~~~~~~~~~~~~~~
+
+A command's request is raised at the ``clk_ring`` edge after the one that
+samples the COMMAND data byte. Edge E is the first ``clk_core`` edge after
+that, at which core's synchronizer first samples it, and a real part may take
+E + 1 instead. The acknowledge rises at the edge given last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - core timing
+   * - SNAPSHOT
+     - copies status and counters as they stand after edge E + 1, so a change
+       at edge E + 1 or earlier is in the copy and a later one is not;
+       acknowledge at E + 3
+   * - START, STOP
+     - the run state, the counters' clear and STATUS running change at edge E
+       + 6. After a STOP, bins sampled at edge E + 5 or earlier are passed and
+       complete. After a START, bins sampled at edge E + 7 or later may start
+       a spectrum, and a START while running discards the bin sampled at E +
+       6, which cuts the spectrum in progress. Acknowledge at E + 6.
+   * - COMMIT
+     - STATUS commit pending from edge E + 5. Stopped and drained, the values
+       are applied at E + 6. Running, bin 0 of a long integration sampled at
+       edge E + 5 or later takes them, and an earlier one leaves them for the
+       next long integration. After a STOP they are applied at the edge after
+       idle rises. Acknowledge when applied.
+   * - CONST_WRITE, CONST_READ
+     - stopped and drained, the word is accessed from edge E + 6 and the
+       acknowledge rises at E + 10. After a STOP the access starts at the
+       edge after idle rises, and the acknowledge four edges later.
+
+So a SNAPSHOT holds every counter and status bit from one edge: each one from
+before an event or each one from after it, never a mix. A SNAPSHOT written
+after a STOP is taken at least 25 core cycles after the STOP's edge at the
+nominal clocks, and so after the drain, which ends within 21. A SNAPSHOT written with START or STOP is
+taken first, as the synchronizers run in parallel and the run request waits
+three more cycles, but software should treat that order as free.
+
+Acknowledges on the ring
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The BUSY bit of a request is set from the ``clk_ring`` edge after the
+COMMAND data byte, so a read frame that follows the command always sees it.
+When core acknowledges at edge A, let Ra be the first ``clk_ring`` edge after
+A. The ring copies the snapshot into STATUS to DUMPS_OFFERED, or the readback
+into CONST_DATA, at edge Ra + 2 and drops the request. Let Ea be the first
+``clk_core`` edge after that. Core drops its acknowledge at Ea + 2, and BUSY
+falls at Rb + 1, where Rb is the first ``clk_ring`` edge after Ea + 2. At the
+nominal clocks that is about five ring cycles after the acknowledge. Each of
+the four synchronizers on the way may take one edge more, so a read whose data
+byte is sampled between the nominal edge and the one at which every
+synchronizer was late may return either value of the bit, or either whole
+snapshot. A read before that window sees the old value, and a read after it
+the new one.
+
+Dump buffer and formatter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The formatter takes the last word of a frame at ``clk_fmt`` edge F, and the
+dump reader drops its acknowledge at F + 1. The buffer is free from the
+second ``clk_core`` edge after F + 1. The last spectrum of a long integration
+whose bin 0 is sampled at that edge or later writes its dump, and an earlier
+one finds the buffer busy, so its dump is dropped and counted.
+
+A dump offered at core edge D is sampled by the dump reader from the first
+``clk_fmt`` edge after D, F1, and the reader takes it and raises its
+acknowledge at F1 + 2 (F1 + 3 in a real part). An fmt reset before that leaves
+the dump offered, and it is sent whole from word 0 once fmt leaves reset. An
+fmt reset after the acknowledge has risen and before the first word is taken
+drops the frame without a word, because core has seen the acknowledge, and
+the buffer is free from the second core edge after the reset. No counter
+shows this drop, as with a frame cut by an fmt reset.
+
+Core reset against other events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - core reset sampled at edge r, close to
+     - outcome
+   * - the offer of a dump, due at edge D
+     - D at r + 1 or earlier: the dump is offered and sent whole. D later:
+       it is never offered, and since the reset clears the counters it is not
+       counted. This includes a reset at the last bin of a long integration.
+       A frame is never cut by a core reset.
+   * - a ring request
+     - a request whose acknowledge the ring had sampled before the reset
+       cleared it is complete. Any other request is carried out again after
+       the reset, from the edge after core leaves reset, as if it had been
+       written during the reset. A START or a COMMIT may so act twice, which
+       leaves the block as one would.
+   * - a SNAPSHOT
+     - the copy holds the status from before the reset if the ring sampled
+       the acknowledge, and otherwise the status after it (stopped, counters
+       0). It is never a mix, given the reset length that the integration
+       notes require.
+   * - bins and spectra
+     - bins sampled at edge r or later are not passed, and the spectrum in
+       progress is lost with the pipeline
