@@ -51,7 +51,8 @@
       "+test=ownership",
       "+test=framing",
       "+test=stopstart",
-      "+test=commit"
+      "+test=commit",
+      "+test=windows"
     ]
   },
   "spec": "doc/interface.rst",

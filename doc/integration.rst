@@ -388,7 +388,9 @@ them, and the testbench treats them as errors of its stimulus.
   the ring copies the core's held data two ring cycles later. A shorter reset
   lets core take the still raised request again and change that data while
   the ring copies it, which could mix the bits of two copies.
-* Software writes a COMMAND bit, or a register that a request carries (M to
+* A COMMAND bit, or a write to a register that a request carries (M to
   HIGH_BOUND for COMMIT, CONST_ADDR and CONST_DATA for the constant
-  requests), only after it has read the request's BUSY bit low. While the
-  acknowledge is crossing back, such a write may be taken or ignored.
+  requests), takes effect only once the request's BUSY bit has been read
+  low. While the acknowledge is crossing back, in the last few ring cycles
+  before BUSY falls, such a write may be taken or ignored. Earlier it is
+  ignored, as the interface document states.
