@@ -288,6 +288,7 @@ package mollymawk_model_pkg;
     longint running_from;
     bit in_reset;
     longint reset_edge;
+    longint reset_pin_slot;
     longint release_sample;
     longint idle_from;
     longint drained_from;
@@ -486,6 +487,7 @@ package mollymawk_model_pkg;
       end
       in_reset = 1;
       reset_edge = at;
+      reset_pin_slot = cycle;
       running = 0;
       idle_from = LATER;
       if (buffer_busy && offer_edge > at) begin
@@ -513,6 +515,12 @@ package mollymawk_model_pkg;
 
     // The channelizer's first sampled slot after a core reset
     function void release_core(longint cycle);
+      bit requested;
+      requested = 0;
+      for (int r = 0; r < 4; r++)
+        requested |= requests[r].waiting;
+      if (requested && real'(cycle - RESET_CYCLES - reset_pin_slot) * clocks.core_period < 4.0 * clocks.ring_period)
+        hazard(cycle, "core reset shorter than four ring periods while a ring request is in progress");
       in_reset = 0;
       release_sample = cycle + 1;
       idle_from = cycle + 1;
