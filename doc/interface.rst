@@ -495,9 +495,9 @@ address inside its setup window while it is read and disturb stored words.
      - The block stops with the reset configuration, the counters clear and
        the pipeline is emptied. The constants and the other memories keep
        their contents. A frame already offered to fmt is still sent, and the
-       buffer stays busy until it has been sent. A ring request that core had
-       not yet acknowledged is carried out after the reset (a START then
-       starts the block).
+       buffer stays busy until it has been sent. A ring request whose
+       acknowledge the ring had not yet sampled is carried out after the
+       reset (a START then starts the block).
    * - fmt
      - The pass-through and the stream output clear. A frame being sent is
        cut short without ``m_axis_tlast``, and the buffer becomes free. A dump

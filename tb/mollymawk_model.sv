@@ -5,8 +5,9 @@
 // registers can show. Times are clk_core edge numbers from the bench. Where
 // the block acts some cycles after the event at its ports (crossings and the
 // pipeline tail), the model places the effect on the edge that the
-// specification states, and where a synchronizer leaves a choice of edges it
-// accepts the outcome of each of them and nothing else.
+// specification states. Where a synchronizer may take one edge more, the
+// model accepts the outcome of either edge for a SNAPSHOT's capture and for
+// every ring read, and takes the first edge, the simulator's, elsewhere.
 `timescale 1ns/1ps
 
 package mollymawk_model_pkg;
