@@ -189,7 +189,7 @@ c = lsb for s = 1, and computes y in units of half an input LSB::
     y_re = (I_re * 2^14 + c_re * Q_re - c_im * Q_im + 2^12) >>> 13
     y_im = (I_im * 2^14 + c_re * Q_im + c_im * Q_re + 2^12) >>> 13
 
-With 12-bit inputs |y| is at most 20,480, so y always fits 16 bits and no
+With 12-bit inputs ``|y|`` is at most 20,480, so y always fits 16 bits and no
 clamp is needed.
 
 Canceller
