@@ -788,6 +788,7 @@ module mollymawk_tb;
           frames_compared++;
           word_index = 0;
           frame_started = 0;
+          // The last word is taken at the next fmt edge and the acknowledge falls one edge later
           model.release_frame($realtime + 1.2 * fmt_period);
         end
       end
