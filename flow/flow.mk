@@ -95,14 +95,42 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_SCRIPTS)
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, DEF and GDS with the SRAM layouts merged, under the names that sign-off reads
-$(FINAL)/$(BLOCK).gds: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
-	$(ORFS) do-gds
+
+# Timing ECO on the finished database, in both modes at every corner. Its result goes on as the
+# filled database of a flow variant of its own, which the stock flow reports and streams out.
+# The kit characterizes the SRAMs' fast view at -55 C.
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/$(BLOCK)/$(ECO_VARIANT)
+ECO_LOG = $(BUILD)/logs/ihp-sg13g2/$(BLOCK)/$(ECO_VARIANT)/6_0_eco.log
+ECO_WORK = $(BUILD)/objects/ihp-sg13g2/$(BLOCK)/$(ECO_VARIANT)/eco
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+eco_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach macro,RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(SRAM_VIEWS)/$(macro)_$(subst m40C,m55C,$(1)).lib)
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	rm -f $@ && mkdir -p $(dir $@) $(dir $(ECO_LOG)) $(ECO_WORK)
+	barred="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')"; \
+	  ECO_FROM=$< ECO_OUT=$@ ECO_WORK=$(ECO_WORK) DONT_USE_CELLS="$$barred" RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CORNERS="slow typ fast" \
+	  SLOW_LIB_FILES="$(call eco_libs,slow_1p08V_125C)" TYP_LIB_FILES="$(call eco_libs,typ_1p20V_25C)" \
+	  FAST_LIB_FILES="$(call eco_libs,fast_1p32V_m40C)" \
+	  $(call pnr_script,flow/eco.tcl) > $(ECO_LOG) 2>&1; status=$$?; \
+	  $(call judge,$(ECO_LOG),^ECO timing as routed,^eco: pass)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+# Final database, DEF and GDS with the SRAM layouts merged, under the names that sign-off reads
+$(FINAL)/$(BLOCK).gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	mkdir -p $(FINAL)
-	cp $(RESULTS)/6_final.gds $(FINAL)/$(BLOCK).gds
-	cp $(RESULTS)/6_final.odb $(FINAL)/$(BLOCK).odb
-	cp $(RESULTS)/6_final.def $(FINAL)/$(BLOCK).def
+	cp $(ECO_RESULTS)/6_final.gds $(FINAL)/$(BLOCK).gds
+	cp $(ECO_RESULTS)/6_final.odb $(FINAL)/$(BLOCK).odb
+	cp $(ECO_RESULTS)/6_final.def $(FINAL)/$(BLOCK).def
 $(FINAL)/$(BLOCK).odb $(FINAL)/$(BLOCK).def: $(FINAL)/$(BLOCK).gds ;
 
 # Feed points of the sign-off's drop analysis, from the routed grid
