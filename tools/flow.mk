@@ -27,3 +27,6 @@ equivalence = sed -e 's|@TOP@|$(2)|' -e "s|@LIBS@|$(eqcheck_libs)|" -e 's|@THREA
 
 # Settings of laypnr's own that the layout hooks source
 export LAYOUT_TOOL_SETTINGS = $(abspath tools/layout_settings.tcl)
+
+# Checks of laypnr's own that the ECO sources
+export LAYOUT_TOOL_CHECKS = $(abspath tools/layout_checks.tcl)
