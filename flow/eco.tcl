@@ -1,5 +1,6 @@
 # Timing ECO on the routed database, in both modes at every corner, on extracted wires
 source [file join [file dirname [info script]] modes.tcl]
+source $::env(LAYOUT_TOOL_CHECKS)
 
 set work $::env(ECO_WORK)
 file mkdir $work
@@ -222,7 +223,7 @@ filler_placement $fill_masters
 global_connect
 check_placement
 
-# Router violations, counted afresh on the whole layout
+# Rule violations, antennas and wiring faults, counted afresh on the whole layout
 set drc_report $work/eco_drc.rpt
 drt::check_drc -output_file $drc_report
 set file [open $drc_report]
@@ -233,6 +234,7 @@ if {$drc_count == 0 && [string trim $text] ne ""} {
   error "ECO: $drc_report is not empty, but no violation in it could be read"
 }
 set antenna_count [check_antennas]
+set wiring_count [wiring_faults]
 
 # Timing after the change
 extract changed
@@ -249,11 +251,11 @@ print_table "ECO timing as routed (ns, violations)" $routed_rows
 print_table "ECO timing after the change (ns, violations)" $changed_rows
 puts "ECO changes: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed,\
   [dict size $touched] nets routed again"
-puts "ECO routing: $drc_count router violations, $antenna_count antenna violations"
-if {$::violations > 0 || $drc_count > 0 || $antenna_count > 0} {
+puts "ECO routing: $drc_count rule violations, $antenna_count antenna violations, $wiring_count wiring faults"
+if {$::violations > 0 || $drc_count > 0 || $antenna_count > 0 || $wiring_count > 0} {
   write_db $work/eco_failed.odb
-  puts "eco: FAIL, $::violations timing violations, $drc_count router violations and $antenna_count antenna\
-    violations are left (database in $work/eco_failed.odb)"
+  puts "eco: FAIL, $::violations timing violations, $drc_count rule violations, $antenna_count antenna\
+    violations and $wiring_count wiring faults are left (database in $work/eco_failed.odb)"
   exit 1
 }
 write_db $::env(ECO_OUT)
