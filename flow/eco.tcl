@@ -4,7 +4,6 @@ source $::env(LAYOUT_TOOL_CHECKS)
 
 set work $::env(ECO_WORK)
 file mkdir $work
-set hold_margin 0.03
 
 # Libraries and database
 define_corners {*}$::env(CORNERS)
@@ -145,7 +144,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+# Hold is repaired to 0.03 ns past zero, to cover the small differences between this timing and
+# sign-off's.
+repair_timing -hold -hold_margin 0.03 -skip_cell_moves
 
 # Only new and resized cells move: every other placed cell is locked while they are legalized.
 set locked {}

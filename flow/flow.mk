@@ -112,7 +112,7 @@ eco_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_1_fill.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/modes.tcl $(LAYOUT_TOOL_CHECKS) $(FUNC_SDC) $(SHIFT_SDC)
 	rm -f $@ && mkdir -p $(dir $@) $(dir $(ECO_LOG)) $(ECO_WORK)
 	barred="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')"; \
 	  ECO_FROM=$< ECO_OUT=$@ ECO_WORK=$(ECO_WORK) DONT_USE_CELLS="$$barred" RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
