@@ -298,6 +298,21 @@ lockup latch, and no chain ends on a synchronizer's first stage. In ``shift``
 those hops are the only paths between domains that must meet hold, so the
 crossing exceptions name the capture registers and never whole clocks.
 
+Timing ECO
+----------
+
+After detailed routing and the stock finish, a timing ECO (``make eco``,
+``flow/eco.tcl``) reads the routed database with the constraints of both modes
+at the slow, typical and fast corners. Parasitics are extracted with the
+platform's rules, and capacitance is scaled by 1.12, 1 and 0.88 as sign-off
+does. Where a setup, hold, slew, capacitance or fanout check misses, the ECO
+sizes cells and adds buffers, repairing hold to a margin of 0.03 ns. Only new
+and resized cells are legalized, and the touched nets are routed again
+incrementally. The build stops if any timing violation, rule violation,
+antenna violation or wiring fault is left. When nothing misses, the database
+goes on unchanged and nothing is routed again. The final views are the ECO's
+result, streamed out with the SRAM layouts merged.
+
 Budgets
 -------
 
@@ -347,5 +362,7 @@ document, uses the model as its scoreboard, and runs in the simulator that
 sign-off uses. Its runs cover the sustained workload, which measures the
 throughput and gives the activity for power, the pass-through, each reset
 alone, constant load and readback, flagging at both bounds, back-pressure and
-dump overrun, framing errors, stop and start, and commits. Each fault of the
+dump overrun, framing errors, stop and start, commits, and requests that meet
+near a crossing (``test=windows``). A long run at M = 64 and N = 16
+(``make long-run``) is kept out of sign-off for its length. Each fault of the
 design review table names the run or report that covers it.
