@@ -93,3 +93,13 @@ routing. Area is standard-cell area.
      - 0
      - 524,402 (routed)
      - 29,857 synthesized, 36,659 placed and routed
+   * - `r06 <r06_release_1_0.rst>`_ release 1.0, clean checkout of 344b90f,
+       with the ECO stage and the windows run
+     - GDS, ECO (no change), sign-off, hand-off
+     - +1.261 (func, slow)
+     - 0.00
+     - +0.065 (fast, both modes)
+     - 0 (global route)
+     - 0
+     - 524,402 (routed)
+     - 29,857 synthesized, 36,659 placed and routed

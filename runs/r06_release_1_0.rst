@@ -105,6 +105,4 @@ characterized at -55 C, the drop rests on the assumed chip straps, the scan
 and four-state simulations have no delays, and the ECO stage has repaired a
 layout only under widened constraints (setup uncertainty 1.6 ns and hold
 uncertainty 0.12 ns on ``clk_core``: 627 hold buffers and 68 resized cells,
-rerouted clean), since the real constraints left it nothing to do. The lock
-check passed because the clone stood beside the lock. A clone elsewhere
-reports it as not applicable.
+rerouted clean), since the real constraints left it nothing to do.
