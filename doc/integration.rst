@@ -183,7 +183,7 @@ Every port budget counts from the block's own clock pin, so the chip balances
 its trees to our pins with the insertion delays below. They are the clock
 arrivals at every sink of each tree, SRAM clock pins included, with
 parasitics extracted, as ``make clock_targets`` reports them on the routed
-database of run r05. The skew is the spread between the earliest and the
+database of run r06. The skew is the spread between the earliest and the
 latest sink. The arrivals are the same in both modes, since the trees are the
 same.
 
@@ -291,7 +291,7 @@ the 3% as follows: 1% (12 mV) from the TopMetal2 crossings to the cells, which
 is ours, and 2% (24 mV) from the chip's supply down to its TopMetal2 straps over
 the block, which is the chip's. With the straps assumed above, the sustained
 workload (58.9 mW, about 49 mA) gave a drop of 0.036% on ``VDD`` (0.44 mV) and
-0.032% on ``VSS`` (0.38 mV) in the sign-off of run r05, far inside our 1%.
+0.032% on ``VSS`` (0.38 mV) in the sign-off of run r06, far inside our 1%.
 The sign-off itself holds our part to the whole 3%.
 
 Timing
@@ -361,7 +361,7 @@ scan report of the placement (``scan_chains.rpt``) gives them as below.
 A chain passes from one tree to another at most once, through a lockup latch
 that holds the data for half a tester period. At the slow corner the capture
 side's clock arrives 0.310 ns after the launch side's at the hop of chain 0
-and 0.115 ns before it at the hop of chain 9 (``make clock_targets``, run r05's
+and 0.115 ns before it at the hop of chain 9 (``make clock_targets``, run r06's
 database). The reset synchronizers are on no chain, and no chain ends on a
 synchronizer's first stage. Capture is not a mode of the specification, so no
 capture timing is given.
