@@ -313,6 +313,124 @@ antenna violation or wiring fault is left. When nothing misses, the database
 goes on unchanged and nothing is routed again. The final views are the ECO's
 result, streamed out with the SRAM layouts merged.
 
+Decoupling and spare cells
+--------------------------
+
+Between the logic the layout holds decoupling (decap) cells, which carry the
+local supply through the switching at each clock edge, and clusters of spare
+cells, which let a later logic fix be made in the metal and via layers alone.
+Both are counted apart from the design's instances (see below).
+
+The decap target follows from the charge that one core clock edge draws. In
+the sustained workload the power check reads 58.9 mW (run r06), of which the
+SRAM macros take 33.0 mW, the clock network 4.75 mW, the registers 12.9 mW
+and the combinational logic 8.2 mW. The clock tree and the registers switch
+within about 2 ns of the edge, before the chip's supply network can follow, so
+local capacitance must supply their charge::
+
+    Q = (4.75 + 12.9) mW / (1.2 V x 100 MHz) = 147 pC per core cycle
+
+The combinational charge (68 pC) is spread over the cycle and left to the
+grid. The macros are left out too, since their own array capacitance is not
+in the kit's views. We allow a droop of 10% of the supply (120 mV) at the edge,
+on top of the 3% static drop, so the local capacitance must be at least
+147 pC / 0.12 V = 1.23 nF. The capacitance that the idle logic and the wells
+add is not counted, and is margin.
+
+The kit gives no capacitance for its decap cells, so it is estimated from
+their gate area in the kit's netlist and the oxide thickness of its models
+(2.24 nm for the NMOS, 1.97 nm for the PMOS, that is 15.4 and 17.5
+fF/um\ :sup:`2`). ``sg13g2_decap_8`` has 0.84 um\ :sup:`2` of NMOS and
+2.0 um\ :sup:`2` of PMOS gate, or 48 fF of oxide capacitance, and we take three
+quarters of that, 36 fF, for depletion in the gate and channel.
+``sg13g2_decap_4`` is half of it, 18 fF. The target of 1,230 pF is then about
+34,000 ``sg13g2_decap_8`` cells, 0.43 mm\ :sup:`2`, or 28% of the 1.57
+mm\ :sup:`2` that fill cells took in r06. The leakage that the kit's Liberty
+gives for them is small against the block's power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``sg13g2_decap_8`` / ``sg13g2_decap_4``
+     - 34,000 ``sg13g2_decap_8``
+   * - ``slow_1p08V_125C``
+     - 0.20 / 0.10 nW
+     - 7 uW
+   * - ``typ_1p20V_25C``
+     - 0.79 / 0.40 nW
+     - 27 uW
+   * - ``fast_1p32V_m40C``
+     - 2.94 / 1.47 nW
+     - 100 uW
+
+The decap cells are placed by their own stage (``flow/decap.tcl``) after the
+last timing repair at global routing and before detailed routing, since decap
+cells placed after routing break rule M1.b. The stage fills each free gap of a
+row from the west with the widest cell that fits, and takes the gaps in this
+order: first those within 10 um of a clock buffer or clock gate, then those in
+the densest fifth of the 50 um bins (the kurtosis and estimator columns, by
+cell area over row area), and then an even share of the rest of the band until
+the target is met. Gaps too narrow for ``sg13g2_decap_4`` go to the fill cells
+after routing. The timing ECO removes fill and decap cells to make room,
+places the decap cells again after its repair, and fills the rest.
+
+Each unit of each domain has a cluster of spare cells beside it, sized for a
+fix of one or two register bits with their decode, for example a new control
+bit written through an existing register select, or a corrected next-state
+term. A cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - the register bits
+   * - ``sg13g2_mux2_1``
+     - 2
+     - load or hold of each bit
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 4, 2, 2
+     - a select decode of up to four terms
+   * - ``sg13g2_a21oi_1``
+     - 2
+     - a set or clear merged into a next state
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or a parity bit
+   * - ``sg13g2_buf_2``
+     - 1
+     - a longer net
+
+That is 16 cells and 6 tie cells a cluster. There are nine clusters: beside
+the channel input, the separator, the canceller, each half of the kurtosis
+stage (it spans the band), the integrator and the sequencer in the core
+domain, the dump reader in the fmt domain and the ring node in the ring
+domain. The pass-through has no logic to fix and gets none. The spare stage
+(``flow/spares.tcl``) finds each unit's registers by name, puts the cluster at
+their median place after global placement, and leaves the rest to
+legalization. That is 144 spare cells and 54 tie cells in all, about
+1,000 um\ :sup:`2`.
+
+A spare flip-flop is clocked from the net that most of its unit's registers
+take (the gated datapath clock for the datapath units), before the clock trees
+are built, so the tree builder puts it on a leaf within the fanout limit of 8
+and balances it with the unit. Its reset is tied high and its data, scan data
+and scan enable low, so a fix connects only its data and output. Every input of
+a spare gate is tied through a tie cell, at most eight inputs to a tie cell,
+and every output is left open. Spare flip-flops are on no scan chain, so a fix
+that uses one leaves it unscanned unless the fix also joins it into a chain.
+
+Spare cells are named ``spare_<unit>_<cell>_<n>`` and their tie cells
+``spare_<unit>_tielo_<n>`` and ``spare_<unit>_tiehi_<n>``, decap cells
+``decap_<n>``. The design's instance count, and the standard-cell area by
+which the hold-buffer share is divided, leave out spare, tie-for-spare, decap,
+fill and tap cells. The floorplan check holds the placed design to these
+counts and to the spread of the decap cells.
+
 Budgets
 -------
 
