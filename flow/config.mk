@@ -68,6 +68,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 
+# Spare cells for fixes in the metal and via layers alone: a cluster beside each unit, on the
+# clock that most of its registers take. The kurtosis stage spans the band and gets one in each half.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_CLUSTERS = u_chan_input u_separator u_canceller u_kurtosis:west u_kurtosis:east \
+  u_integrator u_sequencer u_dump_reader u_ring_node
+export SPARE_CELLS = sg13g2_sdfrbpq_1 2 sg13g2_mux2_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 2 sg13g2_inv_1 2 \
+  sg13g2_xor2_1 1 sg13g2_a21oi_1 2 sg13g2_buf_2 1
+
 # Pass-through stages at the west edge, the middle and the east edge of the band
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PASSTHROUGH_REGION_WIDTH = 50
@@ -98,8 +106,17 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# Decoupling cells after the last repair and before detailed routing, since those placed after
+# routing break rule M1.b. The capacitance per cell is estimated from its gate area (see the plan).
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_TARGET_PF = 1230
+export DECAP_CELLS = sg13g2_decap_8 36 sg13g2_decap_4 18
+export DECAP_CLOCK_RADIUS = 10
+export DECAP_BIN = 50
+export DECAP_DENSE_SHARE = 0.2
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 
-# Fill cells only: the decap cells break rule M1.b.
+# Fill cells only in what the decap cells leave
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FILLCELL_TCL = $(FLOW_DIR)/post_fill.tcl

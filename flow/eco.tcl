@@ -117,11 +117,14 @@ if {$::violations == 0} {
 
 print_table "Timing as routed (ns, violations)" $routed_rows
 
-# Fill cells make way for the repair and are put back after it
+# Fill and decap cells make way for the repair. The decap stage places its cells again after
+# the repair, and fill cells take what is left.
+set decap_masters [dict keys $::env(DECAP_CELLS)]
 set fill_masters {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend fill_masters [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" && $master ni $decap_masters} {
+    lappend fill_masters $master
   }
 }
 set fill_masters [lsort -unique $fill_masters]
@@ -216,6 +219,8 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [dict size $touched] nets touched, $destroyed wires taken up"
+
+source flow/decap.tcl
 
 # Routing of the changes
 global_route -end_incremental

@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/checks.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
   flow/pins.tcl flow/tapcell.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/check_grid.tcl
-PLACE_SCRIPTS = flow/config.mk flow/checks.tcl flow/scan_stitch.tcl flow/check_place.tcl
+PLACE_SCRIPTS = flow/config.mk flow/checks.tcl flow/scan_stitch.tcl flow/spares.tcl flow/check_place.tcl
 
 .PHONY: synth floorplan place equivalence check_floorplan
 
@@ -75,7 +75,7 @@ $(RESULTS)/3_place.odb: flow/global_place.tcl tools/layout_settings.tcl
 SHIFT_SDC = constraints/mollymawk_shift.sdc
 CTS_SCRIPTS = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 GRT_SCRIPTS = flow/config.mk flow/global_route.tcl flow/post_global_route.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
-ROUTE_SCRIPTS = flow/config.mk flow/post_detail_route.tcl flow/post_fill.tcl
+ROUTE_SCRIPTS = flow/config.mk flow/decap.tcl flow/post_detail_route.tcl flow/post_fill.tcl
 FINAL = $(BUILD)/final
 
 # grt stops at global routing, where changes are judged before the long detailed route.
@@ -112,8 +112,15 @@ eco_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_1_fill.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/modes.tcl $(LAYOUT_TOOL_CHECKS) $(FUNC_SDC) $(SHIFT_SDC)
+ECO_SETTINGS = DECAP_TARGET_PF DECAP_CELLS DECAP_CLOCK_RADIUS DECAP_BIN DECAP_DENSE_SHARE
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/decap.tcl flow/modes.tcl $(LAYOUT_TOOL_CHECKS) $(FUNC_SDC) $(SHIFT_SDC)
 	rm -f $@ && mkdir -p $(dir $@) $(dir $(ECO_LOG)) $(ECO_WORK)
+	for name in $(ECO_SETTINGS); do \
+	  value="$$($(ORFS) print-$$name | sed -n "s/^$$name: //p")"; \
+	  test -n "$$value" || { echo "No setting $$name in flow/config.mk"; exit 1; }; \
+	  export $$name="$$value"; \
+	done; \
 	barred="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')"; \
 	  ECO_FROM=$< ECO_OUT=$@ ECO_WORK=$(ECO_WORK) DONT_USE_CELLS="$$barred" RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CORNERS="slow typ fast" \
