@@ -25,13 +25,14 @@ proc um {dbu} {
 # Flow settings as written in flow/config.mk
 set settings [dict create]
 set config [open flow/config.mk]
-foreach line [split [read $config] \n] {
+foreach line [split [string map [list "\\\n" " "] [read $config]] \n] {
   if {[regexp {^export\s+(\w+)\s*:?=\s*(.*)$} $line -> name value]} {
     dict set settings $name [string trim $value]
   }
 }
 close $config
-foreach name {MAX_ROUTING_LAYER MIN_ROUTING_LAYER MACRO_HALO SCAN_CHAINS DIE_AREA CORE_AREA CORE_UTILIZATION_TARGET CORE_UTILIZATION_MARGIN} {
+foreach name {MAX_ROUTING_LAYER MIN_ROUTING_LAYER MACRO_HALO SCAN_CHAINS DIE_AREA CORE_AREA CORE_UTILIZATION_TARGET CORE_UTILIZATION_MARGIN
+    SPARE_CLUSTERS SPARE_CELLS DECAP_TARGET_PF DECAP_CELLS} {
   if {![dict exists $settings $name]} {
     error "flow/config.mk sets no $name"
   }
@@ -355,6 +356,137 @@ if {$stage in {place final}} {
   }
   judge [expr {$unchained == 0}] "$unchained scan flops outside the chains"
   judge [expr {[tcl::mathop::+ {*}$lengths] > 0}] "[tcl::mathop::+ {*}$lengths] flops on the chains"
+}
+
+# Spare clusters: the planned cells beside each unit, flip-flops on a clock net with reset tied
+# high, every other input tied low, every output open, at most eight inputs on a tie cell
+if {$stage ne "floorplan"} {
+  set reach 150
+  set cluster_cells [dict get $settings SPARE_CELLS]
+  set planned [tcl::mathop::+ {*}[dict values $cluster_cells]]
+  foreach entry [dict get $settings SPARE_CLUSTERS] {
+    lassign [split $entry :] unit half
+    set label [string range $unit 2 end][expr {$half eq "" ? "" : "_$half"}]
+    set spares {}
+    set faults {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match spare_${label}_* $name] || [string match spare_${label}_tie* $name]} continue
+      set master [[$inst getMaster] getName]
+      if {![dict exists $cluster_cells $master]} {
+        lappend faults "$name is a $master"
+      }
+      lappend spares $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+          if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            lappend faults "$name/$pin drives a load"
+          }
+          continue
+        }
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {$net eq "NULL"} {
+          lappend faults "$name/$pin is open"
+          continue
+        }
+        set driver ""
+        set driver_name ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [[$other getInst] getMaster]
+            set driver_name [[$other getInst] getName]
+          }
+        }
+        if {$pin eq "CLK"} {
+          if {[$net getSigType] ne "CLOCK" && $stage eq "final"} {
+            lappend faults "$name/CLK is on [$net getName], not a clock net"
+          }
+        } else {
+          set tie [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+          if {$driver eq "" || [$driver getName] ne $tie || ![string match spare_${label}_tie* $driver_name]} {
+            lappend faults "$name/$pin is not tied by a $tie of the cluster"
+          } elseif {[llength [$net getITerms]] > 9} {
+            lappend faults "[$net getName] ties [expr {[llength [$net getITerms]] - 1}] inputs"
+          }
+        }
+      }
+    }
+
+    # Reach: every spare within the reach of the median of its unit's registers
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      if {[string match $unit.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend xs [lindex [$inst getLocation] 0]
+        lappend ys [lindex [$inst getLocation] 1]
+      }
+    }
+    if {$half ne "" && [llength $xs] > 0} {
+      set middle [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+      set half_xs {}
+      set half_ys {}
+      foreach x $xs y $ys {
+        if {($half eq "west") == ($x < $middle)} {
+          lappend half_xs $x
+          lappend half_ys $y
+        }
+      }
+      set xs $half_xs
+      set ys $half_ys
+    }
+    set far 0
+    if {[llength $xs] > 0 && [llength $spares] > 0} {
+      set unit_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+      set unit_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+      set spare_x [lindex [lsort -integer [lmap inst $spares {lindex [$inst getLocation] 0}]] [expr {[llength $spares] / 2}]]
+      set spare_y [lindex [lsort -integer [lmap inst $spares {lindex [$inst getLocation] 1}]] [expr {[llength $spares] / 2}]]
+      foreach inst $spares {
+        lassign [$inst getLocation] x y
+        if {abs($x - $spare_x) + abs($y - $spare_y) > [ord::microns_to_dbu 60]} {
+          incr far
+        }
+      }
+      set offset [um [expr {abs($spare_x - $unit_x) + abs($spare_y - $unit_y)}]]
+    } else {
+      set offset inf
+    }
+    judge [expr {[llength $spares] == $planned && [llength $faults] == 0}] \
+      "spares $label: [llength $spares] cells ($planned)[expr {[llength $faults] ? ", [llength $faults] faults, first [lindex $faults 0]" : ""}]"
+    judge [expr {$offset <= $reach && $far == 0}] [format "spares %s: %s from the unit's registers (%d at most), %d cells over 60 um from the cluster" \
+      $label [expr {$offset eq "inf" ? "no distance measured" : [format "%.0f um" $offset]}] $reach $far]
+  }
+}
+
+# Decap: the planned capacitance, beside the clock cells and spread over the band
+if {$stage eq "final"} {
+  set capacitance [dict get $settings DECAP_CELLS]
+  set bin [ord::microns_to_dbu 200]
+  set sum_ff 0.0
+  set decap_count 0
+  set decap_bins {}
+  set row_bins {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set end [expr {$x + [$row getSiteCount] * [[$row getSite] getWidth]}]
+    for {set column [expr {$x / $bin}]} {$column * $bin < $end} {incr column} {
+      dict set row_bins $column,[expr {$y / $bin}] 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $capacitance $master]} continue
+    set sum_ff [expr {$sum_ff + [dict get $capacitance $master]}]
+    incr decap_count
+    lassign [$inst getLocation] x y
+    dict set decap_bins [expr {$x / $bin}],[expr {$y / $bin}] 1
+  }
+  set target [dict get $settings DECAP_TARGET_PF]
+  judge [expr {$sum_ff / 1000 >= $target}] [format "decap %d cells, %.0f pF (%s at least)" $decap_count [expr {$sum_ff / 1000}] $target]
+  set covered [expr {100.0 * [dict size $decap_bins] / max(1, [dict size $row_bins])}]
+  judge [expr {$covered >= 90}] [format "decap in %d of %d bins of 200 um that hold rows, %.0f%% (90%% at least)" \
+    [dict size $decap_bins] [dict size $row_bins] $covered]
 }
 
 if {$misses} {
