@@ -67,7 +67,7 @@ runs/mollymawk_place.png: $(RESULTS)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/3_place.def PICTURE=$@ openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 .PHONY: picture
-picture: runs/mollymawk_place.png runs/mollymawk_final.png
+picture: runs/mollymawk_place.png runs/mollymawk_final.png runs/mollymawk_spares.png
 
 # Layout after placement: clock trees, routing and the final views. Each target starts from the
 # saved result of the stage before it.
@@ -143,6 +143,12 @@ $(FINAL)/$(BLOCK).odb $(FINAL)/$(BLOCK).def: $(FINAL)/$(BLOCK).gds ;
 # Feed points of the sign-off's drop analysis, from the routed grid
 signoff/power_sources.toml: $(FINAL)/$(BLOCK).odb scripts/power_sources.tcl
 	LAYOUT_DB=$< SOURCES=$@ $(call pnr_script,scripts/power_sources.tcl)
+
+# Picture of where the decap and spare cells lie in the routed layout
+PYTHON_EXE ?= python3
+SRAM_LEFS = $(foreach macro,RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+runs/mollymawk_spares.png: $(FINAL)/$(BLOCK).def scripts/picture_spares.py
+	$(PYTHON_EXE) scripts/picture_spares.py $< $@ $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
 # Picture of the routed layout
 runs/mollymawk_final.png: $(FINAL)/$(BLOCK).gds flow/picture.tcl
