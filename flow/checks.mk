@@ -46,6 +46,24 @@ xcheck: $(SIM_NETLIST) tb/xcheck_tb.sv
 	  > $(CHECKS)/xcheck.log 2>&1; status=$$?; \
 	  $(call judge,$(CHECKS)/xcheck.log,^signal  *samples,^XCHECK PASS)
 
+# Parasitics of each corner
+# The rules describe one process corner. Capacitance is scaled through the SPEF's unit, up 12% at
+# the slow corner and down 12% at the fast one, as sign-off does with the same rules. Resistance
+# stays as extracted.
+RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+capacitance_scale_slow_1p08V_125C = 1.12
+capacitance_scale_typ_1p20V_25C = 1
+capacitance_scale_fast_1p32V_m40C = 0.88
+
+# Nominal SPEF of the database that is the first prerequisite: $(call extract_nominal,LOG)
+extract_nominal = LAYOUT_DB=$< RC_RULES=$(RC_RULES) NOMINAL_SPEF=$@ $(call pnr_script,flow/nominal_parasitics.tcl) \
+  > $(1) 2>&1 || { tail -20 $(1); rm -f $@; exit 1; }
+
+# The nominal SPEF that is the first prerequisite, scaled to one corner: $(call scale_capacitance,CORNER)
+scale_capacitance = test -n '$(capacitance_scale_$(1))' || { echo "No capacitance scale for the corner $(1)"; exit 1; }; \
+  sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(capacitance_scale_$(1)) PF/' $< > $@; \
+  grep -q '^\*C_UNIT $(capacitance_scale_$(1)) PF$$' $@ || { echo "No nominal capacitance unit in $<"; rm -f $@; exit 1; }
+
 # Skew, insertion delay and port registers of each domain at every corner in functional mode, and in
 # shift mode each tree with the difference in arrival at every chain hop between trees
 CLOCK_CORNERS = slow typ fast

@@ -41,25 +41,19 @@ $(HANDOFF)/$(BLOCK)_hold_buffers.rpt: $(CHECKS)/hold_buffers.log
 	grep -q '^pass: hold buffers' $<
 	sed -n '/^Hold buffers in/,$$p' $< > $@
 
-# Abstract, netlist, pin order and nominal parasitics, in one session
-RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-$(HANDOFF)/$(BLOCK).lef $(HANDOFF)/$(BLOCK).v $(HANDOFF)/$(BLOCK)_pins.csv $(HANDOFF_WORK)/$(BLOCK)_nominal.spef &: \
-  $(FINAL)/$(BLOCK).odb flow/handoff_layout.tcl
+# Abstract, netlist and pin order
+$(HANDOFF)/$(BLOCK).lef $(HANDOFF)/$(BLOCK).v $(HANDOFF)/$(BLOCK)_pins.csv &: $(FINAL)/$(BLOCK).odb flow/handoff_layout.tcl
 	mkdir -p $(HANDOFF_WORK)
-	LAYOUT_DB=$< HANDOFF_DIR=$(HANDOFF) RC_RULES=$(RC_RULES) NOMINAL_SPEF=$(HANDOFF_WORK)/$(BLOCK)_nominal.spef \
-	  $(call pnr_script,flow/handoff_layout.tcl) > $(HANDOFF_WORK)/layout.log 2>&1 \
+	LAYOUT_DB=$< HANDOFF_DIR=$(HANDOFF) $(call pnr_script,flow/handoff_layout.tcl) > $(HANDOFF_WORK)/layout.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
 
-# Parasitics of each corner
-# The rules describe one process corner. Capacitance is scaled through the SPEF's unit, up 12% at
-# the slow corner and down 12% at the fast one, as sign-off does with the same rules. Resistance
-# stays as extracted.
-capacitance_scale_slow_1p08V_125C = 1.12
-capacitance_scale_typ_1p20V_25C = 1
-capacitance_scale_fast_1p32V_m40C = 0.88
+# Parasitics of each corner, scaled from one nominal extraction
+$(HANDOFF_WORK)/$(BLOCK)_nominal.spef: $(FINAL)/$(BLOCK).odb flow/nominal_parasitics.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(call extract_nominal,$(HANDOFF_WORK)/parasitics.log)
+
 $(HANDOFF)/$(BLOCK)_%.spef: $(HANDOFF_WORK)/$(BLOCK)_nominal.spef
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(capacitance_scale_$*) PF/' $< > $@
-	grep -q '^\*C_UNIT $(capacitance_scale_$*) PF$$' $@
+	$(call scale_capacitance,$*)
 
 # Timing view of each mode and corner, in a session of its own with only that corner's Liberty
 # loaded. The SDC loses its input driver, which the model would otherwise count into every arc from

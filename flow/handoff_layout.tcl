@@ -1,4 +1,4 @@
-# Abstract, netlist, pin order and nominal parasitics of the routed block
+# Abstract, netlist and pin order of the routed block
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 set name [$block getName]
@@ -67,14 +67,3 @@ foreach row [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
 }
 close $csv
 puts "Pins: [llength $rows]"
-
-# Nominal parasitics
-# The flow's RC settings leave 2 ohm a cut in the database. The kit's technology LEF gives the
-# values below, which extraction takes instead.
-set tech [[ord::get_db] getTech]
-dict for {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(NOMINAL_SPEF)
