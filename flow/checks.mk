@@ -65,15 +65,28 @@ scale_capacitance = test -n '$(capacitance_scale_$(1))' || { echo "No capacitanc
   grep -q '^\*C_UNIT $(capacitance_scale_$(1)) PF$$' $@ || { echo "No nominal capacitance unit in $<"; rm -f $@; exit 1; }
 
 # Skew, insertion delay and port registers of each domain at every corner in functional mode, and in
-# shift mode each tree with the difference in arrival at every chain hop between trees
-CLOCK_CORNERS = slow typ fast
+# shift mode each tree with the difference in arrival at every chain hop between trees. Each mode
+# and corner has a session of its own, with that corner's libraries and parasitics only.
+CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CLOCK_MODES = func shift
-clock_targets: $(CLOCK_DB) scripts/clock_targets.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SCAN_REPORT)
+
+# The parasitics are named after the database's path, so that those of another build are never taken.
+CLOCK_SPEF = $(CHECKS)/parasitics/$(subst /,.,$(basename $(CLOCK_DB)))
+$(CLOCK_SPEF)_nominal.spef: $(CLOCK_DB) flow/nominal_parasitics.tcl
+	mkdir -p $(dir $@)
+	$(call extract_nominal,$(basename $@).log)
+
+$(CLOCK_SPEF)_%.spef: $(CLOCK_SPEF)_nominal.spef
+	$(call scale_capacitance,$*)
+
+clock_targets: $(CLOCK_DB) scripts/clock_targets.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SCAN_REPORT) \
+  $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_SPEF)_$(corner).spef)
 	mkdir -p $(CHECKS)
 	failed=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 	  log=$(CHECKS)/clock_targets_$${mode}_$$corner.log; \
-	  LAYOUT_DB=$(CLOCK_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	    SCAN_REPORT=$(SCAN_REPORT) CHECK_OUT=$(CHECKS) $(call pnr_script,scripts/clock_targets.tcl) > $$log 2>&1; status=$$?; \
+	  LAYOUT_DB=$(CLOCK_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner CORNER_SPEF=$(CLOCK_SPEF)_$$corner.spef \
+	    FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_REPORT=$(SCAN_REPORT) \
+	    $(call pnr_script,scripts/clock_targets.tcl) > $$log 2>&1; status=$$?; \
 	  ( $(call judge,$$log,^Clock arrivals,^clock_targets: all targets met) ) || failed=1; \
 	done; done; exit $$failed
 

@@ -10,22 +10,17 @@ if {![dict exists $sdc_of_mode $mode]} {
 }
 set sdc [dict get $sdc_of_mode $mode]
 
-# Libraries of the corner
+# Libraries of the corner. The kit characterizes the SRAMs' fast view at -55 C.
 set corner $::env(CHECK_CORNER)
-set views {
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+if {$corner ni $corners} {
+  error "CHECK_CORNER must be one of $corners, not $corner"
 }
-if {![dict exists $views $corner]} {
-  error "CHECK_CORNER must be one of [dict keys $views], not $corner"
-}
-lassign [dict get $views $corner] stdcell_view sram_view
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-read_liberty $platform/lib/$stdcell_view.lib
+read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $sram_dir/${macro}_$sram_view.lib
+  read_liberty $sram_dir/${macro}_[string map {m40C m55C} $corner].lib
 }
 
 read_db $::env(LAYOUT_DB)
@@ -37,26 +32,9 @@ read_sdc $sdc
 unset_timing_derate
 set_propagated_clock [all_clocks]
 
-# Parasitics: extracted where the database is routed, else estimated from the placement
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  set spef $::env(CHECK_OUT)/clock_targets_$corner.spef
-  write_spef $spef
-  read_spef $spef
-  set parasitics "extracted"
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from the placement"
-}
+# Parasitics of the corner, scaled from the nominal extraction
+set spef $::env(CORNER_SPEF)
+read_spef $spef
 
 proc arrival {pin} {
   set value [get_property $pin arrival_max_rise]
@@ -174,7 +152,7 @@ proc judge {ok what} {
   }
 }
 
-puts "Clock arrivals in $mode mode at the $corner corner, parasitics $parasitics, in ns"
+puts "Clock arrivals in $mode mode at the $corner corner, parasitics from $spef, in ns"
 puts [format "%-9s %6s %5s %7s %7s %7s %7s %11s %6s %9s" [dict get {func domain shift tree} $mode] sinks srams earliest latest mean skew \
   "srams from" ports "port off"]
 set verdicts {}
