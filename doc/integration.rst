@@ -181,11 +181,15 @@ Clock pins
 
 Every port budget counts from the block's own clock pin, so the chip balances
 its trees to our pins with the insertion delays below. They are the clock
-arrivals at every sink of each tree, SRAM clock pins included, with
-parasitics extracted, as ``make clock_targets`` reports them on the routed
-database of run r06. The skew is the spread between the earliest and the
-latest sink. The arrivals are the same in both modes, since the trees are the
-same.
+arrivals at every sink of each tree, SRAM clock pins included, as ``make
+clock_targets`` reports them on the layout of commit 6958a04 (the routed
+database of run r06), with per-corner parasitics. Each corner is timed in a
+session of its own, on the router's extraction of the layout scaled to that
+corner. The extraction takes the kit's cut resistances, and the capacitance is
+scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off does.
+The hand-off's SPEF files are the same ones. The skew is the spread between
+the earliest and the latest sink. The arrivals are the same in both modes,
+since the trees are the same.
 
 .. list-table::
    :header-rows: 1
@@ -200,74 +204,78 @@ same.
    * - ``clk_core``
      - 2,452
      - slow
-     - 1.092
-     - 1.591
-     - 1.533
-     - 0.499
+     - 1.189
+     - 1.686
+     - 1.637
+     - 0.497
    * - 
      - 
      - typical
-     - 0.702
-     - 1.022
-     - 0.986
-     - 0.320
+     - 0.737
+     - 1.070
+     - 1.026
+     - 0.333
    * - 
      - 
      - fast
-     - 0.465
-     - 0.687
-     - 0.657
-     - 0.222
+     - 0.475
+     - 0.709
+     - 0.669
+     - 0.233
    * - ``clk_fmt``
      - 626
      - slow
-     - 1.029
-     - 1.441
-     - 1.402
+     - 1.117
+     - 1.528
+     - 1.488
      - 0.412
    * - 
      - 
      - typical
-     - 0.676
-     - 0.931
-     - 0.906
-     - 0.255
+     - 0.729
+     - 0.983
+     - 0.955
+     - 0.254
    * - 
      - 
      - fast
-     - 0.477
-     - 0.646
-     - 0.628
-     - 0.169
+     - 0.513
+     - 0.680
+     - 0.660
+     - 0.167
    * - ``clk_ring``
      - 215
      - slow
-     - 1.187
-     - 1.267
-     - 1.236
-     - 0.080
+     - 1.284
+     - 1.348
+     - 1.315
+     - 0.064
    * - 
      - 
      - typical
-     - 0.777
-     - 0.823
-     - 0.804
-     - 0.046
+     - 0.824
+     - 0.861
+     - 0.841
+     - 0.037
    * - 
      - 
      - fast
-     - 0.541
-     - 0.562
-     - 0.550
-     - 0.021
+     - 0.560
+     - 0.579
+     - 0.566
+     - 0.019
 
 The specification allows 0.6 ns of skew and 2.7 ns of insertion delay in each
 domain. The earliest ``clk_core`` and ``clk_fmt`` sinks are SRAM clock pins,
-which the trees reach first. The port registers sit within 0.089 ns of their
+which the trees reach first. The port registers sit within 0.090 ns of their
 domain's mean at the slow corner, so the mean is the figure to balance
 against. The Liberty views give each clock pin's insertion delay as a table
 over the slew at the pin, which a chip-level timer reads in place of these
 figures.
+
+Run on the SPEF files of run r06's sign-off instead, the same script put every
+arrival up to 10 ps earlier than the table, since the sign-off's extraction
+differs slightly from the router's.
 
 Power grid
 ----------
@@ -359,10 +367,30 @@ scan report of the placement (``scan_chains.rpt``) gives them as below.
      - none
 
 A chain passes from one tree to another at most once, through a lockup latch
-that holds the data for half a tester period. At the slow corner the capture
-side's clock arrives 0.310 ns after the launch side's at the hop of chain 0
-and 0.115 ns before it at the hop of chain 9 (``make clock_targets``, run r06's
-database). The reset synchronizers are on no chain, and no chain ends on a
+that holds the data for half a tester period (20 ns). The difference in clock
+arrival across each hop is given below, capture side minus launch side, from
+the same ``make clock_targets`` run as the clock pin table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - hop
+     - slow ns
+     - typical ns
+     - fast ns
+   * - 0
+     - ``clk_ring`` to ``clk_core``
+     - +0.346
+     - +0.207
+     - +0.119
+   * - 9
+     - ``clk_core`` to ``clk_fmt``
+     - -0.147
+     - -0.066
+     - -0.002
+
+The reset synchronizers are on no chain, and no chain ends on a
 synchronizer's first stage. Capture is not a mode of the specification, so no
 capture timing is given.
 
