@@ -35,7 +35,8 @@
   ],
   "bench": {
     "top": "mollymawk_tb",
-    "files": ["tb/mollymawk_model.sv", "tb/mollymawk_tb.sv"],
+    "files": ["tb/sync_late.sv", "tb/mollymawk_model.sv", "tb/mollymawk_tb.sv"],
+    "defines": ["SYNC_LATE_HOOK"],
     "inc": ["tb"],
     "data": [],
     "seconds": 15,
