@@ -53,7 +53,7 @@
       "+test=framing",
       "+test=stopstart",
       "+test=commit",
-      "+test=windows"
+      "+test=windows +sync_late_seed=1"
     ]
   },
   "spec": "doc/interface.rst",

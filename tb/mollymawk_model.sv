@@ -7,7 +7,8 @@
 // pipeline tail), the model places the effect on the edge that the
 // specification states. Where a synchronizer may take one edge more, the
 // model accepts the outcome of either edge for a SNAPSHOT's capture and for
-// every ring read, and takes the first edge, the simulator's, elsewhere.
+// every ring read, and takes the first edge elsewhere. The bench follows the
+// second edge with a copy of the model where the synchronizers may take it.
 `timescale 1ns/1ps
 
 package mollymawk_model_pkg;
@@ -280,6 +281,16 @@ package mollymawk_model_pkg;
 
     // Ring requests: run, commit, const, snapshot
     request_t requests [4];
+
+    // Edges that a copy of the model takes late: a request sampled at the
+    // edge of its one outcome only, its acknowledge seen one ring edge
+    // later, the buffer freed, the dump taken by the reader and the reader's
+    // acknowledge seen by core one edge later
+    bit exact [4];
+    int ring_ack_extra [4];
+    int release_extra;
+    int reader_extra;
+    int ack_extra;
     settings_t request_settings;
     bit request_const_write;
     int request_const_address;
@@ -399,9 +410,13 @@ package mollymawk_model_pkg;
       $display("ERROR: stimulus hazard at core cycle %0d: %s", cycle, what);
     endfunction
 
+    // A copy of the model that is being tried on what was seen stays quiet
+    bit quiet;
+
     function void complain(string what);
       errors++;
-      $display("ERROR: %s", what);
+      if (!quiet)
+        $display("ERROR: %s", what);
     endfunction
 
     // Status history
@@ -539,11 +554,13 @@ package mollymawk_model_pkg;
       requests[kind].sample = sample;
       requests[kind].ack = NEVER;
       requests[kind].ack_fall = NEVER;
+      exact[kind] = 0;
+      ring_ack_extra[kind] = 0;
     endfunction
 
     // Whether a ring edge sampled the acknowledge before a core reset at this edge cleared it
     function bit ring_saw_ack(int kind, longint at);
-      return clocks.ring_time(clocks.ring_after(clocks.core_time(requests[kind].ack))) < clocks.core_time(at);
+      return clocks.ring_time(clocks.ring_after(clocks.core_time(requests[kind].ack)) + ring_ack_extra[kind]) < clocks.core_time(at);
     endfunction
 
     // Carries out the requests and timed work that fall on edges up to this one
@@ -699,7 +716,8 @@ package mollymawk_model_pkg;
     // core edges later
     function void release_frame(real fall_time);
       buffer_busy = 0;
-      release_edge = clocks.core_after(fall_time) + 1;
+      release_edge = clocks.core_after(fall_time) + 1 + release_extra;
+      release_extra = 0;
       set_status(FIELD_BUFFER, 0, release_edge);
     endfunction
 
@@ -713,11 +731,13 @@ package mollymawk_model_pkg;
       first = clocks.fmt_after(clocks.core_time(offer_edge));
       if (first < fmt_sample_from)
         first = fmt_sample_from;
-      return first + 2;
+      return first + 2 + reader_extra;
     endfunction
 
+    // Core sees the acknowledge only if it is still high at the edge at which
+    // core's synchronizer takes it
     function bit frame_taken(real t);
-      return clocks.fmt_time(reader_start()) < t;
+      return clocks.core_time(clocks.core_after(clocks.fmt_time(reader_start())) + ack_extra) < t;
     endfunction
 
     // An fmt reset after the reader took the frame and before its first
@@ -725,7 +745,7 @@ package mollymawk_model_pkg;
     function void release_taken_frame(real t);
       longint dropped;
       release_frame(t);
-      dropped = clocks.core_after(clocks.fmt_time(reader_start())) + 2;
+      dropped = clocks.core_after(clocks.fmt_time(reader_start())) + 2 + ack_extra;
       if (dropped > release_edge) begin
         release_edge = dropped;
         set_status(FIELD_BUFFER, 0, release_edge);
@@ -911,6 +931,8 @@ package mollymawk_model_pkg;
           offered_frame[a] = dump_buffer[a];
         buffer_busy = 1;
         offer_edge = cycle + OFFER_CYCLES;
+        reader_extra = 0;
+        ack_extra = 0;
         dumps_offered = (dumps_offered + 1) % 256;
         frames_offered_total++;
         set_status(FIELD_BUFFER, 1, offer_edge);
@@ -969,6 +991,9 @@ package mollymawk_model_pkg;
 
     int writes_applied;
     int reads_answered;
+
+    // Requests sent by the last byte
+    bit sent [4];
 
     function new(mollymawk_model model);
       core = model;
@@ -1067,6 +1092,7 @@ package mollymawk_model_pkg;
     // The request is raised at edge slot + 2, and core first samples it at the next core edge
     function void send_request(int request, longint slot);
       longint sample;
+      sent[request] = 1;
       sample = core.clocks.core_after(core.clocks.ring_time(slot + 2));
       busy[request] = 1;
       timed[request] = 0;
@@ -1111,7 +1137,7 @@ package mollymawk_model_pkg;
       longint capture;
       capture = core.requests[BUSY_SNAPSHOT].sample + CAPTURE_CYCLES;
       fresh.delete();
-      for (longint at = capture; at <= capture + 1; at++) begin
+      for (longint at = capture; at <= capture + (core.exact[BUSY_SNAPSHOT] ? 0 : 1); at++) begin
         core.status_at(at, values);
         fresh.push_back(values);
       end
@@ -1276,6 +1302,8 @@ package mollymawk_model_pkg;
     // One byte driven in this slot; returns what leaves two edges later
     function ring_expect_t step(bit valid, logic [7:0] data, longint slot);
       ring_expect_t out;
+      foreach (sent[r])
+        sent[r] = 0;
       update(slot);
       out.defined = 1;
       out.low = 0;

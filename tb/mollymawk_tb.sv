@@ -110,6 +110,22 @@ module mollymawk_tb;
   mollymawk_model model;
   ring_model ring;
 
+  // Outcomes of a crossing that are still open: each has its own copy of the
+  // model, and what is seen drops the copies that disagree. The first is the
+  // one that the bench follows, and a copy made at a fork takes the
+  // synchronizer's second edge.
+  class hypothesis;
+    mollymawk_model model;
+    ring_model ring;
+    ring_expect_t expected [64];
+    string taken_edge = "first";
+    string outcome = "";
+    int frames_cut = 0;
+  endclass
+
+  hypothesis hypotheses [$];
+  string late_fork = "";
+
   string test;
   real core_period = 10.0;
   real fmt_period = 25.0;
@@ -159,8 +175,8 @@ module mollymawk_tb;
   // Timed work of the model, each core cycle
   always @(posedge clk_core) begin
     #(0.1 * core_period);
-    if (model != null)
-      model.advance(core_cycle);
+    foreach (hypotheses[h])
+      hypotheses[h].model.advance(core_cycle);
   end
 
   always @(posedge clk_fmt)
@@ -289,6 +305,7 @@ module mollymawk_tb;
 
   task automatic send_bin(longint spectrum, int b, bit first);
     int v [6];
+    int offered;
     make_bin(spectrum, b, v);
     chan_valid = 1'b1;
     chan_first = first;
@@ -298,7 +315,20 @@ module mollymawk_tb;
     chan_q_im = 12'(v[3]);
     chan_r_re = 12'(v[4]);
     chan_r_im = 12'(v[5]);
-    model.bin(core_cycle, first, v[0], v[1], v[2], v[3], v[4], v[5]);
+    offered = model.frames_offered_total;
+    foreach (hypotheses[h])
+      hypotheses[h].model.bin(core_cycle, first, v[0], v[1], v[2], v[3], v[4], v[5]);
+    if (late_fork == "reader" && model.frames_offered_total > offered) begin
+      late_fork = "";
+      // The reader's synchronizer, core's on the acknowledge, or both
+      if (hypotheses.size() == 1) begin
+        for (int late = 1; late <= 3; late++) begin
+          hypotheses.push_back(fork_hypothesis(hypotheses[0]));
+          hypotheses[late].model.reader_extra = late % 2;
+          hypotheses[late].model.ack_extra = late / 2;
+        end
+      end
+    end
     last_sent_cycle = core_cycle;
     if (b == 0)
       first_sent_cycle = core_cycle;
@@ -419,7 +449,6 @@ module mollymawk_tb;
     longint not_before;
   } ring_byte_t;
 
-  ring_expect_t ring_expected [64];
   bit ring_in_reset = 1;
   longint ring_low_until = FAR;
   longint ring_first_slot = FAR;
@@ -442,17 +471,21 @@ module mollymawk_tb;
     ring_in_valid = next.valid;
     ring_in_data = next.data;
     accepted = !ring_in_reset && ring_slot >= ring_first_slot;
-    if (accepted) begin
-      // The node answers a header before it can see a cut, so the response
-      // bit of a cut frame's header is not compared
-      if (!next.valid && ring.addressed && ring.position == 1)
-        ring_expected[(ring_slot + 1) % 64].mask[7] = 1'b0;
-      if (!next.valid && ring.addressed && ring.position == 2)
-        ring_expected[ring_slot % 64].mask[7] = 1'b0;
-      ring_expected[(ring_slot + 2) % 64] = ring.step(next.valid, next.data, ring_slot);
-    end else begin
-      ring_expected[(ring_slot + 2) % 64] = '{defined: 1, low: 0, valid: 0, data: 8'h00, mask: 8'h00};
+    foreach (hypotheses[h]) begin
+      if (accepted) begin
+        // The node answers a header before it can see a cut, so the response
+        // bit of a cut frame's header is not compared
+        if (!next.valid && hypotheses[h].ring.addressed && hypotheses[h].ring.position == 1)
+          hypotheses[h].expected[(ring_slot + 1) % 64].mask[7] = 1'b0;
+        if (!next.valid && hypotheses[h].ring.addressed && hypotheses[h].ring.position == 2)
+          hypotheses[h].expected[ring_slot % 64].mask[7] = 1'b0;
+        hypotheses[h].expected[(ring_slot + 2) % 64] = hypotheses[h].ring.step(next.valid, next.data, ring_slot);
+      end else begin
+        hypotheses[h].expected[(ring_slot + 2) % 64] = '{defined: 1, low: 0, valid: 0, data: 8'h00, mask: 8'h00};
+      end
     end
+    if (accepted)
+      fork_request();
 
     #(0.6 * ring_period);
     check_ring_slot();
@@ -461,11 +494,17 @@ module mollymawk_tb;
   function automatic void check_ring_slot();
     ring_expect_t e;
     int index;
+    bit agrees [$];
     index = int'(ring_slot % 64);
-    e = ring_expected[index];
+    e = hypotheses[0].expected[index];
     controller.observed[index] = ring_out_data;
     controller.sampled_slot = ring_slot;
-    ring_expected[index].defined = 0;
+    foreach (hypotheses[h]) begin
+      ring_expect_t each;
+      each = hypotheses[h].expected[index];
+      hypotheses[h].expected[index].defined = 0;
+      agrees.push_back(!each.defined || ring_out_valid === each.valid && (!each.valid || ((ring_out_data ^ each.data) & each.mask) === 8'h00));
+    end
     if (!ring_checking)
       return;
     if (ring_in_reset || ring_slot <= ring_low_until) begin
@@ -474,13 +513,68 @@ module mollymawk_tb;
         fail($sformatf("ring output not low in reset (valid %b data %h)", ring_out_valid, ring_out_data));
       return;
     end
-    if (!e.defined)
+    if (!e.defined && hypotheses.size() == 1)
       return;
     ring_compared++;
+    if (settle(agrees))
+      return;
     if (ring_out_valid !== e.valid)
       fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, e.valid));
-    else if (e.valid && ((ring_out_data ^ e.data) & e.mask) !== 8'h00)
+    else
       fail($sformatf("ring_out_data %h, expected %h (mask %h)", ring_out_data, e.data, e.mask));
+  endfunction
+
+  // Keeps the outcomes that agree with what was seen, and returns 0 when
+  // none does
+  function automatic bit settle(bit agrees [$]);
+    hypothesis kept [$];
+    foreach (agrees[h])
+      if (agrees[h])
+        kept.push_back(hypotheses[h]);
+    if (kept.size() == 0)
+      return 0;
+    if (kept.size() < hypotheses.size()) begin
+      hypotheses = kept;
+      model = hypotheses[0].model;
+      ring = hypotheses[0].ring;
+      controller.ring = ring;
+    end
+    return 1;
+  endfunction
+
+  // A copy of an outcome, for the synchronizer's second edge
+  function automatic hypothesis fork_hypothesis(hypothesis from);
+    hypothesis copy;
+    copy = new from;
+    copy.model = new from.model;
+    copy.ring = new from.ring;
+    copy.ring.core = copy.model;
+    copy.taken_edge = "second";
+    return copy;
+  endfunction
+
+  // A request that the armed window waits for is sampled one edge late in a
+  // copy, and for a SNAPSHOT against a core reset its acknowledge is seen
+  // one ring edge late in another
+  function automatic void fork_request();
+    int kind;
+    hypothesis copy;
+    case (late_fork)
+      "run": kind = BUSY_RUN;
+      "commit": kind = BUSY_COMMIT;
+      "snapshot", "snapshot_reset": kind = BUSY_SNAPSHOT;
+      default: return;
+    endcase
+    if (!hypotheses[0].ring.sent[kind] || hypotheses.size() > 1)
+      return;
+    model.exact[kind] = 1;
+    for (int late = 1; late <= ((late_fork == "snapshot_reset") ? 3 : 1); late++) begin
+      copy = fork_hypothesis(hypotheses[0]);
+      copy.model.requests[kind].sample += late % 2;
+      copy.model.ring_ack_extra[kind] = late / 2;
+      hypotheses.push_back(copy);
+    end
+    late_fork = "";
   endfunction
 
   // The controller side of the ring: frames, register access and the
@@ -536,7 +630,7 @@ module mollymawk_tb;
       frame(READ_HEADER, address, 8'($urandom), value);
       reads++;
       if (address >= REG_STATUS && address <= REG_DUMPS_OFFERED)
-        ring.status_seen(address - REG_STATUS, value);
+        status_seen(address - REG_STATUS, value);
     endtask
 
     task write(logic [7:0] address, logic [7:0] value);
@@ -649,6 +743,25 @@ module mollymawk_tb;
   endclass
 
   ring_controller controller;
+
+  // A snapshot register read: outcomes whose snapshot can't hold the value are dropped
+  function automatic void status_seen(int index, logic [7:0] value);
+    bit agrees [$];
+    int errors_before;
+    if (hypotheses.size() == 1) begin
+      ring.status_seen(index, value);
+      return;
+    end
+    foreach (hypotheses[h]) begin
+      errors_before = hypotheses[h].model.errors;
+      hypotheses[h].model.quiet = 1;
+      hypotheses[h].ring.status_seen(index, value);
+      hypotheses[h].model.quiet = 0;
+      agrees.push_back(hypotheses[h].model.errors == errors_before);
+    end
+    if (!settle(agrees))
+      $display("ERROR: STATUS register %0d read %h, which no whole snapshot holds", index, value);
+  endfunction
 
   // Shorthands for the runs
   function automatic void ring_push(bit valid, logic [7:0] data, int tag = -1, longint not_before = 0);
@@ -770,7 +883,10 @@ module mollymawk_tb;
       return;
     end
     if (m_axis_tvalid === 1'b1) begin
-      if (!model.buffer_busy) begin
+      bit agrees [$];
+      foreach (hypotheses[h])
+        agrees.push_back(hypotheses[h].model.buffer_busy && m_axis_tdata === hypotheses[h].model.offered_frame[word_index]);
+      if (!settle(agrees) && !model.buffer_busy) begin
         fail("m_axis_tvalid with no dump offered");
         return;
       end
@@ -789,7 +905,15 @@ module mollymawk_tb;
           word_index = 0;
           frame_started = 0;
           // The last word is taken at the next fmt edge and the acknowledge falls one edge later
-          model.release_frame($realtime + 1.2 * fmt_period);
+          if (late_fork == "release") begin
+            late_fork = "";
+            if (hypotheses.size() == 1) begin
+              hypotheses.push_back(fork_hypothesis(hypotheses[0]));
+              hypotheses[1].model.release_extra = 1;
+            end
+          end
+          foreach (hypotheses[h])
+            hypotheses[h].model.release_frame($realtime + 1.2 * fmt_period);
         end
       end
     end else begin
@@ -810,13 +934,18 @@ module mollymawk_tb;
     fmt_in_reset = 1;
     fmt_first_slot = FAR;
     if (frame_started) begin
-      model.release_frame($realtime);
+      foreach (hypotheses[h])
+        hypotheses[h].model.release_frame($realtime);
       word_index = 0;
       frame_started = 0;
       frames_cut++;
-    end else if (model.buffer_busy && model.frame_taken($realtime)) begin
-      model.release_taken_frame($realtime);
-      frames_cut++;
+    end else begin
+      foreach (hypotheses[h]) begin
+        if (hypotheses[h].model.buffer_busy && hypotheses[h].model.frame_taken($realtime)) begin
+          hypotheses[h].model.release_taken_frame($realtime);
+          hypotheses[h].frames_cut++;
+        end
+      end
     end
     valid_waiting = 0;
   endtask
@@ -829,7 +958,8 @@ module mollymawk_tb;
     fmt_in_reset = 0;
     fmt_low_until = fmt_slot + 2;
     fmt_first_slot = fmt_slot + 2;
-    model.fmt_sample_from = fmt_slot + 3;
+    foreach (hypotheses[h])
+      hypotheses[h].model.fmt_sample_from = fmt_slot + 3;
   endtask
 
   task automatic assert_ring_reset();
@@ -842,7 +972,8 @@ module mollymawk_tb;
     rst_ring_n = 1'b0;
     ring_in_reset = 1;
     ring_first_slot = FAR;
-    ring.reset_now($realtime);
+    foreach (hypotheses[h])
+      hypotheses[h].ring.reset_now($realtime);
   endtask
 
   // With first_access, a stray byte in the last ignored slot and a read frame
@@ -869,8 +1000,18 @@ module mollymawk_tb;
     edges.core();
     #(phase * core_period);
     rst_core_n = 1'b0;
-    model.reset_core(core_cycle);
+    reset_models(core_cycle);
   endtask
+
+  function automatic void reset_models(longint cycle);
+    foreach (hypotheses[h])
+      hypotheses[h].model.reset_core(cycle);
+  endfunction
+
+  function automatic void release_models(longint cycle);
+    foreach (hypotheses[h])
+      hypotheses[h].model.release_core(cycle);
+  endfunction
 
   // Core samples the channelizer first in slot r + 2
   task automatic release_core_reset(output longint first_slot);
@@ -881,7 +1022,7 @@ module mollymawk_tb;
     release_slot = core_cycle;
     first_slot = release_slot + 2;
     goto_core_slot(first_slot, 0.1);
-    model.release_core(core_cycle);
+    release_models(core_cycle);
   endtask
 
   task automatic bring_up();
@@ -909,6 +1050,15 @@ module mollymawk_tb;
     if (model.buffer_busy)
       fail("an offered dump was never sent");
     wait_us(2.0);
+
+    // An outcome that still waits for a frame now has none
+    if (hypotheses.size() > 1) begin
+      bit agrees [$];
+      wait_us(5.0);
+      foreach (hypotheses[h])
+        agrees.push_back(!hypotheses[h].model.buffer_busy);
+      void'(settle(agrees));
+    end
   endtask
 
   // Runs
@@ -918,6 +1068,7 @@ module mollymawk_tb;
   initial begin
     real watchdog_us;
     int seed;
+    hypothesis first_outcome;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -946,6 +1097,10 @@ module mollymawk_tb;
     model.clocks.fmt_period = fmt_period;
     ring = new(model);
     controller = new(clock_pins, ring);
+    first_outcome = new();
+    first_outcome.model = model;
+    first_outcome.ring = ring;
+    hypotheses.push_back(first_outcome);
 
     fork
       begin
@@ -966,8 +1121,9 @@ module mollymawk_tb;
     $display("run %s: %0d ring bytes (%0d reads), %0d dump words in %0d frames, %0d pass-through words, %0d reset checks, %0d spectra accepted by the model",
              test, ring_compared, controller.reads, words_compared, frames_compared, passthrough_compared, low_compared, model.spectra_accepted);
     errors += model.errors + model.hazards + controller.errors;
-    if (complete && frames_compared + frames_cut != model.frames_offered_total) begin
-      $display("ERROR: %0d dumps offered, %0d compared and %0d cut by fmt resets", model.frames_offered_total, frames_compared, frames_cut);
+    if (complete && frames_compared + frames_cut + hypotheses[0].frames_cut != model.frames_offered_total) begin
+      $display("ERROR: %0d dumps offered, %0d compared and %0d cut by fmt resets", model.frames_offered_total, frames_compared,
+               frames_cut + hypotheses[0].frames_cut);
       errors++;
     end
     if (!complete || errors > 0 || compared == 0 || !required_checks())

@@ -185,7 +185,7 @@
     queue_spectrum(spectrum_entry(int'(core_cycle + 2 - last_sent_cycle)));
     first_slot = core_cycle + 2;
     goto_core_slot(first_slot, 0.1);
-    model.release_core(core_cycle);
+    release_models(core_cycle);
     wait_traffic();
     if (first_sent_cycle != first_slot)
       fail("bin 0 was not sent in the first slot after the core reset");
@@ -857,10 +857,41 @@
       controller.read(8'(REG_STATUS + i), seen[i]);
   endtask
 
+  // Outcomes seen at each window and offset, and the windows whose
+  // synchronizer took its second edge in some trial
+  int outcome_count [string];
+  int second_edges [string];
+
+  // After a trial only the outcome that the bench follows is kept. Outcomes
+  // that were never told apart gave the same result.
   task automatic note_trial(string window, int offset, string outcome);
+    string taken;
+    string key;
     window_trials++;
-    $display("WINDOW %s offset %0d: %s", window, offset, outcome);
+    taken = {hypotheses[0].taken_edge, " edge"};
+    foreach (hypotheses[h])
+      if (hypotheses[h].taken_edge != hypotheses[0].taken_edge)
+        taken = "either edge";
+    $display("WINDOW %s offset %0d: %s (%s)", window, offset, outcome, taken);
+    key = $sformatf("%s offset %0d: %s (%s)", window, offset, outcome, taken);
+    if (outcome_count.exists(key))
+      outcome_count[key]++;
+    else
+      outcome_count[key] = 1;
+    if (second_edges.exists(window) && taken == "second edge")
+      second_edges[window]++;
+    hypotheses = '{hypotheses[0]};
+    hypotheses[0].taken_edge = "first";
+    late_fork = "";
   endtask
+
+  // The trial that follows may end on the synchronizer's second edge at the
+  // given crossing
+  function automatic void arm_late(string window, string crossing);
+    if (!second_edges.exists(window))
+      second_edges[window] = 0;
+    late_fork = crossing;
+  endfunction
 
   // Sends count spectra from a long integration's start and returns the
   // slot of the last one's bin 511
@@ -904,6 +935,7 @@
       slot = ring_slot + 8;
       capture = request_sample(slot) + CAPTURE_CYCLES;
       c = capture - COUNT_CYCLES + d;
+      arm_late("snapshot_count", "snapshot");
       fork
         write_at(REG_COMMAND, 1 << CMD_SNAPSHOT, slot);
         bins_at('{c - 2, c}, '{1, 1});
@@ -923,6 +955,7 @@
       stop_block();
       slot = ring_slot + 8;
       change = request_sample(slot) + RUN_CYCLES;
+      arm_late("start_bin0", "run");
       fork
         write_at(REG_COMMAND, 1 << CMD_START, slot);
         bins_at('{change + d, change + d + 2}, '{1, 1});
@@ -945,12 +978,13 @@
       bins_at('{core_cycle + 10, core_cycle + 12}, '{1, 1});
       slot = ring_slot + 8;
       sample = request_sample(slot);
+      arm_late("reset_snapshot", "snapshot_reset");
       fork
         write_at(REG_COMMAND, 1 << CMD_SNAPSHOT, slot);
         begin
           goto_core_slot(sample + offsets[i] - RESET_CYCLES, 0.5);
           rst_core_n = 1'b0;
-          model.reset_core(core_cycle);
+          reset_models(core_cycle);
         end
       join
       goto_core_slot(core_cycle + 60, 0.2);
@@ -1009,6 +1043,7 @@
       slot = ring_slot_after(lead_end + 1100);
       capture = request_sample(slot) + CAPTURE_CYCLES;
       spectrum_at(lead_end, capture + d - OFFER_CYCLES - 1022);
+      arm_late("snapshot_offer", "snapshot");
       write_at(REG_COMMAND, 1 << CMD_SNAPSHOT, slot);
       read_status(seen);
       note_trial("snapshot_offer", d, $sformatf("dumps offered %0d, buffer busy %0d", seen[4], seen[0][2]));
@@ -1028,6 +1063,9 @@
     tready_stop_word = ADDRESSES - 1;
     lead_spectra(M_WINDOWS, lead_end);
     foreach (offsets[i]) begin
+      // The trial before may have dropped its dump on the second edge
+      if (i > 0 && !model.buffer_busy)
+        lead_spectra(M_WINDOWS, lead_end);
       lead_spectra(M_WINDOWS - 1, lead_end);
       release_slot = model.clocks.fmt_after(model.clocks.core_time(lead_end + 200));
       free_edge = model.clocks.core_after(model.clocks.fmt_time(release_slot + 2)) + 1;
@@ -1035,10 +1073,11 @@
       goto_fmt_slot(release_slot);
       if (!(frame_started && word_index == ADDRESSES - 1))
         fail("the frame is not held at its last word");
+      arm_late("release_last", "release");
       tready_stop_word = -1;
       while (model.buffer_busy)
         edges.fmt();
-      if (model.release_edge != free_edge)
+      if (model.release_edge != free_edge && !(hypotheses.size() > 1 && hypotheses[1].model.release_edge == free_edge + 1))
         fail($sformatf("buffer released at core edge %0d, planned %0d", model.release_edge, free_edge));
       tready_stop_word = ADDRESSES - 1;
       wait_traffic();
@@ -1054,19 +1093,26 @@
     longint lead_end;
     longint start;
     int cut;
+    int taken [$];
     for (int j = 0; j <= 3; j++) begin
+      arm_late("fmt_reset_offer", "reader");
       lead_spectra(M_WINDOWS, lead_end);
       wait_traffic();
       start = model.reader_start();
-      cut = frames_cut;
       goto_fmt_slot(start - 3 + j);
+      cut = frames_cut;
+      taken.delete();
+      foreach (hypotheses[h])
+        taken.push_back(hypotheses[h].frames_cut);
       assert_fmt_reset();
+      foreach (hypotheses[h])
+        hypotheses[h].outcome = (frames_cut > cut || hypotheses[h].frames_cut > taken[h]) ? "frame lost" : "frame sent whole";
       repeat (4)
         edges.fmt();
       release_fmt_reset();
       wait_traffic();
       drain_dumps();
-      note_trial("fmt_reset_offer", j - 2, (frames_cut > cut) ? "frame lost" : "frame sent whole");
+      note_trial("fmt_reset_offer", j - 2, hypotheses[0].outcome);
     end
   endtask
 
@@ -1076,6 +1122,7 @@
     longint lead_end;
     longint slot;
     longint visible;
+    bit waiting;
     foreach (offsets[i]) begin
       set_registers(M_WINDOWS, 1, 6 + i, 16'h1300 + 16'(i), 16'h3900 - 16'(i));
       lead_spectra(M_WINDOWS, lead_end);
@@ -1083,13 +1130,19 @@
       visible = request_sample(slot) + PENDING_CYCLES;
       spectrum_at(lead_end, visible - 1 + offsets[i]);
       spectra(M_WINDOWS - 1);
+      arm_late("commit_first_bin", "commit");
       write_at(REG_COMMAND, 1 << CMD_COMMIT, slot);
       wait_traffic();
-      note_trial("commit_first_bin", offsets[i], model.commit_waiting ? "next integration" : "this integration");
-      if (model.commit_waiting)
+      waiting = 0;
+      foreach (hypotheses[h]) begin
+        hypotheses[h].outcome = hypotheses[h].model.commit_waiting ? "next integration" : "this integration";
+        waiting |= hypotheses[h].model.commit_waiting;
+      end
+      if (waiting)
         lead_spectra(M_WINDOWS, lead_end);
       wait_done(1 << BUSY_COMMIT);
       drain_dumps();
+      note_trial("commit_first_bin", offsets[i], hypotheses[0].outcome);
     end
   endtask
 
@@ -1105,6 +1158,7 @@
       slot = ring_slot_after(lead_end + 1100);
       change = request_sample(slot) + RUN_CYCLES;
       spectrum_at(lead_end, change - 2 + d - 1022);
+      arm_late("stop_last_bin", "run");
       if (d == 1) begin
         write_at(REG_COMMAND, (1 << CMD_STOP) | (1 << CMD_SNAPSHOT), slot);
       end else begin
@@ -1112,9 +1166,9 @@
         command(1 << CMD_SNAPSHOT);
       end
       read_status(seen);
-      note_trial("stop_last_bin", d, $sformatf("dumps offered %0d, status %h", seen[4], seen[0]));
       wait_traffic();
       drain_dumps();
+      note_trial("stop_last_bin", d, $sformatf("dumps offered %0d, status %h", seen[4], seen[0]));
       start_block();
     end
   endtask
@@ -1130,7 +1184,7 @@
       offered = model.frames_offered_total;
       goto_core_slot(lead_end + OFFER_CYCLES + offsets[i] - RESET_CYCLES + ((i == 3) ? 1 : 0), 0.5);
       rst_core_n = 1'b0;
-      model.reset_core(core_cycle);
+      reset_models(core_cycle);
       plan.delete();
       goto_core_slot(core_cycle + 60, 0.2);
       wait_traffic();
@@ -1141,25 +1195,43 @@
     end
   endtask
 
+  // With +window_rounds=N the windows are swept N times, and with
+  // +late_required every window at a synchronizer must have ended on its
+  // second edge at least once
   task automatic run_windows();
+    int rounds;
+    if (!$value$plusargs("window_rounds=%d", rounds))
+      rounds = 1;
     load_constants(0);
-    configure(M_WINDOWS, 1, 8, 16'h1400, 16'h3800);
-    start_block();
-    window_discarded_bin();
-    window_snapshot_count();
-    window_start_bin();
-    window_busy_reads();
-    window_reset_snapshot();
-    stop_block();
-    configure(M_WINDOWS, 1, 8, 16'h1400, 16'h3800);
-    start_block();
-    window_snapshot_offer();
-    window_release_last();
-    window_fmt_reset();
-    window_commit();
-    window_stop_last();
-    window_reset_offer();
-    frames_expected = 12;
+    for (int round = 0; round < rounds; round++) begin
+      if (round > 0)
+        stop_block();
+      configure(M_WINDOWS, 1, 8, 16'h1400, 16'h3800);
+      start_block();
+      window_discarded_bin();
+      window_snapshot_count();
+      window_start_bin();
+      window_busy_reads();
+      window_reset_snapshot();
+      stop_block();
+      configure(M_WINDOWS, 1, 8, 16'h1400, 16'h3800);
+      start_block();
+      window_snapshot_offer();
+      window_release_last();
+      window_fmt_reset();
+      window_commit();
+      window_stop_last();
+      window_reset_offer();
+    end
+    frames_expected = 12 * rounds;
+
+    foreach (outcome_count[key])
+      $display("WINDOW COUNT %0d x %s", outcome_count[key], key);
+    foreach (second_edges[window]) begin
+      $display("WINDOW SECOND EDGE %s: %0d trials", window, second_edges[window]);
+      if (second_edges[window] == 0 && $test$plusargs("late_required"))
+        fail($sformatf("window %s never ended on the synchronizer's second edge", window));
+    end
   endtask
 
   task automatic run_test();
