@@ -7,6 +7,6 @@ netlist_sim = poppy sim -nospecify -DFUNCTIONAL --top $(1) $(2) $(3)
 # Model-only simulation, four states: $(call model_sim,TOP,FILES)
 model_sim = poppy sim --top $(1) $(2)
 
-# RTL bench simulation in four states, with the SRAM models' untimed branch:
-# $(call bench_sim,TOP,FILES,PLUSARGS)
-bench_sim = poppy sim -DFUNCTIONAL --threads $(THREADS) --top $(1) $(2) $(3)
+# RTL bench simulation in four states, with the SRAM models' untimed branch and the bench's
+# macros (BENCH_DEFINES): $(call bench_sim,TOP,FILES,PLUSARGS)
+bench_sim = poppy sim -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) --threads $(THREADS) --top $(1) $(2) $(3)
