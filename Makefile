@@ -25,6 +25,11 @@ model-check:
 	$(call model_sim,model_vectors_tb,tb/mollymawk_model.sv tests/model_vectors_tb.sv)
 	$(call model_sim,model_noise_tb,tb/mollymawk_model.sv tests/model_noise_tb.sv)
 
+# Bench files and macros as the sign-off bench takes them
+bench_list = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench'].get('$(1)') or []))")
+BENCH_FILES = $(call bench_list,files)
+BENCH_DEFINES = $(call bench_list,defines)
+
 # Two long integrations at M = 64 and N = 16 with noise at -12 dBFS, about 2.1 million core cycles
 # and too long for the sign-off runs. The run prints its largest dump word as figures.
 LONG_RUN_LOG = $(CHECKS)/long_run.log
@@ -32,10 +37,25 @@ LONG_RUN_ARGS ?=
 .PHONY: long-run
 long-run:
 	mkdir -p $(CHECKS)
-	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) tb/mollymawk_model.sv tb/mollymawk_tb.sv,+test=long +watchdog_us=60000 $(LONG_RUN_ARGS)) \
+	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=long +watchdog_us=60000 $(LONG_RUN_ARGS)) \
 	  > $(LONG_RUN_LOG) 2>&1; status=$$?; \
 	  $(call judge,$(LONG_RUN_LOG),^long run:,^BENCH PASS); \
 	  grep -q '^FIGURE long_max_exponent' $(LONG_RUN_LOG) || { echo "FAILED, no figure in $(LONG_RUN_LOG)"; exit 1; }
+
+# Second edges at the synchronizers: every synchronizer takes each change one edge late at random
+# (LATE_SEED, 0 for never). The windows are swept LATE_ROUNDS times, and the run fails if a window
+# never ends on a second edge. The workload then runs with the same seed.
+LATE_SEED ?= 1
+LATE_ROUNDS ?= 6
+.PHONY: late-edges
+late-edges:
+	mkdir -p $(CHECKS)
+	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=windows +sync_late_seed=$(LATE_SEED) \
+	  +window_rounds=$(LATE_ROUNDS) +late_required +watchdog_us=60000) > $(CHECKS)/late_windows.log 2>&1; status=$$?; \
+	  $(call judge,$(CHECKS)/late_windows.log,^WINDOW COUNT,^BENCH PASS)
+	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=workload +sync_late_seed=$(LATE_SEED)) \
+	  > $(CHECKS)/late_workload.log 2>&1; status=$$?; \
+	  $(call judge,$(CHECKS)/late_workload.log,^run workload,^BENCH PASS)
 
 # Constraints and taps on the placed design
 early: $(RESULTS)/3_place.odb
