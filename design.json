@@ -51,7 +51,7 @@
       "+test=backpressure",
       "+test=ownership",
       "+test=framing",
-      "+test=stopstart",
+      "+test=stopstart +ring_ns=60",
       "+test=commit",
       "+test=windows +sync_late_seed=1"
     ]

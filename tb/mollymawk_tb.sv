@@ -126,6 +126,10 @@ module mollymawk_tb;
   hypothesis hypotheses [$];
   string late_fork = "";
 
+  // Without +sync_late_seed the synchronizers take no second edge, and an
+  // armed fork only holds the model to the first
+  bit late_edges = 0;
+
   string test;
   real core_period = 10.0;
   real fmt_period = 25.0;
@@ -321,7 +325,7 @@ module mollymawk_tb;
     if (late_fork == "reader" && model.frames_offered_total > offered) begin
       late_fork = "";
       // The reader's synchronizer, core's on the acknowledge, or both
-      if (hypotheses.size() == 1) begin
+      if (late_edges && hypotheses.size() == 1) begin
         for (int late = 1; late <= 3; late++) begin
           hypotheses.push_back(fork_hypothesis(hypotheses[0]));
           hypotheses[late].model.reader_extra = late % 2;
@@ -568,7 +572,7 @@ module mollymawk_tb;
     if (!hypotheses[0].ring.sent[kind] || hypotheses.size() > 1)
       return;
     model.exact[kind] = 1;
-    for (int late = 1; late <= ((late_fork == "snapshot_reset") ? 3 : 1); late++) begin
+    for (int late = 1; late_edges && late <= ((late_fork == "snapshot_reset") ? 3 : 1); late++) begin
       copy = fork_hypothesis(hypotheses[0]);
       copy.model.requests[kind].sample += late % 2;
       copy.model.ring_ack_extra[kind] = late / 2;
@@ -907,7 +911,7 @@ module mollymawk_tb;
           // The last word is taken at the next fmt edge and the acknowledge falls one edge later
           if (late_fork == "release") begin
             late_fork = "";
-            if (hypotheses.size() == 1) begin
+            if (late_edges && hypotheses.size() == 1) begin
               hypotheses.push_back(fork_hypothesis(hypotheses[0]));
               hypotheses[1].model.release_extra = 1;
             end
@@ -1068,6 +1072,7 @@ module mollymawk_tb;
   initial begin
     real watchdog_us;
     int seed;
+    int late_seed;
     hypothesis first_outcome;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -1078,6 +1083,7 @@ module mollymawk_tb;
     void'($value$plusargs("ring_ns=%f", ring_period));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("error_lines=%d", error_lines));
+    late_edges = $value$plusargs("sync_late_seed=%d", late_seed) && late_seed != 0;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       watchdog_us = 30000.0;
 

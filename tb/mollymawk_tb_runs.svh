@@ -652,7 +652,8 @@
     // move a weight across its range: z saturates high and low in each part,
     // weights clamp, and sums round up into the next exponent
     full_scale_spectra();
-    frames_expected = 4;
+    check_idle_rise();
+    frames_expected = 6;
   endtask
 
   // Bins 400 to 405 replay set inputs from the first-pass spectrum on, so
@@ -1192,6 +1193,67 @@
       note_trial("reset_offer", offsets[i], (model.frames_offered_total > offered) ? "offered" : "not offered");
       drain_dumps();
       start_block();
+    end
+  endtask
+
+  // STATUS idle after a STOP, read by a SNAPSHOT captured at the edge before
+  // its rise and at the rise itself, for a last passed bin that drains in 18
+  // edges, one that writes the dump buffer (21) and bin 511 of a written dump
+  // (22). The SNAPSHOT's frame follows the STOP's, and its capture falls
+  // within the drain only with a ring clock of about 60 ns or less.
+  task automatic check_idle_rise();
+    int drains [3] = '{18, 21, 22};
+    logic [7:0] seen [5];
+    longint lead_end;
+    longint slot;
+    longint stop_edge;
+    longint capture;
+    longint last_bin;
+    int tag;
+    stop_block();
+    configure(M_WINDOWS, 1, 8, 16'h1400, 16'h3800);
+    foreach (drains[i]) begin
+      for (int d = -1; d <= 0; d++) begin
+        start_block();
+        slot = ring_slot + 8;
+        if (drains[i] > 18) begin
+          lead_spectra(M_WINDOWS - 1, lead_end);
+          if (drains[i] == 21)
+            wait_traffic();
+          slot = (drains[i] == 21) ? ring_slot + 8 : ring_slot_after(lead_end + 1100);
+        end
+        stop_edge = request_sample(slot) + RUN_CYCLES;
+        capture = request_sample(slot + 3) + CAPTURE_CYCLES;
+        last_bin = capture - d - drains[i] - 1;
+        if (last_bin + 1 > stop_edge - 1 || last_bin + 1 + drains[i] <= stop_edge)
+          fail($sformatf("idle check: bin at slot %0d does not drain across the STOP at edge %0d", last_bin, stop_edge));
+        late_fork = "snapshot";
+        tag = controller.tags;
+        controller.tags += 2;
+        ring_push(1, WRITE_HEADER, -1, slot - 2);
+        ring_push(1, REG_COMMAND);
+        ring_push(1, 8'(1 << CMD_STOP), tag);
+        ring_push(1, WRITE_HEADER);
+        ring_push(1, REG_COMMAND);
+        ring_push(1, 8'(1 << CMD_SNAPSHOT), tag + 1);
+        if (drains[i] == 22)
+          spectrum_at(lead_end, last_bin - 1022);
+        else
+          bins_at('{last_bin - 2, last_bin}, '{1, 0});
+        while (controller.last_tag != tag + 1)
+          edges.ring();
+        if (controller.tag_slot != slot + 3)
+          fail($sformatf("idle check: SNAPSHOT went in ring slot %0d, planned %0d", controller.tag_slot, slot + 3));
+        if (model.idle_from != capture - d)
+          fail($sformatf("idle check: model drains at edge %0d, planned %0d", model.idle_from, capture - d));
+        read_status(seen);
+        if (hypotheses.size() == 1 && hypotheses[0].taken_edge == "first" && seen[0][FIELD_IDLE] !== (d >= 0))
+          fail($sformatf("STATUS idle %0d at edge %0d, expected to rise at edge %0d (%0d edges after the last bin)",
+                         seen[0][FIELD_IDLE], capture, capture - d, drains[i]));
+        note_trial($sformatf("idle_after_%0d", drains[i]), d, $sformatf("idle %0d", seen[0][FIELD_IDLE]));
+        wait_traffic();
+        drain_dumps();
+      end
     end
   endtask
 
