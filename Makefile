@@ -17,7 +17,7 @@ SIGNOFF_CONFIG = signoff/mollymawk.toml
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: bench early ci
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) --out build/signoff/bench -j 8
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) --out build/signoff/bench -j $(THREADS)
 
 # The reference model against worked vectors, and its flag rate on noise against the bounds' design rate
 .PHONY: model-check
@@ -59,7 +59,7 @@ late-edges:
 
 # Constraints and taps on the placed design
 early: $(RESULTS)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/early -j 8
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/early -j $(THREADS)
 
 # What CI runs on every landing
 ci:
@@ -68,5 +68,5 @@ ci:
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own checks
 .PHONY: signoff
 signoff: $(FINAL)/$(BLOCK).gds signoff/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) -j 8; verdict=$$?; $(MAKE) layout_checks; checks=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); verdict=$$?; $(MAKE) layout_checks; checks=$$?; \
 	  test $$verdict -eq 0 -a $$checks -eq 0
