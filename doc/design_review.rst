@@ -40,9 +40,10 @@ First review
      - ``make model-check`` (noise from 2\ :sup:`14` to 2\ :sup:`30` at
        M = 16 and 64), ``test=flags``, and ``make long-run`` (two dumps at
        M = 64 and N = 16 with noise at -12 dBFS, checked against the model
-       and the input power). In that run 1,146 of the 2,048 dump words lie
-       above 2\ :sup:`32`, and the largest exponent is 7 of 63
-       (``FIGURE long_max_exponent``).
+       and the input power). Run on commit 6958a04, it found 1,272 of the
+       2,048 dump words above 2\ :sup:`32`
+       (``FIGURE long_words_over_32_bits``), and the largest exponent 7 of
+       63 (``FIGURE long_max_exponent``).
    * - R3
      - With short or malformed spectra an address came round before its
        write, so one address was read and written in one cycle, and a short
