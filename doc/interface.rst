@@ -655,9 +655,12 @@ A dump offered at core edge D is sampled by the dump reader from the first
 acknowledge at F1 + 2 (F1 + 3 in a real part). An fmt reset before that leaves
 the dump offered, and it is sent whole from word 0 once fmt leaves reset. An
 fmt reset after the acknowledge has risen and before the first word is taken
-drops the frame without a word, because core has seen the acknowledge, and
-the buffer is free from the second core edge after the reset. No counter
-shows this drop, as with a frame cut by an fmt reset.
+drops the frame without a word if core has seen the acknowledge, and the
+buffer is free from the second core edge after the reset. Core's synchronizer
+takes the acknowledge at the first ``clk_core`` edge after it rises (the
+second in a real part). An fmt reset that clears the acknowledge before that
+edge leaves the dump offered, so the frame is sent whole as above. No counter
+shows the drop, as with a frame cut by an fmt reset.
 
 Core reset against other events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
