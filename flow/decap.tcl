@@ -66,6 +66,39 @@ if {[llength $clock_cells] == 0} {
   error "Decap: no cell drives a clock net"
 }
 
+# After a repair the timing ECO hands over the decap cells it took away. Each goes back to its own
+# sites where these are still free, so that only the cells around a change move.
+set capacitance_of {}
+foreach decap $decaps {
+  dict set capacitance_of [[lindex $decap 0] getName] [lindex $decap 1]
+}
+set restored 0
+set restored_ff 0.0
+if {[info exists ::decap_before]} {
+  foreach record $::decap_before {
+    lassign $record name master_name x y orient
+    set master [$db findMaster $master_name]
+    set x_end [expr {$x + [$master getWidth]}]
+    if {![dict exists $spans $y]} continue
+    set free 1
+    foreach span [dict get $spans $y] {
+      if {[lindex $span 0] < $x_end && [lindex $span 1] > $x} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} continue
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend spans $y [list $x $x_end]
+    set restored_ff [expr {$restored_ff + [dict get $capacitance_of $master_name]}]
+    incr restored
+  }
+  puts "Decap: $restored of [llength $::decap_before] cells back on their own sites"
+}
+
 # Clock cells by bin, for the search of the nearest one
 set clock_bins {}
 foreach point $clock_cells {
@@ -171,19 +204,23 @@ if {$sum_ff < $target_ff && [llength $rest] > 0} {
 }
 
 # Placement, stopping at the target
-set placed_ff 0.0
+set placed_ff $restored_ff
 set counts {}
 set index 0
+set added 0
 foreach slot $chosen {
   if {$placed_ff >= $target_ff} break
   lassign $slot x y row master capacitance class
+  while {[$block findInst decap_$index] ne "NULL"} {
+    incr index
+  }
   set inst [odb::dbInst_create $block $master decap_$index]
   $inst setOrient [$row getOrient]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   set placed_ff [expr {$placed_ff + $capacitance}]
   dict incr counts "[$master getName] $class"
-  incr index
+  incr added
 }
 global_connect
 check_placement -verbose
@@ -192,7 +229,7 @@ dict for {key count} $counts {
   puts "Decap: $count $key"
 }
 puts [format "Decap: %d cells, %.0f pF (target %.0f pF), %d free slots, %d beside clock cells, %d in dense bins (%.2f and over)" \
-  $index [expr {$placed_ff / 1000}] [expr {$target_ff / 1000}] [llength $slots] [llength $near] [llength $dense] $dense_floor]
+  [expr {$restored + $added}] [expr {$placed_ff / 1000}] [expr {$target_ff / 1000}] [llength $slots] [llength $near] [llength $dense] $dense_floor]
 if {$placed_ff < $target_ff} {
   error "Decap: only [format %.0f [expr {$placed_ff / 1000}]] pF of the target fit"
 }

@@ -128,6 +128,12 @@ foreach inst [$block getInsts] {
   }
 }
 set fill_masters [lsort -unique $fill_masters]
+set ::decap_before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $decap_masters} {
+    lappend ::decap_before [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
 remove_fillers
 
 # Cells and connections as routed
