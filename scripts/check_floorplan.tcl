@@ -327,6 +327,7 @@ if {$stage in {place final}} {
       set last_domain $domain
       set last $what
       incr flops
+      set on_chain([$what getName]) 1
       set net [[$what findITerm Q] getNet]
       if {$net eq "NULL" || $flops > 100000} {
         set end "an open scan output"
@@ -348,13 +349,18 @@ if {$stage in {place final}} {
   } else {
     judge 0 "every chain holds flops"
   }
+  # Every scan flip-flop that the walk did not reach, spares aside
   set unchained 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm SCD] getNet] eq "NULL"} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [info exists on_chain([$inst getName])]} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
       incr unchained
     }
   }
-  judge [expr {$unchained == 0}] "$unchained scan flops outside the chains"
+  judge [expr {$unchained == 0}] "$unchained scan flops outside the chains, besides $spare_flops spare flip-flops"
   judge [expr {[tcl::mathop::+ {*}$lengths] > 0}] "[tcl::mathop::+ {*}$lengths] flops on the chains"
 }
 
@@ -436,6 +442,33 @@ if {$stage ne "floorplan"} {
       set xs $half_xs
       set ys $half_ys
     }
+    # Before the trees, the spare flip-flops take as many of the unit's clock nets as they can.
+    if {$stage eq "place"} {
+      set unit_clocks {}
+      foreach inst [$block getInsts] {
+        if {[string match $unit.* [$inst getName]] && [[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
+          set net [[$inst findITerm CLK] getNet]
+          if {$net ne "NULL"} {
+            dict set unit_clocks [$net getName] 1
+          }
+        }
+      }
+      set spare_clocks {}
+      set spare_flop_count 0
+      foreach inst $spares {
+        if {![[$inst getMaster] isSequential]} continue
+        incr spare_flop_count
+        set net [[$inst findITerm CLK] getNet]
+        set name [expr {$net eq "NULL" ? "none" : [$net getName]}]
+        if {![dict exists $unit_clocks $name]} {
+          lappend faults "[$inst getName]/CLK is on $name, which no register of $unit takes"
+        }
+        dict set spare_clocks $name 1
+      }
+      set wanted [expr {min($spare_flop_count, [dict size $unit_clocks])}]
+      judge [expr {[dict size $spare_clocks] >= $wanted}] \
+        "spares $label: flip-flops on [dict size $spare_clocks] of the unit's [dict size $unit_clocks] clock nets ($wanted at least)"
+    }
     set far 0
     if {[llength $xs] > 0 && [llength $spares] > 0} {
       set unit_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
@@ -466,16 +499,13 @@ if {$stage eq "final"} {
   set sum_ff 0.0
   set decap_count 0
   set decap_bins {}
-  set row_bins {}
-  foreach row [$block getRows] {
-    lassign [$row getOrigin] x y
-    set end [expr {$x + [$row getSiteCount] * [[$row getSite] getWidth]}]
-    for {set column [expr {$x / $bin}]} {$column * $bin < $end} {incr column} {
-      dict set row_bins $column,[expr {$y / $bin}] 1
-    }
-  }
+  set free_bins {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      lassign [$inst getLocation] x y
+      dict set free_bins [expr {$x / $bin}],[expr {$y / $bin}] 1
+    }
     if {![dict exists $capacitance $master]} continue
     set sum_ff [expr {$sum_ff + [dict get $capacitance $master]}]
     incr decap_count
@@ -484,9 +514,10 @@ if {$stage eq "final"} {
   }
   set target [dict get $settings DECAP_TARGET_PF]
   judge [expr {$sum_ff / 1000 >= $target}] [format "decap %d cells, %.0f pF (%s at least)" $decap_count [expr {$sum_ff / 1000}] $target]
-  set covered [expr {100.0 * [dict size $decap_bins] / max(1, [dict size $row_bins])}]
-  judge [expr {$covered >= 90}] [format "decap in %d of %d bins of 200 um that hold rows, %.0f%% (90%% at least)" \
-    [dict size $decap_bins] [dict size $row_bins] $covered]
+  # Bins that hold fill or decap cells had free sites; those under the macros' channels have none.
+  set covered [expr {100.0 * [dict size $decap_bins] / max(1, [dict size $free_bins])}]
+  judge [expr {$covered >= 90}] [format "decap in %d of %d bins of 200 um with free sites, %.0f%% (90%% at least)" \
+    [dict size $decap_bins] [dict size $free_bins] $covered]
 }
 
 if {$misses} {
