@@ -412,14 +412,21 @@ domain, the dump reader in the fmt domain and the ring node in the ring
 domain. The pass-through has no logic to fix and gets none. The spare stage
 (``flow/spares.tcl``) finds each unit's registers by name, puts the cluster at
 their median place after global placement, and leaves the rest to
-legalization. That is 144 spare cells and 54 tie cells in all, about
-1,000 um\ :sup:`2`.
+legalization. That is 144 spare cells and 54 tie cells in all, 303
+um\ :sup:`2` a cluster and about 2,730 um\ :sup:`2` in all.
 
-A spare flip-flop is clocked from the net that most of its unit's registers
-take (the gated datapath clock for the datapath units), before the clock trees
-are built, so the tree builder puts it on a leaf within the fanout limit of 8
-and balances it with the unit. Its reset is tied high and its data, scan data
-and scan enable low, so a fix connects only its data and output. Every input of
+The spare flip-flops are clocked before the clock trees are built, so the
+tree builder puts them on leaves within the fanout limit of 8 and balances
+them with their unit. They take the unit's clock nets in turn, the net with
+the most registers first. Most units have one clock net (the gated datapath
+clock for the datapath units), but each half of the kurtosis stage has the
+estimator's own gated clock as well, which runs only while the last spectrum
+of a sub-integration passes, so one spare there is on each. The reset of a
+spare flip-flop is held inactive by a tie cell and its data, scan data and
+scan enable are tied low, so a fix connects its data and output. A fix that
+needs a reset value also moves the reset pin from its tie cell to the unit's
+reset net, which is a metal change as well. Until then the flip-flop is
+unknown after reset and drives nothing. Every input of
 a spare gate is tied through a tie cell, at most eight inputs to a tie cell,
 and every output is left open. Spare flip-flops are on no scan chain, so a fix
 that uses one leaves it unscanned unless the fix also joins it into a chain.
