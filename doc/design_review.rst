@@ -4,7 +4,8 @@ Mollymawk-2SB design review
 The plan was reviewed before any design work by readers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported faults that they could show. A second review of the
-plan followed later, in the same way. Each fault below is fixed in the plan
+plan followed later, in the same way, and a third review covered the decap
+and spare cells that were added to the layout for release 1.1. Each fault below is fixed in the plan
 or in the interface document unless the table says otherwise, and each names
 the testbench run (``test=NAME``) or the layout run that covers it.
 
@@ -166,6 +167,101 @@ Second review
      - ``test=constants`` (all 512 words read back after a core reset at a
        random time while running); the memory disturbance itself is not
        modelled, so only the synchronous assertion is shown, by design
+
+Third review: decap and spare cells
+-----------------------------------
+
+The reviewer had the requirements, the plan with its section on decoupling
+and spare cells, the change to the flow and a layout built with it. Faults
+are numbered T1 to T7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Both spare flip-flops of the west kurtosis cluster were on the
+       estimator's gated clock, which runs only while the last spectrum of a
+       sub-integration passes. A fix to any of the 124 registers of that half
+       on the datapath clock or on ``clk_core`` had no usable spare nearer
+       than 520 um.
+     - medium
+     - The spare flip-flops take their unit's clock nets in turn, most
+       registers first, so each kurtosis cluster has one on the datapath
+       clock and one on the estimator's.
+     - floorplan check, place stage (clock nets of the spare flip-flops)
+   * - T2
+     - A spare flip-flop used for a new control bit, as the plan suggested,
+       is unknown after reset, since its reset pin is tied inactive. In a
+       four-state simulation of the kit's model with the domain reset
+       applied, the spare's Q stayed X while the unit's registers read 0.
+     - medium
+     - The reset stays tied inactive, so that no spare loads the reset tree.
+       The plan now says that a fix that needs a reset value also moves the
+       reset pin to the unit's reset net, a metal change as well.
+     - ``make xcheck`` on the netlist of any such fix
+   * - T3
+     - The hold-buffer check failed on a layout built with the change, with
+       no fault of the spares: hold repair had turned ``scan_en_buffer`` into
+       a delay cell, and the check found no clocked endpoint behind it,
+       because the functional constraints hold ``scan_en`` at 0.
+     - medium
+     - A hold buffer whose timing fanout is empty is traced through the
+       netlist to the registers that it reaches, and classed as scan when
+       those are scan pins.
+     - ``make hold_buffers``
+   * - T4
+     - The timing ECO removed every decap cell before a repair and placed
+       the whole target again after it. For one added delay cell, 15,195 of
+       36,108 decap cells went to new sites, 10,451 of them over 1 mm from the
+       change, and the ECO's report of moved cells did not show it.
+     - medium
+     - The ECO records the decap cells before it removes them, and the decap
+       stage puts each back on its own sites where these are still free,
+       then adds only what the target still needs.
+     - ``make eco`` under widened constraints (scratch run, not kept):
+       35,798 of 36,118 decap cells back on their sites
+   * - T5
+     - The floorplan check printed "0 scan flops outside the chains" with
+       18 spare flip-flops off the chains, because it counted only scan
+       flip-flops with an open scan-data pin, and the spares' is tied.
+     - low
+     - The check counts every scan flip-flop that the chain walk does not
+       reach, and prints the spare flip-flops apart.
+     - floorplan check, place and final stages
+   * - T6
+     - The plan gave about 1,000 um\ :sup:`2` for the spare clusters, but
+       the kit's LEF gives 303 um\ :sup:`2` a cluster, 2,727 um\ :sup:`2` in
+       all. The hold-buffer check still divided by an area that held the
+       spare cells and their tie cells.
+     - low
+     - The plan gives 2,730 um\ :sup:`2`, and the hold-buffer check leaves
+       spare and spare tie cells out of its standard-cell area.
+     - ``make hold_buffers``
+   * - T7
+     - The decap spread check counted 74 bins of 200 um that hold rows, 6 of
+       them wholly under the blockages of the macro channels, so its 90% bar
+       let only one usable bin go empty.
+     - low
+     - The check counts only bins that hold fill or decap cells, that is,
+       bins that had free sites.
+     - floorplan check, final stage
+
+Cases that showed no fault: the decap target recomputed from the plan's
+figures (1.23 nF) and the capacitance of ``sg13g2_decap_8``, which a scratch
+AC simulation of the kit's netlist put at 35.4 fF against the plan's 36 fF;
+decap cells in halos, blockages or off the rows (none); room left along the
+SRAM pin edges and in the pass-through regions; fanout of the leaves that
+the spare flip-flops join (5 to 8, the limit is 8) and their clock arrival
+within their unit's range; hold of a spare flip-flop wired into a fix, which
+the cluster's buffer covers; the scan shift and four-state simulations of the
+routed netlist; and the sign-off's structure, equivalence and crossing checks,
+which passed on a layout with the spares and with no entry that names them.
 
 Surviving mutant
 ----------------
