@@ -4,14 +4,19 @@ HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
 
-HANDOFF_VIEWS = $(foreach suffix,.gds .def .odb .lef .v _pins.csv _func.sdc _shift.sdc _hold_buffers.rpt \
+HANDOFF_VIEWS = $(foreach suffix,.gds .def .odb .lef .v _pins.csv _spares.csv _func.sdc _shift.sdc _hold_buffers.rpt \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).lib)), \
   $(HANDOFF)/$(BLOCK)$(suffix))
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS) flow/handoff_check.tcl
+handoff: $(HANDOFF_VIEWS) flow/handoff_check.tcl flow/handoff_spares_check.tcl
 	@missing=0; for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "Missing or empty: $$view"; missing=1; }; done; test $$missing -eq 0
+	@$(spare_settings); LAYOUT_DEF=$(HANDOFF)/$(BLOCK).def SPARE_LIST=$(HANDOFF)/$(BLOCK)_spares.csv FUNC_SDC=$(FUNC_SDC) \
+	  LAYOUT_LEFS="$(handoff_lefs)" CORNER_LIBS="$(call corner_libs,slow_1p08V_125C)" \
+	  openroad -no_init -threads $(THREADS) -exit flow/handoff_spares_check.tcl > $(HANDOFF_WORK)/check_spares.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/check_spares.log; exit 1; }; \
+	  sed -n '/^Spare list:/,$$p' $(HANDOFF_WORK)/check_spares.log
 	@for mode in $(HANDOFF_MODES); do \
 	  BLOCK=$(BLOCK) HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	    TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef PROBE_NETLIST=$(HANDOFF_WORK)/view_probe_$$mode.v \
@@ -51,6 +56,20 @@ $(HANDOFF)/$(BLOCK).lef $(HANDOFF)/$(BLOCK).v $(HANDOFF)/$(BLOCK)_pins.csv &: $(
 $(HANDOFF_WORK)/$(BLOCK)_nominal.spef: $(FINAL)/$(BLOCK).odb flow/nominal_parasitics.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(call extract_nominal,$(HANDOFF_WORK)/parasitics.log)
+
+# Spare-cell list, from the routed database, with the clusters that the flow's settings plan
+spare_settings = for name in SPARE_CLUSTERS SPARE_CELLS; do \
+  value="$$($(ORFS) print-$$name | sed -n "s/^$$name: //p")"; \
+  test -n "$$value" || { echo "No setting $$name in flow/config.mk"; exit 1; }; \
+  export $$name="$$value"; done
+handoff_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(HANDOFF_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+
+$(HANDOFF)/$(BLOCK)_spares.csv: $(FINAL)/$(BLOCK).odb $(FUNC_SDC) flow/config.mk flow/handoff_spares.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(spare_settings); LAYOUT_DB=$< FUNC_SDC=$(FUNC_SDC) CORNER_LIBS="$(call corner_libs,slow_1p08V_125C)" SPARE_LIST=$@ \
+	  $(call pnr_script,flow/handoff_spares.tcl) > $(HANDOFF_WORK)/spares.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/spares.log; rm -f $@; exit 1; }
 
 $(HANDOFF)/$(BLOCK)_%.spef: $(HANDOFF_WORK)/$(BLOCK)_nominal.spef
 	$(call scale_capacitance,$*)
