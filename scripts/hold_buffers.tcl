@@ -25,16 +25,31 @@ proc drives_clock {inst} {
   return 0
 }
 
-# Standard-cell area without fill, decap and taps, and the hold buffers in it. Synthesis bars the
+# Standard-cell area of the design's own cells, and the hold buffers in it. Spare cells and their
+# tie cells, decap, fill and taps are counted apart and left out of the area. Synthesis bars the
 # delay cells, so every delay cell off the clock trees came from hold repair, whatever its name.
 # A port buffer that repair turned into a delay cell therefore counts whole.
 set cell_area 0.0
 set hold_buffers {}
 set by_name 0
 set by_master 0
+array set instances {design 0 spare 0 spare_tie 0 decap 0 fill 0 tap 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  if {[$master isBlock]} continue
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    incr instances(tap)
+    continue
+  }
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr instances([expr {[string match sg13g2_decap_* [$master getName]] ? "decap" : "fill"}])
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr instances([expr {[string match sg13g2_tie* [$master getName]] ? "spare_tie" : "spare"}])
+    continue
+  }
+  incr instances(design)
   set cell_area [expr {$cell_area + [um2 $master]}]
   set named [string match $hold_names [$inst getName]]
   set delay_cell [expr {[string match sg13g2_dlygate* [$master getName]] && ![drives_clock $inst]}]
@@ -175,7 +190,9 @@ if {[llength $unplaced]} {
 }
 
 puts [format "Hold buffers in %s%s" $::env(LAYOUT_DB) [expr {$routed ? "" : ", not routed, so later repair is missing"}]]
-puts [format "%d cells named %s and %d other delay cells, standard-cell area %.0f um2, entries in cells and um2" $by_name $hold_names $by_master $cell_area]
+puts [format "Instances: %d design cells, %d spare cells, %d spare tie cells, %d decap cells, %d fill cells, %d taps" \
+  $instances(design) $instances(spare) $instances(spare_tie) $instances(decap) $instances(fill) $instances(tap)]
+puts [format "%d cells named %s and %d other delay cells, design cells' area %.0f um2, entries in cells and um2" $by_name $hold_names $by_master $cell_area]
 set header [format "%-10s" class]
 foreach domain [concat $domains all] {
   append header [format " %16s" $domain]
