@@ -52,6 +52,40 @@ proc clock_of {inst} {
   return [lindex $found 0]
 }
 
+# Clock gates between a flip-flop and its clock port, nearest first. The tree's buffers and
+# inverters are passed through, and a gate through its clock input.
+proc clock_gates {inst} {
+  set net [[$inst findITerm [lindex [clock_of $inst] 0]] getNet]
+  set gates {}
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "Spare list: clock net [$net getName] of [$inst getName] has no driver"
+    }
+    if {[string match sg13g2_*lgcp* [[$driver getMaster] getName]]} {
+      lappend gates [$driver getName]
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "Spare list: the clock of [$inst getName] passes [$driver getName], a [[$driver getMaster] getName]"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $gates
+}
+
 # Tie cell and net on each input but the clock. The resizer may have merged a spare tie cell into
 # a design tie cell nearby, so the driver is read from the net, whatever its name.
 proc tied_inputs {inst} {
@@ -102,9 +136,11 @@ foreach label [dict keys $units] {
     if {![$inst isPlaced]} {
       error "Spare list: [$inst getName] is not placed"
     }
-    set domain [expr {[[$inst getMaster] isSequential] ? [lindex [clock_of $inst] 1] : $domains}]
+    set sequential [[$inst getMaster] isSequential]
+    set domain [expr {$sequential ? [lindex [clock_of $inst] 1] : $domains}]
+    set gates [expr {$sequential ? [join [clock_gates $inst] " "] : ""}]
     lassign [$inst getLocation] x y
-    lappend rows [join [list [$inst getName] [[$inst getMaster] getName] $label [dict get $units $label] $domain \
+    lappend rows [join [list [$inst getName] [[$inst getMaster] getName] $label [dict get $units $label] $domain $gates \
       [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]] \
       [dict get $def_orient [$inst getOrient]] [tied_inputs $inst]] ,]
   }
@@ -112,7 +148,7 @@ foreach label [dict keys $units] {
 }
 
 set csv [open $::env(SPARE_LIST) w]
-puts $csv "instance,master,cluster,unit,domain,x_um,y_um,orientation,tied_inputs"
+puts $csv "instance,master,cluster,unit,domain,clock_gates,x_um,y_um,orientation,tied_inputs"
 puts $csv [join $rows \n]
 close $csv
 puts "Spares: [llength $rows] rows in $::env(SPARE_LIST)"

@@ -25,23 +25,23 @@ set rows {}
 set csv [open $list_file]
 set lines [split [string trimright [read $csv] \n] \n]
 close $csv
-set header "instance,master,cluster,unit,domain,x_um,y_um,orientation,tied_inputs"
+set header "instance,master,cluster,unit,domain,clock_gates,x_um,y_um,orientation,tied_inputs"
 if {[lindex $lines 0] ne $header} {
   error "$list_file: header is '[lindex $lines 0]'"
 }
 set name_pattern {[^,\s:]+}
 set number_pattern {-?\d+\.\d{3}}
-set line_pattern "^($name_pattern),($name_pattern),($name_pattern),($name_pattern),($name_pattern),($number_pattern),($number_pattern),(N|S|E|W|FN|FS|FE|FW),((?:\\w+:$name_pattern:$name_pattern)(?: \\w+:$name_pattern:$name_pattern)*)?\$"
+set line_pattern "^($name_pattern),($name_pattern),($name_pattern),($name_pattern),($name_pattern),((?:$name_pattern)(?: $name_pattern)*)?,($number_pattern),($number_pattern),(N|S|E|W|FN|FS|FE|FW),((?:\\w+:$name_pattern:$name_pattern)(?: \\w+:$name_pattern:$name_pattern)*)?\$"
 set number 1
 foreach line [lrange $lines 1 end] {
   incr number
-  if {![regexp $line_pattern $line -> instance master cluster unit domain x y orientation tied]} {
+  if {![regexp $line_pattern $line -> instance master cluster unit domain gates x y orientation tied]} {
     error "$list_file:$number: unparsed line '$line'"
   }
   if {[dict exists $rows $instance]} {
     error "$list_file:$number: $instance listed twice"
   }
-  dict set rows $instance [dict create master $master cluster $cluster unit $unit domain $domain \
+  dict set rows $instance [dict create master $master cluster $cluster unit $unit domain $domain gates $gates \
     x $x y $y orientation $orientation tied $tied]
 }
 puts "Spare list: [dict size $rows] rows"
@@ -53,6 +53,30 @@ proc driver {net} {
     }
   }
   return ""
+}
+
+proc clock_gates {pin} {
+  set gates {}
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_ports -quiet -of_objects $net]]} {
+      return $gates
+    }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "clock net [get_full_name $net] has [llength $driver] drivers"
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match sg13g2_*lgcp* [get_property $cell ref_name]]} {
+      lappend gates [get_full_name $cell]
+      set pin [get_pins [get_full_name $cell]/CLK]
+    } else {
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $pin] != 1} {
+        error "a clock passes [get_full_name $cell], a [get_property $cell ref_name]"
+      }
+    }
+  }
 }
 
 # Each row against the layout
@@ -97,6 +121,16 @@ dict for {instance row} $rows {
   set sequential [[$inst getMaster] isSequential]
   if {$sequential && ([dict size $clocked] != 1 || [lsort -unique [dict values $clocked]] ne [dict get $row domain])} {
     lappend faults "$instance is clocked through '$clocked', listed in [dict get $row domain]"
+  }
+
+  # Clock gates back from the clock pin to the port
+  set gates {}
+  dict for {pin sources} $clocked {
+    set gates [clock_gates [get_pins $instance/$pin]]
+  }
+  set listed_gates [expr {[dict get $row gates] eq "" ? {} : [split [dict get $row gates] " "]}]
+  if {[lsort $gates] ne [lsort $listed_gates]} {
+    lappend faults "$instance has clock gates '$gates', listed as '$listed_gates'"
   }
 
   # Ties: every input but a flip-flop's clock is listed, on its net, which the listed tie cell drives
