@@ -10,10 +10,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed block into
-``build/mollymawk/handoff/`` and reads the abstract, the pin order and every
-Liberty view back. None of them is committed, since every one is rebuilt from
-the sources. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``.
+``build/mollymawk/handoff/`` and reads the abstract, the pin order, the spare
+list and every Liberty view back. None of them is committed, since every one
+is rebuilt from the sources. The corners are ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,13 @@ the sources. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
    * - pin order
      - ``mollymawk_pins.csv``
      - ``make handoff``, against the abstract
+   * - spare cells
+     - ``mollymawk_spares.csv``
+     - ``make handoff``, against the DEF: each row's master, place, clock
+       and tie nets, every spare cell of the DEF listed, and the cells of
+       each cluster as planned
    * - netlist
-     - ``mollymawk.v``, without fill and decap cells
+     - ``mollymawk.v``, with the spare cells and without fill and decap cells
      - ``make handoff`` checks only that it is not empty
    * - parasitics
      - ``mollymawk_<corner>.spef``
@@ -302,6 +307,17 @@ workload (58.9 mW, about 49 mA) gave a drop of 0.036% on ``VDD`` (0.44 mV) and
 0.032% on ``VSS`` (0.38 mV) in the sign-off of run r06, far inside our 1%.
 The sign-off itself holds our part to the whole 3%.
 
+The free sites between the cells hold decap cells (``decap_<n>``, of
+``sg13g2_decap_8`` and ``sg13g2_decap_4``), which supply the charge drawn at
+each clock edge. They are placed before detailed routing, beside the clock
+buffers and gates first, then in the densest areas and then spread over the
+rest of the band, and fill cells take the sites left over. The timing ECO
+removes them to make room for its repair and places them again after it, so
+their names and places can change from one build to the next. Like the fill
+cells they are left out of the netlist view. Spare cells, their tie cells,
+decap and fill cells are counted apart from the design's instances, and the
+hold-buffer share is taken of the design's own cell area.
+
 Timing
 ------
 
@@ -393,6 +409,81 @@ the same ``make clock_targets`` run as the clock pin table.
 The reset synchronizers are on no chain, and no chain ends on a
 synchronizer's first stage. Capture is not a mode of the specification, so no
 capture timing is given.
+
+Spare cells
+-----------
+
+The layout holds nine clusters of spare cells, so that a later logic fix can
+be made in the metal and via layers alone. Each cluster sits beside one unit,
+at the median place of that unit's registers. Its flip-flops take the unit's
+clocks in turn, the one that most of its registers take first, so in a unit
+with a gated stage each clock has a spare flip-flop. A cluster contains two
+scan flip-flops with reset (``sg13g2_sdfrbpq_1``), two ``sg13g2_mux2_1``, four
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one
+``sg13g2_xor2_1``, two ``sg13g2_a21oi_1`` and one ``sg13g2_buf_2``, with the
+tie cells that hold their inputs. That is enough for one or two new register
+bits with their select decode. The kurtosis stage spans the band and has a
+cluster in each half. The pass-through has no logic and gets none.
+
+The spare list gives each cell's place, and for the flip-flops the clock pin
+and the clock gates behind them. The datapath units run on gated clocks
+(``u_gate_datapath``, and in the kurtosis stage also
+``u_kurtosis.u_gate_estimator``), so a spare flip-flop behind a gate is
+clocked only while that gate is enabled.
+
+A spare flip-flop is already clocked. Its clock pin is on a leaf of its
+domain's tree and balanced with its unit's registers, so a fix adds no clock
+wiring. Its data input ``D``, scan data ``SCD`` and scan enable ``SCE`` are
+tied low and its reset ``RESET_B`` high, each through a tie cell, and its
+output ``Q`` is open. A fix cuts ``D`` from its tie net, connects the new
+data to it and takes ``Q`` to its loads. The reset stays tied, so the new
+register is never reset unless the fix also moves ``RESET_B`` onto a reset
+of the domain. Every input of a spare gate is on a tie net as well, and its
+output is open. A fix cuts each input that it uses from its tie net and
+connects it. A tie cell holds up to eight inputs, so the fix cuts only the
+input's own connection and leaves the tie net to the others.
+
+Spare flip-flops are on no scan chain. A register that a fix makes from one
+is therefore not scanned, unless the fix also joins it into a chain, which
+lengthens that chain by one.
+
+The spare list ``mollymawk_spares.csv`` is written from the routed database
+by ``flow/handoff_spares.tcl`` during ``make handoff``, one row for each spare
+cell and each spare tie cell, ordered by cluster. Spare cells are named
+``spare_<cluster>_<cell>_<n>`` (``spare_kurtosis_west_sdfrbpq_1_0``) and their
+tie cells ``spare_<cluster>_tielo_<n>`` and ``spare_<cluster>_tiehi_<n>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``instance``
+     - instance name, as in the DEF and the netlist
+   * - ``master``
+     - cell (``sg13g2_nand2_1``)
+   * - ``cluster``, ``unit``
+     - cluster (``kurtosis_west``) and the unit beside which it sits
+       (``u_kurtosis``)
+   * - ``domain``
+     - clock pin of the block whose clock reaches the flip-flop's clock pin,
+       and for the other cells that of their cluster's flip-flops
+   * - ``clock_gates``
+     - clock-gating cells between a flip-flop and the clock pin, nearest
+       first, separated by spaces, empty when there are none
+   * - ``x_um``, ``y_um``, ``orientation``
+     - placement as in the DEF: lower left corner of the cell in um and the
+       DEF orientation (``N``, ``FS``)
+   * - ``tied_inputs``
+     - each tied input as ``pin:net:tie cell``, separated by spaces, for
+       example ``D:spare_canceller_low_0:spare_canceller_tielo_0``. A
+       flip-flop's clock pin is not listed, and a tie cell has no entry
+
+``make handoff`` reads the list back against the handed-off DEF. It fails
+when a row's instance is missing or has another master, place or tie net,
+when the functional constraints bring another clock or the clock passes
+other gates, when a spare cell of the DEF is not listed, when a cluster's
+cells differ from the plan, or on a line that it cannot parse.
 
 Ring
 ----
