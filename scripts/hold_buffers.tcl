@@ -129,6 +129,33 @@ proc source_class {name} {
   return $class
 }
 
+# Register and macro pins behind an output through buffers, inverters and delay cells, by the
+# netlist alone. Timing finds no endpoint behind a net that the constraints hold constant, such as
+# the scan enable in functional mode.
+proc netlist_endpoints {inst} {
+  set endpoints {}
+  set pending [list $inst]
+  set seen {}
+  while {[llength $pending] && [llength $endpoints] < 64} {
+    set pending [lassign $pending cell]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set next [$load getInst]
+        set master [$next getMaster]
+        if {[$master isBlock] || [$master isSequential]} {
+          lappend endpoints [get_pins [$next getName]/[[$load getMTerm] getName]]
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $endpoints
+}
+
 # Class of each hold buffer, from the endpoints that its output reaches
 set classes {ports sram scan crossings other}
 array set class_title {ports ports sram "SRAM pins" scan scan crossings crossings other other all all}
@@ -139,6 +166,9 @@ foreach inst $hold_buffers {
   set name [$inst getName]
   set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
   set endpoints [get_fanout -from $output -endpoints_only -flat]
+  if {[llength $endpoints] == 0} {
+    set endpoints [netlist_endpoints $inst]
+  }
   set class other
   set domain ""
   set found {}
