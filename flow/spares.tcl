@@ -40,69 +40,6 @@ foreach {master count} $::env(SPARE_CELLS) {
   dict set cluster_cells $master $count
 }
 
-# Cell area in bins of 10 um. Bins under macros and blockages count as full.
-set bin [ord::microns_to_dbu 10]
-set core [$block getCoreArea]
-set bin_area [expr {$bin * $bin}]
-set cell_area {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock]} {
-    set boxes [list $box]
-  } else {
-    dict incr cell_area [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] [expr {[$box dx] * [$box dy]}]
-    continue
-  }
-  foreach box $boxes {
-    for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin} {incr column} {
-      for {set row [expr {[$box yMin] / $bin}]} {$row <= [$box yMax] / $bin} {incr row} {
-        dict set cell_area $column,$row $bin_area
-      }
-    }
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin} {incr column} {
-    for {set row [expr {[$box yMin] / $bin}]} {$row <= [$box yMax] / $bin} {incr row} {
-      dict set cell_area $column,$row $bin_area
-    }
-  }
-}
-
-# The emptiest window of 40 x 30 um within 100 um (x plus y) of a unit's median register, so that
-# legalization pushes no logic aside. A nearer window wins a tie.
-proc cluster_site {x y} {
-  upvar bin bin cell_area cell_area core core bin_area bin_area
-  set best ""
-  for {set dx -10} {$dx <= 10} {incr dx} {
-    for {set dy -10} {$dy <= 10} {incr dy} {
-      if {abs($dx) + abs($dy) > 10} continue
-      set column [expr {$x / $bin + $dx}]
-      set row [expr {$y / $bin + $dy}]
-      if {$column * $bin < [$core xMin] || ($column + 4) * $bin > [$core xMax]
-          || $row * $bin < [$core yMin] || ($row + 3) * $bin > [$core yMax]} continue
-      set used 0
-      for {set i 0} {$i < 4} {incr i} {
-        for {set j 0} {$j < 3} {incr j} {
-          set key [expr {$column + $i}],[expr {$row + $j}]
-          if {[dict exists $cell_area $key]} {
-            incr used [dict get $cell_area $key]
-          }
-        }
-      }
-      set score [expr {$used + (abs($dx) + abs($dy)) * $bin_area / 20}]
-      if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score [expr {($column + 2) * $bin}] [expr {($row + 1) * $bin + $bin / 2}]]
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "Spares: no site near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
-  }
-  lrange $best 1 2
-}
-
 # Registers of each unit, found by name. A unit given as NAME:west or NAME:east is split at the
 # median x of its registers, so that a large unit gets a cluster in each half.
 set clusters {}
@@ -140,9 +77,9 @@ foreach entry $::env(SPARE_CLUSTERS) {
     }
   }
   set clock_nets [lmap {name count} [lsort -integer -decreasing -stride 2 -index 1 $clock_count] {$block findNet $name}]
-  lassign [cluster_site [median [lmap flop $flops {lindex [$flop getLocation] 0}]] \
-    [median [lmap flop $flops {lindex [$flop getLocation] 1}]]] site_x site_y
-  dict set clusters $label [dict create unit $unit clocks $clock_nets x $site_x y $site_y]
+  dict set clusters $label [dict create unit $unit clocks $clock_nets \
+    x [median [lmap flop $flops {lindex [$flop getLocation] 0}]] \
+    y [median [lmap flop $flops {lindex [$flop getLocation] 1}]]]
 }
 
 # Tie nets of a cluster, each shared by at most the fanout limit of inputs
