@@ -100,8 +100,8 @@ export CLOCK_TAP_STEP = 0.05
 # from estimated to extracted wires.
 export HOLD_SLACK_MARGIN = 0.1
 # The kurtosis stage's power of the cancelled bin is the longest path of the block. Repaired to
-# zero, it kept 0.67 to 1.11 ns at the slow corner after routing, as placement happened to leave it
-# in five builds, so repair works it to 1.2 ns.
+# zero, it kept 0.67 to 1.11 ns at the slow corner after routing in four builds with the spare and
+# decap cells, as placement happened to leave it, so repair works it to 1.2 ns.
 export SETUP_SLACK_MARGIN = 1.2
 
 # Routing
