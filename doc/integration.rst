@@ -441,7 +441,10 @@ register is never reset unless the fix also moves ``RESET_B`` onto a reset
 of the domain. Every input of a spare gate is on a tie net as well, and its
 output is open. A fix cuts each input that it uses from its tie net and
 connects it. A tie cell holds up to eight inputs, so the fix cuts only the
-input's own connection and leaves the tie net to the others.
+input's own connection and leaves the tie net to the others. In the routed
+database the spare gates, their tie cells and tie nets are marked do not
+touch, because the placement repair would otherwise merge the tie cells with
+the design's own. A fix clears the mark on what it changes.
 
 Spare flip-flops are on no scan chain. A register that a fix makes from one
 is therefore not scanned, unless the fix also joins it into a chain, which

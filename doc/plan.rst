@@ -463,6 +463,11 @@ Budgets
    * - ``clk_fmt`` trunk, slow
      - about 1.0 ns over 2.6 mm
      - strong buffers about 600 um apart
+   * - setup repair margin, slow
+     - 1.2 ns
+     - the kurtosis stage's power of the cancelled bin, the longest path,
+       kept 0.67 to 1.11 ns after routing in four builds when repaired to
+       zero
    * - hold buffers
      - at most 8% of standard-cell area
      - counted on the routed database by domain and by class
