@@ -256,7 +256,8 @@ if {$mode eq "shift"} {
   # Every scan flop whose scan input comes from another tree or through a latch
   set hops {}
   foreach inst [$block getInsts] {
-    if {![is_scan_flop $inst]} continue
+    # Spare flip-flops are on no chain, with their scan input on a tie cell.
+    if {![is_scan_flop $inst] || [string match spare_* [$inst getName]]} continue
     set source [chain_source $inst SCD]
     if {$source eq ""} continue
     set latch ""
