@@ -2,16 +2,16 @@ name,figure,value
 mollymawk,bench_cycles_per_spectrum,1024
 mollymawk,bench_workload_end_ns,2.52821e+06
 mollymawk,bench_workload_start_ns,1.54517e+06
-mollymawk,cell_area_um2,524402
+mollymawk,cell_area_um2,529988
 mollymawk,core_area_um2,3.71005e+06
 mollymawk,die_area_um2,3.7714e+06
 mollymawk,excepted_endpoints,1026
 mollymawk,exceptions,19
-mollymawk,hold_slack_ns,0.064937
+mollymawk,hold_slack_ns,0.054948
 mollymawk,max_delays_ns,10
 mollymawk,period_ns,10
-mollymawk,power_mw,58.8953
-mollymawk,setup_slack_ns,1.26086
+mollymawk,power_mw,59.1198
+mollymawk,setup_slack_ns,1.50713
 mollymawk,synth_cells,29857
 mollymawk,timed_endpoints,19135
-mollymawk,wire_length_um,1.8794e+06
+mollymawk,wire_length_um,1.89179e+06
