@@ -436,7 +436,9 @@ Spare cells are named ``spare_<unit>_<cell>_<n>`` and their tie cells
 ``decap_<n>``. The design's instance count, and the standard-cell area by
 which the hold-buffer share is divided, leave out spare, tie-for-spare, decap,
 fill and tap cells. The floorplan check holds the placed design to these
-counts and to the spread of the decap cells.
+counts and to the spread of the decap cells. The sign-off's structure,
+equivalence and crossing checks pass with the spare cells in the layout and
+no entry that names them (run r07), so its configuration lists none.
 
 Budgets
 -------
