@@ -7,7 +7,9 @@ unless stated: with ideal clocks and placement parasitics up to r03, and from
 r04 on as the sign-off command measures it on the routed, extracted design
 with propagated clocks. Hold is not judged before the clock trees exist.
 Overflow is the global placer's density overflow until a run reaches global
-routing. Area is standard-cell area.
+routing. Area is standard-cell area as sign-off gives it, without fill and
+decap cells. From r07 on it holds the spare cells and their tie cells
+(2,727 um\ :sup:`2`), which the instance column counts apart.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +105,26 @@ routing. Area is standard-cell area.
      - 0
      - 524,402 (routed)
      - 29,857 synthesized, 36,659 placed and routed
+   * - `r07 <r07_release_1_1_first_attempt.rst>`_ first release run of 1.1,
+       clean checkout of 738794c, with decap and spare cells and the setup
+       margin
+     - GDS, ECO (no change), sign-off failed on the record, clock targets
+       stopped on the spares
+     - +1.507 (func, slow)
+     - 0.00
+     - +0.055 (fast, both modes)
+     - 0 (global route)
+     - 0
+     - 529,988 (routed)
+     - 29,857 synthesized, 37,087 design cells routed, 198 spare and tie,
+       36,117 decap
+   * - `r08 <r08_release_1_1.rst>`_ release 1.1, clean checkout of 7a046aa
+     - GDS, ECO (no change), sign-off, hand-off
+     - +1.507 (func, slow)
+     - 0.00
+     - +0.055 (fast, both modes)
+     - 0 (global route)
+     - 0
+     - 529,988 (routed)
+     - 29,857 synthesized, 37,087 design cells routed, 198 spare and tie,
+       36,117 decap
