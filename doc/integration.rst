@@ -187,8 +187,7 @@ Clock pins
 Every port budget counts from the block's own clock pin, so the chip balances
 its trees to our pins with the insertion delays below. They are the clock
 arrivals at every sink of each tree, SRAM clock pins included, as ``make
-clock_targets`` reports them on the layout of commit 6958a04 (the routed
-database of run r06), with per-corner parasitics. Each corner is timed in a
+clock_targets`` reported them in run r08, with per-corner parasitics. Each corner is timed in a
 session of its own, on the router's extraction of the layout scaled to that
 corner. The extraction takes the kit's cut resistances, and the capacitance is
 scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off does.
@@ -207,80 +206,80 @@ since the trees are the same.
      - mean ns
      - skew ns
    * - ``clk_core``
-     - 2,452
+     - 2,466
      - slow
-     - 1.189
-     - 1.686
-     - 1.637
-     - 0.497
+     - 1.138
+     - 1.649
+     - 1.607
+     - 0.511
    * - 
      - 
      - typical
-     - 0.737
-     - 1.070
-     - 1.026
-     - 0.333
+     - 0.721
+     - 1.047
+     - 1.015
+     - 0.326
    * - 
      - 
      - fast
-     - 0.475
-     - 0.709
-     - 0.669
-     - 0.233
+     - 0.488
+     - 0.708
+     - 0.682
+     - 0.219
    * - ``clk_fmt``
-     - 626
+     - 628
      - slow
-     - 1.117
-     - 1.528
-     - 1.488
-     - 0.412
+     - 1.238
+     - 1.694
+     - 1.597
+     - 0.456
    * - 
      - 
      - typical
-     - 0.729
-     - 0.983
-     - 0.955
-     - 0.254
-   * - 
-     - 
-     - fast
-     - 0.513
-     - 0.680
-     - 0.660
-     - 0.167
-   * - ``clk_ring``
-     - 215
-     - slow
-     - 1.284
-     - 1.348
-     - 1.315
-     - 0.064
-   * - 
-     - 
-     - typical
-     - 0.824
-     - 0.861
-     - 0.841
-     - 0.037
+     - 0.803
+     - 1.088
+     - 1.025
+     - 0.285
    * - 
      - 
      - fast
      - 0.560
-     - 0.579
-     - 0.566
+     - 0.752
+     - 0.709
+     - 0.192
+   * - ``clk_ring``
+     - 217
+     - slow
+     - 1.142
+     - 1.183
+     - 1.170
+     - 0.041
+   * - 
+     - 
+     - typical
+     - 0.732
+     - 0.755
+     - 0.747
+     - 0.023
+   * - 
+     - 
+     - fast
+     - 0.499
+     - 0.518
+     - 0.509
      - 0.019
 
 The specification allows 0.6 ns of skew and 2.7 ns of insertion delay in each
 domain. The earliest ``clk_core`` and ``clk_fmt`` sinks are SRAM clock pins,
-which the trees reach first. The port registers sit within 0.090 ns of their
+which the trees reach first. The port registers sit within 0.097 ns of their
 domain's mean at the slow corner, so the mean is the figure to balance
 against. The Liberty views give each clock pin's insertion delay as a table
 over the slew at the pin, which a chip-level timer reads in place of these
 figures.
 
-Run on the SPEF files of run r06's sign-off instead, the same script put every
-arrival up to 10 ps earlier than the table, since the sign-off's extraction
-differs slightly from the router's.
+Run on the SPEF files of run r06's sign-off instead of its own, the same
+script put every arrival of that layout up to 10 ps earlier, since the
+sign-off's extraction differs slightly from the router's.
 
 Power grid
 ----------
@@ -303,17 +302,18 @@ supply to the cells. The drops of the chip's grid and of ours add, so we split
 the 3% as follows: 1% (12 mV) from the TopMetal2 crossings to the cells, which
 is ours, and 2% (24 mV) from the chip's supply down to its TopMetal2 straps over
 the block, which is the chip's. With the straps assumed above, the sustained
-workload (58.9 mW, about 49 mA) gave a drop of 0.036% on ``VDD`` (0.44 mV) and
-0.032% on ``VSS`` (0.38 mV) in the sign-off of run r06, far inside our 1%.
+workload (59.1 mW, about 49 mA) gave a drop of 0.042% on ``VDD`` (0.51 mV) and
+0.030% on ``VSS`` (0.36 mV) in the sign-off of run r08, far inside our 1%.
 The sign-off itself holds our part to the whole 3%.
 
 The free sites between the cells hold decap cells (``decap_<n>``, of
 ``sg13g2_decap_8`` and ``sg13g2_decap_4``), which supply the charge drawn at
 each clock edge. They are placed before detailed routing, beside the clock
 buffers and gates first, then in the densest areas and then spread over the
-rest of the band, and fill cells take the sites left over. The timing ECO
-removes them to make room for its repair and places them again after it, so
-their names and places can change from one build to the next. Like the fill
+rest of the band, and fill cells take the sites left over. In run r08 there
+are 36,117 of them, 1,230 pF by the plan's estimate per cell. The timing ECO
+removes them to make room for its repair, puts each back on its own sites
+where these are still free and adds new ones only to make up the target. Like the fill
 cells they are left out of the netlist view. Spare cells, their tie cells,
 decap and fill cells are counted apart from the design's instances, and the
 hold-buffer share is taken of the design's own cell area.
@@ -397,14 +397,14 @@ the same ``make clock_targets`` run as the clock pin table.
      - fast ns
    * - 0
      - ``clk_ring`` to ``clk_core``
-     - +0.346
-     - +0.207
-     - +0.119
+     - +0.429
+     - +0.254
+     - +0.163
    * - 9
      - ``clk_core`` to ``clk_fmt``
-     - -0.147
-     - -0.066
-     - -0.002
+     - -0.001
+     - +0.015
+     - +0.025
 
 The reset synchronizers are on no chain, and no chain ends on a
 synchronizer's first stage. Capture is not a mode of the specification, so no
@@ -424,6 +424,53 @@ scan flip-flops with reset (``sg13g2_sdfrbpq_1``), two ``sg13g2_mux2_1``, four
 tie cells that hold their inputs. That is enough for one or two new register
 bits with their select decode. The kurtosis stage spans the band and has a
 cluster in each half. The pass-through has no logic and gets none.
+
+In run r08 the clusters lie as below (median place of the cluster's cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - unit
+     - clock
+     - place (um)
+   * - ``chan_input``
+     - ``u_chan_input``
+     - ``clk_core``
+     - 274, 1111
+   * - ``separator``
+     - ``u_separator``
+     - ``clk_core`` behind ``u_gate_datapath``
+     - 406, 820
+   * - ``canceller``
+     - ``u_canceller``
+     - ``clk_core`` behind ``u_gate_datapath``
+     - 691, 913
+   * - ``kurtosis_west``
+     - ``u_kurtosis``
+     - ``clk_core`` behind ``u_gate_datapath`` and behind
+       ``u_kurtosis.u_gate_estimator``, one flip-flop each
+     - 1189, 671
+   * - ``kurtosis_east``
+     - ``u_kurtosis``
+     - as ``kurtosis_west``
+     - 1506, 877
+   * - ``integrator``
+     - ``u_integrator``
+     - ``clk_core`` behind ``u_gate_datapath``
+     - 1932, 956
+   * - ``sequencer``
+     - ``u_sequencer``
+     - ``clk_core``
+     - 617, 340
+   * - ``dump_reader``
+     - ``u_dump_reader``
+     - ``clk_fmt``
+     - 2431, 342
+   * - ``ring_node``
+     - ``u_ring_node``
+     - ``clk_ring``
+     - 641, 329
 
 The spare list gives each cell's place, and for the flip-flops the clock pin
 and the clock gates behind them. The datapath units run on gated clocks
