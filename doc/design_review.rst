@@ -171,9 +171,9 @@ Second review
 Third review: decap and spare cells
 -----------------------------------
 
-The reviewer had the requirements, the plan with its section on decoupling
-and spare cells, the change to the flow and a layout built with it. Faults
-are numbered T1 to T7.
+The change was reviewed in the same way, with the requirements, the plan
+with its section on decoupling and spare cells, the change to the flow and a
+layout built with it. Faults are numbered T1 to T7.
 
 .. list-table::
    :header-rows: 1
