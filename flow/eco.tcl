@@ -226,7 +226,9 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets touched, $destroyed wires taken up"
 
-source flow/decap.tcl
+# The decap stage runs in a scope of its own, as it does as a hook of the flow. Sourced here at
+# the top level, its own variables would overwrite the lists of changes (added among them).
+apply {{script} {source $script}} [file join [file dirname [info script]] decap.tcl]
 
 # Routing of the changes
 global_route -end_incremental
