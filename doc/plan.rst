@@ -440,6 +440,180 @@ counts and to the spread of the decap cells. The sign-off's structure,
 equivalence and crossing checks pass with the spare cells in the layout and
 no entry that names them (run r07), so its configuration lists none.
 
+Revision B: weight hold as a metal ECO
+--------------------------------------
+
+Revision B adds a weight hold to the canceller (``MU`` bit 7, HOLD), so that
+the instrument can calibrate against a known load with weights trained
+beforehand and keep noise from walking the weights while the interferer is
+absent. The 1.1 layout is with chip integration, so the change is made in the
+metal and via layers alone, from the spare cells. The 1.1 RTL, bench, scripts
+and database stay as they are, and ``make`` still builds them. The revised
+RTL, model, bench, constraints and documents are a patch
+(``eco/revision_b.patch``) that make applies to a copy under ``build/hold``,
+and the layout change is a script (``eco/hold_eco.tcl``) on the finished 1.1
+database. The interface document of revision B gives the function.
+
+The logic
+~~~~~~~~~
+
+A synthesis of the patched RTL gives five new registers and their loads,
+which map onto the spare cells as follows. Each register keeps its RTL
+meaning, and the equivalence checks compare the revised layout with the
+synthesized patched RTL register by register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL register
+     - clock
+     - spare flip-flop and its next state
+   * - ``u_ring_node.cfg_hold``, MU bit 7
+     - ``clk_ring``
+     - ``spare_ring_node_sdfrbpq_1_0``, loaded by ``spare_ring_node_mux2_1_0``
+       from ``in_data_q[7]`` under the MU write enable
+   * - ``u_sequencer.cfg_hold_cdc_q``, HOLD captured with the commit
+     - ``clk_core``
+     - ``spare_sequencer_sdfrbpq_1_0``, loaded by ``spare_sequencer_mux2_1_0``
+       under the commit's capture enable
+   * - ``u_sequencer.hold_q``, HOLD in use
+     - ``clk_core``
+     - ``spare_sequencer_sdfrbpq_1_1``, loaded by ``spare_sequencer_mux2_1_1``
+       where M and N are taken (a commit taken by bin 0, or applied while idle)
+   * - ``u_canceller.hold_3_q``, HOLD at stage 3
+     - datapath gate
+     - ``spare_canceller_sdfrbpq_1_0``, loaded by ``spare_canceller_mux2_1_0``
+       where mu is loaded
+   * - ``u_canceller.hold_4_q``, HOLD at stage 4
+     - datapath gate
+     - ``spare_canceller_sdfrbpq_1_1``, from stage 3 every cycle
+
+The gates around them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cells
+     - in, out
+   * - read-back of HOLD: a read of address 0x07 returns HOLD on bit 7
+     - ``spare_ring_node_nor2_1_0`` (register read and address 0x07, from
+       their complements), ``spare_ring_node_mux2_1_1`` in front of
+       ``ring_out_data[7]``
+     - the old data of ``ring_out_data[7]`` and HOLD in, the new data out
+   * - HOLD of the next spectrum: the committed value if this spectrum takes
+       the commit, else the value in use
+     - ``spare_sequencer_nand2_1_0``, ``_1``, ``_2`` as a multiplexer, with
+       the load decode and its complement as selects
+     - ``eco_hold_next``
+   * - first-pass tag, cleared while HOLD is 1
+     - ``spare_sequencer_nor2_1_0``, ``spare_sequencer_inv_1_0``
+     - the complement of ``weights_first_q`` in, the tag's complement out to
+       the channel input's tag register
+   * - committed HOLD to the canceller, 630 um away
+     - ``spare_sequencer_buf_2_0``
+     - ``eco_hold_new``
+   * - weight write enable, cleared while HOLD is in use
+     - ``spare_canceller_inv_1_0``, ``spare_canceller_nor2_1_0``,
+       ``spare_canceller_buf_2_0``
+     - the old write enable and stage-4 HOLD in, ``B_WEN`` and ``B_MEN`` of
+       ``u_weight_ram`` out
+
+That is 20 spare cells: 4 of the ring node's cluster, 10 of the
+sequencer's and 6 of the canceller's. Where a cluster had no third
+multiplexer (the sequencer's), three NAND gates make one, with a select whose
+complement the design already has. The HOLD in use could not be read from the
+canceller, which takes it only when bin 0 reaches stage 3, so the sequencer
+keeps its own copy for the first-pass tag, which it hands out when a spectrum
+starts.
+
+Nets of 1.1 that the fix reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script finds each net from a register of 1.1 by the gates that drive it,
+and stops if a gate on the way is not of the expected kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - found from
+   * - MU write enable (config write, address 0x07, no commit busy)
+     - the select of ``u_ring_node.cfg_mu[0]``'s load
+   * - complement of address 0x07, complement of register read
+     - the MU write enable's decode, and ``ring_out_data[7]``'s read path
+   * - commit capture enable
+     - the select of ``u_sequencer.cfg_mu_cdc_q[0]``'s load
+   * - commit taken (bin 0 or applied while idle)
+     - the select of ``u_sequencer.m_q[0]``'s load
+   * - next spectrum takes the commit (cfg_load tag) and its complement
+     - the data of ``u_chan_input.bin_tags[6]``
+   * - first-pass tag
+     - ``u_sequencer.weights_first_q``, which holds its complement; the pin
+       of the channel input's tag register path moves to the new tag
+   * - canceller's configuration load (mu load), held low
+     - the select of ``u_canceller.mu_q[0]``'s load
+   * - weight write enable
+     - the net on ``B_WEN`` and ``B_MEN`` of ``u_weight_ram``
+
+Reset and scan
+~~~~~~~~~~~~~~
+
+Each flip-flop of the fix takes its domain's reset: its reset pin moves from
+the cluster's tie cell to the reset net of the nearest register of its unit
+that has room within the fanout limit of 8. HOLD therefore resets to 0 with
+the ring (``cfg_hold``) and with the core (the other four), as the interface
+asks. Each is stitched into a scan chain just ahead of the nearest scan
+flip-flop on its own clock net, whose scan data it takes over, and takes its
+scan enable from the nearest scan-enable net with room. Synchronizer stages
+keep their links. The ring node's flip-flop joins chain 0, the sequencer's
+two chain 4 and the canceller's two chain 5, which then hold 274, 275 and 275
+flip-flops against 272 to 273 in 1.1, well within 10% of each other. The
+script writes the revised chain report, and the scan shift simulation runs on
+the revised netlist with it.
+
+Routes
+~~~~~~
+
+The clusters lie beside their units, so most new wires are short. The long
+ones are the committed HOLD from the sequencer's cluster to the canceller's
+(about 630 um, driven by ``sg13g2_buf_2``), the write enable from the
+canceller's cluster to the weight memory's pins (about 190 um, also by
+``sg13g2_buf_2``), the first-pass tag to the channel input (about 240 um),
+and the ring node's read-back to ``ring_out_data[7]`` (about 210 um). HOLD
+crosses from ``clk_ring`` to ``clk_core`` between the ring node's cluster and
+the sequencer's, about 60 um, as the fifth value held by the commit
+handshake, so it is constrained as the other committed values are: delay at
+most one core period and no hold check. The revised constraints add its
+capture register to the crossing ends.
+
+The write enable of the weight memory passes two more gates and about 200 um
+more wire. That adds delay to a path with about 8 ns of slack at the slow
+corner, and only lengthens the minimum delay into the memory's hold window at
+the fast corner. The new path from HOLD at stage 4 into the same pin starts
+at the same datapath clock as the old one and passes the NOR gate and the
+buffer, so it is no faster than the old path into that pin. Sign-off times
+both.
+
+Nets routed again
+~~~~~~~~~~~~~~~~~
+
+A net whose pins change is routed again. One that only gains a pin keeps its
+wires and gets a branch, and one that loses a pin loses its wires first. We
+count, by the tables above: 20 new nets; 18 nets of 1.1 that gain a pin (nine
+taps, and the reset and scan-enable nets that the five flip-flops join); 5
+scan links whose far end moves to a spare flip-flop; the read path's old
+data, the first-pass tag's source and the old write enable, which lose a pin;
+and the 16 tie nets of the three clusters, which lose their inputs. That is
+62 nets, and we allow 70, leaving 8 for neighbours that the
+router may move to make way. Cells are neither added, removed, moved nor
+resized. The wires of the fix use Metal1 to Metal5. TopMetal1 holds only the
+grid and is held unchanged. Metal5 is not held, because one net that the fix
+must route again, the data of ``ring_out_data[7]``, runs on Metal5 in 1.1,
+and the router gives some new branches a short Metal5 jog. Keeping new wires
+below Metal5 with the router's layer settings routes every Metal5 net of the
+layout again (4,035 nets in one trial), so that was not done.
+
 Budgets
 -------
 
