@@ -99,6 +99,8 @@ hold_buffers: $(HOLD_DB) scripts/hold_buffers.tcl $(FUNC_SDC)
 	  > $(CHECKS)/hold_buffers.log 2>&1; status=$$?; \
 	  $(call judge,$(CHECKS)/hold_buffers.log,^Hold buffers in,^pass: hold buffers)
 
-# Floorplan and scan targets on the routed database
+# Floorplan and scan targets on the routed database. After an ECO, SPARES_IN_USE names the list of
+# the spare cells that it wired in, one instance a line.
+SPARES_IN_USE ?=
 check_floorplan_final: $(ROUTED_DB) scripts/check_floorplan.tcl
-	LAYOUT_DB=$(ROUTED_DB) CHECK_STAGE=final $(call pnr_script,scripts/check_floorplan.tcl)
+	LAYOUT_DB=$(ROUTED_DB) CHECK_STAGE=final SPARES_IN_USE='$(SPARES_IN_USE)' $(call pnr_script,scripts/check_floorplan.tcl)

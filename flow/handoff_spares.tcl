@@ -86,9 +86,23 @@ proc clock_gates {inst} {
   return $gates
 }
 
+# Net that a spare's output drives, empty while the output is open. A spare that drives a load has
+# been taken into the design by an ECO.
+proc load_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return [$net getName]
+    }
+  }
+  return ""
+}
+
 # Tie cell and net on each input but the clock. The resizer may have merged a spare tie cell into
-# a design tie cell nearby, so the driver is read from the net, whatever its name.
-proc tied_inputs {inst} {
+# a design tie cell nearby, so the driver is read from the net, whatever its name. A spare in use
+# lists only the inputs that are still tied.
+proc tied_inputs {inst used} {
   set clock_pin [expr {[[$inst getMaster] isSequential] ? [lindex [clock_of $inst] 0] : ""}]
   set entries {}
   foreach iterm [$inst getITerms] {
@@ -105,6 +119,7 @@ proc tied_inputs {inst} {
         set tie [[$other getInst] getName]
       }
     }
+    if {$tie eq "" && $used} continue
     if {$tie eq ""} {
       error "Spare list: [$inst getName]/$pin is on [$net getName], which no tie cell drives"
     }
@@ -117,6 +132,7 @@ proc tied_inputs {inst} {
 set def_orient {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
 
 set rows {}
+set used_total 0
 foreach label [dict keys $units] {
   if {![dict exists $members $label]} {
     error "Spare list: no cells of cluster $label"
@@ -131,6 +147,7 @@ foreach label [dict keys $units] {
   if {[llength $domains] != 1} {
     error "Spare list: cluster $label has flip-flops on '$domains'"
   }
+  set used 0
   set named [lmap inst [dict get $members $label] {list [$inst getName] $inst}]
   foreach inst [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}] {
     if {![$inst isPlaced]} {
@@ -139,16 +156,21 @@ foreach label [dict keys $units] {
     set sequential [[$inst getMaster] isSequential]
     set domain [expr {$sequential ? [lindex [clock_of $inst] 1] : $domains}]
     set gates [expr {$sequential ? [join [clock_gates $inst] " "] : ""}]
+    set load [expr {[string match sg13g2_tie* [[$inst getMaster] getName]] ? "" : [load_net $inst]}]
+    if {$load ne ""} {
+      incr used
+    }
     lassign [$inst getLocation] x y
     lappend rows [join [list [$inst getName] [[$inst getMaster] getName] $label [dict get $units $label] $domain $gates \
       [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]] \
-      [dict get $def_orient [$inst getOrient]] [tied_inputs $inst]] ,]
+      [dict get $def_orient [$inst getOrient]] [tied_inputs $inst [expr {$load ne ""}]] $load] ,]
   }
-  puts [format "Spares: %-14s %-12s %-9s %2d cells" $label [dict get $units $label] $domains [llength [dict get $members $label]]]
+  puts [format "Spares: %-14s %-12s %-9s %2d cells, %d in use" $label [dict get $units $label] $domains [llength [dict get $members $label]] $used]
+  incr used_total $used
 }
 
 set csv [open $::env(SPARE_LIST) w]
-puts $csv "instance,master,cluster,unit,domain,clock_gates,x_um,y_um,orientation,tied_inputs"
+puts $csv "instance,master,cluster,unit,domain,clock_gates,x_um,y_um,orientation,tied_inputs,in_use"
 puts $csv [join $rows \n]
 close $csv
-puts "Spares: [llength $rows] rows in $::env(SPARE_LIST)"
+puts "Spares: [llength $rows] rows in $::env(SPARE_LIST), $used_total in use"

@@ -25,24 +25,24 @@ set rows {}
 set csv [open $list_file]
 set lines [split [string trimright [read $csv] \n] \n]
 close $csv
-set header "instance,master,cluster,unit,domain,clock_gates,x_um,y_um,orientation,tied_inputs"
+set header "instance,master,cluster,unit,domain,clock_gates,x_um,y_um,orientation,tied_inputs,in_use"
 if {[lindex $lines 0] ne $header} {
   error "$list_file: header is '[lindex $lines 0]'"
 }
 set name_pattern {[^,\s:]+}
 set number_pattern {-?\d+\.\d{3}}
-set line_pattern "^($name_pattern),($name_pattern),($name_pattern),($name_pattern),($name_pattern),((?:$name_pattern)(?: $name_pattern)*)?,($number_pattern),($number_pattern),(N|S|E|W|FN|FS|FE|FW),((?:\\w+:$name_pattern:$name_pattern)(?: \\w+:$name_pattern:$name_pattern)*)?\$"
+set line_pattern "^($name_pattern),($name_pattern),($name_pattern),($name_pattern),($name_pattern),((?:$name_pattern)(?: $name_pattern)*)?,($number_pattern),($number_pattern),(N|S|E|W|FN|FS|FE|FW),((?:\\w+:$name_pattern:$name_pattern)(?: \\w+:$name_pattern:$name_pattern)*)?,($name_pattern)?\$"
 set number 1
 foreach line [lrange $lines 1 end] {
   incr number
-  if {![regexp $line_pattern $line -> instance master cluster unit domain gates x y orientation tied]} {
+  if {![regexp $line_pattern $line -> instance master cluster unit domain gates x y orientation tied load]} {
     error "$list_file:$number: unparsed line '$line'"
   }
   if {[dict exists $rows $instance]} {
     error "$list_file:$number: $instance listed twice"
   }
   dict set rows $instance [dict create master $master cluster $cluster unit $unit domain $domain gates $gates \
-    x $x y $y orientation $orientation tied $tied]
+    x $x y $y orientation $orientation tied $tied load $load]
 }
 puts "Spare list: [dict size $rows] rows"
 
@@ -50,6 +50,15 @@ proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc driver_master {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[[$iterm getInst] getMaster] getName]
     }
   }
   return ""
@@ -83,6 +92,7 @@ proc clock_gates {pin} {
 set def_orient {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
 set cells {}
 set domains {}
+set used {}
 dict for {instance row} $rows {
   set inst [$block findInst $instance]
   if {$inst eq "NULL"} {
@@ -162,10 +172,40 @@ dict for {instance row} $rows {
     }
   }
   set tie_cell [string match sg13g2_tie* $master]
+  set load [dict get $row load]
   if {$tie_cell && [llength $listed]} {
     lappend faults "$instance is a tie cell with tied inputs"
-  } elseif {!$tie_cell && [lsort $untied] ne [lsort [dict keys $clocked]]} {
-    lappend faults "$instance has inputs [lsort $untied] off the list and clocks on '[dict keys $clocked]'"
+  } elseif {!$tie_cell && $load eq "" && [lsort $untied] ne [lsort [dict keys $clocked]]} {
+    lappend faults "$instance has inputs [lsort $untied] off the list and clocks on '[dict keys $clocked]', but is not in use"
+  } elseif {!$tie_cell && $load ne ""} {
+    foreach pin $untied {
+      if {[dict exists $clocked $pin]} continue
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        lappend faults "$instance/$pin is open"
+      } elseif {[string match sg13g2_tie* [driver_master $net]]} {
+        lappend faults "$instance/$pin is tied on [$net getName], but not listed"
+      }
+    }
+  }
+
+  # In use: the listed net is the one on the output and has a load, or else the output is open
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  set drives [expr {$output ne "" && $output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1}]
+  if {$tie_cell && $load ne ""} {
+    lappend faults "$instance is a tie cell listed in use on $load"
+  } elseif {!$tie_cell && $load ne "" && (!$drives || [$output getName] ne $load)} {
+    lappend faults "$instance is listed in use on $load, but its output [expr {$drives ? "drives [$output getName]" : "drives nothing"}]"
+  } elseif {!$tie_cell && $load eq "" && $drives} {
+    lappend faults "$instance drives [$output getName], but is not listed in use"
+  }
+  if {$load ne ""} {
+    dict incr used $cluster
   }
   if {!$tie_cell} {
     dict incr cells "$cluster $master"
@@ -184,7 +224,7 @@ if {[llength $unlisted]} {
 }
 
 # Cells of each cluster against the plan, and one domain a cluster
-puts [format "%-14s %-14s %-9s %6s %8s" cluster unit domain cells planned]
+puts [format "%-14s %-14s %-9s %6s %8s %7s" cluster unit domain cells planned "in use"]
 dict for {cluster unit} $units {
   set count 0
   foreach {master wanted} $planned {
@@ -198,7 +238,8 @@ dict for {cluster unit} $units {
   if {[llength $domain] != 1 || $domain eq "none"} {
     lappend faults "cluster $cluster is in domains '$domain'"
   }
-  puts [format "%-14s %-14s %-9s %6d %8d" $cluster $unit $domain $count [tcl::mathop::+ {*}[dict values $planned]]]
+  puts [format "%-14s %-14s %-9s %6d %8d %7d" $cluster $unit $domain $count [tcl::mathop::+ {*}[dict values $planned]] \
+    [expr {[dict exists $used $cluster] ? [dict get $used $cluster] : 0}]]
 }
 dict for {key count} $cells {
   if {[lindex $key 1] ni [dict keys $planned]} {
@@ -212,4 +253,4 @@ foreach fault $faults {
 if {[llength $faults]} {
   error "the spare list and the layout differ in [llength $faults] places"
 }
-puts "pass: spare list read back, [dict size $rows] rows in [dict size $units] clusters"
+puts "pass: spare list read back, [dict size $rows] rows in [dict size $units] clusters, [tcl::mathop::+ 0 {*}[dict values $used]] in use"

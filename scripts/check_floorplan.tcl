@@ -280,6 +280,19 @@ proc shift_loads {net {inverted 0}} {
   return $found
 }
 
+# Spare cells that an ECO wired into the design, listed one instance a line in SPARES_IN_USE
+set in_use {}
+if {[info exists ::env(SPARES_IN_USE)] && $::env(SPARES_IN_USE) ne ""} {
+  set file [open $::env(SPARES_IN_USE)]
+  foreach line [split [read $file] \n] {
+    set name [string trim $line]
+    if {$name ne ""} {
+      dict set in_use $name 0
+    }
+  }
+  close $file
+}
+
 if {$stage in {place final}} {
   set chain_count [dict get $settings SCAN_CHAINS]
   judge [expr {$chain_count == 12}] "SCAN_CHAINS $chain_count (12)"
@@ -349,23 +362,24 @@ if {$stage in {place final}} {
   } else {
     judge 0 "every chain holds flops"
   }
-  # Every scan flip-flop that the walk did not reach, spares aside
+  # Every scan flip-flop that the walk did not reach, unused spares aside
   set unchained 0
   set spare_flops 0
   foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [info exists on_chain([$inst getName])]} continue
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![dict exists $in_use [$inst getName]]} {
       incr spare_flops
     } else {
       incr unchained
     }
   }
-  judge [expr {$unchained == 0}] "$unchained scan flops outside the chains, besides $spare_flops spare flip-flops"
+  judge [expr {$unchained == 0}] "$unchained scan flops outside the chains, besides $spare_flops unused spare flip-flops"
   judge [expr {[tcl::mathop::+ {*}$lengths] > 0}] "[tcl::mathop::+ {*}$lengths] flops on the chains"
 }
 
 # Spare clusters: the planned cells beside each unit, flip-flops on a clock net with reset tied
-# high, every other input tied low, every output open, at most eight inputs on a tie cell
+# high, every other input tied low, every output open, at most eight inputs on a tie cell. A spare
+# in use drives a load and may take any input from the design instead.
 if {$stage ne "floorplan"} {
   set reach 150
   set cluster_cells [dict get $settings SPARE_CELLS]
@@ -375,6 +389,7 @@ if {$stage ne "floorplan"} {
     set label [string range $unit 2 end][expr {$half eq "" ? "" : "_$half"}]
     set spares {}
     set faults {}
+    set used_count 0
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {![string match spare_${label}_* $name] || [string match spare_${label}_tie* $name]} continue
@@ -383,12 +398,21 @@ if {$stage ne "floorplan"} {
         lappend faults "$name is a $master"
       }
       lappend spares $inst
+      set used [dict exists $in_use $name]
+      if {$used} {
+        dict set in_use $name 1
+        incr used_count
+      }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
         if {[$iterm isOutputSignal]} {
-          if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-            lappend faults "$name/$pin drives a load"
+          if {$used} {
+            if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+              lappend faults "$name/$pin drives nothing, though listed in use"
+            }
+          } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            lappend faults "$name/$pin drives a load, though not listed in use"
           }
           continue
         }
@@ -409,7 +433,7 @@ if {$stage ne "floorplan"} {
           if {[$net getSigType] ne "CLOCK" && $stage eq "final"} {
             lappend faults "$name/CLK is on [$net getName], not a clock net"
           }
-        } else {
+        } elseif {!$used} {
           set tie [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
           if {$driver eq "" || [$driver getName] ne $tie || ![string match spare_${label}_tie* $driver_name]} {
             lappend faults "$name/$pin is not tied by a $tie of the cluster"
@@ -486,10 +510,14 @@ if {$stage ne "floorplan"} {
       set offset inf
     }
     judge [expr {[llength $spares] == $planned && [llength $faults] == 0}] \
-      "spares $label: [llength $spares] cells ($planned)[expr {[llength $faults] ? ", [llength $faults] faults, first [lindex $faults 0]" : ""}]"
+      "spares $label: [llength $spares] cells ($planned), $used_count in use[expr {[llength $faults] ? ", [llength $faults] faults, first [lindex $faults 0]" : ""}]"
     judge [expr {$offset <= $reach && $far == 0}] [format "spares %s: %s from the unit's registers (%d at most), %d cells over 60 um from the cluster" \
       $label [expr {$offset eq "inf" ? "no distance measured" : [format "%.0f um" $offset]}] $reach $far]
   }
+
+  set strangers [dict keys [dict filter $in_use value 0]]
+  judge [expr {[llength $strangers] == 0}] \
+    "[dict size $in_use] spares listed in use[expr {[llength $strangers] ? ", [llength $strangers] of them in no cluster, such as [lindex $strangers 0]" : ""}]"
 }
 
 # Decap: the planned capacitance, beside the clock cells and spread over the band
