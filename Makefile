@@ -12,6 +12,9 @@ include flow/checks.mk
 # Hand-off views
 include flow/handoff.mk
 
+# Revision B, the weight hold, as an ECO on the 1.1 layout
+include eco/hold.mk
+
 # Sign-off checks of the sources: lock, design description, testbench, mutants and coverage
 SIGNOFF_CONFIG = signoff/mollymawk.toml
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage

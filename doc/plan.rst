@@ -588,12 +588,12 @@ most one core period and no hold check. The revised constraints add its
 capture register to the crossing ends.
 
 The write enable of the weight memory passes two more gates and about 200 um
-more wire. That adds delay to a path with about 8 ns of slack at the slow
-corner, and only lengthens the minimum delay into the memory's hold window at
-the fast corner. The new path from HOLD at stage 4 into the same pin starts
-at the same datapath clock as the old one and passes the NOR gate and the
-buffer, so it is no faster than the old path into that pin. Sign-off times
-both.
+more wire, which only lengthens the old path into the memory's hold window.
+The new path from HOLD at stage 4 into the same pins starts at the same
+datapath clock, but passes only the NOR gate and the buffer, so it becomes the
+shortest path into ``B_WEN`` and ``B_MEN`` and sets their hold slack. It
+still meets hold at every corner with room, and sign-off times it in both
+modes. The run record of release 1.2 gives the figures.
 
 Nets routed again
 ~~~~~~~~~~~~~~~~~
