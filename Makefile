@@ -68,8 +68,10 @@ early: $(RESULTS)/3_place.odb
 ci:
 	scripts/ci_steps.sh
 
-# Whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own checks
+# Whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own
+# checks, for release 1.1 and then for revision B
 .PHONY: signoff
 signoff: $(FINAL)/$(BLOCK).gds signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); verdict=$$?; $(MAKE) layout_checks; checks=$$?; \
-	  test $$verdict -eq 0 -a $$checks -eq 0
+	  $(MAKE) signoff-hold; revised=$$?; \
+	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$revised -eq 0

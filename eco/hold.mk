@@ -87,3 +87,10 @@ signoff-hold: hold-layout $(HOLD_SRC)/design.json signoff/power_sources.toml
 	signoff run $(HOLD_CONFIG) --out build/signoff/mollymawk_hold -j $(THREADS); verdict=$$?; \
 	  $(MAKE) --no-print-directory hold-checks; checks=$$?; \
 	  test $$verdict -eq 0 -a $$checks -eq 0
+
+# Picture of the spare cells that the ECO uses and the wires of the nets whose pins it changed
+runs/mollymawk_hold_eco.png: $(HOLD_FINAL)/$(BLOCK).def scripts/picture_eco.py
+	$(PYTHON_EXE) scripts/picture_eco.py $< $(HOLD_WORK)/spares_used.txt $(HOLD_WORK)/touched_nets.txt $@ \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+.PHONY: hold-picture
+hold-picture: runs/mollymawk_hold_eco.png
