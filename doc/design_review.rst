@@ -41,10 +41,15 @@ First review
      - ``make model-check`` (noise from 2\ :sup:`14` to 2\ :sup:`30` at
        M = 16 and 64), ``test=flags``, and ``make long-run`` (two dumps at
        M = 64 and N = 16 with noise at -12 dBFS, checked against the model
-       and the input power). Run on commit 6958a04, it found 1,272 of the
-       2,048 dump words above 2\ :sup:`32`
+       and the input power). In release 1.1 (run r08, commit 7a046aa) it
+       found 1,483 of the 2,048 dump words above 2\ :sup:`32`
        (``FIGURE long_words_over_32_bits``), and the largest exponent 7 of
-       63 (``FIGURE long_max_exponent``).
+       63 (``FIGURE long_max_exponent``). Commit 6958a04 found 1,272 from
+       the same block output for the same input, because the count follows
+       the separation constants that the run draws: each word's expected
+       value lies within about 1% of 2\ :sup:`32`. From commit 5cab2b5 on,
+       the bench builds one more object before it draws them, which moves
+       its random stream by one draw.
    * - R3
      - With short or malformed spectra an address came round before its
        write, so one address was read and written in one cycle, and a short
