@@ -8,7 +8,10 @@ integrates the clean bins. The formatter reads each integrated spectrum as a
 32-bit AXI4-Stream frame. The block also carries the autocorrelator's 129-bit
 science bus from west to east, and it is configured over the 8-bit controller
 ring. This document gives everything that can be seen at the ports and in the
-registers, and it is the reference for the testbench and the model.
+registers, and it is the reference for the testbench and the model. It
+describes release 1.1. Revision B adds a weight hold in ``MU`` bit 7 as a
+metal change of this release, and its own version of this document comes
+from the patch in ``eco/``.
 
 Ports
 -----
