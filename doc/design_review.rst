@@ -4,10 +4,11 @@ Mollymawk-2SB design review
 The plan was reviewed before any design work by readers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported faults that they could show. A second review of the
-plan followed later, in the same way, and a third review covered the decap
-and spare cells that were added to the layout for release 1.1. Each fault below is fixed in the plan
-or in the interface document unless the table says otherwise, and each names
-the testbench run (``test=NAME``) or the layout run that covers it.
+plan followed later, in the same way, a third review covered the decap and
+spare cells that were added to the layout for release 1.1, and a fourth
+covered revision B's weight hold. Each fault below is fixed in the plan or in
+the interface document unless the table says otherwise, and each names the
+testbench run (``test=NAME``) or the layout run that covers it.
 
 First review
 ------------
@@ -267,6 +268,119 @@ within their unit's range; hold of a spare flip-flop wired into a fix, which
 the cluster's buffer covers; the scan shift and four-state simulations of the
 routed netlist; and the sign-off's structure, equivalence and crossing checks,
 which passed on a layout with the spares and with no entry that names them.
+
+Fourth review: revision B, weight hold
+--------------------------------------
+
+The reviewer had the requirements, the plan with its ECO section, the revised
+interface document, the RTL change, the ECO script and a routed trial of it,
+and worked the commit crossing, the first bin of a long integration, START
+against first-pass mode, core and ring resets, the write enable at the
+weight memory and the stitched scan flip-flops through them. Faults U1 to U7
+are the reviewer's. U8 and U9 were found while the bench was written from the
+revised document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The patch held no model or bench change, so the revised bench was
+       1.1's: it masked ``MU`` to its low four bits and never committed
+       HOLD 1. Every HOLD mutant would have survived.
+     - high
+     - The patch carries the revised model and bench, with a run of its
+       own for HOLD and the HOLD windows in the windows run.
+     - ``test=hold``, ``test=windows``, mutants of the revised design
+   * - U2
+     - The trial's timing read the 1.1 constraints, so the HOLD crossing
+       from ``clk_ring`` to ``clk_core`` was timed as a synchronous path. It
+       was the worst hold path (0.034 ns at the fast corner) and had no
+       delay bound.
+     - medium
+     - The revised constraints add the HOLD capture register to the crossing
+       ends, the sign-off configuration and the variant's reports take them,
+       and the hand-off views are written with them.
+     - sign-off of revision B (``slack``, ``exceptions``, ``crossings``)
+   * - U3
+     - The ring reset row said a reset before STATUS commit pending rises
+       drops the commit. A reset between edges E + 3 and E + 5 lets a
+       captured commit go ahead, although pending rises only at E + 5.
+     - low
+     - The row gives the bound in edges: asserted before E + 3 the commit is
+       dropped, at E + 4 or later it is carried out, and between them a
+       synchronizer decides.
+     - ``test=windows`` (ring reset first seen at E + 3 and E + 4)
+   * - U4
+     - The plan said the new path from stage-4 HOLD into the weight
+       memory's write enable was no faster than the old one. It skips the
+       old path's buffer and the new inverter, and so became the pins'
+       shortest path (hold 0.223 ns at the fast corner against 0.261 ns in
+       1.1, by the reviewer's own timing).
+     - low
+     - The plan says so, and the run record gives sign-off's figures.
+     - sign-off of revision B (``slack``)
+   * - U5
+     - "HOLD 0 behaves exactly as 1.1 on every port" was false at
+       ``scan_out``, since three chains are longer, and at ``MU`` bit 7,
+       which reads back what was written.
+     - low
+     - The document says "at every functional port", names the read-back,
+       and the integration notes give the new chain lengths.
+     - ``make hold-checks`` (scan shift)
+   * - U6
+     - The constraint named the capture register's pin exactly, so under an
+       instance prefix at chip level it would no longer match, and the
+       crossing would be timed with a hold check.
+     - low
+     - It matches the pin as a pattern, as the other crossing ends do.
+     - hand-off views of revision B
+   * - U7
+     - The paragraph on telling revision B apart split the list of
+       commands, its test write is ignored while a commit is busy, and it
+       left bit 7 set, so the next COMMIT would hold the weights. The
+       canceller section still said every spectrum writes back.
+     - low
+     - The paragraph follows the list and gives the procedure (wait for
+       BUSY commit 0, write, read, write back the old value), and the
+       canceller section names the hold.
+     - ``test=hold`` (MU read-back)
+   * - U8
+     - The document gave no edge for the weight write-back. With HOLD, a
+       START after a core reset reads the stored weights, so which
+       write-backs the reset cut off became visible (a core reset at the
+       last bin left sideband-bins 1013 to 1021 different).
+     - medium
+     - The core timing table gives the write-back edge (k + 10 + s), and
+       the core reset table says that write-backs due at r + 1 or earlier
+       are made.
+     - ``test=windows`` (core reset at the last bin), ``test=hold``
+   * - U9
+     - After an incomplete spectrum in the first sub-integration the RTL
+       takes a pending commit at the next spectrum, which the document did
+       not say and the model did not do, so every dump word differed. This
+       holds for release 1.1 and M as well.
+     - medium
+     - The revised document says that such a cut restarts the long
+       integration, whose first spectrum takes a pending commit, and the
+       revised model follows. Release 1.1's document stays as it was.
+     - ``test=hold`` (a cut in sub-integration 0, with HOLD and with M)
+
+Cases that showed no fault: HOLD as the fifth value held by the commit
+crossing, captured with the others and cleared by a core reset; every
+sideband-bin of one long integration seeing one HOLD for its first-pass
+decision and its write-back, with bins of the previous integration still in
+the pipeline keeping the old one; START with HOLD in use, with a commit
+pending, with COMMIT in the same byte and while running; a core reset alone
+with HOLD in use, including the write enable against the macro's hold
+window; and shift mode, where each spare flip-flop sits on its successor's
+clock leaf, no chain crosses a new tree and the scan-enable nets keep within
+the fanout limit.
 
 Surviving mutant
 ----------------
