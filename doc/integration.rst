@@ -528,12 +528,46 @@ tie cells ``spare_<cluster>_tielo_<n>`` and ``spare_<cluster>_tiehi_<n>``.
      - each tied input as ``pin:net:tie cell``, separated by spaces, for
        example ``D:spare_canceller_low_0:spare_canceller_tielo_0``. A
        flip-flop's clock pin is not listed, and a tie cell has no entry
+   * - ``in_use``
+     - the net that the cell's output drives when a fix has wired the cell
+       in (``eco_hold_new``), empty for a cell still spare and for a tie cell
 
 ``make handoff`` reads the list back against the handed-off DEF. It fails
-when a row's instance is missing or has another master, place or tie net,
+when a row's instance is missing or has another master, place, tie net or
+output net,
 when the functional constraints bring another clock or the clock passes
 other gates, when a spare cell of the DEF is not listed, when a cluster's
 cells differ from the plan, or on a line that it cannot parse.
+
+Revision B
+----------
+
+Revision B adds the weight hold, ``MU`` bit 7, to release 1.1 as a change in
+the metal and via layers alone, made from spare cells. ``make hold-layout``
+builds it from 1.1's database (``build/hold/final/``), and ``make
+hold-handoff`` writes and reads back its views into ``build/hold/handoff/``,
+under the same names and with the same checks as 1.1's. The revised
+constraints in those views add the HOLD capture register to the crossing
+ends. What the chip sees change:
+
+- Nothing at the pins. The pin order and the abstract are the same as
+  1.1's, and the Liberty views, written afresh from the revised layout, give
+  the same clock-to-output figures within 1 ps (``make hold-handoff`` in run
+  r10).
+- ``MU`` bit 7 is HOLD. With HOLD 0 the block behaves as 1.1 at every
+  functional port. ``ID`` stays 0xB2, so software tells the revisions apart
+  by writing ``MU`` bit 7 and reading it back, as the revised interface
+  document describes.
+- The masks of Metal2 to Metal5 and Via1 to Via4. Every base layer, Metal1,
+  TopVia1 and TopMetal1 are the same as in 1.1 (``make hold-masks``
+  compares the two GDS files layer by layer).
+- Scan chains 0, 4 and 5 hold one, two and two flip-flops more: 274, 275 and
+  275, so shift patterns of 1.1 must be generated again. The other chains,
+  the lockup latches and the order of the chains' ends are as in 1.1.
+- 20 spare cells are in use: 4 of the ring node's cluster, 10 of the
+  sequencer's and 6 of the canceller's. The spare list marks them in
+  ``in_use``. The other six clusters are untouched, and the three used ones
+  keep 12, 6 and 10 spare cells for a later fix.
 
 Ring
 ----

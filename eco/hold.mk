@@ -94,3 +94,10 @@ runs/mollymawk_hold_eco.png: $(HOLD_FINAL)/$(BLOCK).def scripts/picture_eco.py
 	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 .PHONY: hold-picture
 hold-picture: runs/mollymawk_hold_eco.png
+
+# Layers of the GDS that the ECO changed, by the area of their difference (about 15 minutes)
+$(HOLD)/masks.txt: $(BASE_FINAL)/$(BLOCK).gds $(HOLD_FINAL)/$(BLOCK).gds scripts/mask_diff.py
+	$(PYTHON_EXE) scripts/mask_diff.py $(BASE_FINAL)/$(BLOCK).gds $(HOLD_FINAL)/$(BLOCK).gds > $@.new && mv $@.new $@
+.PHONY: hold-masks
+hold-masks: $(HOLD)/masks.txt
+	cat $<
