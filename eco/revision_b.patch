@@ -40,22 +40,58 @@ index d8d3679..03e390f 100644
        lappend ends $pin
      }
    }
+diff --git a/design.json b/design.json
+index 548ffd8..4033419 100644
+--- a/design.json
++++ b/design.json
+@@ -43,16 +43,16 @@
+     "timescale": "1ns/1ps",
+     "plusargs": [
+       "+test=workload",
+-      "+test=passthrough",
++      "+test=passthrough,ring",
+       "+test=resets",
+       "+test=constants",
+-      "+test=ring",
+       "+test=flags",
+       "+test=backpressure",
+       "+test=ownership",
+       "+test=framing",
+       "+test=stopstart +ring_ns=60",
+       "+test=commit",
++      "+test=hold",
+       "+test=windows +sync_late_seed=1"
+     ]
+   },
 diff --git a/doc/interface.rst b/doc/interface.rst
-index a86fe18..8037470 100644
+index 6ca7316..5c01c3f 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -8,7 +8,9 @@ integrates the clean bins. The formatter reads each integrated spectrum as a
- 32-bit AXI4-Stream frame. The block also carries the autocorrelator's 129-bit
+@@ -9,9 +9,8 @@ integrates the clean bins. The formatter reads each integrated spectrum as a
  science bus from west to east, and it is configured over the 8-bit controller
  ring. This document gives everything that can be seen at the ports and in the
--registers, and it is the reference for the testbench and the model.
-+registers, and it is the reference for the testbench and the model. It
+ registers, and it is the reference for the testbench and the model. It
+-describes release 1.1. Revision B adds a weight hold in ``MU`` bit 7 as a
+-metal change of this release, and its own version of this document comes
+-from the patch in ``eco/``.
 +describes revision B, which adds the weight hold (``MU`` bit 7) to release
 +1.1.
  
  Ports
  -----
-@@ -214,11 +216,29 @@ part and +1 otherwise, times conj(r)::
+@@ -165,7 +164,10 @@ Errors are counted only while running. While the block is stopped every bin
+ is discarded.
+ 
+ An incomplete spectrum abandons the sub-integration in progress: the next
+-accepted spectrum is the first of a new sub-integration. If the incomplete
++accepted spectrum is the first of a new sub-integration. In the first
++sub-integration of a long integration that restarts the long integration, so
++the next accepted spectrum is its first, and a commit pending then is taken
++by it. If the incomplete
+ spectrum was the last spectrum of its sub-integration, the whole long
+ integration is abandoned as well, so the next accepted spectrum starts a new
+ long integration, no dump is offered for the abandoned one, and
+@@ -217,11 +219,29 @@ part and +1 otherwise, times conj(r)::
  
  satW clamps to the W-bit range. mu is the committed step exponent (0 to 15),
  so a full-scale reference moves a weight by 2^-mu of full scale per spectrum.
@@ -86,7 +122,7 @@ index a86fe18..8037470 100644
  Sum format
  ~~~~~~~~~~
  
-@@ -281,7 +301,8 @@ Configuration
+@@ -284,7 +304,8 @@ Configuration
  -------------
  
  The committed values are M (spectra per sub-integration, 16 to 64), N
@@ -96,7 +132,7 @@ index a86fe18..8037470 100644
  Core clamps M to 16..64 and takes N = 0 as 1. A commit made while the block is
  stopped and its pipeline has drained takes effect at once. A commit made while
  running takes effect at the start of the next long integration, whose first
-@@ -292,8 +313,8 @@ M = 16 after 50 sub-integrations: the dump still sums 6,400 spectra, and the
+@@ -295,8 +316,8 @@ M = 16 after 50 sub-integrations: the dump still sums 6,400 spectra, and the
  next long integration uses M = 16.) The commit completes, and
  ``BUSY.commit`` falls, only once the values are in use.
  
@@ -107,7 +143,7 @@ index a86fe18..8037470 100644
  registers. A core reset does not restore earlier commits, so software commits
  again after it.
  
-@@ -302,7 +323,7 @@ Start and stop
+@@ -305,7 +326,7 @@ Start and stop
  
  START makes the block run and starts afresh. The next accepted spectrum is
  the first of a new long integration, in first-pass mode for the weights as
@@ -116,7 +152,7 @@ index a86fe18..8037470 100644
  once. No further bin is passed, the current long integration is abandoned
  without a dump, and the pipeline drains within 24 cycles. Bins passed before
  the stop complete, so a spectrum whose bin 511 was passed before the stop
-@@ -382,7 +403,7 @@ the read-only registers. Multi-byte values are little-endian.
+@@ -385,7 +406,7 @@ the read-only registers. Multi-byte values are little-endian.
       - ``MU``
       - RW
       - 0x08
@@ -125,7 +161,7 @@ index a86fe18..8037470 100644
     * - 0x08, 0x09
       - ``LOW_BOUND``
       - RW
-@@ -444,13 +465,19 @@ during a constant request.
+@@ -447,13 +468,19 @@ during a constant request.
  
  * START and STOP share the run request, which carries the run level. When
    both bits are written together, STOP wins.
@@ -146,7 +182,16 @@ index a86fe18..8037470 100644
  Dump stream
  -----------
  
-@@ -662,6 +689,54 @@ second in a real part). An fmt reset that clears the acknowledge before that
+@@ -581,6 +608,8 @@ Core timing
+        cleared, except an offer of a dump, which survives
+    * - ``rst_core_n`` released
+      - STATUS idle rises at the edge after the core leaves reset
++   * - weight write-back of a bin sampled at edge k, HOLD 0
++     - sideband s (0 or 1) is written at edge k + 10 + s
+ 
+ Framing has no crossing, so bin 0 in the cycle after a bin that was discarded
+ has one outcome: it is discarded as well and nothing is counted, because two
+@@ -665,6 +694,54 @@ second in a real part). An fmt reset that clears the acknowledge before that
  edge leaves the dump offered, so the frame is sent whole as above. No counter
  shows the drop, as with a frame cut by an fmt reset.
  
@@ -201,6 +246,15 @@ index a86fe18..8037470 100644
  Core reset against other events
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
  
+@@ -691,4 +768,7 @@ Core reset against other events
+        notes require.
+    * - bins and spectra
+      - bins sampled at edge r or later are not passed, and the spectrum in
+-       progress is lost with the pipeline
++       progress is lost with the pipeline. Weight write-backs due at edge
++       r + 1 or earlier are made, and later ones are lost, so the stored
++       weights that a START with HOLD 1 then reads are those of the last
++       write-back made.
 diff --git a/rtl/canceller.sv b/rtl/canceller.sv
 index 24aefb1..e59663b 100644
 --- a/rtl/canceller.sv
@@ -443,3 +497,695 @@ index b7b5c1f..83e41f7 100644
    assign next_tags[TAG_FIRST] = (spectrum_q == 6'd0);
    assign next_tags[TAG_LAST] = last_next;
    assign next_tags[TAG_A_FIRST] = (subint_q == 16'd0);
+diff --git a/tb/mollymawk_model.sv b/tb/mollymawk_model.sv
+index 4fd7a36..5830c10 100644
+--- a/tb/mollymawk_model.sv
++++ b/tb/mollymawk_model.sv
+@@ -28,6 +28,9 @@ package mollymawk_model_pkg;
+   localparam int DRAIN_CYCLES = 19;
+   localparam int DRAIN_LAST_CYCLES = 22;
+ 
++  // Weight write-back of sideband 0, and sideband 1 one edge later
++  localparam int WEIGHT_WRITE_CYCLES = 11;
++
+   // Core edges from the first edge that samples a ring request
+   localparam int CAPTURE_CYCLES = 1;
+   localparam int SNAPSHOT_ACK_CYCLES = 3;
+@@ -55,6 +58,9 @@ package mollymawk_model_pkg;
+   localparam byte unsigned REG_ABANDONED = 8'h23;
+   localparam byte unsigned REG_DUMPS_OFFERED = 8'h24;
+ 
++  // MU register: step exponent in bits 3:0, weight hold in bit 7
++  localparam byte unsigned MU_HOLD = 8'h80;
++
+   // COMMAND and BUSY bits
+   localparam int CMD_START = 0;
+   localparam int CMD_STOP = 1;
+@@ -73,6 +79,7 @@ package mollymawk_model_pkg;
+     int m;
+     int n;
+     int mu;
++    bit hold;
+     int low;
+     int high;
+   } settings_t;
+@@ -82,6 +89,7 @@ package mollymawk_model_pkg;
+     s.m = 16;
+     s.n = 1;
+     s.mu = 8;
++    s.hold = 0;
+     s.low = 0;
+     s.high = 16'hFFFF;
+     return s;
+@@ -326,6 +334,22 @@ package mollymawk_model_pkg;
+     bit tag_last_of_integration;
+     bit tag_dump_write;
+     bit tag_weights_first;
++    bit tag_weights_held;
++
++    // Weight updates left unwritten under HOLD, and those of them that
++    // would have changed the stored weight
++    int weights_held;
++    int weights_held_changed;
++
++    // Recent weight writes, which a core reset takes back if they fall after it
++    typedef struct {
++      longint at;
++      int address;
++      int old_re;
++      int old_im;
++    } weight_write_t;
++    weight_write_t weight_writes [$];
++    longint bin_cycle;
+ 
+     // Dump buffer: free for a last spectrum whose bin 0 is sampled at or after release_edge
+     bit buffer_busy;
+@@ -389,6 +413,8 @@ package mollymawk_model_pkg;
+       errors = 0;
+       frames_offered_total = 0;
+       spectra_accepted = 0;
++      weights_held = 0;
++      weights_held_changed = 0;
+       first_accepted_cycle = NEVER;
+       last_accepted_cycle = NEVER;
+       last_bin_cycle = NEVER;
+@@ -506,6 +532,13 @@ package mollymawk_model_pkg;
+       reset_pin_slot = cycle;
+       running = 0;
+       idle_from = LATER;
++      for (int i = weight_writes.size() - 1; i >= 0; i--) begin
++        if (weight_writes[i].at > at) begin
++          weight_re[weight_writes[i].address] = weight_writes[i].old_re;
++          weight_im[weight_writes[i].address] = weight_writes[i].old_im;
++        end
++      end
++      weight_writes.delete();
+       if (buffer_busy && offer_edge > at) begin
+         buffer_busy = 0;
+         frames_offered_total--;
+@@ -656,6 +689,7 @@ package mollymawk_model_pkg;
+       waiting_settings.m = int'(clamp(values.m, 16, 64));
+       waiting_settings.n = (values.n == 0) ? 1 : values.n;
+       waiting_settings.mu = values.mu;
++      waiting_settings.hold = values.hold;
+       waiting_settings.low = values.low;
+       waiting_settings.high = values.high;
+       commit_waiting = 1;
+@@ -797,6 +831,8 @@ package mollymawk_model_pkg;
+       framer = WAITING;
+     endfunction
+ 
++    // A cut in the first sub-integration restarts the long integration, so
++    // the next accepted spectrum takes a commit that is pending by then
+     function void spectrum_cut(longint cycle);
+       if (tag_last_spectrum) begin
+         integration_open = 0;
+@@ -804,6 +840,8 @@ package mollymawk_model_pkg;
+         integrations_abandoned = bump(integrations_abandoned);
+         set_status(FIELD_ABANDONED, integrations_abandoned, cycle + COUNT_CYCLES);
+       end
++      if (sub_in_integration == 0)
++        integration_open = 0;
+       spectrum_in_sub = 0;
+     endfunction
+ 
+@@ -821,7 +859,8 @@ package mollymawk_model_pkg;
+       tag_last_spectrum = (spectrum_in_sub == active.m - 1);
+       tag_first_sub = (sub_in_integration == 0);
+       tag_last_of_integration = tag_last_spectrum && (sub_in_integration == active.n - 1);
+-      tag_weights_first = weights_first_pass;
++      tag_weights_held = active.hold;
++      tag_weights_first = weights_first_pass && !active.hold;
+       tag_dump_write = 0;
+       if (tag_last_of_integration) begin
+         tag_dump_write = !buffer_busy && cycle + 1 >= release_edge;
+@@ -842,6 +881,9 @@ package mollymawk_model_pkg;
+       int b;
+       logic [63:0] word;
+       b = bins_passed;
++      bin_cycle = cycle;
++      while (weight_writes.size() > 0 && weight_writes[0].at < cycle)
++        void'(weight_writes.pop_front());
+       word = constants[b];
+       if (!constant_loaded[b])
+         complain($sformatf("constant word %0d was never loaded", b));
+@@ -883,8 +925,15 @@ package mollymawk_model_pkg;
+       w_re = tag_weights_first ? 0 : weight_re[a];
+       w_im = tag_weights_first ? 0 : weight_im[a];
+       cancel(y_re, y_im, r_re, r_im, w_re, w_im, active.mu, weight_width, z_re, z_im, new_re, new_im);
+-      weight_re[a] = new_re;
+-      weight_im[a] = new_im;
++      if (tag_weights_held) begin
++        weights_held++;
++        if (new_re != weight_re[a] || new_im != weight_im[a])
++          weights_held_changed++;
++      end else begin
++        weight_writes.push_back('{at: bin_cycle + WEIGHT_WRITE_CYCLES + a % 2, address: a, old_re: weight_re[a], old_im: weight_im[a]});
++        weight_re[a] = new_re;
++        weight_im[a] = new_im;
++      end
+ 
+       powers(z_re, z_im, power, square);
+       if (tag_first_spectrum) begin
+@@ -1062,7 +1111,7 @@ package mollymawk_model_pkg;
+     function logic [7:0] field_mask(logic [7:0] a);
+       case (a)
+         REG_M: return 8'h7F;
+-        REG_MU: return 8'h0F;
++        REG_MU: return MU_HOLD | 8'h0F;
+         REG_CONST_ADDR + 1: return 8'h01;
+         default: return 8'hFF;
+       endcase
+@@ -1072,7 +1121,8 @@ package mollymawk_model_pkg;
+       settings_t s;
+       s.m = registers[REG_M];
+       s.n = {registers[REG_N + 1], registers[REG_N]};
+-      s.mu = registers[REG_MU];
++      s.mu = registers[REG_MU] & 8'h0F;
++      s.hold = registers[REG_MU][7];
+       s.low = {registers[REG_LOW + 1], registers[REG_LOW]};
+       s.high = {registers[REG_HIGH + 1], registers[REG_HIGH]};
+       return s;
+diff --git a/tb/mollymawk_tb.sv b/tb/mollymawk_tb.sv
+index d0bd79b..892aa4c 100644
+--- a/tb/mollymawk_tb.sv
++++ b/tb/mollymawk_tb.sv
+@@ -558,21 +558,21 @@ module mollymawk_tb;
+   endfunction
+ 
+   // A request that the armed window waits for is sampled one edge late in a
+-  // copy, and for a SNAPSHOT against a core reset its acknowledge is seen
+-  // one ring edge late in another
++  // copy, and for a SNAPSHOT or COMMIT against a core reset its acknowledge
++  // is seen one ring edge late in another
+   function automatic void fork_request();
+     int kind;
+     hypothesis copy;
+     case (late_fork)
+       "run": kind = BUSY_RUN;
+-      "commit": kind = BUSY_COMMIT;
++      "commit", "commit_reset": kind = BUSY_COMMIT;
+       "snapshot", "snapshot_reset": kind = BUSY_SNAPSHOT;
+       default: return;
+     endcase
+     if (!hypotheses[0].ring.sent[kind] || hypotheses.size() > 1)
+       return;
+     model.exact[kind] = 1;
+-    for (int late = 1; late_edges && late <= ((late_fork == "snapshot_reset") ? 3 : 1); late++) begin
++    for (int late = 1; late_edges && late <= ((late_fork == "snapshot_reset" || late_fork == "commit_reset") ? 3 : 1); late++) begin
+       copy = fork_hypothesis(hypotheses[0]);
+       copy.model.requests[kind].sample += late % 2;
+       copy.model.ring_ack_extra[kind] = late / 2;
+diff --git a/tb/mollymawk_tb_runs.svh b/tb/mollymawk_tb_runs.svh
+index bbc3ed3..f1f780e 100644
+--- a/tb/mollymawk_tb_runs.svh
++++ b/tb/mollymawk_tb_runs.svh
+@@ -808,6 +808,182 @@
+     frames_expected = 9;
+   endtask
+ 
++  // Weight hold
++
++  int saved_re [ADDRESSES];
++  int saved_im [ADDRESSES];
++  int hold_checks = 0;
++
++  function automatic void save_weights();
++    foreach (saved_re[a]) begin
++      saved_re[a] = model.weight_re[a];
++      saved_im[a] = model.weight_im[a];
++    end
++  endfunction
++
++  // Sideband-bins whose weight in the model differs from the saved one
++  function automatic int weights_moved();
++    int moved;
++    moved = 0;
++    foreach (saved_re[a])
++      if (model.weight_re[a] != saved_re[a] || model.weight_im[a] != saved_im[a])
++        moved++;
++    return moved;
++  endfunction
++
++  // The model is held to the bench's plan of a hold test, so a slip in the
++  // stimulus can't leave the output comparisons with nothing to see
++  function automatic void expect_hold(bit condition, string what);
++    hold_checks++;
++    if (!condition)
++      fail($sformatf("hold test: %s", what));
++  endfunction
++
++  task automatic expect_mu(logic [7:0] written, logic [7:0] expected);
++    logic [7:0] value;
++    ring_write(REG_MU, written);
++    controller.read(REG_MU, value);
++    if (value !== expected)
++      fail($sformatf("MU read %h after %h was written, expected %h", value, written, expected));
++  endtask
++
++  // A commit written in spectrum 1 of a long integration is still pending
++  // when spectrum 4 is cut after 100 bins by an early chan_first. The cut
++  // restarts the long integration, so the next accepted spectrum takes the
++  // commit, and the dump after it covers m spectra with the new values.
++  task automatic commit_across_cut(int m, logic [7:0] mu);
++    longint first;
++    int accepted;
++    int frames;
++    run_until(0, 0);
++    first = spectra_sent;
++    accepted = model.spectra_accepted;
++    frames = model.frames_offered_total;
++    spectra(4, 40);
++    queue_spectrum(spectrum_entry(2, 100));
++    queue_spectrum(spectrum_entry(2, 1));
++    spectra(m, 40);
++
++    wait_bin(first + 1, 100);
++    configure(m, 1, mu, 16'h0000, 16'hFFFF, 0);
++    wait_bin(first + 4, 50);
++    expect_hold(model.commit_waiting && model.integration_open, "commit not pending in the spectrum before the cut");
++    wait_bin(first + 6, 0);
++    expect_hold(!model.commit_waiting && model.active.m == m && model.active.hold == mu[7] && model.tag_first_spectrum
++                && model.spectra_accepted == accepted + 6, "commit not taken by the first spectrum after the cut");
++
++    save_weights();
++    wait_done(1 << BUSY_COMMIT, 300.0);
++    wait_traffic();
++    drain_dumps();
++    expect_hold(model.frames_offered_total == frames + 1, "no single dump after the cut");
++    if (mu[7])
++      expect_hold(weights_moved() == 0, "weights written after the cut with HOLD 1 taken");
++    else
++      expect_hold(weights_moved() > ADDRESSES / 2, "weights did not adapt after the cut");
++  endtask
++
++  // Weights trained with HOLD 0 and then held from the next long integration
++  // on while running, a ring reset that leaves core's HOLD in use, STOP and
++  // START with HOLD in use, HOLD 0 again, a core reset in mid-spectrum with
++  // HOLD in use, and an M and then a HOLD commit taken after a cut in the
++  // first sub-integration. Every dump is compared, and a weight written
++  // under HOLD, or a first spectrum in the wrong mode, changes the powers of
++  // the following spectra.
++  task automatic run_hold();
++    logic [7:0] value;
++    int trained;
++    longint first_slot;
++
++    // MU bit 7 reads back, bits 6:4 read 0
++    expect_mu(8'hFF, 8'h8F);
++    expect_mu(8'h70, 8'h00);
++    expect_mu(MU_HOLD | 8'h05, 8'h85);
++    controller.read(REG_ID, value);
++    if (value !== 8'hB2)
++      fail($sformatf("ID read %h, expected b2", value));
++
++    scene(STEADY, 96, 8);
++    scene(TONE, 300, 4);
++    load_constants(0);
++    configure(16, 1, 4, 16'h0000, 16'hFFFF);
++    start_block();
++
++    // HOLD committed in the second long integration is used from the third
++    spectra(48, 40);
++    wait_bin(20, 100);
++    configure(16, 1, MU_HOLD | 4, 16'h0000, 16'hFFFF, 0);
++    wait_done(1 << BUSY_COMMIT, 300.0);
++    expect_hold(model.active.hold && model.spectra_accepted == 33, "HOLD not taken by the third long integration");
++    save_weights();
++    trained = 0;
++    foreach (saved_re[a])
++      if (saved_re[a] != 0 || saved_im[a] != 0)
++        trained++;
++    expect_hold(trained > ADDRESSES / 2, $sformatf("only %0d weights trained", trained));
++
++    // A ring reset clears MU, and core goes on with HOLD
++    wait_bin(40, 200);
++    assert_ring_reset();
++    repeat (2)
++      edges.ring();
++    release_ring_reset(1, REG_MU);
++    controller.read(REG_MU, value);
++    if (value !== 8'h08)
++      fail($sformatf("MU read %h after a ring reset, expected 08", value));
++    wait_traffic();
++    expect_hold(weights_moved() == 0 && model.weights_held_changed > 0, "held updates would not have moved a weight");
++
++    // STOP and START with the channelizer running: the first spectrum reads the held weights
++    spectra(22, 40);
++    wait_bin(sent_spectrum + 2, 300);
++    stop_block();
++    wait_bin(sent_spectrum + 2, 100);
++    start_block();
++    wait_bin(sent_spectrum + 1, 0);
++    expect_hold(model.active.hold && model.weights_first_pass && !model.tag_weights_first,
++                "first spectrum after the START not read with the stored weights");
++    wait_traffic();
++    expect_hold(weights_moved() == 0, "model wrote weights under HOLD");
++
++    // HOLD 0 again: adaptation goes on from the held weights
++    configure(16, 1, 4, 16'h0000, 16'hFFFF, 0);
++    run_until(0, 0);
++    spectra(16, 40);
++    wait_done(1 << BUSY_COMMIT, 300.0);
++    wait_traffic();
++    expect_hold(!model.active.hold && weights_moved() > ADDRESSES / 2, "weights did not adapt after HOLD 0");
++
++    // Core reset in mid-spectrum with HOLD in use: core restarts with HOLD 0,
++    // keeps the weights, and the next START is in first-pass mode
++    configure(16, 1, MU_HOLD | 4, 16'h0000, 16'hFFFF, 0);
++    spectra(20, 40);
++    wait_done(1 << BUSY_COMMIT, 300.0);
++    wait_bin(sent_spectrum + 3, 250);
++    save_weights();
++    assert_core_reset(real'($urandom_range(99)) / 100.0);
++    plan.delete();
++    wait_traffic();
++    repeat (20)
++      edges.core();
++    release_core_reset(first_slot);
++    expect_hold(!model.active.hold && weights_moved() == 0, "HOLD or the weights not as a core reset leaves them");
++    read_check(REG_MU);
++    start_block();
++    spectra(17, 40);
++    wait_bin(sent_spectrum + 1, 0);
++    expect_hold(model.tag_weights_first, "first spectrum after the core reset not in first-pass mode");
++    wait_traffic();
++    drain_dumps();
++
++    // Commits pending at a cut in the first sub-integration: M alone, then HOLD alone
++    commit_across_cut(20, 8);
++    commit_across_cut(20, MU_HOLD | 8);
++    wait_us(2.0);
++    snapshot();
++    frames_expected = 10;
++  endtask
++
+   // Requests that meet: each event placed at several core edges across its
+   // window, from before the first edge that can change the outcome to after
+   // the last
+@@ -1117,15 +1293,17 @@
+     end
+   endtask
+ 
+-  // COMMIT against the first bin 0 of a long integration
++  // COMMIT against the first bin 0 of a long integration, with HOLD set,
++  // cleared and set again, so that each trial changes the weight write-back
+   task automatic window_commit();
+     int offsets [3] = '{1, 0, -1};
++    bit holds [3] = '{1, 0, 1};
+     longint lead_end;
+     longint slot;
+     longint visible;
+     bit waiting;
+     foreach (offsets[i]) begin
+-      set_registers(M_WINDOWS, 1, 6 + i, 16'h1300 + 16'(i), 16'h3900 - 16'(i));
++      set_registers(M_WINDOWS, 1, (holds[i] ? MU_HOLD : 8'h00) | (6 + i), 16'h1300 + 16'(i), 16'h3900 - 16'(i));
+       lead_spectra(M_WINDOWS, lead_end);
+       slot = ring_slot_after(lead_end + 100);
+       visible = request_sample(slot) + PENDING_CYCLES;
+@@ -1196,6 +1374,185 @@
+     end
+   endtask
+ 
++  // Two COMMAND writes in consecutive frames, the first data byte driven in the given slot
++  task automatic commands_at(int first_bits, int second_bits, longint slot);
++    int tag;
++    if (slot - 2 <= ring_slot)
++      fail($sformatf("ring slot %0d has passed", slot));
++    tag = controller.tags;
++    controller.tags += 2;
++    ring_push(1, WRITE_HEADER, -1, slot - 2);
++    ring_push(1, REG_COMMAND);
++    ring_push(1, 8'(first_bits), tag);
++    ring_push(1, WRITE_HEADER);
++    ring_push(1, REG_COMMAND);
++    ring_push(1, 8'(second_bits), tag + 1);
++    while (controller.last_tag != tag + 1)
++      edges.ring();
++    if (controller.tag_slot != slot + 3)
++      fail($sformatf("second command meant for ring slot %0d went in slot %0d", slot + 3, controller.tag_slot));
++  endtask
++
++  // Stopped and drained with HOLD 0 in use, and MU holding the next commit's value
++  task automatic hold_window_setup(logic [7:0] mu_in_use, logic [7:0] mu_next);
++    stop_block();
++    configure(M_WINDOWS, 1, mu_in_use, 16'h1400, 16'h3800);
++    set_registers(M_WINDOWS, 1, mu_next, 16'h1400, 16'h3800);
++    wait_traffic();
++  endtask
++
++  // One long integration from a START, and its dump
++  task automatic hold_window_observe();
++    longint lead_end;
++    lead_spectra(M_WINDOWS, lead_end);
++    wait_traffic();
++    drain_dumps();
++  endtask
++
++  // HOLD commit against START: COMMIT in the START's byte, then COMMIT one
++  // frame after START with the first bin 0 sampled at the commit's E + 5
++  // and E + 4. The first long integration is in first-pass mode and written
++  // back unless it takes HOLD 1.
++  task automatic window_hold_start();
++    int offsets [3] = '{0, 0, -1};
++    longint slot;
++    longint visible;
++    bit waiting;
++    foreach (offsets[i]) begin
++      hold_window_setup(5, MU_HOLD | 5);
++      slot = ring_slot + 8;
++
++      // In one byte the outcome is the same on either edge, so this trial
++      // follows the second edge without asking for it
++      if (i == 0)
++        late_fork = "commit";
++      else
++        arm_late("hold_start", "commit");
++      if (i == 0) begin
++        write_at(REG_COMMAND, (1 << CMD_START) | (1 << CMD_COMMIT), slot);
++        wait_done((1 << BUSY_RUN) | (1 << BUSY_COMMIT));
++        hold_window_observe();
++      end else begin
++        visible = request_sample(slot + 3) + PENDING_CYCLES;
++        spectrum_at(last_sent_cycle, visible - 1 + offsets[i]);
++        spectra(M_WINDOWS - 1);
++        commands_at(1 << CMD_START, 1 << CMD_COMMIT, slot);
++        wait_traffic();
++        drain_dumps();
++      end
++      waiting = 0;
++      foreach (hypotheses[h]) begin
++        hypotheses[h].outcome = hypotheses[h].model.commit_waiting ? "first-pass, HOLD from the next integration" : "HOLD from the first integration";
++        waiting |= hypotheses[h].model.commit_waiting;
++      end
++      if (waiting)
++        stop_block();
++      wait_done(1 << BUSY_COMMIT);
++      note_trial((i == 0) ? "hold_start_byte" : "hold_start", offsets[i], hypotheses[0].outcome);
++    end
++  endtask
++
++  // HOLD commit pending against STOP, in a long integration with HOLD 1 and
++  // then HOLD 0 in use: bin 300 is sampled at the STOP's E + 5, then E + 6.
++  // The bins passed before the STOP keep their integration's HOLD through
++  // the drain, and the integration after the next START reads every weight
++  // with HOLD 1.
++  task automatic window_hold_stop();
++    bit holds [3] = '{1, 0, 0};
++    int offsets [3] = '{0, 0, 1};
++    longint slot;
++    longint change;
++    longint first;
++    foreach (offsets[i]) begin
++      hold_window_setup((holds[i] ? MU_HOLD : 8'h00) | 5, MU_HOLD | 6);
++      start_block();
++      slot = ring_slot + 90;
++      change = request_sample(slot) + RUN_CYCLES;
++      first = change - 2 + offsets[i] - 2 * 300;
++      spectrum_at(last_sent_cycle, first);
++      write_at(REG_COMMAND, 1 << CMD_COMMIT, ring_slot_after(first + 20) + 1);
++      arm_late("hold_stop", "run");
++      write_at(REG_COMMAND, 1 << CMD_STOP, slot);
++      wait_done(1 << BUSY_RUN);
++      foreach (hypotheses[h])
++        hypotheses[h].outcome = $sformatf("%0d bins passed with HOLD %0d", hypotheses[h].model.bins_passed, holds[i]);
++      wait_traffic();
++      wait_done(1 << BUSY_COMMIT);
++      start_block();
++      hold_window_observe();
++      note_trial("hold_stop", offsets[i], hypotheses[0].outcome);
++    end
++  endtask
++
++  // Ring reset as a HOLD commit reaches core, the pin first sampled low at
++  // the request's sample + 3 (dropped) and + 4 (carried out with HOLD 1
++  // although MU reads 08)
++  task automatic window_hold_ring_reset();
++    int offsets [2] = '{3, 4};
++    longint sample;
++    int tag;
++    foreach (offsets[i]) begin
++      hold_window_setup(5, MU_HOLD | 5);
++      arm_late("hold_ring_reset", "commit");
++      tag = controller.tags++;
++      ring_push(1, WRITE_HEADER);
++      ring_push(1, REG_COMMAND);
++      ring_push(1, 8'(1 << CMD_COMMIT), tag);
++      while (controller.last_tag != tag)
++        edges.ring();
++      sample = model.requests[BUSY_COMMIT].sample;
++      goto_core_slot(sample + offsets[i] - 1, 0.5);
++      ring_reset_now();
++      foreach (hypotheses[h])
++        hypotheses[h].outcome = hypotheses[h].model.requests[BUSY_COMMIT].waiting ? "carried out, HOLD 1" : "dropped, HOLD 0";
++      repeat (2)
++        edges.ring();
++      release_ring_reset(1, REG_MU);
++      wait_us(2.0);
++      start_block();
++      hold_window_observe();
++      note_trial("hold_ring_reset", offsets[i], hypotheses[0].outcome);
++    end
++  endtask
++
++  // Core reset against a HOLD commit applied while stopped: before the
++  // commit, on the last edge before the ring samples its acknowledge (the
++  // commit is carried out again after the reset) and on the first edge
++  // after it (complete, and the reset leaves HOLD 0). The START that
++  // follows has no commit before it.
++  task automatic window_hold_core_reset();
++    longint slot;
++    longint sample;
++    longint seen;
++    longint reset_at [3];
++    longint first_slot;
++    for (int i = 0; i < 3; i++) begin
++      hold_window_setup(5, MU_HOLD | 5);
++      slot = ring_slot + 8;
++      sample = request_sample(slot);
++      seen = model.clocks.core_after(model.clocks.ring_time(ring_slot_after(sample + PENDING_CYCLES + 1)));
++      reset_at = '{sample + 2, seen - 1, seen};
++      arm_late("hold_core_reset", "commit_reset");
++      fork
++        write_at(REG_COMMAND, 1 << CMD_COMMIT, slot);
++        begin
++          goto_core_slot(reset_at[i] - RESET_CYCLES, 0.5);
++          rst_core_n = 1'b0;
++          reset_models(core_cycle);
++        end
++      join
++      goto_core_slot(core_cycle + 60, 0.2);
++      release_core_reset(first_slot);
++      wait_done(1 << BUSY_COMMIT);
++      foreach (hypotheses[h])
++        hypotheses[h].outcome = hypotheses[h].model.active.hold ? "carried out again, HOLD 1" : "complete, HOLD 0 after the reset";
++      read_check(REG_MU);
++      start_block();
++      hold_window_observe();
++      note_trial("hold_core_reset", int'(reset_at[i] - seen), hypotheses[0].outcome);
++    end
++  endtask
++
+   // STATUS idle after a STOP, read by a SNAPSHOT captured at the edge before
+   // its rise and at the rise itself, for a last passed bin that drains in 18
+   // edges, one that writes the dump buffer (21) and bin 511 of a written dump
+@@ -1284,8 +1641,16 @@
+       window_commit();
+       window_stop_last();
+       window_reset_offer();
++
++      // Weight hold against other events, with an interferer that trains the weights
++      scene(STEADY, 96, 8);
++      window_hold_start();
++      window_hold_stop();
++      window_hold_ring_reset();
++      window_hold_core_reset();
++      scene(NOISE, 96, 8);
+     end
+-    frames_expected = 12 * rounds;
++    frames_expected = 23 * rounds;
+ 
+     foreach (outcome_count[key])
+       $display("WINDOW COUNT %0d x %s", outcome_count[key], key);
+@@ -1296,36 +1661,58 @@
+     end
+   endtask
+ 
++  // A run may name several tests, separated by commas, which run in turn
++  string tests [$];
++
++  function automatic void split_tests();
++    int from;
++    from = 0;
++    tests.delete();
++    for (int i = 0; i <= test.len(); i++) begin
++      if (i == test.len() || test[i] == ",") begin
++        tests.push_back(test.substr(from, i - 1));
++        from = i + 1;
++      end
++    end
++  endfunction
++
+   task automatic run_test();
+-    case (test)
+-      "workload": run_workload();
+-      "passthrough": run_passthrough();
+-      "resets": run_resets();
+-      "constants": run_constants();
+-      "ring": run_ring();
+-      "flags": run_flags();
+-      "backpressure": run_backpressure();
+-      "ownership": run_ownership();
+-      "framing": run_framing();
+-      "stopstart": run_stopstart();
+-      "commit": run_commit();
+-      "long": run_long();
+-      "windows": run_windows();
+-      default: fail($sformatf("no run named %s", test));
+-    endcase
++    split_tests();
++    foreach (tests[t]) begin
++      case (tests[t])
++        "workload": run_workload();
++        "passthrough": run_passthrough();
++        "resets": run_resets();
++        "constants": run_constants();
++        "ring": run_ring();
++        "flags": run_flags();
++        "backpressure": run_backpressure();
++        "ownership": run_ownership();
++        "framing": run_framing();
++        "stopstart": run_stopstart();
++        "commit": run_commit();
++        "hold": run_hold();
++        "long": run_long();
++        "windows": run_windows();
++        default: fail($sformatf("no run named %s", tests[t]));
++      endcase
++    end
+   endtask
+ 
+   // Each run must have compared what it is about
+   function automatic bit required_checks();
+     bit good;
+     good = frames_compared >= frames_expected && flags_seen;
+-    case (test)
+-      "passthrough": good &= passthrough_compared > 2000 && low_compared > 0;
+-      "resets": good &= low_compared > 0 && ring_compared > 0;
+-      "constants", "ring": good &= controller.reads > 100;
+-      "windows": good &= words_compared > 0 && window_trials >= 30;
+-      default: good &= words_compared > 0;
+-    endcase
++    foreach (tests[t]) begin
++      case (tests[t])
++        "passthrough": good &= passthrough_compared > 2000 && low_compared > 0;
++        "resets": good &= low_compared > 0 && ring_compared > 0;
++        "constants", "ring": good &= controller.reads > 100;
++        "windows": good &= words_compared > 0 && window_trials >= 30;
++        "hold": good &= words_compared > 0 && hold_checks >= 6;
++        default: good &= words_compared > 0;
++      endcase
++    end
+     if (!good)
+       $display("ERROR: run %s compared too little (%0d frames of %0d expected)", test, frames_compared, frames_expected);
+     return good;
