@@ -101,3 +101,14 @@ $(HOLD)/masks.txt: $(BASE_FINAL)/$(BLOCK).gds $(HOLD_FINAL)/$(BLOCK).gds scripts
 .PHONY: hold-masks
 hold-masks: $(HOLD)/masks.txt
 	cat $<
+
+# 1.1's long run and late-edge sweep on revision B's RTL and bench
+HOLD_BENCH_OVERRIDES = RTL_FILES="$(call hold_list,files)" \
+  BENCH_FILES="$(shell python3 -c "import json; print(' '.join(json.load(open('$(HOLD_SRC)/design.json'))['bench']['files']))")" \
+  CHECKS=$(HOLD)/checks
+.PHONY: hold-long-run hold-late-edges
+hold-long-run: $(HOLD_SRC)/design.json
+	$(MAKE) --no-print-directory long-run $(HOLD_BENCH_OVERRIDES)
+
+hold-late-edges: $(HOLD_SRC)/design.json
+	$(MAKE) --no-print-directory late-edges $(HOLD_BENCH_OVERRIDES)
