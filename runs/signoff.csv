@@ -15,3 +15,19 @@ mollymawk,setup_slack_ns,1.50713
 mollymawk,synth_cells,29857
 mollymawk,timed_endpoints,19135
 mollymawk,wire_length_um,1.89179e+06
+mollymawk_hold,bench_cycles_per_spectrum,1024
+mollymawk_hold,bench_workload_end_ns,2.52821e+06
+mollymawk_hold,bench_workload_start_ns,1.54517e+06
+mollymawk_hold,cell_area_um2,529988
+mollymawk_hold,core_area_um2,3.71005e+06
+mollymawk_hold,die_area_um2,3.7714e+06
+mollymawk_hold,excepted_endpoints,1030
+mollymawk_hold,exceptions,19
+mollymawk_hold,hold_slack_ns,0.055312
+mollymawk_hold,max_delays_ns,10
+mollymawk_hold,period_ns,10
+mollymawk_hold,power_mw,59.1232
+mollymawk_hold,setup_slack_ns,1.50682
+mollymawk_hold,synth_cells,29962
+mollymawk_hold,timed_endpoints,19170
+mollymawk_hold,wire_length_um,1.89707e+06
