@@ -310,12 +310,18 @@ revised document.
    * - U3
      - The ring reset row said a reset before STATUS commit pending rises
        drops the commit. A reset between edges E + 3 and E + 5 lets a
-       captured commit go ahead, although pending rises only at E + 5.
+       captured commit go ahead, although pending rises only at E + 5. The
+       corrected row (asserted before E + 3: dropped) was wrong again when
+       the synchronizer took the withdrawal one edge late, which the
+       late-edge sweep found (a reset just before E + 3 carried the commit
+       out).
      - low
-     - The row gives the bound in edges: asserted before E + 3 the commit is
-       dropped, at E + 4 or later it is carried out, and between them a
-       synchronizer decides.
-     - ``test=windows`` (ring reset first seen at E + 3 and E + 4)
+     - The row gives the bound by the edge at which core takes the withdrawn
+       request (E + 3 or earlier: dropped), so ``rst_ring_n`` asserted before
+       E + 2 drops the commit, at or after E + 3 carries it out, and between
+       the two either outcome is allowed.
+     - ``test=windows`` (withdrawal taken at E + 3 and E + 4), ``make
+       hold-late-edges``
    * - U4
      - The plan said the new path from stage-4 HOLD into the weight
        memory's write enable was no faster than the old one. It skips the

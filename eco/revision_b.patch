@@ -64,7 +64,7 @@ index 548ffd8..4033419 100644
      ]
    },
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6ca7316..5c01c3f 100644
+index 6ca7316..5bd6e62 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -9,9 +9,8 @@ integrates the clean bins. The formatter reads each integrated spectrum as a
@@ -191,7 +191,7 @@ index 6ca7316..5c01c3f 100644
  
  Framing has no crossing, so bin 0 in the cycle after a bin that was discarded
  has one outcome: it is discarded as well and nothing is counted, because two
-@@ -665,6 +694,54 @@ second in a real part). An fmt reset that clears the acknowledge before that
+@@ -665,6 +694,56 @@ second in a real part). An fmt reset that clears the acknowledge before that
  edge leaves the dump offered, so the frame is sent whole as above. No counter
  shows the drop, as with a frame cut by an fmt reset.
  
@@ -229,13 +229,15 @@ index 6ca7316..5c01c3f 100644
 +       pending is applied at the edge after idle rises and is used from the
 +       next START on.
 +   * - a ring reset
-+     - ``rst_ring_n`` asserted before core edge E + 3 withdraws the request
-+       before core has confirmed it, so the commit is dropped and core keeps
-+       its HOLD. Asserted at or after edge E + 4, it leaves the commit to be
-+       carried out with the values that core captured at E + 2, without an
-+       acknowledge, so the new HOLD comes into use although ``MU`` reads 0x08
-+       again on the ring. Between the two edges a synchronizer decides, and
-+       either outcome is allowed.
++     - the commit is dropped, and core keeps its HOLD, if core's
++       synchronizer takes the withdrawn request at edge E + 3 or earlier,
++       since core confirms the request over edges E + 3 to E + 5. Taken at
++       E + 4 or later, the commit is carried out with the values that core
++       captured at E + 2, without an acknowledge, so the new HOLD comes into
++       use although ``MU`` reads 0x08 again on the ring. So ``rst_ring_n``
++       asserted before edge E + 2 drops the commit, asserted at or after
++       E + 3 leaves it to be carried out, and between the two either outcome
++       is allowed, as the synchronizer may take the withdrawal one edge late.
 +   * - a core reset, sampled at edge r
 +     - the committed HOLD is 0 from the reset on, and the HOLD captured from
 +       the ring is cleared with it. A commit that the ring had not yet seen
@@ -246,7 +248,7 @@ index 6ca7316..5c01c3f 100644
  Core reset against other events
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
  
-@@ -691,4 +768,7 @@ Core reset against other events
+@@ -691,4 +770,7 @@ Core reset against other events
         notes require.
     * - bins and spectra
       - bins sampled at edge r or later are not passed, and the spectrum in
@@ -697,7 +699,7 @@ index d0bd79b..892aa4c 100644
        copy.model.requests[kind].sample += late % 2;
        copy.model.ring_ack_extra[kind] = late / 2;
 diff --git a/tb/mollymawk_tb_runs.svh b/tb/mollymawk_tb_runs.svh
-index bbc3ed3..f1f780e 100644
+index bbc3ed3..ce776c3 100644
 --- a/tb/mollymawk_tb_runs.svh
 +++ b/tb/mollymawk_tb_runs.svh
 @@ -808,6 +808,182 @@
@@ -903,7 +905,7 @@ index bbc3ed3..f1f780e 100644
        lead_spectra(M_WINDOWS, lead_end);
        slot = ring_slot_after(lead_end + 100);
        visible = request_sample(slot) + PENDING_CYCLES;
-@@ -1196,6 +1374,185 @@
+@@ -1196,6 +1374,188 @@
      end
    endtask
  
@@ -961,9 +963,12 @@ index bbc3ed3..f1f780e 100644
 +        late_fork = "commit";
 +      else
 +        arm_late("hold_start", "commit");
++      // When only the commit's synchronizer takes its second edge, the
++      // commit is applied after the START's edge and waits for the first bin
++      // 0, so only the run request is awaited before the spectra
 +      if (i == 0) begin
 +        write_at(REG_COMMAND, (1 << CMD_START) | (1 << CMD_COMMIT), slot);
-+        wait_done((1 << BUSY_RUN) | (1 << BUSY_COMMIT));
++        wait_done(1 << BUSY_RUN);
 +        hold_window_observe();
 +      end else begin
 +        visible = request_sample(slot + 3) + PENDING_CYCLES;
@@ -1089,7 +1094,7 @@ index bbc3ed3..f1f780e 100644
    // STATUS idle after a STOP, read by a SNAPSHOT captured at the edge before
    // its rise and at the rise itself, for a last passed bin that drains in 18
    // edges, one that writes the dump buffer (21) and bin 511 of a written dump
-@@ -1284,8 +1641,16 @@
+@@ -1284,8 +1644,16 @@
        window_commit();
        window_stop_last();
        window_reset_offer();
@@ -1107,7 +1112,7 @@ index bbc3ed3..f1f780e 100644
  
      foreach (outcome_count[key])
        $display("WINDOW COUNT %0d x %s", outcome_count[key], key);
-@@ -1296,36 +1661,58 @@
+@@ -1296,36 +1664,58 @@
      end
    endtask
  
