@@ -326,8 +326,8 @@ revised document.
      - The plan said the new path from stage-4 HOLD into the weight
        memory's write enable was no faster than the old one. It skips the
        old path's buffer and the new inverter, and so became the pins'
-       shortest path (hold 0.223 ns at the fast corner against 0.261 ns in
-       1.1, by the reviewer's own timing).
+       shortest path (hold 0.221 ns at the fast corner against 0.294 ns in
+       1.1, by a timing query on the sign-off's extraction of each layout).
      - low
      - The plan says so, and the run record gives sign-off's figures.
      - sign-off of revision B (``slack``)
