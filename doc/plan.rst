@@ -576,7 +576,7 @@ Routes
 ~~~~~~
 
 The clusters lie beside their units, so most new wires are short. The long
-ones are the committed HOLD from the sequencer's cluster to the canceller's
+ones, as routed in run r09, are the committed HOLD from the sequencer's cluster to the canceller's
 (about 630 um, driven by ``sg13g2_buf_2``), the write enable from the
 canceller's cluster to the weight memory's pins (about 190 um, also by
 ``sg13g2_buf_2``), the first-pass tag to the channel input (about 240 um),
@@ -612,7 +612,7 @@ grid and is held unchanged. Metal5 is not held, because one net that the fix
 must route again, the data of ``ring_out_data[7]``, runs on Metal5 in 1.1,
 and the router gives some new branches a short Metal5 jog. Keeping new wires
 below Metal5 with the router's layer settings routes every Metal5 net of the
-layout again (4,035 nets in one trial), so that was not done.
+layout again (4,035 nets in one trial of run r09), so that was not done.
 
 Budgets
 -------
