@@ -128,3 +128,25 @@ decap cells. From r07 on it holds the spare cells and their tie cells
      - 529,988 (routed)
      - 29,857 synthesized, 37,087 design cells routed, 198 spare and tie,
        36,117 decap
+   * - `r09 <r09_revision_b_trials.rst>`_ revision B's ECO on a rebuild of
+       1.1: routing trials, first sign-off checks, whole sign-off of the
+       revised layout
+     - revised GDS, sign-off (SIGNOFF PASS on the last trial)
+     - +1.507 (func, slow)
+     - 0.00
+     - +0.055 (fast, both modes)
+     - no global route (incremental routing of 62 nets)
+     - 0
+     - 529,988 (routed, no cell changed)
+     - 29,962 synthesized (revised RTL), 20 spare cells wired in
+   * - `r10 <r10_release_1_2.rst>`_ release 1.2, clean checkout of ac0566f,
+       1.1 and revision B
+     - both GDS, both sign-offs, both hand-offs
+     - +1.507 (func, slow)
+     - 0.00
+     - +0.055 (fast, both modes)
+     - no global route (incremental routing of 62 nets)
+     - 0
+     - 529,988 (routed, no cell changed)
+     - 29,962 synthesized (revised RTL), 37,087 design cells, 20 of 144
+       spare cells in use
