@@ -287,7 +287,8 @@ out in two equal arms to the three stage regions, with pad buffers that match
 the deeper dump-reader tap. A chain from east to west would leave its taps
 unbalanced. ``clk_ring`` stays local to the ring logic, which is placed beside
 the sequencer that it talks to rather than by the south pins (a fence by the
-pins cost 19% of wire length). The targets for each domain, over every sink, SRAM clock pins included,
+pins cost 19% of wire length). The targets for each domain, over every sink,
+SRAM clock pins included,
 are a skew within 0.6 ns and an insertion delay within 2.7 ns, with the port
 registers within 0.5 ns of their domain's mean arrival.
 
@@ -576,7 +577,8 @@ Routes
 ~~~~~~
 
 The clusters lie beside their units, so most new wires are short. The long
-ones, as routed in run r09, are the committed HOLD from the sequencer's cluster to the canceller's
+ones, as routed in run r09, are the committed HOLD from the sequencer's
+cluster to the canceller's
 (about 630 um, driven by ``sg13g2_buf_2``), the write enable from the
 canceller's cluster to the weight memory's pins (about 190 um, also by
 ``sg13g2_buf_2``), the first-pass tag to the channel input (about 240 um),
@@ -613,6 +615,307 @@ must route again, the data of ``ring_out_data[7]``, runs on Metal5 in 1.1,
 and the router gives some new branches a short Metal5 jog. Keeping new wires
 below Metal5 with the router's layer settings routes every Metal5 net of the
 layout again (4,035 nets in one trial of run r09), so that was not done.
+
+Release 1.3: clock arrival for hold
+-----------------------------------
+
+Release 1.3 is a respin of revision B: its RTL, constraints and bench, laid
+out anew in the same outline with the same pins and pin order, so that the
+chip sees nothing change at the block's boundary. Releases 1.1 and 1.2 close
+hold with delay chains, because their trees bring every sink of a domain to
+one arrival. The respin plans the arrival of each group of sinks instead, so
+that the clock does the work that the chains did where the limits allow it,
+and it keeps the hold repair from adding delay that no path needs. The respin
+is selected by one make variable, and 1.1 and revision B build exactly as
+before.
+
+Where revision B needs delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B's layout (run r10) holds 1,573 hold buffers, 4.22% of the
+standard-cell area. To see what they are for, we timed its routed database in
+``func`` at each corner, with the extraction that the project's checks use,
+and took for each endpoint its worst hold path (run r11 gives the query). The
+delay of the hold cells on
+that path less its slack is the delay that the endpoint needs (a figure at or
+below zero needs none). The table gives the largest and the mean need of each
+class, and the cells on its paths (a cell on several paths counts once for
+each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - cells
+     - need at slow, max / mean (ns)
+     - typical
+     - fast
+     - clock at the sink, slow / fast
+   * - west pass-through inputs, ``pt_in`` to stage 1
+     - 129
+     - 376
+     - 0.465 / 0.371
+     - none
+     - none
+     - 1.672 / 0.739
+   * - east pass-through outputs, ``pt_out``
+     - 129
+     - 511
+     - none
+     - none
+     - 0.247 / 0.241
+     - 1.665 / 0.743 (stage 3)
+   * - stream outputs, ``m_axis_*``
+     - 34
+     - 114
+     - none
+     - none
+     - 0.182 / 0.128
+     - 1.69 / 0.75 (dump reader)
+   * - channelizer inputs, ``chan_*``
+     - 74
+     - 181
+     - 0.693 / 0.525
+     - 0.157 / 0.062
+     - none
+     - 1.652 / 0.697
+   * - ``m_axis_tready``
+     - 7
+     - 10
+     - 0.090
+     - none
+     - none
+     - 1.653 at slow
+   * - SRAM data pins
+     - 220
+     - 277
+     - 0.395 / 0.003
+     - 0.238 / 0.009
+     - 0.174 / 0.018
+     - 1.230 / 0.523
+   * - SRAM address pins
+     - 109
+     - 94
+     - 0.121 / none
+     - 0.083 / none
+     - 0.064 / none
+     - 1.240 / 0.529
+   * - SRAM enable pins
+     - 23
+     - 0
+     - none
+     - none
+     - none
+     - 1.24 / 0.53
+   * - scan hops
+     - 3,265
+     - 19
+     - 0.162
+     - 0.100
+     - 0.088
+     - 1.658 / 0.710
+
+The input classes bind at the slow corner and the output classes at the fast
+one, since the clock's insertion grows with the corner and the budgets at the
+pins do not. The domains' mean arrivals are 1.607 ns (``clk_core``) and
+1.598 ns (``clk_fmt``) at slow, and 0.682 and 0.709 ns at fast.
+
+Most of the 1,573 cells are not needed. A west input needs at most 0.47 ns at
+slow but has 1.2 ns, and an east output needs 0.25 ns at fast but has about
+0.87 ns in three cells. The repair at the clock tree and again at global
+routing pads ends that already meet its margin: ``pt_out_data[5]`` met hold
+by 0.17 ns at fast on the global routes and still got two more cells there.
+Repaired to its need with whole cells of the kind below, revision B would
+have had about 608 cells. The pass-through stages themselves need nothing:
+with no
+logic between them, each hop of about 1.25 mm holds 0.78 ns of hold slack at
+slow and 0.25 ns at fast.
+
+The delay cell
+~~~~~~~~~~~~~~
+
+Hold repair in revision B took ``sg13g2_dlygate4sd3_1`` for 840 cells,
+``sg13g2_buf_1`` for 323, ``sg13g2_dlygate4sd2_1`` for 161 and
+``sg13g2_dlygate4sd1_1`` for 56, and turned 180 port buffers into delay cells.
+At a light load (0.1 ns input slew, about 23 fF) the kit's tables give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - area (um\ :sup:`2`)
+     - delay, slow / fast (ns)
+     - delay per area, slow / fast (ps/um\ :sup:`2`)
+   * - ``sg13g2_buf_1``
+     - 7.26
+     - 0.18 / 0.08
+     - 24 / 11
+   * - ``sg13g2_dlygate4sd1_1``
+     - 14.52
+     - 0.28 / 0.12
+     - 20 / 8
+   * - ``sg13g2_dlygate4sd2_1``
+     - 14.52
+     - 0.36 / 0.16
+     - 25 / 11
+   * - ``sg13g2_dlygate4sd3_1``
+     - 16.33
+     - 0.66 / 0.29
+     - 41 / 18
+
+``sg13g2_dlygate4sd3_1`` gives 1.7 times the delay of ``sg13g2_buf_1`` for
+each unit of area, at both corners, and one of them covers any single need in
+the table above except the worst channelizer bits. The two smaller delay
+gates give less delay per area than either, so the respin bars them, and
+``sg13g2_buf_1`` stays for needs under about 0.18 ns at slow.
+
+Planned arrivals
+~~~~~~~~~~~~~~~~
+
+The limits that bound a planned arrival are the skew within 0.6 ns over every
+sink of a domain, the insertion delay within 2.7 ns, the sign-off's check that
+registers on port paths lie near their domain's mean arrival at every corner
+(within 0.5 ns on ``clk_core`` and 0.75 ns on ``clk_fmt``, 3% of the period or
+500 ps with macros, and 0.5 ns by the project's own target for both), and hold
+between the pass-through stages, which have no logic between them. A shift
+made at slow shrinks at the other corners with the tree, to about 0.63 of
+it at typical and 0.43 at fast.
+
+The input classes want an early clock and the output classes a late one. On
+``clk_fmt`` both sit on one tree and the skew limit allows only one of them.
+The west inputs need 0.47 ns at slow, and the east outputs would need their
+clock 0.25 ns later at fast, which is about 0.57 ns later at slow. The two
+together would spread the domain over 1.0 ns at slow, so we plan the west one
+and leave the east outputs one delay cell each. Stage 1 then arrives 0.45 ns
+before the east and reader taps at slow, and stage 2 half of that, so that
+each hop between stages loses the same 0.22 ns (0.10 ns at fast) of its hold
+slack and keeps about 0.15 ns at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink group
+     - planned arrival at slow
+     - reason
+   * - ``clk_fmt`` stage 1 (west)
+     - 0.45 ns before the east and reader taps
+     - covers the west inputs' need of up to 0.465 ns
+   * - ``clk_fmt`` stage 2 (middle)
+     - 0.22 ns before the east and reader taps
+     - shares the offset between the two hops
+   * - ``clk_fmt`` stage 3, dump reader, dump buffer read port
+     - the latest taps
+     - the east outputs keep the tree's arrival
+   * - ``clk_core`` channel input registers
+     - on the tree
+     - see below
+   * - ``clk_core`` SRAM clock pins
+     - at the early end, about 0.4 ns before the mean, as the builder puts
+       them
+     - helps their data hold and the read path
+   * - ``clk_core`` other sinks, ``clk_ring``
+     - on the tree
+     -
+
+With stage 1 at 1.25 ns and the east taps near 1.7 ns at slow, ``clk_fmt``
+spreads over about 0.5 ns, including the dump buffer's read clock, which the
+builder puts about 0.36 ns before its tap's mean. Stage 1 lies about 0.31 ns
+before the domain's mean once the offsets move the mean, and the east port
+registers about 0.14 ns after it. The insertion stays under 2 ns.
+
+The channel input registers stay on the tree. An early branch for them could
+only reach 0.5 ns before the mean, and their need is spread from 0.2 to
+0.69 ns at slow, so most bits would still need a cell. Their next stage
+(``u_chan_input.bin_*``) has only 0.13 ns of hold slack from them at fast, so
+any shift over about 0.3 ns at slow moves the need there, to 74 more
+endpoints. Estimated by endpoint, such a branch with the next stage half as
+early would save about 14 cells. Instead the core tree is made shallower, which
+takes the same amount off every sink and keeps every hop as it is.
+
+Tree structure
+~~~~~~~~~~~~~~
+
+``clk_fmt`` keeps 1.1's trunk from the east pin to the middle of the band and
+its west and east nodes, with one tap for each pass-through stage and one for
+the dump reader and the read port. In 1.1 each tap gets pad buffers until its
+mean arrival is within 0.05 ns of the latest tap's. In the respin each tap has
+a target offset from the latest tap (stage 1 -0.45 ns, stage 2 -0.22 ns, the
+others 0), and pads go to the tap that is furthest ahead of its target until
+every tap is within the step of it. So stage 1 gets no pad, and the east and
+reader taps get the pads that bring them to 0.45 ns after it. The offsets are
+judged on estimated wires at the slow corner, where the inputs bind.
+
+``clk_core`` is built by the tree builder from its north entry, as in 1.1,
+with the skew bounded to 0.5 ns, but with ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` only. In a trial of the clock tree step on 1.1's placement
+(run r11)
+the stock choice built 536 buffers in 7 to 10 levels with a latest arrival of
+1.668 ns at slow, and the strong buffers alone built 430 in 5 to 8 levels, with
+1.534 ns. The SRAM clock pins stayed 0.43 ns before the mean, and the
+channel input registers moved 0.14 ns earlier with the rest. The builder
+keeps the gated datapath and the ungated logic balanced as before.
+``clk_ring`` is unchanged.
+
+The hold repair keeps nothing in hand at ends that already meet its margin,
+at the clock tree, at global routing and in the timing ECO. The margins stay
+0.1 ns before routing and 0.03 ns in the ECO.
+
+Estimate and cost
+~~~~~~~~~~~~~~~~~
+
+Each endpoint of the first table needs a whole number of cells of at most
+0.66 ns at slow, 0.46 ns at typical and 0.29 ns at fast, after the shift that
+the plan gives its launch and capture clocks and a margin of 0.03 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells in revision B
+     - estimate for the respin
+   * - west pass-through inputs
+     - 376
+     - 6
+   * - east pass-through outputs
+     - 511
+     - 129
+   * - stream outputs
+     - 114
+     - 34
+   * - channelizer inputs and ``m_axis_tready``
+     - 191
+     - about 75
+   * - SRAM data and address pins
+     - 371
+     - about 210
+   * - scan hops
+     - 19
+     - up to 20, from stage 1 and stage 2 into later sinks
+   * - all
+     - 1,573 (22,257 um\ :sup:`2`)
+     - about 470, or about 7,000 um\ :sup:`2`
+
+The target is half of revision B's area, 11,129 um\ :sup:`2`, so the estimate
+reaches it with room. It rests on estimated shifts: the trunk may not bring
+stage 1 as early as planned, and each 0.05 ns short at slow leaves more west
+bits with a cell (60 of 129 at 0.40 ns). The east outputs and the SRAM data
+pins cannot go below one cell each, because the skew limit has no room left
+for their clocks.
+
+The cost in setup, at slow:
+
+- Pass-through. Stage 1 captures 0.45 ns earlier, against about 11 ns of slack
+  on the west inputs (12 ns of input delay in a 25 ns period). Each hop's
+  capture comes 0.22 ns after its launch, which adds that much setup slack.
+  The east outputs are unchanged.
+- SRAM read path. No planned move. The shallower core tree shortens launch
+  and capture alike, and the SRAM clock pins stay at the early end.
+- Canceller to kurtosis stage, the longest path of the block. No planned move,
+  both ends are datapath registers on one gated tree. The new layout moves it
+  by its placement and the tree's spread, within the setup repair's margin.
+- Fewer hold cells take less setup slack from the paths they sit on, and
+  switch less, which helps the power goal of 59.12 mW.
 
 Budgets
 -------
