@@ -30,3 +30,6 @@ export LAYOUT_TOOL_SETTINGS = $(abspath tools/layout_settings.tcl)
 
 # Checks of laypnr's own that the ECO sources
 export LAYOUT_TOOL_CHECKS = $(abspath tools/layout_checks.tcl)
+
+# Hold repair of laypnr's own for the respin: ends that already meet the margin get no padding
+RESPIN_REPAIR_TIMING_ARGS = -hold_missed_only
