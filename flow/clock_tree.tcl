@@ -19,7 +19,12 @@ if {$fmt_port eq "NULL" || [$fmt_port getNet] eq "NULL"} {
 }
 set fmt_net [$fmt_port getNet]
 set_cts_config -skip_nets [$fmt_net getName]
-clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $::env(CTS_MAX_SKEW) -no_inverters
+# A settings file may name the buffers of these trees. Strong ones alone build a shallower tree.
+set tree_buffers {}
+if {[info exists ::env(CTS_BUF_LIST)] && [llength $::env(CTS_BUF_LIST)]} {
+  set tree_buffers [list -buf_list $::env(CTS_BUF_LIST)]
+}
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $::env(CTS_MAX_SKEW) -no_inverters {*}$tree_buffers
 
 # Band between the macro rows
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -188,17 +193,37 @@ proc mean_arrival {net} {
 
 # The leaf trees differ in depth, so the earliest tap gets a buffer in front, one at a time,
 # until every tap's mean arrival is within a step of the latest.
+# With planned offsets (CLOCK_TAP_OFFSETS, ns at the slow corner, 0 or less, by group) a tap is
+# compared with the latest tap's arrival plus its offset instead. That reference is then taken
+# from the unpadded taps once, because a pad of about 0.1 ns can overshoot the step, and a moving
+# reference would then raise every tap in turn.
 set step $::env(CLOCK_TAP_STEP)
-for {set round 0} {$round < 12} {incr round} {
+set offsets [dict create west 0 middle 0 east 0 reader 0]
+set planned [info exists ::env(CLOCK_TAP_OFFSETS)]
+if {$planned} {
+  dict for {group offset} $::env(CLOCK_TAP_OFFSETS) {
+    if {![dict exists $offsets $group] || ![string is double -strict $offset] || $offset > 0} {
+      error "Clock tree: CLOCK_TAP_OFFSETS takes offsets of 0 or less for west, middle, east and reader, not $group $offset"
+    }
+    dict set offsets $group $offset
+  }
+}
+set rounds [expr {$planned ? 30 : 12}]
+for {set round 0} {$round < $rounds} {incr round} {
   estimate_parasitics -placement
   set means {}
+  set ahead {}
   foreach group [dict keys $groups] {
     dict set means $group [mean_arrival $tap_of($group)]
+    dict set ahead $group [expr {[dict get $means $group] - [dict get $offsets $group]}]
   }
   puts "Clock tree: clk_fmt tap means [dict map {group mean} $means {format %.3f $mean}]"
-  set order [lsort -real -stride 2 -index 1 $means]
+  set order [lsort -real -stride 2 -index 1 $ahead]
   lassign $order group earliest
-  if {[lindex $order end] - $earliest <= $step} break
+  if {!$planned || $round == 0} {
+    set reference [lindex $order end]
+  }
+  if {$reference - $earliest <= $step} break
 
   # The pad goes between the tap buffer and its leaf tree.
   set tap $tap_of($group)

@@ -11,15 +11,17 @@ RESULTS = $(BUILD)/results/ihp-sg13g2/$(BLOCK)/base
 
 # Stock flow with the project's settings and hooks. The full paths of the synthesis results go to -o,
 # so that the stock flow never synthesizes itself.
+FLOW_CONFIG ?= flow/config.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(BUILD)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) FUNC_SDC=$(abspath $(FUNC_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(BLOCK).v) \
   -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
 
-FLOORPLAN_SCRIPTS = flow/config.mk flow/checks.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
+FLOW_SETTINGS = $(sort flow/config.mk $(FLOW_CONFIG))
+FLOORPLAN_SCRIPTS = $(FLOW_SETTINGS) flow/checks.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
   flow/pins.tcl flow/tapcell.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/check_grid.tcl
-PLACE_SCRIPTS = flow/config.mk flow/checks.tcl flow/scan_stitch.tcl flow/spares.tcl flow/check_place.tcl
+PLACE_SCRIPTS = $(FLOW_SETTINGS) flow/checks.tcl flow/scan_stitch.tcl flow/spares.tcl flow/check_place.tcl
 
 .PHONY: synth floorplan place equivalence check_floorplan
 
@@ -73,9 +75,9 @@ picture: runs/mollymawk_place.png runs/mollymawk_final.png runs/mollymawk_spares
 # saved result of the stage before it.
 $(RESULTS)/3_place.odb: flow/global_place.tcl tools/layout_settings.tcl
 SHIFT_SDC = constraints/mollymawk_shift.sdc
-CTS_SCRIPTS = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
-GRT_SCRIPTS = flow/config.mk flow/global_route.tcl flow/post_global_route.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
-ROUTE_SCRIPTS = flow/config.mk flow/decap.tcl flow/post_detail_route.tcl flow/post_fill.tcl
+CTS_SCRIPTS = $(FLOW_SETTINGS) flow/clock_tree.tcl flow/post_cts.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+GRT_SCRIPTS = $(FLOW_SETTINGS) flow/global_route.tcl flow/post_global_route.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ROUTE_SCRIPTS = $(FLOW_SETTINGS) flow/decap.tcl flow/post_detail_route.tcl flow/post_fill.tcl
 FINAL = $(BUILD)/final
 
 # grt stops at global routing, where changes are judged before the long detailed route.

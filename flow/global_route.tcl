@@ -7,3 +7,11 @@ foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 
 load_modes
+
+# The stock stage repairs timing after this hook. It takes the settings' options too.
+if {[llength [repair_options]] && [llength [info commands stock_repair_timing_helper]] == 0} {
+  rename repair_timing_helper stock_repair_timing_helper
+  proc repair_timing_helper {args} {
+    stock_repair_timing_helper {*}$args {*}[repair_options]
+  }
+}

@@ -18,6 +18,14 @@ proc load_modes {} {
   set_mode func
 }
 
+# Options that a settings file adds to the flow's timing repairs (REPAIR_TIMING_ARGS)
+proc repair_options {} {
+  if {[info exists ::env(REPAIR_TIMING_ARGS)]} {
+    return $::env(REPAIR_TIMING_ARGS)
+  }
+  return {}
+}
+
 # Worst and total slack of each scene, in ns
 proc report_scenes {title} {
   puts $title

@@ -5,7 +5,7 @@ load_modes
 estimate_parasitics -placement
 report_scenes "Timing after the clock trees, before repair (ns)"
 
-repair_timing_helper
+repair_timing_helper {*}[repair_options]
 detailed_placement
 check_placement -verbose
 
