@@ -1,6 +1,9 @@
 # Tools of the block flow: synthesis, place and route, equivalence
 
 THREADS ?= 8
+# Synthesis and layout steps run at a fixed thread count, since their results follow it.
+# THREADS sets the checks and sign-off alone.
+LAYOUT_THREADS = 8
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 STDCELL_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIBS = $(foreach macro,RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
@@ -9,11 +12,12 @@ SRAM_SLOW_LIBS = $(foreach macro,RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_
 # Synthesis: $(call synthesize,OUT_DIR,SDC,RTL_FILES)
 SYNTH_CORE_MARGIN ?= 1.0
 SYNTH_EFFORT ?= medium
-synthesize = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) SYNTH_CORE_MARGIN=$(SYNTH_CORE_MARGIN) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl $(1) $(2) $(3)
+synthesize = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(LAYOUT_THREADS) SYNTH_CORE_MARGIN=$(SYNTH_CORE_MARGIN) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl $(1) $(2) $(3)
 
 # Place and route through OpenROAD-flow-scripts
 PNR_EXE = /usr/local/bin/laypnr
 pnr_script = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1)
+pnr_layout_script = $(PNR_EXE) -no_init -threads $(LAYOUT_THREADS) -exit $(1)
 
 # Equivalence: reference of the RTL without the scan outputs, and the check, which refuses paths
 # through a link, in the real folder with its inputs one folder below
