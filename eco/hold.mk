@@ -48,7 +48,7 @@ $(HOLD_RESULTS)/6_1_fill.odb: $(BASE_FINAL)/$(BLOCK).odb $(BASE_SPARES) $(HOLD_S
   $(LAYOUT_TOOL_CHECKS)
 	rm -rf $(HOLD_WORK) $(HOLD_RESULTS) && mkdir -p $(HOLD_WORK) $(HOLD_RESULTS)
 	ECO_FROM=$(BASE_FINAL)/$(BLOCK).odb ECO_OUT=$@ ECO_WORK=$(HOLD_WORK) SPARE_LIST=$(BASE_SPARES) \
-	  BASE_SCAN_REPORT=$(BASE_SCAN_REPORT) $(call pnr_script,eco/hold_eco.tcl) > $(HOLD_WORK)/eco.log 2>&1; status=$$?; \
+	  BASE_SCAN_REPORT=$(BASE_SCAN_REPORT) $(call pnr_layout_script,eco/hold_eco.tcl) > $(HOLD_WORK)/eco.log 2>&1; status=$$?; \
 	  $(call judge,$(HOLD_WORK)/eco.log,^hold ECO:,^hold ECO: pass)
 	cp $(HOLD_SRC)/constraints/mollymawk_func.sdc $(HOLD_RESULTS)/6_1_fill.sdc
 	cp $(HOLD_SRC)/constraints/mollymawk_func.sdc $(HOLD_RESULTS)/6_final.sdc

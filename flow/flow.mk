@@ -14,7 +14,7 @@ RESULTS = $(BUILD)/results/ihp-sg13g2/$(BLOCK)/base
 FLOW_CONFIG ?= flow/config.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(BUILD)) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) FUNC_SDC=$(abspath $(FUNC_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(BLOCK).v) \
   -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
 
@@ -128,7 +128,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/decap.tcl 
 	  FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CORNERS="slow typ fast" \
 	  SLOW_LIB_FILES="$(call eco_libs,slow_1p08V_125C)" TYP_LIB_FILES="$(call eco_libs,typ_1p20V_25C)" \
 	  FAST_LIB_FILES="$(call eco_libs,fast_1p32V_m40C)" \
-	  $(call pnr_script,flow/eco.tcl) > $(ECO_LOG) 2>&1; status=$$?; \
+	  $(call pnr_layout_script,flow/eco.tcl) > $(ECO_LOG) 2>&1; status=$$?; \
 	  $(call judge,$(ECO_LOG),^ECO timing as routed,^eco: pass)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
