@@ -92,10 +92,15 @@ clock_targets: $(CLOCK_DB) scripts/clock_targets.tcl $(FUNC_SDC) $(SHIFT_SDC) $(
 
 # Hold-buffer area by domain and class on the routed database. The flow's hold repair names its
 # buffers hold*, and any delay cell counts as well.
+# HOLD_AREA_BASE_LOG names this check's log of another layout, whose area times
+# HOLD_AREA_BASE_SHARE is then a bound as well.
 HOLD_BUFFER_NAMES ?= hold*
-hold_buffers: $(HOLD_DB) scripts/hold_buffers.tcl $(FUNC_SDC)
+HOLD_AREA_BASE_LOG ?=
+HOLD_AREA_BASE_SHARE ?= 1
+hold_buffers: $(HOLD_DB) scripts/hold_buffers.tcl $(FUNC_SDC) $(HOLD_AREA_BASE_LOG)
 	mkdir -p $(CHECKS)
-	LAYOUT_DB=$(HOLD_DB) FUNC_SDC=$(FUNC_SDC) HOLD_BUFFER_NAMES='$(HOLD_BUFFER_NAMES)' $(call pnr_script,scripts/hold_buffers.tcl) \
+	LAYOUT_DB=$(HOLD_DB) FUNC_SDC=$(FUNC_SDC) HOLD_BUFFER_NAMES='$(HOLD_BUFFER_NAMES)' \
+	  HOLD_AREA_BASE_LOG='$(HOLD_AREA_BASE_LOG)' HOLD_AREA_BASE_SHARE='$(HOLD_AREA_BASE_SHARE)' $(call pnr_script,scripts/hold_buffers.tcl) \
 	  > $(CHECKS)/hold_buffers.log 2>&1; status=$$?; \
 	  $(call judge,$(CHECKS)/hold_buffers.log,^Hold buffers in,^pass: hold buffers)
 
@@ -104,3 +109,19 @@ hold_buffers: $(HOLD_DB) scripts/hold_buffers.tcl $(FUNC_SDC)
 SPARES_IN_USE ?=
 check_floorplan_final: $(ROUTED_DB) scripts/check_floorplan.tcl
 	LAYOUT_DB=$(ROUTED_DB) CHECK_STAGE=final SPARES_IN_USE='$(SPARES_IN_USE)' $(call pnr_script,scripts/check_floorplan.tcl)
+
+# Hold delay that each class of endpoint needs on a database at every corner, the figures behind
+# the plan's section on clock arrival (a query, not a check)
+NEEDS_DB ?= $(ROUTED_DB)
+NEEDS_SPEF ?= $(CLOCK_SPEF)
+.PHONY: hold-needs
+hold-needs: $(NEEDS_DB) scripts/hold_needs.tcl scripts/hold_needs.py \
+  $(if $(NEEDS_SPEF),$(foreach corner,$(CLOCK_CORNERS),$(NEEDS_SPEF)_$(corner).spef))
+	mkdir -p $(CHECKS)
+	for corner in $(CLOCK_CORNERS); do \
+	  spef=$(if $(NEEDS_SPEF),$(NEEDS_SPEF)_$$corner.spef); \
+	  LAYOUT_DB=$(NEEDS_DB) CHECK_CORNER=$$corner CORNER_SPEF=$$spef FUNC_SDC=$(FUNC_SDC) HOLD_BUFFER_NAMES='$(HOLD_BUFFER_NAMES)' \
+	    NEEDS_OUT=$(CHECKS)/hold_needs_$$corner.txt $(call pnr_script,scripts/hold_needs.tcl) > $(CHECKS)/hold_needs_$$corner.log 2>&1 \
+	    || { tail -20 $(CHECKS)/hold_needs_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/hold_needs.py $(CHECKS)

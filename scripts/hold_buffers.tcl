@@ -249,6 +249,28 @@ foreach class [concat $classes all] {
 }
 
 set misses 0
+
+# Against the hold-buffer area of another layout, read from this script's log of it, when the
+# settings give one (HOLD_AREA_BASE_LOG) and the largest share of it (HOLD_AREA_BASE_SHARE)
+if {[info exists ::env(HOLD_AREA_BASE_LOG)] && $::env(HOLD_AREA_BASE_LOG) ne ""} {
+  set base_log $::env(HOLD_AREA_BASE_LOG)
+  set base_share $::env(HOLD_AREA_BASE_SHARE)
+  set channel [open $base_log]
+  set base_text [read $channel]
+  close $channel
+  if {![regexp -line {^Hold buffers in (\S+)} $base_text -> base_db]
+      || ![regexp -line {^all\s.*\s(\d+)\s+([0-9.]+)\s+([0-9.]+)$} $base_text -> base_count base_area base_pct]} {
+    error "Hold buffers: no table of all hold buffers in $base_log"
+  }
+  set bound [expr {$base_share * $base_area}]
+  set verdict [expr {$total_area <= $bound ? "pass" : "MISS"}]
+  puts [format "%s: hold-buffer area %.1f um2, %.1f%% of %.1f um2 in %s (%.0f%% at most)" $verdict $total_area \
+    [expr {100.0 * $total_area / $base_area}] $base_area $base_db [expr {100.0 * $base_share}]]
+  if {$verdict ne "pass"} {
+    incr misses
+  }
+}
+
 if {[llength $unplaced]} {
   puts "MISS: [llength $unplaced] hold buffers reach no clocked endpoint, such as [lrange $unplaced 0 4]"
   incr misses
