@@ -15,6 +15,9 @@ include flow/handoff.mk
 # Revision B, the weight hold, as an ECO on the 1.1 layout
 include eco/hold.mk
 
+# Release 1.3, the respin of revision B with clock arrival planned for hold
+include flow/respin.mk
+
 # Sign-off checks of the sources: lock, design description, testbench, mutants and coverage
 SIGNOFF_CONFIG = signoff/mollymawk.toml
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
@@ -61,17 +64,21 @@ late-edges:
 	  $(call judge,$(CHECKS)/late_workload.log,^run workload,^BENCH PASS)
 
 # Constraints and taps on the placed design
+EARLY_OUT ?= build/signoff/early
 early: $(RESULTS)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(EARLY_OUT) -j $(THREADS)
 
 # What CI runs on every landing
 ci:
 	scripts/ci_steps.sh
 
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own
-# checks, for release 1.1 and then for revision B
-.PHONY: signoff
-signoff: $(FINAL)/$(BLOCK).gds signoff/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); verdict=$$?; $(MAKE) layout_checks; checks=$$?; \
-	  $(MAKE) signoff-hold; revised=$$?; \
-	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$revised -eq 0
+# checks, for release 1.1, revision B and the respin. The three run side by side under make -j3
+# (THREADS each), and each runs to its end whatever the others give.
+.PHONY: signoff signoff-base
+signoff:
+	$(MAKE) --no-print-directory -k signoff-base signoff-hold signoff-respin
+
+signoff-base: $(FINAL)/$(BLOCK).gds signoff/power_sources.toml
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); verdict=$$?; $(MAKE) --no-print-directory layout_checks; checks=$$?; \
+	  test $$verdict -eq 0 -a $$checks -eq 0

@@ -29,6 +29,10 @@ step place make place
 step floorplan_targets make check_floorplan
 step equivalence make equivalence
 step early make early
+step respin_place make respin-place
+step respin_floorplan_targets make respin-floorplan-check
+step respin_equivalence make respin-equivalence
+step respin_early make respin-early
 
 echo "ci: $passed passed, $failed failed"
 test "$failed" -eq 0

@@ -1,0 +1,20 @@
+# Layout settings of the respin of revision B: those of 1.1, with clock arrival planned for hold
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Hold repair takes the delay cell with the most delay per area, sg13g2_dlygate4sd3_1, and
+# sg13g2_buf_1 for small needs. The two smaller delay gates give less delay per area than either.
+export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+
+# clk_core and clk_ring are built of strong buffers alone, in fewer levels than with the stock
+# choice, which takes the same amount off the insertion of every sink.
+export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
+
+# clk_fmt taps, against the latest tap at the slow corner. Stage 1 of the pass-through has no pad
+# and arrives 0.45 ns before the east and reader taps where the trunk allows, for the west inputs'
+# hold. Stage 2 lies between, so that the hops between stages share the offset. The east and
+# reader taps take the pads, which leaves their outputs one delay cell each.
+export CLOCK_TAP_OFFSETS = west -0.45 middle -0.25 east 0 reader 0
+
+# Hold repair before routing aims at zero. Its estimates of the wires at the ports and the SRAM
+# pins are not those of routing, so the ECO on the extracted wires sets the final margin.
+export HOLD_SLACK_MARGIN = 0
