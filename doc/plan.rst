@@ -768,7 +768,8 @@ At a light load (0.1 ns input slew, about 23 fF) the kit's tables give:
 each unit of area, at both corners, and one of them covers any single need in
 the table above except the worst channelizer bits. The two smaller delay
 gates give less delay per area than either, so the respin bars them, and
-``sg13g2_buf_1`` stays for needs under about 0.18 ns at slow.
+``sg13g2_buf_1`` stays for small needs (about 0.1 ns at slow as placed, see
+below).
 
 Planned arrivals
 ~~~~~~~~~~~~~~~~
@@ -780,17 +781,22 @@ registers on port paths lie near their domain's mean arrival at every corner
 500 ps with macros, and 0.5 ns by the project's own target for both), and hold
 between the pass-through stages, which have no logic between them. A shift
 made at slow shrinks at the other corners with the tree, to about 0.63 of
-it at typical and 0.43 at fast.
+it at typical and 0.43 at fast. The arrivals in this section are those of the
+clock targets check, without the on-chip variation derates.
 
 The input classes want an early clock and the output classes a late one. On
 ``clk_fmt`` both sit on one tree and the skew limit allows only one of them.
 The west inputs need 0.47 ns at slow, and the east outputs would need their
 clock 0.25 ns later at fast, which is about 0.57 ns later at slow. The two
 together would spread the domain over 1.0 ns at slow, so we plan the west one
-and leave the east outputs one delay cell each. Stage 1 then arrives 0.45 ns
-before the east and reader taps at slow, and stage 2 half of that, so that
-each hop between stages loses the same 0.22 ns (0.10 ns at fast) of its hold
-slack and keeps about 0.15 ns at fast.
+and leave the east outputs one delay cell each.
+
+The west inputs count from the pin, so only stage 1's own arrival helps
+them, and pads on the other taps do not. In 1.1 the trunk brings stage 1's tap
+to about 1.35 ns at slow before any pad, and the balancing then added three
+pads (0.34 ns). Without them stage 1 arrives about 0.35 ns earlier than in
+revision B, not the 0.45 ns that its worst input needs, so each west input
+still needs a small cell. The other taps are placed against stage 1:
 
 .. list-table::
    :header-rows: 1
@@ -799,14 +805,14 @@ slack and keeps about 0.15 ns at fast.
      - planned arrival at slow
      - reason
    * - ``clk_fmt`` stage 1 (west)
-     - 0.45 ns before the east and reader taps
-     - covers the west inputs' need of up to 0.465 ns
+     - as early as the trunk brings it, with no pad
+     - the west inputs' hold
    * - ``clk_fmt`` stage 2 (middle)
-     - 0.22 ns before the east and reader taps
-     - shares the offset between the two hops
+     - 0.20 ns after stage 1
+     - the hops between stages share the offset
    * - ``clk_fmt`` stage 3, dump reader, dump buffer read port
-     - the latest taps
-     - the east outputs keep the tree's arrival
+     - 0.45 ns after stage 1
+     - the east outputs' hold, with one cell each
    * - ``clk_core`` channel input registers
      - on the tree
      - see below
@@ -818,11 +824,14 @@ slack and keeps about 0.15 ns at fast.
      - on the tree
      -
 
-With stage 1 at 1.25 ns and the east taps near 1.7 ns at slow, ``clk_fmt``
-spreads over about 0.5 ns, including the dump buffer's read clock, which the
-builder puts about 0.36 ns before its tap's mean. Stage 1 lies about 0.31 ns
-before the domain's mean once the offsets move the mean, and the east port
-registers about 0.14 ns after it. The insertion stays under 2 ns.
+Each hop between stages then gives up 0.20 or 0.25 ns of its hold slack at
+slow and about 0.1 ns at fast, and keeps more than 0.15 ns there. ``clk_fmt``
+spreads over about 0.5 ns at slow: the dump buffer's read clock sits about
+0.36 ns before its tap's mean and the stream registers about 0.1 ns after it,
+so the reader tap alone spans 0.46 ns, and a pad can overshoot its target by
+up to 0.05 ns. Stage 1 lies about 0.3 ns before the domain's mean and the
+stream registers about 0.25 ns after it, within both port-register limits. The
+insertion stays under 2 ns.
 
 The channel input registers stay on the tree. An early branch for them could
 only reach 0.5 ns before the mean, and their need is spread from 0.2 to
@@ -838,35 +847,46 @@ Tree structure
 
 ``clk_fmt`` keeps 1.1's trunk from the east pin to the middle of the band and
 its west and east nodes, with one tap for each pass-through stage and one for
-the dump reader and the read port. In 1.1 each tap gets pad buffers until its
-mean arrival is within 0.05 ns of the latest tap's. In the respin each tap has
-a target offset from the latest tap (stage 1 -0.45 ns, stage 2 -0.22 ns, the
-others 0), and pads go to the tap that is furthest ahead of its target until
-every tap is within the step of it. So stage 1 gets no pad, and the east and
-reader taps get the pads that bring them to 0.45 ns after it. The offsets are
-judged on estimated wires at the slow corner, where the inputs bind.
+the dump reader and the read port. In 1.1 the earliest tap gets a pad buffer,
+one at a time, until every tap's mean arrival is within 0.05 ns of the latest
+tap's, and because a pad (0.10 to 0.15 ns at slow) can overshoot that step,
+the latest tap changed as pads went in and every tap rose from about 1.35 to
+1.7 ns. In the respin each tap has an offset (stage 1 -0.45 ns, stage 2
+-0.25 ns, the others 0), and a tap is padded until its mean less its offset is
+within the step of a reference taken once from the unpadded taps, the largest
+mean less offset. That reference is stage 1's unpadded arrival plus 0.45 ns,
+so stage 1 gets no pad. The offsets are judged on estimated wires at the slow
+corner, where the inputs bind.
 
 ``clk_core`` is built by the tree builder from its north entry, as in 1.1,
 with the skew bounded to 0.5 ns, but with ``sg13g2_buf_8`` and
 ``sg13g2_buf_16`` only. In a trial of the clock tree step on 1.1's placement
-(run r11)
-the stock choice built 536 buffers in 7 to 10 levels with a latest arrival of
-1.668 ns at slow, and the strong buffers alone built 430 in 5 to 8 levels, with
-1.534 ns. The SRAM clock pins stayed 0.43 ns before the mean, and the
-channel input registers moved 0.14 ns earlier with the rest. The builder
+(run r11) the stock choice built 536 buffers in 7 to 10 levels with a latest
+arrival of 1.668 ns at slow, and the strong buffers alone built 430 in 5 to 8
+levels, with 1.534 ns. The SRAM clock pins stayed 0.43 ns before the mean, and
+the channel input registers moved 0.14 ns earlier with the rest. The builder
 keeps the gated datapath and the ungated logic balanced as before.
 ``clk_ring`` is unchanged.
 
 The hold repair keeps nothing in hand at ends that already meet its margin,
-at the clock tree, at global routing and in the timing ECO. The margins stay
-0.1 ns before routing and 0.03 ns in the ECO.
+at the clock tree, at global routing and in the timing ECO. Before routing it
+aims at zero, because its estimates of the wires at the ports and the SRAM
+pins differ from routing in both directions: in run r11 the east outputs
+needed at most 0.11 ns on the estimate after the tree and 0.21 ns as routed,
+and the channelizer inputs 0.51 and 0.42 ns. The ECO on the extracted wires
+sets the final margin of 0.03 ns.
 
 Estimate and cost
 ~~~~~~~~~~~~~~~~~
 
-Each endpoint of the first table needs a whole number of cells of at most
-0.66 ns at slow, 0.46 ns at typical and 0.29 ns at fast, after the shift that
-the plan gives its launch and capture clocks and a margin of 0.03 ns:
+Each endpoint of the first table needs a whole number of cells, after the shift
+that the plan gives its launch and capture clocks and a margin of 0.03 ns. In
+place, with the loads that the cells drive, ``sg13g2_dlygate4sd3_1`` gives
+about 0.55, 0.34 and 0.24 ns at slow, typical and fast (0.27 ns at fast when it
+drives a port) and ``sg13g2_buf_1`` about 0.10, 0.06 and 0.04 ns. A port keeps
+its own buffer, so where repair turned that buffer into a delay cell, the need
+of the first table is one ``sg13g2_buf_1`` too high. With these corrections
+and stage 1 0.35 ns earlier:
 
 .. list-table::
    :header-rows: 1
@@ -876,39 +896,39 @@ the plan gives its launch and capture clocks and a margin of 0.03 ns:
      - estimate for the respin
    * - west pass-through inputs
      - 376
-     - 6
+     - 129 small cells
    * - east pass-through outputs
      - 511
      - 129
    * - stream outputs
      - 114
-     - 34
+     - about 40
    * - channelizer inputs and ``m_axis_tready``
      - 191
-     - about 75
+     - about 78
    * - SRAM data and address pins
      - 371
-     - about 210
+     - about 276
    * - scan hops
      - 19
-     - up to 20, from stage 1 and stage 2 into later sinks
+     - 1 (the functional-mode hop through the lockup latch of chain 0)
    * - all
      - 1,573 (22,257 um\ :sup:`2`)
-     - about 470, or about 7,000 um\ :sup:`2`
+     - about 650, or about 7,700 um\ :sup:`2`
 
 The target is half of revision B's area, 11,129 um\ :sup:`2`, so the estimate
-reaches it with room. It rests on estimated shifts: the trunk may not bring
-stage 1 as early as planned, and each 0.05 ns short at slow leaves more west
-bits with a cell (60 of 129 at 0.40 ns). The east outputs and the SRAM data
-pins cannot go below one cell each, because the skew limit has no room left
-for their clocks.
+reaches it with room. The east outputs and the SRAM data pins cannot go below
+one cell each, because the skew limit has no room left for their clocks, and
+the west inputs keep a small cell each, because the trunk cannot bring stage 1
+earlier. Run r11 gives the figures of the layout.
 
 The cost in setup, at slow:
 
-- Pass-through. Stage 1 captures 0.45 ns earlier, against about 11 ns of slack
-  on the west inputs (12 ns of input delay in a 25 ns period). Each hop's
-  capture comes 0.22 ns after its launch, which adds that much setup slack.
-  The east outputs are unchanged.
+- Pass-through. Stage 1 captures about 0.35 ns earlier, against about 11 ns of
+  slack on the west inputs (12 ns of input delay in a 25 ns period). Each
+  hop's capture comes 0.20 or 0.25 ns after its launch, which adds that much
+  setup slack. The east outputs launch about 0.1 ns later than in revision B,
+  against about 7.8 ns of slack.
 - SRAM read path. No planned move. The shallower core tree shortens launch
   and capture alike, and the SRAM clock pins stay at the early end.
 - Canceller to kurtosis stage, the longest path of the block. No planned move,
