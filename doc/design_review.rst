@@ -388,6 +388,93 @@ window; and shift mode, where each spare flip-flop sits on its successor's
 clock leaf, no chain crosses a new tree and the scan-enable nets keep within
 the fanout limit.
 
+Fifth review: respin of revision B, clock arrival for hold
+----------------------------------------------------------
+
+The reviewer had the requirements, the plan with its section on clock arrival
+for hold, the constraints of revision B and revision B's routed database with
+its extraction, and worked a west input at fast and slow, the hops between
+pass-through stages, an east output at fast, a channelizer input at slow, an
+SRAM address pin with its read path, the scan hops and the sign-off's
+port-register check at each corner through it, timing the cases on revision
+B's database. The plan was then fixed as below, before the respin's layout
+was judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The west inputs count from the pin, so only stage 1's own arrival
+       helps them. Keeping 1.1's trunk, stage 1 can only lose its tap's three
+       pads, 0.344 ns at slow, not the 0.45 ns that its worst input needs.
+       ``pt_in_data[121]`` then keeps 0.020 ns of slack at slow, under the
+       margin, and every west bit keeps a cell, against the 6 estimated.
+     - medium
+     - The plan places the other taps against stage 1's unpadded arrival and
+       estimates 129 small cells for the west inputs.
+     - ``make hold-needs`` and the hold-buffer table on the respin (run r11)
+   * - V2
+     - The reader tap alone spans 0.456 ns at slow, from the dump buffer's
+       read clock to ``m_axis_tdata[19]``, so with its mean 0.45 ns after
+       stage 1 the domain spreads over 0.56 ns, and a pad that lands 0.05 ns
+       late takes it past 0.6 ns.
+     - medium
+     - The taps are padded against a reference taken once from the unpadded
+       taps, stage 1's arrival plus 0.45 ns, so no tap chases another. The
+       skew is checked over every sink at every corner.
+     - clock targets and the sign-off's ``clocks`` on the respin
+   * - V3
+     - Padding against the latest tap, as the plan first said, cannot
+       converge: unpadded, the reader tap is 0.19 ns later than the others,
+       so stage 1 could never be 0.45 ns ahead of it without pads on every
+       tap in turn.
+     - low
+     - As for V2. The tree step logs the tap means of every round.
+     - the clock tree step's log (run r11)
+   * - V4
+     - The plan's cell delays were taken at 23 fF. As placed,
+       ``sg13g2_dlygate4sd3_1`` gives 0.546 / 0.344 / 0.236 ns and
+       ``sg13g2_buf_1`` 0.103 / 0.063 / 0.042 ns at slow, typical and fast.
+       The need counted port buffers that repair had turned into delay
+       cells, one ``sg13g2_buf_1`` too much on 124 east outputs.
+     - low
+     - The estimate uses the delays as placed and credits the port buffer:
+       about 650 cells.
+     - the hold-buffer table on the respin (run r11)
+   * - V5
+     - The plan put the east port registers 0.14 ns after the new mean. They
+       are about 0.24 ns after it (stage 1 0.32 ns before), and the plan mixed
+       derated and plain arrivals.
+     - low
+     - Figures corrected and their basis stated. Both are within 0.5 ns and
+       the sign-off's 0.75 ns for ``clk_fmt``.
+     - clock targets and the sign-off's ``clocks`` on the respin
+   * - V6
+     - The plan expected up to 20 cells on scan hops out of stage 1 and
+       stage 2. Those hops keep 0.16 ns or more at fast. The one scan need
+       left is the functional-mode hop through chain 0's lockup latch, from
+       ``clk_ring`` to ``clk_core``, one small cell.
+     - low
+     - Text corrected.
+     - the hold-buffer table on the respin (run r11)
+
+Cases that showed no fault: the hops between pass-through stages, which keep
+at least 0.55, 0.30 and 0.15 ns of hold slack at slow, typical and fast; one
+cell on each east output once its port buffer is credited; one cell on each
+channelizer bit at slow; an SRAM address pin (``u_psum_ram`` ``B_ADDR[4]``)
+whose clock pin arrives 0.29 ns before its register, and the read paths of
+every macro, with at least 1.53 ns of setup slack against the 1.2 ns budget;
+the lockup hops between trees in shift, with more than 3 ns; the insertion
+limit; and the absence of clock latencies in the constraints. Not worked by
+the reviewer: the core tree trial with strong buffers, and the offsets on
+routed rather than estimated wires.
+
 Surviving mutant
 ----------------
 
