@@ -397,8 +397,8 @@ its extraction, and worked a west input at fast and slow, the hops between
 pass-through stages, an east output at fast, a channelizer input at slow, an
 SRAM address pin with its read path, the scan hops and the sign-off's
 port-register check at each corner through it, timing the cases on revision
-B's database. The plan was then fixed as below, before the respin's layout
-was judged.
+B's database. The first layouts of the respin were made while the review
+ran, and the plan was then fixed as below.
 
 .. list-table::
    :header-rows: 1
