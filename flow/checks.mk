@@ -125,3 +125,15 @@ hold-needs: $(NEEDS_DB) scripts/hold_needs.tcl scripts/hold_needs.py \
 	    || { tail -20 $(CHECKS)/hold_needs_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/hold_needs.py $(CHECKS)
+
+# Clock arrival by sink group at every corner, for the records (a query, not a check)
+.PHONY: clock-groups
+clock-groups: $(CLOCK_DB) scripts/clock_groups.tcl $(FUNC_SDC) $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_SPEF)_$(corner).spef)
+	mkdir -p $(CHECKS)
+	for corner in $(CLOCK_CORNERS); do \
+	  LAYOUT_DB=$(CLOCK_DB) CHECK_CORNER=$$corner CORNER_SPEF=$(CLOCK_SPEF)_$$corner.spef FUNC_SDC=$(FUNC_SDC) \
+	    $(call pnr_script,scripts/clock_groups.tcl) > $(CHECKS)/clock_groups_$$corner.log 2>&1 \
+	    || { tail -20 $(CHECKS)/clock_groups_$$corner.log; exit 1; }; \
+	done
+	sed -n '/^corner /p' $(CHECKS)/clock_groups_$(firstword $(CLOCK_CORNERS)).log
+	for corner in $(CLOCK_CORNERS); do sed -n "/^$$corner /p" $(CHECKS)/clock_groups_$$corner.log; done
