@@ -5,9 +5,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # sg13g2_buf_1 for small needs. The two smaller delay gates give less delay per area than either.
 export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 
-# clk_core and clk_ring are built of strong buffers alone, in fewer levels than with the stock
-# choice, which takes the same amount off the insertion of every sink.
-export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
+# clk_core and clk_ring keep the builder's stock choice of buffers. Strong buffers alone built a
+# shallower tree, 0.14 ns earlier at every sink, but its clock power was about 1 mW higher.
 
 # clk_fmt taps, against the latest tap at the slow corner. Stage 1 of the pass-through has no pad
 # and arrives 0.45 ns before the east and reader taps where the trunk allows, for the west inputs'
