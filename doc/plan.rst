@@ -839,8 +839,9 @@ only reach 0.5 ns before the mean, and their need is spread from 0.2 to
 (``u_chan_input.bin_*``) has only 0.13 ns of hold slack from them at fast, so
 any shift over about 0.3 ns at slow moves the need there, to 74 more
 endpoints. Estimated by endpoint, such a branch with the next stage half as
-early would save about 14 cells. Instead the core tree is made shallower, which
-takes the same amount off every sink and keeps every hop as it is.
+early would save about 14 cells, so the channelizer inputs keep one cell each.
+A shallower core tree would take the same amount off every sink and keep every
+hop as it is, but it costs clock power (see below).
 
 Tree structure
 ~~~~~~~~~~~~~~
@@ -858,15 +859,15 @@ mean less offset. That reference is stage 1's unpadded arrival plus 0.45 ns,
 so stage 1 gets no pad. The offsets are judged on estimated wires at the slow
 corner, where the inputs bind.
 
-``clk_core`` is built by the tree builder from its north entry, as in 1.1,
-with the skew bounded to 0.5 ns, but with ``sg13g2_buf_8`` and
-``sg13g2_buf_16`` only. In a trial of the clock tree step on 1.1's placement
-(run r11) the stock choice built 536 buffers in 7 to 10 levels with a latest
-arrival of 1.668 ns at slow, and the strong buffers alone built 430 in 5 to 8
-levels, with 1.534 ns. The SRAM clock pins stayed 0.43 ns before the mean, and
-the channel input registers moved 0.14 ns earlier with the rest. The builder
-keeps the gated datapath and the ungated logic balanced as before.
-``clk_ring`` is unchanged.
+``clk_core`` and ``clk_ring`` are built by the tree builder as in 1.1, from
+their own entries, with the skew bounded to 0.5 ns and the SRAM clock pins at
+the early end. In a trial of the clock tree step on 1.1's placement (run r11)
+the stock choice built 536 buffers in 7 to 10 levels with a latest arrival of
+1.668 ns at slow, and ``sg13g2_buf_8`` and ``sg13g2_buf_16`` alone built 430
+in 5 to 8 levels, with 1.534 ns, which moved the channel input registers
+0.14 ns earlier with the rest. In the respin's layout that choice raised the
+clock network's power by 0.97 mW, and the workload read 59.89 mW against the
+goal of 59.12 mW, so the respin keeps the stock choice (run r11).
 
 The hold repair keeps nothing in hand at ends that already meet its margin,
 at the clock tree, at global routing and in the timing ECO. Before routing it
@@ -905,7 +906,7 @@ and stage 1 0.35 ns earlier:
      - about 40
    * - channelizer inputs and ``m_axis_tready``
      - 191
-     - about 78
+     - about 85
    * - SRAM data and address pins
      - 371
      - about 276
@@ -929,8 +930,8 @@ The cost in setup, at slow:
   hop's capture comes 0.20 or 0.25 ns after its launch, which adds that much
   setup slack. The east outputs launch about 0.1 ns later than in revision B,
   against about 7.8 ns of slack.
-- SRAM read path. No planned move. The shallower core tree shortens launch
-  and capture alike, and the SRAM clock pins stay at the early end.
+- SRAM read path. No planned move. The SRAM clock pins stay at the early end
+  of the core tree.
 - Canceller to kurtosis stage, the longest path of the block. No planned move,
   both ends are datapath registers on one gated tree. The new layout moves it
   by its placement and the tree's spread, within the setup repair's margin.
