@@ -569,6 +569,39 @@ ends. What the chip sees change:
   ``in_use``. The other six clusters are untouched, and the three used ones
   keep 12, 6 and 10 spare cells for a later fix.
 
+Release 1.3
+-----------
+
+Release 1.3 is a respin of revision B: the same RTL and constraints, laid out
+anew with hold closed by a planned clock arrival (the plan's section on clock
+arrival for hold). ``make respin-layout`` builds it into
+``build/respin/final/``, and ``make respin-handoff`` writes and reads back its
+views into ``build/respin/handoff/``, under the same names and with the same
+checks as 1.1's. What the chip sees change against revision B:
+
+- Nothing at the boundary. The outline, the ports, the pin shapes and the pin
+  order are those of revision B, which the sign-off's frozen check compares
+  with revision B's DEF, and the function is revision B's, ``MU`` bit 7
+  included.
+- Every mask. The cells, the clock trees and the routing are new.
+- The timing views. The respin clocks stage 1 of the pass-through about
+  0.33 ns earlier at slow than revision B, and stage 3 and the dump reader
+  about 0.1 ns later, and it has about half the delay cells on the port paths.
+  In the Liberty views the west inputs' hold requirement rises (``pt_in_data[0]``
+  0.77 ns at slow and 0.37 ns at fast, against 0.08 and 0.07 ns) and their setup
+  requirement falls (-0.55 against 0.28 ns at slow). The channelizer inputs
+  move the same way (hold 0.42 against 0.05 ns at slow). The east outputs'
+  clock-to-output falls (``pt_out_data[0]`` 2.64 against 3.91 ns at slow and
+  1.15 against 1.70 ns at fast, ``m_axis_tdata[0]`` 2.97 against 4.11 ns at
+  slow). All of them stay within the specification's port budgets, which
+  sign-off checks, so a chip that meets those budgets needs no change, but
+  timing at the chip level must take the new views.
+- Scan. The chains are stitched afresh: 12 chains of 273 and 274 flip-flops,
+  with lockup latches on chains 0 (``clk_ring`` to ``clk_core``) and 9
+  (``clk_core`` to ``clk_fmt``), so shift patterns must be generated again.
+- Spare cells. Nine fresh clusters of 16, none in use
+  (``build/respin/handoff/mollymawk_spares.csv``).
+
 Ring
 ----
 

@@ -150,3 +150,12 @@ decap cells. From r07 on it holds the spare cells and their tie cells
      - 529,988 (routed, no cell changed)
      - 29,962 synthesized (revised RTL), 37,087 design cells, 20 of 144
        spare cells in use
+   * - `r11 <r11_respin_trials.rst>`_ respin of revision B, three layouts
+     - GDS, whole sign-off of layouts 1 (power goal missed) and 3 (pass)
+     - +1.454 (func, slow, layout 3)
+     - 0.00
+     - +0.017 (slow, both modes, layout 3)
+     - no overflow after global routing
+     - 0
+     - 520,420 (layout 3)
+     - 29,962 synthesized (revision B's RTL), 851 hold cells (layout 3)

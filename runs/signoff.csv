@@ -31,3 +31,19 @@ mollymawk_hold,setup_slack_ns,1.50682
 mollymawk_hold,synth_cells,29962
 mollymawk_hold,timed_endpoints,19170
 mollymawk_hold,wire_length_um,1.89707e+06
+mollymawk_respin,bench_cycles_per_spectrum,1024
+mollymawk_respin,bench_workload_end_ns,2.52821e+06
+mollymawk_respin,bench_workload_start_ns,1.54517e+06
+mollymawk_respin,cell_area_um2,520423
+mollymawk_respin,core_area_um2,3.71005e+06
+mollymawk_respin,die_area_um2,3.7714e+06
+mollymawk_respin,excepted_endpoints,1030
+mollymawk_respin,exceptions,19
+mollymawk_respin,hold_slack_ns,0.017247
+mollymawk_respin,max_delays_ns,10
+mollymawk_respin,period_ns,10
+mollymawk_respin,power_mw,58.8195
+mollymawk_respin,setup_slack_ns,1.4538
+mollymawk_respin,synth_cells,29962
+mollymawk_respin,timed_endpoints,19170
+mollymawk_respin,wire_length_um,1.8617e+06
