@@ -12,7 +12,9 @@ RESULTS = $(BUILD)/results/ihp-sg13g2/$(BLOCK)/base
 # Stock flow with the project's settings and hooks. The full paths of the synthesis results go to -o,
 # so that the stock flow never synthesizes itself.
 FLOW_CONFIG ?= flow/config.mk
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's stage targets do not depend on each other, so a call that names several runs
+# them one after the other (-j1), also under make -j.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(BUILD)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) FUNC_SDC=$(abspath $(FUNC_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(BLOCK).v) \
