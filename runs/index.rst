@@ -159,3 +159,14 @@ decap cells. From r07 on it holds the spare cells and their tie cells
      - 0
      - 520,420 (layout 3)
      - 29,962 synthesized (revision B's RTL), 851 hold cells (layout 3)
+   * - `r12 <r12_release_1_3.rst>`_ release 1.3, clean checkout of 4cf8b06,
+       1.1, revision B and the respin
+     - three GDS, three sign-offs, respin hand-off
+     - +1.454 (respin, func, slow)
+     - 0.00
+     - +0.017 (respin, fast, both modes)
+     - no overflow after global routing
+     - 0
+     - 520,423 (respin)
+     - 29,962 synthesized (revision B's RTL), 36,397 design cells, 851 hold
+       cells
