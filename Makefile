@@ -48,6 +48,15 @@ long-run:
 	  $(call judge,$(LONG_RUN_LOG),^long run:,^BENCH PASS); \
 	  grep -q '^FIGURE long_max_exponent' $(LONG_RUN_LOG) || { echo "FAILED, no figure in $(LONG_RUN_LOG)"; exit 1; }
 
+# One bench run on the RTL, for example make bench-run RUN="+test=commit"
+RUN ?= +test=workload
+BENCH_RUN_LOG ?= $(CHECKS)/bench_run.log
+.PHONY: bench-run
+bench-run:
+	mkdir -p $(dir $(BENCH_RUN_LOG))
+	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),$(RUN)) > $(BENCH_RUN_LOG) 2>&1; status=$$?; \
+	  tail -20 $(BENCH_RUN_LOG); test $$status -eq 0 && grep -q '^BENCH PASS' $(BENCH_RUN_LOG)
+
 # Second edges at the synchronizers: every synchronizer takes each change one edge late at random
 # (LATE_SEED, 0 for never). The windows are swept LATE_ROUNDS times, and the run fails if a window
 # never ends on a second edge. The workload then runs with the same seed.
