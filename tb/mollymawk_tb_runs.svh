@@ -1200,7 +1200,9 @@
   // its rise and at the rise itself, for a last passed bin that drains in 18
   // edges, one that writes the dump buffer (21) and bin 511 of a written dump
   // (22). The SNAPSHOT's frame follows the STOP's, and its capture falls
-  // within the drain only with a ring clock of about 60 ns or less.
+  // within the drain only with a ring clock of about 60 ns or less. At a
+  // faster ring clock idle slots between the two frames keep the capture
+  // about 13 edges after the run change, as at 60 ns.
   task automatic check_idle_rise();
     int drains [3] = '{18, 21, 22};
     logic [7:0] seen [5];
@@ -1210,6 +1212,10 @@
     longint capture;
     longint last_bin;
     int tag;
+    int gap;
+    gap = 3;
+    while (gap * ring_period < 180.0)
+      gap++;
     stop_block();
     configure(M_WINDOWS, 1, 8, 16'h1400, 16'h3800);
     foreach (drains[i]) begin
@@ -1223,7 +1229,7 @@
           slot = (drains[i] == 21) ? ring_slot + 8 : ring_slot_after(lead_end + 1100);
         end
         stop_edge = request_sample(slot) + RUN_CYCLES;
-        capture = request_sample(slot + 3) + CAPTURE_CYCLES;
+        capture = request_sample(slot + gap) + CAPTURE_CYCLES;
         last_bin = capture - d - drains[i] - 1;
         if (last_bin + 1 > stop_edge - 1 || last_bin + 1 + drains[i] <= stop_edge)
           fail($sformatf("idle check: bin at slot %0d does not drain across the STOP at edge %0d", last_bin, stop_edge));
@@ -1233,6 +1239,8 @@
         ring_push(1, WRITE_HEADER, -1, slot - 2);
         ring_push(1, REG_COMMAND);
         ring_push(1, 8'(1 << CMD_STOP), tag);
+        repeat (gap - 3)
+          ring_push(0, 8'($urandom));
         ring_push(1, WRITE_HEADER);
         ring_push(1, REG_COMMAND);
         ring_push(1, 8'(1 << CMD_SNAPSHOT), tag + 1);
@@ -1242,8 +1250,8 @@
           bins_at('{last_bin - 2, last_bin}, '{1, 0});
         while (controller.last_tag != tag + 1)
           edges.ring();
-        if (controller.tag_slot != slot + 3)
-          fail($sformatf("idle check: SNAPSHOT went in ring slot %0d, planned %0d", controller.tag_slot, slot + 3));
+        if (controller.tag_slot != slot + gap)
+          fail($sformatf("idle check: SNAPSHOT went in ring slot %0d, planned %0d", controller.tag_slot, slot + gap));
         if (model.idle_from != capture - d)
           fail($sformatf("idle check: model drains at edge %0d, planned %0d", model.idle_from, capture - d));
         read_status(seen);
