@@ -51,7 +51,7 @@
       "+test=backpressure",
       "+test=ownership",
       "+test=framing",
-      "+test=stopstart +ring_ns=60",
+      "+test=stopstart +ring_ns=15",
       "+test=commit",
       "+test=windows +sync_late_seed=1"
     ]

@@ -652,7 +652,10 @@
     // move a weight across its range: z saturates high and low in each part,
     // weights clamp, and sums round up into the next exponent
     full_scale_spectra();
+
+    // STATUS idle at the edge of its rise after a STOP
     check_idle_rise();
+    check_idle_at_stop();
     frames_expected = 6;
   endtask
 
