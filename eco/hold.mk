@@ -44,7 +44,7 @@ BASE_FINAL = $(BUILD)/final
 BASE_SPARES = $(BUILD)/handoff/$(BLOCK)_spares.csv
 BASE_SCAN_REPORT = $(BUILD)/reports/ihp-sg13g2/$(BLOCK)/base/scan_chains.rpt
 ifneq ($(FINAL),$(HOLD_FINAL))
-$(HOLD_RESULTS)/6_1_fill.odb: $(BASE_FINAL)/$(BLOCK).odb $(BASE_SPARES) $(HOLD_SRC)/design.json eco/hold_eco.tcl \
+$(HOLD_RESULTS)/6_1_fill.odb: $(BASE_FINAL)/$(BLOCK).odb $(BASE_SPARES) $(HOLD_SRC)/design.json eco/hold_eco.tcl eco/spare_cells.tcl \
   $(LAYOUT_TOOL_CHECKS)
 	rm -rf $(HOLD_WORK) $(HOLD_RESULTS) && mkdir -p $(HOLD_WORK) $(HOLD_RESULTS)
 	ECO_FROM=$(BASE_FINAL)/$(BLOCK).odb ECO_OUT=$@ ECO_WORK=$(HOLD_WORK) SPARE_LIST=$(BASE_SPARES) \
