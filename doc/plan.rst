@@ -938,6 +938,123 @@ The cost in setup, at slow:
 - Fewer hold cells take less setup slack from the paths they sit on, and
   switch less, which helps the power goal of 59.12 mW.
 
+Revision C: a commit after a ring reset
+---------------------------------------
+
+The bench's ring-reset run puts a ring reset at every phase of each ring
+request and follows it with a request of the same kind. It shows one fault of
+the RTL in releases 1.1 to 1.3. A commit that core has seen and that waits
+for the next long integration is still carried out after a ring reset, as the
+interface document says, but its responder takes no new request until that one
+is done. A COMMIT written just after the reset is therefore taken only when
+the old one has been applied, and it takes effect one long integration later
+than the document's rule for a commit made while running. Take M = 64, N = 100
+and a commit of mu = 3 in the middle of a long integration, then a ring reset
+and a commit of mu = 2: the next long integration runs with mu = 3 and the one
+after it with mu = 2, where the document gives mu = 2 for both. No values are
+mixed and none are lost, but BUSY.commit stays high for up to two long
+integrations, and software that commits again after a ring reset waits a whole
+long integration (minutes at large N) for its values.
+
+Revision C lets the new commit take the old one's place. The commit's
+responder takes a rising request while its old request is withdrawn and still
+waiting, captures the new values over the old ones and checks the request for
+three cycles as for any capture, and from then on the new commit waits for the
+next long integration in the old one's place. The old values are never used,
+which is what the document's rules give, since both commits take effect at
+that long integration and the later one's values hold. The replacement is
+blocked while the old commit is being put in use, so that no unit takes a mix:
+
+- in the cycle whose edge starts bin 0 with the commit's tag, because the tags
+  of that spectrum are computed from the old M and N,
+- in the cycle after it, when the sequencer takes M and N,
+- while the datapath switches to the old values, until the last unit has
+  loaded them,
+- in the cycle that applies the old values while stopped and drained.
+
+A new commit that comes in one of these windows waits for the old one, which
+is then applied, and takes effect at the long integration after, as the
+document gives for a commit whose bin 0 comes too early. A bin 0 sampled while
+the new commit is still being checked takes neither commit, so that long
+integration keeps the values in use. Revision C's interface document states
+these edges. Only the commit's responder replaces. A constant request that
+waits is carried out and the new one after it, which the document asks, and
+START, STOP and SNAPSHOT never wait long enough for a new request to meet
+them after a ring reset.
+
+The RTL change is a replace input on the request responder, held low for the
+run, constant and snapshot requests, an output of ``chan_input`` for the edge
+that starts a spectrum, and the replace condition in the sequencer
+(``eco/revision_c.patch``, on revision B's sources).
+
+As an ECO
+~~~~~~~~~
+
+The respin's layout is with chip integration, so revision C is made in the
+metal and via layers of the respin alone, from the spare cells that the respin
+placed, as revision B was made on 1.1. The respin's RTL, scripts and database
+stay as they are. Synthesis of the revised RTL adds no register: the change
+is the capture enable of the commit's responder and the next state of its
+check count. With ``s``, ``p`` and ``w`` the synchronized request, pending
+and withdrawn, the replacement is::
+
+    replace = s & p & w & ~apply & ~(starting & load_next | taken | switching)
+
+and the capture enable becomes ``capture | replace``. The responder's logic
+for the check count's upper bit takes a capture to mean pending low, so a
+replacement forces that bit high. Its other state bits follow the new capture
+enable unchanged. Ten spare cells of the sequencer's cluster, about 60 um from
+the responder's registers, do this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cells
+     - in, out
+   * - commit being put in use
+     - ``spare_sequencer_a21oi_1_0`` (tagging or switching),
+       ``spare_sequencer_nand2_1_1`` (taken), ``spare_sequencer_nand2_1_2``
+     - the tag gate's copy of spectrum_starting and its load_next,
+       ``cfg_switching_q``, the cfg_load tag and ``spectrum_accepted`` in,
+       ``eco_commit_in_use`` out
+   * - request seen and pending, not applied while stopped
+     - ``spare_sequencer_nand2_1_3``, ``spare_sequencer_nor2_1_0``
+     - ``sync_q``, ``pending_q`` and the apply term of the responder's done
+       in, ``eco_commit_seen_pending`` out
+   * - withdrawn and free to be replaced
+     - ``spare_sequencer_inv_1_0``, ``spare_sequencer_nor2_1_1``
+     - ``withdrawn_q`` and ``eco_commit_in_use`` in
+   * - replacement, low active
+     - ``spare_sequencer_nand2_1_0``
+     - ``eco_commit_replace_n``
+   * - capture enable, low active
+     - ``spare_sequencer_mux2_1_0``, its other input on its tie-low net
+     - the old enable's net in, ``eco_commit_capture_n`` out to every load of
+       the old one (the buffers to the registers that capture the commit and the
+       responder's own gates)
+   * - upper bit of the check count
+     - ``spare_sequencer_mux2_1_1``, with ``withdrawn_q`` as its 1
+     - the old next state in, ``eco_commit_wait_1_next`` out to
+       ``wait_q[1]``
+
+The script finds each net from a register by the gates that drive it, as
+revision B's does, follows buffers back to the capture gate (an ``or3`` of the
+synchronized request's complement, pending and acknowledge), and stops if a
+gate on the way is not of the expected kind or a net would pass the fanout
+limit of 8.
+
+We count the nets routed again from the tables: 10 new nets, 9 nets of the
+respin that gain a pin, the old capture enable and the old next state of
+``wait_q[1]``, which lose their loads to the multiplexers, and the 4 tie nets
+of the cluster that lose inputs. That is 25 nets, and we allow 40. No flip-flop
+is added, so the reset nets, scan chains and clock trees are untouched, and
+no cell is added, removed, moved or resized. The new gates lengthen the capture
+enable's path by about four gates and the multiplexer. That path starts at
+registers of the same core clock and has several nanoseconds of setup slack
+in the respin, and it is the only path that changes. The base layers and
+TopMetal1 are held by sign-off's frozen check against the respin's DEF.
+
 Budgets
 -------
 
