@@ -18,6 +18,9 @@ include eco/hold.mk
 # Release 1.3, the respin of revision B with clock arrival planned for hold
 include flow/respin.mk
 
+# Revision C, the commit that takes the place of a withdrawn one, as an ECO on the respin's layout
+include eco/revision_c.mk
+
 # Sign-off checks of the sources: lock, design description, testbench, mutants and coverage
 SIGNOFF_CONFIG = signoff/mollymawk.toml
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
@@ -82,11 +85,11 @@ ci:
 	scripts/ci_steps.sh
 
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own
-# checks, for release 1.1, revision B and the respin. The three run side by side under make -j3
-# (THREADS each), and each runs to its end whatever the others give.
+# checks, for release 1.1, revision B, the respin and revision C. They run side by side under
+# make -j4 (THREADS each), and each runs to its end whatever the others give.
 .PHONY: signoff signoff-base
 signoff:
-	$(MAKE) --no-print-directory -k signoff-base signoff-hold signoff-respin
+	$(MAKE) --no-print-directory -k signoff-base signoff-hold signoff-respin signoff-revc
 
 signoff-base: $(FINAL)/$(BLOCK).gds signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); verdict=$$?; $(MAKE) --no-print-directory layout_checks; checks=$$?; \
