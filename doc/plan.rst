@@ -973,10 +973,14 @@ blocked while the old commit is being put in use, so that no unit takes a mix:
 - in the cycle that applies the old values while stopped and drained.
 
 A new commit that comes in one of these windows waits for the old one, which
-is then applied, and takes effect at the long integration after, as the
-document gives for a commit whose bin 0 comes too early. A bin 0 sampled while
-the new commit is still being checked takes neither commit, so that long
-integration keeps the values in use. Revision C's interface document states
+is then applied, and the new one takes effect as any commit does: at the long
+integration after while running, and at once while stopped. A bin 0 sampled
+while the new commit is still being checked takes neither commit, so that
+long integration keeps the values in use. A second ring reset in those three
+cycles withdraws the new commit too, and then neither is applied, because
+the old values were overwritten at the capture. A commit that core had seen
+is then not carried out, against the general rule of the ring reset, and
+revision C's document states this case. Revision C's interface document states
 these edges. Only the commit's responder replaces. A constant request that
 waits is carried out and the new one after it, which the document asks, and
 START, STOP and SNAPSHOT never wait long enough for a new request to meet
@@ -998,9 +1002,12 @@ is the capture enable of the commit's responder and the next state of its
 check count. With ``s``, ``p`` and ``w`` the synchronized request, pending
 and withdrawn, the replacement is::
 
-    replace = s & p & w & ~apply & ~(starting & load_next | taken | switching)
+    replace = s & p & w & ~a & ~apply & ~(starting & load_next | taken | switching)
 
-and the capture enable becomes ``capture | replace``. The responder's logic
+with ``a`` the acknowledge, and the capture enable becomes ``capture |
+replace``. The acknowledge is always low while pending is high, but the RTL's
+capture asks for it low, so the ECO takes it too and its next states equal
+the RTL's in every state, which the equivalence check compares. The responder's logic
 for the check count's upper bit takes a capture to mean pending low, so a
 replacement forces that bit high. Its other state bits follow the new capture
 enable unchanged. Ten spare cells of the sequencer's cluster, about 60 um from
@@ -1012,12 +1019,13 @@ the responder's registers, do this:
    * - function
      - spare cells
      - in, out
-   * - commit being put in use
+   * - commit being put in use, or acknowledged
      - ``spare_sequencer_a21oi_1_0`` (tagging or switching),
-       ``spare_sequencer_nand2_1_1`` (taken), ``spare_sequencer_nand2_1_2``
+       ``spare_sequencer_a21oi_1_1`` (taken or acknowledged),
+       ``spare_sequencer_nand2_1_2``
      - the tag gate's copy of spectrum_starting and its load_next,
-       ``cfg_switching_q``, the cfg_load tag and ``spectrum_accepted`` in,
-       ``eco_commit_in_use`` out
+       ``cfg_switching_q``, the cfg_load tag, ``spectrum_accepted`` and
+       ``ack_q`` in, ``eco_commit_in_use`` out
    * - request seen and pending, not applied while stopped
      - ``spare_sequencer_nand2_1_3``, ``spare_sequencer_nor2_1_0``
      - ``sync_q``, ``pending_q`` and the apply term of the responder's done
@@ -1044,15 +1052,20 @@ synchronized request's complement, pending and acknowledge), and stops if a
 gate on the way is not of the expected kind or a net would pass the fanout
 limit of 8.
 
-We count the nets routed again from the tables: 10 new nets, 9 nets of the
+We count the nets routed again from the tables: 10 new nets, 10 nets of the
 respin that gain a pin, the old capture enable and the old next state of
-``wait_q[1]``, which lose their loads to the multiplexers, and the 4 tie nets
-of the cluster that lose inputs. That is 25 nets, and we allow 40. No flip-flop
+``wait_q[1]``, which lose their loads to the multiplexers, and the 5 tie nets
+of the cluster that lose inputs. That is 27 nets, and we allow 40. No flip-flop
 is added, so the reset nets, scan chains and clock trees are untouched, and
-no cell is added, removed, moved or resized. The new gates lengthen the capture
-enable's path by about four gates and the multiplexer. That path starts at
-registers of the same core clock and has several nanoseconds of setup slack
-in the respin, and it is the only path that changes. The base layers and
+no cell is added, removed, moved or resized. The new gates put new paths into
+the capture registers and ``wait_q[1]``: from the datapath's valid bits
+through idle and the apply term, from the framing logic through
+spectrum_starting, and from the spectrum counters through load_next, each
+through about four gates, the multiplexer and the enable's four buffers. All
+start and end on the core clock. A timing estimate on global routes at the
+slow corner without on-chip variation gives these endpoints 3.2 ns of setup
+slack, against about 7 ns before, so they stay far from the block's worst
+paths. The base layers and
 TopMetal1 are held by sign-off's frozen check against the respin's DEF.
 
 Budgets

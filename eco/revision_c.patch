@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 5bd6e62..e53d43c 100644
+index 5bd6e62..a723017 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -9,8 +9,9 @@ integrates the clean bins. The formatter reads each integrated spectrum as a
@@ -25,7 +25,7 @@ index 5bd6e62..e53d43c 100644
  
  Shared resources
  ----------------
-@@ -643,12 +646,25 @@ E + 1 instead. The acknowledge rises at the edge given last.
+@@ -643,12 +646,28 @@ E + 1 instead. The acknowledge rises at the edge given last.
         are applied at E + 6. Running, bin 0 of a long integration sampled at
         edge E + 5 or later takes them, and an earlier one leaves them for the
         next long integration. After a STOP they are applied at the edge after
@@ -44,10 +44,13 @@ index 5bd6e62..e53d43c 100644
 +sampled at E + 5 or later the new ones, and one in between takes neither, so
 +that long integration keeps the values in use. STATUS commit pending reads 0
 +at edges E + 2 to E + 4. The new commit is then acknowledged alone, and the
-+earlier one never is. If the earlier commit is already being put in use at
-+edge E + 2 (its bin 0 has been sampled, the datapath is still switching to
-+it, or it is being applied while stopped), the new commit waits for it and
-+takes effect at the next long integration.
++earlier one never is. A second ring reset that withdraws the new commit
++before edge E + 5 drops both, and the values in use stay. If the earlier
++commit is already being put in use at edge E + 2 (its bin 0 has been
++sampled, the datapath is still switching to it, or it is being applied while
++stopped), the new commit waits until that is done and then takes effect as
++any commit does: at the next long integration while running, and at once
++while stopped and drained.
 +
  So a SNAPSHOT holds every counter and status bit from one edge: each one from
  before an event or each one from after it, never a mix. A SNAPSHOT written

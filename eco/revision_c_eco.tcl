@@ -8,6 +8,7 @@ global_route -start_incremental
 # Nets of the frozen layout that the fix reads
 set request_seen [net_of [register u_sequencer.u_cfg_request.u_sync_req.sync_q] Q]
 set pending [net_of [register u_sequencer.u_cfg_request.pending_q] Q]
+set acknowledge [net_of [register u_sequencer.u_cfg_request.ack_q] Q]
 set withdrawn [net_of [register u_sequencer.u_cfg_request.withdrawn_q] Q]
 set switching [net_of [register u_sequencer.cfg_switching_q] Q]
 set load_tag [net_of [register u_chan_input.bin_tags\[6\]] Q]
@@ -62,10 +63,12 @@ if {[lsearch -exact $capture_inputs [$pending getName]] < 0} {
 
 # Replacement: request seen, pending, withdrawn, and the old commit not being put in use. It is
 # blocked while bin 0 is tagged with the commit (starting and load_next), taken (tag and accepted),
-# switching, or applied while stopped.
+# switching, or applied while stopped. The acknowledge is low whenever pending is high, but the RTL's
+# capture also asks for it low, and the gate that blocks a taken commit takes it too, so that the
+# next states equal the RTL's in every state.
 set replace_n_gate [spare sequencer nand2_1 0]
 set not_tagging [spare sequencer a21oi_1 0]
-set not_taken [spare sequencer nand2_1 1]
+set not_taken [spare sequencer a21oi_1 1]
 set not_in_use [spare sequencer nand2_1 2]
 set seen_pending_n [spare sequencer nand2_1 3]
 set seen_pending [spare sequencer nor2_1 0]
@@ -74,8 +77,9 @@ set withdrawn_invert [spare sequencer inv_1 0]
 connect $not_tagging A1 $starting
 connect $not_tagging A2 $load_next
 connect $not_tagging B1 $switching
-connect $not_taken A $load_tag
-connect $not_taken B $accepted
+connect $not_taken A1 $load_tag
+connect $not_taken A2 $accepted
+connect $not_taken B1 $acknowledge
 connect $not_in_use A [output $not_tagging eco_commit_not_tagging]
 connect $not_in_use B [output $not_taken eco_commit_not_taken]
 connect $seen_pending_n A $request_seen
@@ -114,7 +118,7 @@ connect $wait_mux S $replace_n
 connect [register u_sequencer.u_cfg_request.wait_q\[1\]] D [output $wait_mux eco_commit_wait_1_next]
 
 # Fanout limit on every net that gained a pin
-foreach net [list $request_seen $pending $withdrawn $switching $load_tag $accepted $starting $load_next $apply \
+foreach net [list $request_seen $pending $acknowledge $withdrawn $switching $load_tag $accepted $starting $load_next $apply \
                $capture_n_new] {
   if {[llength [$net getITerms]] - 1 > $max_fanout} {
     fail "[$net getName] drives [expr {[llength [$net getITerms]] - 1}] pins, over the limit of $max_fanout"
