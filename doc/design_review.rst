@@ -475,6 +475,89 @@ limit; and the absence of clock latencies in the constraints. Not worked by
 the reviewer: the core tree trial with strong buffers, and the offsets on
 routed rather than estimated wires.
 
+Sixth review: revision C, a commit after a ring reset
+-----------------------------------------------------
+
+The reviewer had the requirements, the plan with its section on revision C,
+the patch on revision B's sources with the revised interface document, the
+ECO script, and the respin's database before and after the ECO. The reviewer
+worked the replacement against every unit that takes the captured values,
+the responder's state through a replacement, the document's new edges, the
+ECO's gates in every state of their inputs, the crossing's held data and the
+plan's counts, with a simulator on a copy of the revised RTL and bench and a
+timing query on both databases. The review ran after the ECO's first build,
+and the ECO, the documents and the bench were then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The ECO's replacement term did not take the acknowledge. With pending,
+       withdrawn and the acknowledge all high, a state that operation never
+       reaches, the layout captured and the RTL did not, so the sign-off's
+       equivalence check found 63 registers whose next states differ.
+     - high
+     - The gate that blocks a taken commit also takes the acknowledge, so
+       the ECO's next states equal the RTL's in every state.
+     - the sign-off's ``equiv`` on revision C (run r13)
+   * - C2
+     - Revision C's model and bench were those of revision B. The model
+       applied the earlier commit where the document takes neither, and no
+       run took a replacement, so a mutant that holds the replacement low
+       would survive.
+     - high
+     - The model takes the replacement as the document gives it, and the
+       commit run places bin 0 at every edge around a replacement, reads
+       STATUS across it and resets the ring inside its check.
+     - ``test=commit`` on revision C's RTL and netlists, and its mutants
+       (run r13)
+   * - C3
+     - A second ring reset in the new commit's three-cycle check drops both
+       commits, since the earlier values were overwritten at the capture. The
+       document's ring reset row said that core carries out a request that it
+       had seen.
+     - medium
+     - No change to the logic, which has one register set for the captured
+       values. Revision C's document states the case, and the plan gives
+       the reason.
+     - the second ring reset of ``test=commit`` on revision C (run r13)
+   * - C4
+     - The document said that a new commit meeting an earlier one that is
+       being applied while stopped takes effect at the next long
+       integration. The RTL applies it at once, still stopped, at E + 7.
+     - low
+     - Document corrected: the new commit then takes effect as any commit.
+     - the blocked cases of ``test=commit`` on revision C (run r13)
+   * - C5
+     - The plan said that the capture enable's path is the only one that
+       changes. The ECO adds paths into the capture registers from the
+       datapath's valid bits, the framing logic and the spectrum counters,
+       and their setup slack falls from about 7 to 3.2 ns on the reviewer's
+       estimate.
+     - low
+     - Plan corrected. The paths still meet setup with room.
+     - the sign-off's ``slack`` on revision C (run r13)
+
+Cases that showed no fault: no unit takes a mix of old and new values and no
+commit is half applied, at the tags of bin 0, at ``m_q`` and ``n_q``, in the
+loads of the canceller and kurtosis stages while switching, or in the apply
+while stopped; the responder after a replacement (pending, a count of 3,
+withdrawn and the acknowledge low), with ``done`` never in the same cycle,
+under a core reset and with two ring resets and three commits; the
+document's edges E + 1, E + 2 and E + 5 and STATUS commit pending at E + 2 to
+E + 4; every tap of the ECO, the walk to the capture gate, the polarities and
+the fanout; the crossing, where a replacement captures only on the rising
+request of a COMMIT that the ring holds; the count of nets routed again; and
+that only the commit's responder can meet a new request after a ring reset.
+Not worked by the reviewer: a gate-level simulation of the ECO's netlist, and
+a SNAPSHOT inside the window E + 2 to E + 4.
+
 Surviving mutant
 ----------------
 
