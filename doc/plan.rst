@@ -1062,9 +1062,9 @@ the capture registers and ``wait_q[1]``: from the datapath's valid bits
 through idle and the apply term, from the framing logic through
 spectrum_starting, and from the spectrum counters through load_next, each
 through about four gates, the multiplexer and the enable's four buffers. All
-start and end on the core clock. A timing estimate on global routes at the
-slow corner without on-chip variation gives these endpoints 3.2 ns of setup
-slack, against about 7 ns before, so they stay far from the block's worst
+start and end on the core clock. The design review's estimate on global
+routes at the slow corner, without on-chip variation, gives these endpoints
+3.2 ns of setup slack, against about 7 ns before, far from the block's worst
 paths. The base layers and
 TopMetal1 are held by sign-off's frozen check against the respin's DEF.
 
