@@ -602,6 +602,40 @@ checks as 1.1's. What the chip sees change against revision B:
 - Spare cells. Nine fresh clusters of 16, none in use
   (``build/respin/handoff/mollymawk_spares.csv``).
 
+Release 1.4
+-----------
+
+Release 1.4 is revision C, a change in the metal and via layers of release
+1.3's layout. After a ring reset, a COMMIT takes the place of a commit that
+core had seen and that still waits for its long integration, so the new
+values take effect at the next long integration as the interface document's
+commit rule gives (the plan's section on revision C, and revision C's
+interface document, ``make revc-sources`` into ``build/revc/src/doc/``).
+``make revc-layout`` builds it into ``build/revc/final/`` from the respin's
+finished database, and ``make revc-handoff`` writes and reads back its views
+into ``build/revc/handoff/``. What the chip sees change against release 1.3:
+
+- Nothing at the boundary, in the base layers, the placement, the clock
+  trees or TopMetal1, which the sign-off's frozen check compares with the
+  respin's DEF. No cell is added, removed, moved or resized.
+- Ten spare cells of the sequencer's cluster are in use
+  (``build/revc/work/spares_used.txt``), and the spare list marks them. The
+  other eight clusters are untouched.
+- Metal1 to Metal5 and their vias, on the nets that the change routes again.
+  ``make revc-masks`` gives the changed area of each layer.
+- The netlist, and slightly the timing views, since the capture path of the
+  commit's values gains four gates. No port's arc belongs to that path.
+- Scan is unchanged: no flip-flop is added, so the chains and their lengths
+  are those of release 1.3, and the same shift patterns apply.
+
+Releases 1.1 to 1.3 keep the fault. On them, a COMMIT written after a ring
+reset that withdrew a commit still waiting for its long integration takes
+effect one long integration late, and BUSY.commit stays high until then.
+Software that needs its values at the next long integration writes STOP
+first (the earlier commit is then applied once the pipeline has drained),
+then COMMIT and START, or waits for BUSY.commit to fall before relying on the
+new values.
+
 Ring
 ----
 
