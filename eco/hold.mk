@@ -9,7 +9,7 @@ HOLD_RESULTS = $(BUILD)/results/ihp-sg13g2/$(BLOCK)/$(HOLD_VARIANT)
 HOLD_WORK = $(HOLD)/work
 HOLD_FINAL = $(HOLD)/final
 HOLD_CONFIG = signoff/mollymawk_hold.toml
-HOLD_SOURCES = $(shell git ls-files rtl tb doc constraints) design.json
+HOLD_SOURCES = $(shell git ls-files rtl tb constraints) doc/interface.rst design.json
 
 # Patched copy of the sources. Its design description names the copied files. The copy is made
 # beside its place and moved there whole, so that a failed patch leaves no copy behind.
