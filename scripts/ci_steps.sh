@@ -24,6 +24,7 @@ step() {
 
 step bench make bench
 step hold_bench make hold-bench SIGNOFF_CHECKS=lock,design,bench
+step revc_bench make revc-bench SIGNOFF_CHECKS=lock,design,bench
 step model make model-check
 step place make place
 step floorplan_targets make check_floorplan
