@@ -47,3 +47,19 @@ mollymawk_respin,setup_slack_ns,1.4538
 mollymawk_respin,synth_cells,29962
 mollymawk_respin,timed_endpoints,19170
 mollymawk_respin,wire_length_um,1.8617e+06
+mollymawk_revc,bench_cycles_per_spectrum,1024
+mollymawk_revc,bench_workload_end_ns,2.52821e+06
+mollymawk_revc,bench_workload_start_ns,1.54517e+06
+mollymawk_revc,cell_area_um2,520423
+mollymawk_revc,core_area_um2,3.71005e+06
+mollymawk_revc,die_area_um2,3.7714e+06
+mollymawk_revc,excepted_endpoints,1030
+mollymawk_revc,exceptions,19
+mollymawk_revc,hold_slack_ns,0.017247
+mollymawk_revc,max_delays_ns,10
+mollymawk_revc,period_ns,10
+mollymawk_revc,power_mw,58.8199
+mollymawk_revc,setup_slack_ns,1.4538
+mollymawk_revc,synth_cells,30057
+mollymawk_revc,timed_endpoints,19170
+mollymawk_revc,wire_length_um,1.86308e+06
