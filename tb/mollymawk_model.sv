@@ -282,6 +282,10 @@ package mollymawk_model_pkg;
     // Ring requests: run, commit, const, snapshot
     request_t requests [4];
 
+    // A request that core has taken goes on after a ring reset drops it on
+    // the ring. A new request of its kind waits until it completes.
+    bit deferred [4];
+
     // Edges that a copy of the model takes late: a request sampled at the
     // edge of its one outcome only, its acknowledge seen one ring edge
     // later, the buffer freed, the dump taken by the reader and the reader's
@@ -501,6 +505,8 @@ package mollymawk_model_pkg;
           requests[r].ack = NEVER;
         end
       end
+      for (int r = 0; r < 4; r++)
+        deferred[r] = 0;
       in_reset = 1;
       reset_edge = at;
       reset_pin_slot = cycle;
@@ -549,6 +555,9 @@ package mollymawk_model_pkg;
 
     // Ring requests, from the first core edge that samples them
     function void request(int kind, longint sample);
+      deferred[kind] = requests[kind].waiting && requests[kind].executed && requests[kind].ack == NEVER;
+      if (deferred[kind])
+        sample = LATER;
       requests[kind].waiting = 1;
       requests[kind].executed = 0;
       requests[kind].sample = sample;
@@ -572,7 +581,7 @@ package mollymawk_model_pkg;
         return;
       for (int r = 0; r < 4; r++) begin
         longint sample;
-        if (!requests[r].waiting || requests[r].executed)
+        if (!requests[r].waiting || requests[r].executed || deferred[r])
           continue;
         sample = requests[r].sample;
         if (sample < release_sample)
@@ -596,20 +605,20 @@ package mollymawk_model_pkg;
       longint due;
       if (running || in_reset)
         return;
-      if (commit_waiting && requests[1].executed && requests[1].ack == NEVER) begin
+      if (commit_waiting && (deferred[1] || requests[1].executed && requests[1].ack == NEVER)) begin
         due = ((idle_from > commit_visible) ? idle_from : commit_visible) + 1;
         if (at >= due) begin
           apply_commit(due);
-          requests[1].ack = due;
+          complete(1, due);
           set_status(FIELD_IDLE, 0, due);
           set_status(FIELD_IDLE, 1, due + 2);
         end
       end
-      if (constant_waiting && requests[2].executed && requests[2].ack == NEVER) begin
+      if (constant_waiting && (deferred[2] || requests[2].executed && requests[2].ack == NEVER)) begin
         due = ((idle_from > constant_visible) ? idle_from : constant_visible) + 1;
         if (at >= due) begin
           run_constant(due);
-          requests[2].ack = due + ACCESS_CYCLES - 1;
+          complete(2, due + ACCESS_CYCLES - 1);
         end
       end
     endfunction
@@ -633,6 +642,17 @@ package mollymawk_model_pkg;
       requests[r].executed = 1;
       requests[r].ack = NEVER;
       constant_request(request_const_write, request_const_address, request_const_data, at);
+    endfunction
+
+    // The request in core completes at this edge. One of its kind that
+    // waits behind it is taken as if first sampled at this edge.
+    function void complete(int kind, longint at);
+      if (deferred[kind]) begin
+        deferred[kind] = 0;
+        requests[kind].sample = at;
+      end else begin
+        requests[kind].ack = at;
+      end
     endfunction
 
     function void apply_commit(longint at);
@@ -811,7 +831,7 @@ package mollymawk_model_pkg;
       if (!integration_open) begin
         if (commit_waiting && cycle + 1 >= commit_visible) begin
           apply_commit(cycle + SWITCH_CYCLES);
-          requests[1].ack = cycle + SWITCH_CYCLES;
+          complete(1, cycle + SWITCH_CYCLES);
         end
         integration_open = 1;
         sub_in_integration = 0;
