@@ -44,7 +44,7 @@
     "plusargs": [
       "+test=workload",
       "+test=passthrough",
-      "+test=resets",
+      "+test=resets,ring_resets",
       "+test=constants",
       "+test=ring",
       "+test=flags",

@@ -41,7 +41,7 @@ index d8d3679..03e390f 100644
      }
    }
 diff --git a/design.json b/design.json
-index 548ffd8..4033419 100644
+index c1ac92e..bd940c6 100644
 --- a/design.json
 +++ b/design.json
 @@ -43,16 +43,16 @@
@@ -50,7 +50,7 @@ index 548ffd8..4033419 100644
        "+test=workload",
 -      "+test=passthrough",
 +      "+test=passthrough,ring",
-       "+test=resets",
+       "+test=resets,ring_resets",
        "+test=constants",
 -      "+test=ring",
        "+test=flags",
@@ -500,7 +500,7 @@ index b7b5c1f..83e41f7 100644
    assign next_tags[TAG_LAST] = last_next;
    assign next_tags[TAG_A_FIRST] = (subint_q == 16'd0);
 diff --git a/tb/mollymawk_model.sv b/tb/mollymawk_model.sv
-index 4fd7a36..f99fb45 100644
+index f9b307f..94fc876 100644
 --- a/tb/mollymawk_model.sv
 +++ b/tb/mollymawk_model.sv
 @@ -28,6 +28,9 @@ package mollymawk_model_pkg;
@@ -539,7 +539,7 @@ index 4fd7a36..f99fb45 100644
      s.low = 0;
      s.high = 16'hFFFF;
      return s;
-@@ -284,10 +292,12 @@ package mollymawk_model_pkg;
+@@ -288,10 +296,12 @@ package mollymawk_model_pkg;
  
      // Edges that a copy of the model takes late: a request sampled at the
      // edge of its one outcome only, its acknowledge seen one ring edge
@@ -553,7 +553,7 @@ index 4fd7a36..f99fb45 100644
      int release_extra;
      int reader_extra;
      int ack_extra;
-@@ -326,6 +336,22 @@ package mollymawk_model_pkg;
+@@ -330,6 +340,22 @@ package mollymawk_model_pkg;
      bit tag_last_of_integration;
      bit tag_dump_write;
      bit tag_weights_first;
@@ -576,7 +576,7 @@ index 4fd7a36..f99fb45 100644
  
      // Dump buffer: free for a last spectrum whose bin 0 is sampled at or after release_edge
      bit buffer_busy;
-@@ -389,6 +415,8 @@ package mollymawk_model_pkg;
+@@ -393,6 +419,8 @@ package mollymawk_model_pkg;
        errors = 0;
        frames_offered_total = 0;
        spectra_accepted = 0;
@@ -585,7 +585,7 @@ index 4fd7a36..f99fb45 100644
        first_accepted_cycle = NEVER;
        last_accepted_cycle = NEVER;
        last_bin_cycle = NEVER;
-@@ -506,6 +534,13 @@ package mollymawk_model_pkg;
+@@ -512,6 +540,13 @@ package mollymawk_model_pkg;
        reset_pin_slot = cycle;
        running = 0;
        idle_from = LATER;
@@ -599,7 +599,7 @@ index 4fd7a36..f99fb45 100644
        if (buffer_busy && offer_edge > at) begin
          buffer_busy = 0;
          frames_offered_total--;
-@@ -556,6 +591,7 @@ package mollymawk_model_pkg;
+@@ -565,6 +600,7 @@ package mollymawk_model_pkg;
        requests[kind].ack_fall = NEVER;
        exact[kind] = 0;
        ring_ack_extra[kind] = 0;
@@ -607,7 +607,7 @@ index 4fd7a36..f99fb45 100644
      endfunction
  
      // Whether a ring edge sampled the acknowledge before a core reset at this edge cleared it
-@@ -656,6 +692,7 @@ package mollymawk_model_pkg;
+@@ -676,6 +712,7 @@ package mollymawk_model_pkg;
        waiting_settings.m = int'(clamp(values.m, 16, 64));
        waiting_settings.n = (values.n == 0) ? 1 : values.n;
        waiting_settings.mu = values.mu;
@@ -615,7 +615,7 @@ index 4fd7a36..f99fb45 100644
        waiting_settings.low = values.low;
        waiting_settings.high = values.high;
        commit_waiting = 1;
-@@ -797,6 +834,8 @@ package mollymawk_model_pkg;
+@@ -817,6 +854,8 @@ package mollymawk_model_pkg;
        framer = WAITING;
      endfunction
  
@@ -624,7 +624,7 @@ index 4fd7a36..f99fb45 100644
      function void spectrum_cut(longint cycle);
        if (tag_last_spectrum) begin
          integration_open = 0;
-@@ -804,6 +843,8 @@ package mollymawk_model_pkg;
+@@ -824,6 +863,8 @@ package mollymawk_model_pkg;
          integrations_abandoned = bump(integrations_abandoned);
          set_status(FIELD_ABANDONED, integrations_abandoned, cycle + COUNT_CYCLES);
        end
@@ -633,7 +633,7 @@ index 4fd7a36..f99fb45 100644
        spectrum_in_sub = 0;
      endfunction
  
-@@ -821,7 +862,8 @@ package mollymawk_model_pkg;
+@@ -841,7 +882,8 @@ package mollymawk_model_pkg;
        tag_last_spectrum = (spectrum_in_sub == active.m - 1);
        tag_first_sub = (sub_in_integration == 0);
        tag_last_of_integration = tag_last_spectrum && (sub_in_integration == active.n - 1);
@@ -643,7 +643,7 @@ index 4fd7a36..f99fb45 100644
        tag_dump_write = 0;
        if (tag_last_of_integration) begin
          tag_dump_write = !buffer_busy && cycle + 1 >= release_edge;
-@@ -842,6 +884,9 @@ package mollymawk_model_pkg;
+@@ -862,6 +904,9 @@ package mollymawk_model_pkg;
        int b;
        logic [63:0] word;
        b = bins_passed;
@@ -653,7 +653,7 @@ index 4fd7a36..f99fb45 100644
        word = constants[b];
        if (!constant_loaded[b])
          complain($sformatf("constant word %0d was never loaded", b));
-@@ -883,8 +928,15 @@ package mollymawk_model_pkg;
+@@ -903,8 +948,15 @@ package mollymawk_model_pkg;
        w_re = tag_weights_first ? 0 : weight_re[a];
        w_im = tag_weights_first ? 0 : weight_im[a];
        cancel(y_re, y_im, r_re, r_im, w_re, w_im, active.mu, weight_width, z_re, z_im, new_re, new_im);
@@ -671,7 +671,7 @@ index 4fd7a36..f99fb45 100644
  
        powers(z_re, z_im, power, square);
        if (tag_first_spectrum) begin
-@@ -1027,7 +1079,7 @@ package mollymawk_model_pkg;
+@@ -1047,7 +1099,7 @@ package mollymawk_model_pkg;
        low_edge = core.clocks.core_after(now);
        for (int r = 0; r < 4; r++) begin
          if (busy[r] && core.requests[r].waiting && !core.requests[r].executed) begin
@@ -680,7 +680,7 @@ index 4fd7a36..f99fb45 100644
              core.requests[r].waiting = 0;
          end
        end
-@@ -1062,7 +1114,7 @@ package mollymawk_model_pkg;
+@@ -1082,7 +1134,7 @@ package mollymawk_model_pkg;
      function logic [7:0] field_mask(logic [7:0] a);
        case (a)
          REG_M: return 8'h7F;
@@ -689,7 +689,7 @@ index 4fd7a36..f99fb45 100644
          REG_CONST_ADDR + 1: return 8'h01;
          default: return 8'hFF;
        endcase
-@@ -1072,7 +1124,8 @@ package mollymawk_model_pkg;
+@@ -1092,7 +1144,8 @@ package mollymawk_model_pkg;
        settings_t s;
        s.m = registers[REG_M];
        s.n = {registers[REG_N + 1], registers[REG_N]};
@@ -700,7 +700,7 @@ index 4fd7a36..f99fb45 100644
        s.high = {registers[REG_HIGH + 1], registers[REG_HIGH]};
        return s;
 diff --git a/tb/mollymawk_tb.sv b/tb/mollymawk_tb.sv
-index d0bd79b..566cd82 100644
+index 8f82fe4..9c2cd7d 100644
 --- a/tb/mollymawk_tb.sv
 +++ b/tb/mollymawk_tb.sv
 @@ -558,21 +558,21 @@ module mollymawk_tb;
@@ -754,7 +754,7 @@ index d0bd79b..566cd82 100644
    // request sequences that software would use
    class ring_controller;
 diff --git a/tb/mollymawk_tb_runs.svh b/tb/mollymawk_tb_runs.svh
-index bbc3ed3..8452ca4 100644
+index e49fdb8..2f1503b 100644
 --- a/tb/mollymawk_tb_runs.svh
 +++ b/tb/mollymawk_tb_runs.svh
 @@ -808,6 +808,182 @@
@@ -1181,85 +1181,19 @@ index bbc3ed3..8452ca4 100644
  
      foreach (outcome_count[key])
        $display("WINDOW COUNT %0d x %s", outcome_count[key], key);
-@@ -1296,36 +1678,58 @@
-     end
-   endtask
- 
-+  // A run may name several tests, separated by commas, which run in turn
-+  string tests [$];
-+
-+  function automatic void split_tests();
-+    int from;
-+    from = 0;
-+    tests.delete();
-+    for (int i = 0; i <= test.len(); i++) begin
-+      if (i == test.len() || test[i] == ",") begin
-+        tests.push_back(test.substr(from, i - 1));
-+        from = i + 1;
-+      end
-+    end
-+  endfunction
-+
-   task automatic run_test();
--    case (test)
--      "workload": run_workload();
--      "passthrough": run_passthrough();
--      "resets": run_resets();
--      "constants": run_constants();
--      "ring": run_ring();
--      "flags": run_flags();
--      "backpressure": run_backpressure();
--      "ownership": run_ownership();
--      "framing": run_framing();
--      "stopstart": run_stopstart();
--      "commit": run_commit();
--      "long": run_long();
--      "windows": run_windows();
--      default: fail($sformatf("no run named %s", test));
--    endcase
-+    split_tests();
-+    foreach (tests[t]) begin
-+      case (tests[t])
-+        "workload": run_workload();
-+        "passthrough": run_passthrough();
-+        "resets": run_resets();
-+        "constants": run_constants();
-+        "ring": run_ring();
-+        "flags": run_flags();
-+        "backpressure": run_backpressure();
-+        "ownership": run_ownership();
-+        "framing": run_framing();
-+        "stopstart": run_stopstart();
-+        "commit": run_commit();
+@@ -1326,6 +1708,7 @@
+         "framing": run_framing();
+         "stopstart": run_stopstart();
+         "commit": run_commit();
 +        "hold": run_hold();
-+        "long": run_long();
-+        "windows": run_windows();
-+        default: fail($sformatf("no run named %s", tests[t]));
-+      endcase
-+    end
-   endtask
- 
-   // Each run must have compared what it is about
-   function automatic bit required_checks();
-     bit good;
-     good = frames_compared >= frames_expected && flags_seen;
--    case (test)
--      "passthrough": good &= passthrough_compared > 2000 && low_compared > 0;
--      "resets": good &= low_compared > 0 && ring_compared > 0;
--      "constants", "ring": good &= controller.reads > 100;
--      "windows": good &= words_compared > 0 && window_trials >= 30;
--      default: good &= words_compared > 0;
--    endcase
-+    foreach (tests[t]) begin
-+      case (tests[t])
-+        "passthrough": good &= passthrough_compared > 2000 && low_compared > 0;
-+        "resets": good &= low_compared > 0 && ring_compared > 0;
-+        "constants", "ring": good &= controller.reads > 100;
-+        "windows": good &= words_compared > 0 && window_trials >= 30;
+         "long": run_long();
+         "windows": run_windows();
+         "ring_resets": run_ring_resets();
+@@ -1345,6 +1728,7 @@
+         "constants", "ring": good &= controller.reads > 100;
+         "windows": good &= words_compared > 0 && window_trials >= 30;
+         "ring_resets": good &= words_compared > 0 && reset_trials >= 400 && stale_told > 0;
 +        "hold": good &= words_compared > 0 && hold_checks >= 6;
-+        default: good &= words_compared > 0;
-+      endcase
-+    end
-     if (!good)
-       $display("ERROR: run %s compared too little (%0d frames of %0d expected)", test, frames_compared, frames_expected);
-     return good;
+         default: good &= words_compared > 0;
+       endcase
+     end

@@ -1068,6 +1068,7 @@ module mollymawk_tb;
   // Runs
 
   `include "mollymawk_tb_runs.svh"
+  `include "mollymawk_tb_ring_resets.svh"
 
   initial begin
     real watchdog_us;

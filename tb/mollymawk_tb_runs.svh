@@ -1296,36 +1296,58 @@
     end
   endtask
 
+  // A run may name several tests, separated by commas, which run in turn
+  string tests [$];
+
+  function automatic void split_tests();
+    int from;
+    from = 0;
+    tests.delete();
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        tests.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   task automatic run_test();
-    case (test)
-      "workload": run_workload();
-      "passthrough": run_passthrough();
-      "resets": run_resets();
-      "constants": run_constants();
-      "ring": run_ring();
-      "flags": run_flags();
-      "backpressure": run_backpressure();
-      "ownership": run_ownership();
-      "framing": run_framing();
-      "stopstart": run_stopstart();
-      "commit": run_commit();
-      "long": run_long();
-      "windows": run_windows();
-      default: fail($sformatf("no run named %s", test));
-    endcase
+    split_tests();
+    foreach (tests[t]) begin
+      case (tests[t])
+        "workload": run_workload();
+        "passthrough": run_passthrough();
+        "resets": run_resets();
+        "constants": run_constants();
+        "ring": run_ring();
+        "flags": run_flags();
+        "backpressure": run_backpressure();
+        "ownership": run_ownership();
+        "framing": run_framing();
+        "stopstart": run_stopstart();
+        "commit": run_commit();
+        "long": run_long();
+        "windows": run_windows();
+        "ring_resets": run_ring_resets();
+        default: fail($sformatf("no run named %s", tests[t]));
+      endcase
+    end
   endtask
 
   // Each run must have compared what it is about
   function automatic bit required_checks();
     bit good;
     good = frames_compared >= frames_expected && flags_seen;
-    case (test)
-      "passthrough": good &= passthrough_compared > 2000 && low_compared > 0;
-      "resets": good &= low_compared > 0 && ring_compared > 0;
-      "constants", "ring": good &= controller.reads > 100;
-      "windows": good &= words_compared > 0 && window_trials >= 30;
-      default: good &= words_compared > 0;
-    endcase
+    foreach (tests[t]) begin
+      case (tests[t])
+        "passthrough": good &= passthrough_compared > 2000 && low_compared > 0;
+        "resets": good &= low_compared > 0 && ring_compared > 0;
+        "constants", "ring": good &= controller.reads > 100;
+        "windows": good &= words_compared > 0 && window_trials >= 30;
+        "ring_resets": good &= words_compared > 0 && reset_trials >= 400 && stale_told > 0;
+        default: good &= words_compared > 0;
+      endcase
+    end
     if (!good)
       $display("ERROR: run %s compared too little (%0d frames of %0d expected)", test, frames_compared, frames_expected);
     return good;

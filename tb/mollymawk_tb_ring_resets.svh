@@ -1,0 +1,691 @@
+// Ring resets against ring requests, included in mollymawk_tb
+
+  // Trial counts and outcomes. A stale SNAPSHOT is told apart when the
+  // dropped request's capture differs from the follow-up's.
+  int reset_trials = 0;
+  int reset_outcomes [string];
+  int reset_checks = 0;
+  int stale_told = 0;
+  int other_answer_trials = 0;
+
+  // Channelizer that keeps sending while the trials run
+  bit stream_on = 0;
+
+  task automatic keep_stream();
+    while (stream_on) begin
+      if (plan.size() < 2)
+        queue_spectrum(spectrum_entry(4));
+      edges.core();
+    end
+  endtask
+
+  function automatic logic [7:0] busy_bits(logic [7:0] bits);
+    logic [7:0] busy;
+    busy = 8'h00;
+    if (bits[CMD_START] || bits[CMD_STOP])
+      busy[BUSY_RUN] = 1'b1;
+    if (bits[CMD_COMMIT])
+      busy[BUSY_COMMIT] = 1'b1;
+    if (bits[CMD_CONST_WRITE] || bits[CMD_CONST_READ])
+      busy[BUSY_CONST] = 1'b1;
+    if (bits[CMD_SNAPSHOT])
+      busy[BUSY_SNAPSHOT] = 1'b1;
+    return busy;
+  endfunction
+
+  function automatic int request_kind(logic [7:0] bits);
+    if (bits[CMD_START] || bits[CMD_STOP])
+      return BUSY_RUN;
+    if (bits[CMD_COMMIT])
+      return BUSY_COMMIT;
+    if (bits[CMD_CONST_WRITE] || bits[CMD_CONST_READ])
+      return BUSY_CONST;
+    return BUSY_SNAPSHOT;
+  endfunction
+
+  function automatic void reset_fail(string what);
+    fail($sformatf("ring reset trial %0d: %s", reset_trials, what));
+  endfunction
+
+  // With late edges, each outcome gets a copy in which core's synchronizer
+  // takes the request one edge late. Called after the ring model has taken
+  // the data byte and before core can sample the request.
+  function automatic void fork_late_sample(int kind);
+    int count;
+    hypothesis copy;
+    if (!late_edges)
+      return;
+    count = hypotheses.size();
+    for (int h = 0; h < count; h++) begin
+      if (!hypotheses[h].ring.busy[kind] || hypotheses[h].model.requests[kind].executed || hypotheses[h].model.deferred[kind])
+        continue;
+      copy = fork_hypothesis(hypotheses[h]);
+      copy.model.requests[kind].sample++;
+      copy.outcome = hypotheses[h].outcome;
+      copy.taken_edge = "second";
+      hypotheses.push_back(copy);
+    end
+  endfunction
+
+  // A COMMAND frame whose data byte is driven in the given slot
+  task automatic command_at(logic [7:0] bits, longint slot);
+    if (slot - 2 <= ring_slot || controller.queue.size() > 0)
+      reset_fail($sformatf("ring slot %0d for a command can't be reached", slot));
+    ring_push(1, WRITE_HEADER, -1, slot - 2);
+    ring_push(1, REG_COMMAND);
+    ring_push(1, bits);
+    while (ring_slot < slot)
+      edges.ring();
+    #(0.3 * ring_period);
+    fork_late_sample(request_kind(bits));
+  endtask
+
+  // The interface document says that core carries out a request that it had
+  // seen, but not up to which core edge a ring reset still drops one. From
+  // the edge after core's synchronizer first samples the request (that edge
+  // too, with late edges) to the edge before the one at which it first acts,
+  // both outcomes are accepted, each in a copy of the model. The model drops
+  // the request up to its sample + 3 (a SNAPSHOT only before its sample).
+  function automatic int acting_cycles(int kind);
+    case (kind)
+      BUSY_RUN: return RUN_CYCLES;
+      BUSY_SNAPSHOT: return CAPTURE_CYCLES;
+      default: return PENDING_CYCLES;
+    endcase
+  endfunction
+
+  // Ring reset pin falls half a core period before the given core edge
+  task automatic ring_reset_before(longint reset_at);
+    hypothesis copies [$];
+    int kinds [$];
+    int count;
+    goto_core_slot(reset_at - 1, 0.5);
+    count = hypotheses.size();
+    for (int h = 0; h < count; h++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        mollymawk_model m;
+        hypothesis copy;
+        longint sample;
+        m = hypotheses[h].model;
+        sample = m.requests[kind].sample;
+        if (!hypotheses[h].ring.busy[kind] || !m.requests[kind].waiting || m.requests[kind].executed)
+          continue;
+        if (reset_at < sample + (late_edges ? 0 : 1) || reset_at >= sample + acting_cycles(kind))
+          continue;
+        copy = fork_hypothesis(hypotheses[h]);
+        copy.taken_edge = {hypotheses[h].taken_edge, ", other outcome"};
+        hypotheses.push_back(copy);
+        copies.push_back(copy);
+        kinds.push_back(kind);
+      end
+    end
+    ring_reset_now();
+    foreach (copies[c])
+      copies[c].model.requests[kinds[c]].waiting = !copies[c].model.requests[kinds[c]].waiting;
+  endtask
+
+  // A COMMIT that core had taken before the reset is applied first, and the
+  // follow-up COMMIT at the next long integration. The document's COMMIT row
+  // also allows the follow-up to be taken at its own sample, so that its
+  // values replace the held ones at the same long integration. That outcome
+  // gets a copy.
+  function automatic void fork_replacing(longint sample);
+    int count;
+    hypothesis copy;
+    count = hypotheses.size();
+    for (int h = 0; h < count; h++) begin
+      if (!hypotheses[h].model.deferred[BUSY_COMMIT])
+        continue;
+      copy = fork_hypothesis(hypotheses[h]);
+      copy.taken_edge = {hypotheses[h].taken_edge, ", follow-up in its place"};
+      copy.model.deferred[BUSY_COMMIT] = 0;
+      copy.model.requests[BUSY_COMMIT].sample = sample;
+      copy.outcome = {hypotheses[h].outcome, ", follow-up in its place"};
+      hypotheses[h].outcome = {hypotheses[h].outcome, ", follow-up after it"};
+      hypotheses.push_back(copy);
+    end
+  endfunction
+
+  // Outcome names
+  function automatic void name_outcomes(int kind);
+    foreach (hypotheses[h])
+      hypotheses[h].outcome = hypotheses[h].model.requests[kind].waiting ? "carried out" : "dropped";
+  endfunction
+
+  // Shortest ring reset: released half a period after the first ring edge
+  // that samples it low, with a command whose header is the first byte that
+  // the ring samples after it, and a stray byte in the slot before
+  task automatic release_with_command(logic [7:0] bits);
+    longint release_slot;
+    edges.ring();
+    #(0.5 * ring_period);
+    rst_ring_n = 1'b1;
+    ring_in_reset = 0;
+    release_slot = ring_slot;
+    ring_low_until = release_slot + 2;
+    ring_first_slot = release_slot + 2;
+    ring_push(1, WRITE_HEADER, -1, release_slot + 1);
+    ring_push(1, WRITE_HEADER, -1, release_slot + 2);
+    ring_push(1, REG_COMMAND);
+    ring_push(1, bits);
+    while (ring_slot < release_slot + 4)
+      edges.ring();
+    #(0.3 * ring_period);
+    fork_replacing(request_sample(release_slot + 4));
+    fork_late_sample(request_kind(bits));
+  endtask
+
+  // Core edges of a trial's window
+  typedef struct {
+    longint first;
+    longint sample;
+    longint ack;
+    longint withdrawn;
+    longint busy_low;
+  } trial_edges_t;
+
+  function automatic trial_edges_t trial_window(longint slot, int ack_cycles);
+    trial_edges_t w;
+    longint dropped;
+    w.first = model.clocks.core_after(model.clocks.ring_time(slot + 1) - 0.5 * core_period) + 1;
+    w.sample = request_sample(slot);
+    w.ack = w.sample + ack_cycles;
+    w.withdrawn = model.clocks.core_after(model.clocks.ring_time(ring_slot_after(w.ack) + 2));
+    dropped = w.withdrawn + 2;
+    w.busy_low = model.clocks.core_after(model.clocks.ring_time(ring_slot_after(dropped) + 1));
+    return w;
+  endfunction
+
+  function automatic string phase_name(trial_edges_t w, longint reset_at);
+    if (reset_at <= w.sample)
+      return "before the sample";
+    if (reset_at <= w.ack)
+      return "before the acknowledge";
+    if (reset_at <= w.withdrawn)
+      return "acknowledge crossing";
+    return "acknowledge falling";
+  endfunction
+
+  // A SNAPSHOT written with START or STOP is taken first in practice, though
+  // software must treat the order as free. So every outcome stays accepted,
+  // and the trial is only named after the outcomes whose earlier capture
+  // holds what was read.
+  string captured_outcome = "";
+
+  function automatic void name_by_capture(logic [7:0] status);
+    string named;
+    named = "";
+    foreach (hypotheses[h]) begin
+      if (hypotheses[h].ring.snapshot_values[0] != status)
+        continue;
+      if (named == "")
+        named = hypotheses[h].outcome;
+      else if (named != hypotheses[h].outcome)
+        named = "either";
+    end
+    captured_outcome = named;
+  endfunction
+
+  // Outcomes that were never told apart left the block in the same state, so
+  // the bench goes on with the first.
+  bit outcomes [string];
+
+  function automatic void close_trial(string request, string phase, longint offset);
+    string key;
+    string outcome;
+    bit other;
+    outcomes.delete();
+    foreach (hypotheses[h])
+      outcomes[hypotheses[h].outcome] = 1;
+    outcome = "";
+    foreach (outcomes[name])
+      outcome = (outcome == "") ? name : {outcome, " or ", name};
+    if (outcomes.size() > 1 && captured_outcome != "" && captured_outcome != "either")
+      outcome = {captured_outcome, " (by the SNAPSHOT's capture)"};
+    captured_outcome = "";
+    other = 1;
+    foreach (hypotheses[h])
+      other &= (hypotheses[h].taken_edge != "first");
+    if (other)
+      other_answer_trials++;
+    key = $sformatf("%s, %s: %s", request, phase, outcome);
+    if (reset_outcomes.exists(key))
+      reset_outcomes[key]++;
+    else
+      reset_outcomes[key] = 1;
+    if ($test$plusargs("trial_lines"))
+      $display("TRIAL %0d at %0.1f ns %s, %s, reset at sample %s%0d: %s (%0d outcomes)", reset_trials, $realtime, request, phase,
+               (offset < 0) ? "" : "+", offset, outcome, hypotheses.size());
+    reset_trials++;
+    hypotheses = '{hypotheses[0]};
+    hypotheses[0].taken_edge = "first";
+    hypotheses[0].outcome = "";
+    late_fork = "";
+  endfunction
+
+  function automatic logic [63:0] constant_of(int address);
+    return model.constants[address];
+  endfunction
+
+  task automatic read_word(output logic [63:0] word);
+    logic [7:0] value;
+    for (int i = 0; i < 8; i++) begin
+      controller.read(8'(REG_CONST_DATA + i), value);
+      word[8 * i +: 8] = value;
+    end
+  endtask
+
+  task automatic readback(int address, output logic [63:0] word);
+    set_constant_address(address);
+    command(1 << CMD_CONST_READ);
+    wait_done(1 << BUSY_CONST);
+    read_word(word);
+  endtask
+
+  task automatic set_data(logic [63:0] word);
+    for (int i = 0; i < 8; i++)
+      write_if_changed(8'(REG_CONST_DATA + i), word[8 * i +: 8]);
+  endtask
+
+  // A word that differs from the given one in every byte, with no zero byte
+  function automatic logic [63:0] other_word(logic [63:0] word);
+    logic [63:0] result;
+    for (int i = 0; i < 8; i++) begin
+      do
+        result[8 * i +: 8] = 8'($urandom);
+      while (result[8 * i +: 8] == 8'h00 || result[8 * i +: 8] == word[8 * i +: 8]);
+    end
+    return result;
+  endfunction
+
+  // Checks
+
+  // The follow-up SNAPSHOT's five registers must all come from its own
+  // capture edge or the next, never from the dropped request's capture and
+  // never partly from the reset values
+  function automatic void check_snapshot_whole(logic [7:0] seen [5], status_t old_capture);
+    status_t capture [2];
+    longint at;
+    bit whole;
+    at = model.requests[BUSY_SNAPSHOT].sample + CAPTURE_CYCLES;
+    model.status_at(at, capture[0]);
+    model.status_at(at + 1, capture[1]);
+    whole = 0;
+    for (int c = 0; c < 2; c++)
+      whole |= (seen == capture[c]);
+    reset_checks++;
+    if (old_capture != capture[0] && old_capture != capture[1])
+      stale_told++;
+    if (!whole)
+      reset_fail($sformatf("SNAPSHOT after the reset holds %p, not the status at its own capture %p (the dropped request's capture was %p)",
+                           seen, capture[0], old_capture));
+  endfunction
+
+  // Run request acts once or not at all
+  function automatic void check_run_level(bit follow_start, logic [7:0] status);
+    reset_checks++;
+    if (status[FIELD_RUNNING] !== follow_start)
+      reset_fail($sformatf("STATUS %h after the follow-up %s: the request before the reset acted again", status,
+                           follow_start ? "START" : "STOP"));
+  endfunction
+
+  // A constant word is written whole or not at all, as the model has it
+  function automatic void check_written(int address, logic [63:0] seen, logic [63:0] previous, logic [63:0] written);
+    reset_checks++;
+    if (seen !== previous && seen !== written)
+      reset_fail($sformatf("constant word %0d reads %h, neither the word before %h nor the word written %h", address, seen, previous,
+                           written));
+    else if (seen !== constant_of(address))
+      reset_fail($sformatf("constant word %0d reads %h, but the model has %h", address, seen, constant_of(address)));
+  endfunction
+
+  // Readback word to its own request
+  function automatic void check_returned(logic [63:0] seen, logic [63:0] asked, int address, logic [63:0] other);
+    reset_checks++;
+    if (seen !== asked)
+      reset_fail($sformatf("CONST_READ of word %0d after the reset returned %h, expected %h%s", address, seen, asked,
+                           (seen === other) ? ", the word that the dropped request asked for" : ""));
+  endfunction
+
+  // Committed values in use
+  function automatic void check_settings(settings_t expected, string when);
+    reset_checks++;
+    if (model.active != expected)
+      reset_fail($sformatf("%s: settings in use %p, expected %p", when, model.active, expected));
+  endfunction
+
+  // Sweeps
+
+  // SNAPSHOT while the block runs, then a SNAPSHOT as the first access
+  task automatic sweep_snapshot();
+    trial_edges_t w;
+    longint slot;
+    longint reset_at;
+    int span;
+    logic [7:0] seen [5];
+    status_t old_capture;
+    settings_t in_use;
+    in_use = model.active;
+    w = trial_window(ring_slot, SNAPSHOT_ACK_CYCLES);
+    span = int'(w.busy_low - w.first);
+    for (int k = 0; k <= span; k++) begin
+      slot = ring_slot + 4;
+
+      // A dump offer due within reach falls between the two captures
+      if (model.framer == mollymawk_model::IN_SPECTRUM && model.tag_dump_write) begin
+        longint offer;
+        offer = first_sent_cycle + 2 * (BINS - 1) + OFFER_CYCLES;
+        if (request_sample(slot) + CAPTURE_CYCLES < offer - 30)
+          while (request_sample(slot + 1) + CAPTURE_CYCLES < offer - 30)
+            slot++;
+      end
+      w = trial_window(slot, SNAPSHOT_ACK_CYCLES);
+      reset_at = w.first + k;
+      command_at(1 << CMD_SNAPSHOT, slot);
+      ring_reset_before(reset_at);
+      name_outcomes(BUSY_SNAPSHOT);
+      model.status_at(w.sample + CAPTURE_CYCLES, old_capture);
+      release_with_command(1 << CMD_SNAPSHOT);
+      wait_done(1 << BUSY_SNAPSHOT);
+      for (int i = 0; i < 5; i++)
+        controller.read(8'(REG_STATUS + i), seen[i]);
+      check_snapshot_whole(seen, old_capture);
+      check_settings(in_use, "SNAPSHOT trial");
+      close_trial("SNAPSHOT", phase_name(w, reset_at), reset_at - w.sample);
+    end
+  endtask
+
+  // STOP while running, then START with SNAPSHOT as the first access, or
+  // START while stopped, then STOP with SNAPSHOT. The SNAPSHOT shows whether
+  // the request acted before the follow-up, and a later one that it did not
+  // act after it.
+  task automatic sweep_run(bit start);
+    trial_edges_t w;
+    longint slot;
+    longint reset_at;
+    int span;
+    logic [7:0] status;
+    logic [7:0] bits;
+    logic [7:0] follow;
+    string request;
+    settings_t in_use;
+    in_use = model.active;
+    bits = start ? (1 << CMD_START) : (1 << CMD_STOP);
+    follow = (start ? (1 << CMD_STOP) : (1 << CMD_START)) | (1 << CMD_SNAPSHOT);
+    request = start ? "START" : "STOP";
+    w = trial_window(ring_slot, RUN_CYCLES);
+    span = int'(w.busy_low - w.first);
+    for (int k = 0; k <= span; k++) begin
+      slot = ring_slot + 4;
+      w = trial_window(slot, RUN_CYCLES);
+      reset_at = w.first + k;
+      command_at(bits, slot);
+      ring_reset_before(reset_at);
+      name_outcomes(BUSY_RUN);
+      release_with_command(follow);
+      wait_done(busy_bits(follow));
+      controller.read(REG_STATUS, status);
+      name_by_capture(status);
+      command(1 << CMD_SNAPSHOT);
+      wait_done(1 << BUSY_SNAPSHOT);
+      controller.read(REG_STATUS, status);
+      check_run_level(!start, status);
+      check_settings(in_use, {request, " trial"});
+      close_trial(request, phase_name(w, reset_at), reset_at - w.sample);
+    end
+  endtask
+
+  // COMMIT while stopped, of values other than the reset values, then a
+  // COMMIT of the reset values as the first access
+  task automatic sweep_commit();
+    trial_edges_t w;
+    longint slot;
+    longint reset_at;
+    int span;
+    w = trial_window(ring_slot, RUN_CYCLES);
+    span = int'(w.busy_low - w.first);
+    for (int k = 0; k <= span; k++) begin
+      ring_write(REG_MU, 8'(4 + k % 4));
+      ring_write(REG_LOW + 1, 8'h14);
+      slot = ring_slot + 4;
+      w = trial_window(slot, RUN_CYCLES);
+      reset_at = w.first + k;
+      command_at(1 << CMD_COMMIT, slot);
+      ring_reset_before(reset_at);
+      name_outcomes(BUSY_COMMIT);
+      release_with_command(1 << CMD_COMMIT);
+      wait_done(1 << BUSY_COMMIT);
+      check_settings(reset_settings(), "COMMIT trial");
+      close_trial("COMMIT", phase_name(w, reset_at), reset_at - w.sample);
+    end
+  endtask
+
+  // CONST_WRITE while stopped, then a CONST_WRITE of the reset registers
+  // (word 0 at address 0) as the first access. A reset before the access
+  // writes to address 1, with every byte new, and the word is read back. A
+  // later one writes to address 0, so that the follow-up shows.
+  task automatic sweep_const_write();
+    trial_edges_t w;
+    longint slot;
+    longint reset_at;
+    int span;
+    int address;
+    logic [63:0] previous;
+    logic [63:0] word;
+    logic [63:0] seen;
+    w = trial_window(ring_slot, ACCESS_CYCLES + PENDING_CYCLES);
+    span = int'(w.busy_low - w.first);
+    for (int k = 0; k <= span; k++) begin
+      address = (w.first + k <= w.ack) ? 1 : 0;
+      previous = constant_of(address);
+      word = other_word(previous);
+      if (w.first + k <= w.sample || w.first + k > w.ack)
+        word = {56'h0, word[7:0]};
+      set_constant_address(address);
+      set_data(word);
+      slot = ring_slot + 4;
+      w = trial_window(slot, ACCESS_CYCLES + PENDING_CYCLES);
+      reset_at = w.first + k;
+      command_at(1 << CMD_CONST_WRITE, slot);
+      ring_reset_before(reset_at);
+      name_outcomes(BUSY_CONST);
+      release_with_command(1 << CMD_CONST_WRITE);
+      wait_done(1 << BUSY_CONST);
+      if (address == 1) begin
+        readback(address, seen);
+        check_written(address, seen, previous, word);
+      end else begin
+        // The word before the follow-up differs from 0 in byte 0 alone
+        logic [7:0] value;
+        command(1 << CMD_CONST_READ);
+        wait_done(1 << BUSY_CONST);
+        controller.read(REG_CONST_DATA, value);
+        reset_checks++;
+        if (value !== 8'h00)
+          reset_fail($sformatf("constant word 0 reads %h in byte 0 after the follow-up wrote 0 (the request before the reset wrote %h)",
+                               value, word));
+      end
+      close_trial("CONST_WRITE", phase_name(w, reset_at), reset_at - w.sample);
+    end
+  endtask
+
+  // CONST_READ of address 1 while stopped, then a CONST_READ of address 0
+  // as the first access, which must return word 0 whole
+  task automatic sweep_const_read();
+    trial_edges_t w;
+    longint slot;
+    longint reset_at;
+    int span;
+    logic [63:0] seen;
+    w = trial_window(ring_slot, ACCESS_CYCLES + PENDING_CYCLES);
+    span = int'(w.busy_low - w.first);
+    for (int k = 0; k <= span; k++) begin
+      set_constant_address(1);
+      slot = ring_slot + 4;
+      w = trial_window(slot, ACCESS_CYCLES + PENDING_CYCLES);
+      reset_at = w.first + k;
+      command_at(1 << CMD_CONST_READ, slot);
+      ring_reset_before(reset_at);
+      name_outcomes(BUSY_CONST);
+      release_with_command(1 << CMD_CONST_READ);
+      wait_done(1 << BUSY_CONST);
+      read_word(seen);
+      check_returned(seen, constant_of(0), 0, constant_of(1));
+      close_trial("CONST_READ", phase_name(w, reset_at), reset_at - w.sample);
+    end
+  endtask
+
+  // Reset points of the wait phase: around the sample, then into the wait
+  localparam int WAIT_OFFSETS [7] = '{0, 1, 2, 3, 4, 5, 40};
+
+  // Constant request made while running, which waits for a STOP: a ring
+  // reset in the wait, then the same request as the first access, then STOP
+  task automatic sweep_const_waiting(bit write);
+    trial_edges_t w;
+    longint slot;
+    longint reset_at;
+    logic [63:0] previous;
+    logic [63:0] word;
+    logic [63:0] seen;
+    string request;
+    logic [7:0] bits;
+    request = write ? "CONST_WRITE waiting" : "CONST_READ waiting";
+    bits = write ? (1 << CMD_CONST_WRITE) : (1 << CMD_CONST_READ);
+    foreach (WAIT_OFFSETS[i]) begin
+      previous = constant_of(1);
+      word = other_word(previous);
+      set_constant_address(1);
+      if (write)
+        set_data(word);
+      slot = ring_slot + 4;
+      w = trial_window(slot, PENDING_CYCLES);
+      reset_at = w.sample + WAIT_OFFSETS[i];
+      command_at(bits, slot);
+      ring_reset_before(reset_at);
+      name_outcomes(BUSY_CONST);
+      release_with_command(bits);
+      stop_block();
+      wait_done(1 << BUSY_CONST);
+      if (write) begin
+        readback(1, seen);
+        check_written(1, seen, previous, word);
+        readback(0, seen);
+        reset_checks++;
+        if (seen !== 64'h0)
+          reset_fail($sformatf("constant word 0 reads %h after the follow-up wrote 0", seen));
+      end else begin
+        read_word(seen);
+        check_returned(seen, constant_of(0), 0, constant_of(1));
+      end
+      close_trial(request, (WAIT_OFFSETS[i] <= 0) ? "before the sample" : "waiting", WAIT_OFFSETS[i]);
+      if (write)
+        write_constant(0, other_word(constant_of(0)));
+      start_block();
+    end
+  endtask
+
+  // COMMIT of other values made while running, which core has taken and
+  // holds for the next long integration: a ring reset, then a COMMIT of the
+  // reset values as the first access. The dumps of the two long integrations
+  // after it show which values each used.
+  task automatic trial_commit_waiting(int offset);
+    trial_edges_t w;
+    longint slot;
+    set_registers(20, 1, 4, 16'h1300, 16'h3900);
+    slot = ring_slot + 4;
+    w = trial_window(slot, PENDING_CYCLES);
+    command_at(1 << CMD_COMMIT, slot);
+    ring_reset_before(w.sample + offset);
+    name_outcomes(BUSY_COMMIT);
+    release_with_command(1 << CMD_COMMIT);
+    wait_done(1 << BUSY_COMMIT, 400.0);
+    check_settings(reset_settings(), "COMMIT waiting trial");
+    close_trial("COMMIT waiting", "waiting", offset);
+  endtask
+
+  // Ring reset while CONST_ADDR and CONST_DATA are written, in one slot of
+  // each frame, before the COMMAND byte: no word is written, and the first
+  // access after the reset reads a CONST_DATA register at its reset value
+  task automatic sweep_constant_bytes();
+    longint start;
+    int address;
+    logic [63:0] previous;
+    logic [63:0] word;
+    logic [63:0] seen;
+    for (int k = 0; k < 9; k++) begin
+      address = 2 + k;
+      previous = constant_of(address);
+      word = other_word(previous);
+      start = ring_slot + 4;
+      ring_push(1, WRITE_HEADER, -1, start);
+      ring_push(1, REG_CONST_ADDR);
+      ring_push(1, 8'(address));
+      for (int i = 0; i < 8; i++) begin
+        ring_push(1, WRITE_HEADER);
+        ring_push(1, 8'(REG_CONST_DATA + i));
+        ring_push(1, word[8 * i +: 8]);
+      end
+      while (ring_slot < start + 3 * k + k % 3)
+        edges.ring();
+      #(0.5 * ring_period);
+      controller.queue.delete();
+      ring_reset_now();
+      release_ring_reset(1, 8'(REG_CONST_DATA + k % 8));
+      readback(address, seen);
+      reset_checks++;
+      if (seen !== previous)
+        reset_fail($sformatf("constant word %0d reads %h after a ring reset in the bytes of %h, expected %h", address, seen, word,
+                             previous));
+      hypotheses[0].outcome = "nothing written";
+      close_trial("CONST_DATA bytes", $sformatf("frame %0d", k), 0);
+    end
+  endtask
+
+  task automatic run_ring_resets();
+    bit loaded;
+    loaded = 1;
+    foreach (model.constant_loaded[b])
+      loaded &= model.constant_loaded[b];
+    if (!loaded)
+      load_constants(0);
+
+    // Values other than the reset values, which the ring resets must leave alone
+    stop_block();
+    configure(16, 1, 5, 16'h1400, 16'h3800);
+    stream_on = 1;
+    fork
+      keep_stream();
+    join_none
+
+    // Stopped: the requests' access itself
+    sweep_run(1);
+    sweep_commit();
+    sweep_const_write();
+    write_constant(0, other_word(constant_of(1)));
+    sweep_const_read();
+    sweep_constant_bytes();
+
+    // Running, each dump checked. The dumps after the held commit show the
+    // values of the COMMIT sweep's last follow-up, of the held commit and of
+    // its follow-up.
+    start_block();
+    trial_commit_waiting(6);
+    configure(16, 1, 5, 16'h1400, 16'h3800, 0);
+    wait_done(1 << BUSY_COMMIT, 400.0);
+    sweep_snapshot();
+    sweep_run(0);
+    sweep_const_waiting(1);
+    stop_block();
+    write_constant(0, other_word(constant_of(1)));
+    start_block();
+    sweep_const_waiting(0);
+
+    stream_on = 0;
+    wait_traffic();
+    drain_dumps();
+    frames_expected += 3;
+    foreach (reset_outcomes[key])
+      $display("RING RESET %0d x %s", reset_outcomes[key], key);
+    $display("ring resets: %0d trials, %0d checks, %0d with a stale SNAPSHOT told apart, %0d on another answer than the model's first edge",
+             reset_trials, reset_checks, stale_told, other_answer_trials);
+  endtask
