@@ -59,7 +59,7 @@ bench-run:
 
 # Second edges at the synchronizers: every synchronizer takes each change one edge late at random
 # (LATE_SEED, 0 for never). The windows are swept LATE_ROUNDS times, and the run fails if a window
-# never ends on a second edge. The workload then runs with the same seed.
+# never ends on a second edge. The workload and the ring resets then run with the same seed.
 LATE_SEED ?= 1
 LATE_ROUNDS ?= 6
 .PHONY: late-edges
@@ -71,6 +71,9 @@ late-edges:
 	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=workload +sync_late_seed=$(LATE_SEED)) \
 	  > $(CHECKS)/late_workload.log 2>&1; status=$$?; \
 	  $(call judge,$(CHECKS)/late_workload.log,^run workload,^BENCH PASS)
+	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=ring_resets +sync_late_seed=$(LATE_SEED)) \
+	  > $(CHECKS)/late_ring_resets.log 2>&1; status=$$?; \
+	  $(call judge,$(CHECKS)/late_ring_resets.log,^RING RESET,^BENCH PASS)
 
 # Constraints and taps on the placed design
 EARLY_OUT ?= build/signoff/early

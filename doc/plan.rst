@@ -992,12 +992,14 @@ document, uses the model as its scoreboard, and runs in the simulator that
 sign-off uses. Its runs cover the sustained workload, which measures the
 throughput and gives the activity for power, the pass-through, each reset
 alone, constant load and readback, flagging at both bounds, back-pressure and
-dump overrun, framing errors, stop and start, commits, and requests that meet
-near a crossing (``test=windows``). In the windows run each synchronizer
+dump overrun, framing errors, stop and start, commits, requests that meet
+near a crossing (``test=windows``), and a ring reset at every core edge of
+each ring request's handshake with the same request right after it
+(``test=ring_resets``). In the windows run each synchronizer
 may take a change one edge late, at random from a seed, through a hook that
 only the bench compiles, and the model follows both outcomes. ``make
-late-edges`` repeats the windows and workload runs that way and fails when an
-allowed second outcome is never seen. The stop and start run also checks the
+late-edges`` repeats the windows, workload and ring reset runs that way and
+fails when an allowed second outcome of a window is never seen. The stop and start run also checks the
 edge at which the idle bit rises after a drain. A long run at M = 64 and N = 16
 (``make long-run``) is kept out of sign-off for its length. Each fault of the
 design review table names the run or report that covers it.
