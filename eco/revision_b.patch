@@ -41,7 +41,7 @@ index d8d3679..03e390f 100644
      }
    }
 diff --git a/design.json b/design.json
-index c1ac92e..bd940c6 100644
+index 56445f4..c41e6db 100644
 --- a/design.json
 +++ b/design.json
 @@ -43,16 +43,16 @@
@@ -500,7 +500,7 @@ index b7b5c1f..83e41f7 100644
    assign next_tags[TAG_LAST] = last_next;
    assign next_tags[TAG_A_FIRST] = (subint_q == 16'd0);
 diff --git a/tb/mollymawk_model.sv b/tb/mollymawk_model.sv
-index f9b307f..94fc876 100644
+index 513ceb1..5d99df8 100644
 --- a/tb/mollymawk_model.sv
 +++ b/tb/mollymawk_model.sv
 @@ -28,6 +28,9 @@ package mollymawk_model_pkg;
@@ -539,7 +539,7 @@ index f9b307f..94fc876 100644
      s.low = 0;
      s.high = 16'hFFFF;
      return s;
-@@ -288,10 +296,12 @@ package mollymawk_model_pkg;
+@@ -291,10 +299,12 @@ package mollymawk_model_pkg;
  
      // Edges that a copy of the model takes late: a request sampled at the
      // edge of its one outcome only, its acknowledge seen one ring edge
@@ -553,7 +553,7 @@ index f9b307f..94fc876 100644
      int release_extra;
      int reader_extra;
      int ack_extra;
-@@ -330,6 +340,22 @@ package mollymawk_model_pkg;
+@@ -333,6 +343,22 @@ package mollymawk_model_pkg;
      bit tag_last_of_integration;
      bit tag_dump_write;
      bit tag_weights_first;
@@ -576,7 +576,7 @@ index f9b307f..94fc876 100644
  
      // Dump buffer: free for a last spectrum whose bin 0 is sampled at or after release_edge
      bit buffer_busy;
-@@ -393,6 +419,8 @@ package mollymawk_model_pkg;
+@@ -396,6 +422,8 @@ package mollymawk_model_pkg;
        errors = 0;
        frames_offered_total = 0;
        spectra_accepted = 0;
@@ -585,7 +585,7 @@ index f9b307f..94fc876 100644
        first_accepted_cycle = NEVER;
        last_accepted_cycle = NEVER;
        last_bin_cycle = NEVER;
-@@ -512,6 +540,13 @@ package mollymawk_model_pkg;
+@@ -515,6 +543,13 @@ package mollymawk_model_pkg;
        reset_pin_slot = cycle;
        running = 0;
        idle_from = LATER;
@@ -599,7 +599,7 @@ index f9b307f..94fc876 100644
        if (buffer_busy && offer_edge > at) begin
          buffer_busy = 0;
          frames_offered_total--;
-@@ -565,6 +600,7 @@ package mollymawk_model_pkg;
+@@ -568,6 +603,7 @@ package mollymawk_model_pkg;
        requests[kind].ack_fall = NEVER;
        exact[kind] = 0;
        ring_ack_extra[kind] = 0;
@@ -607,7 +607,7 @@ index f9b307f..94fc876 100644
      endfunction
  
      // Whether a ring edge sampled the acknowledge before a core reset at this edge cleared it
-@@ -676,6 +712,7 @@ package mollymawk_model_pkg;
+@@ -679,6 +715,7 @@ package mollymawk_model_pkg;
        waiting_settings.m = int'(clamp(values.m, 16, 64));
        waiting_settings.n = (values.n == 0) ? 1 : values.n;
        waiting_settings.mu = values.mu;
@@ -615,7 +615,7 @@ index f9b307f..94fc876 100644
        waiting_settings.low = values.low;
        waiting_settings.high = values.high;
        commit_waiting = 1;
-@@ -817,6 +854,8 @@ package mollymawk_model_pkg;
+@@ -820,6 +857,8 @@ package mollymawk_model_pkg;
        framer = WAITING;
      endfunction
  
@@ -624,7 +624,7 @@ index f9b307f..94fc876 100644
      function void spectrum_cut(longint cycle);
        if (tag_last_spectrum) begin
          integration_open = 0;
-@@ -824,6 +863,8 @@ package mollymawk_model_pkg;
+@@ -827,6 +866,8 @@ package mollymawk_model_pkg;
          integrations_abandoned = bump(integrations_abandoned);
          set_status(FIELD_ABANDONED, integrations_abandoned, cycle + COUNT_CYCLES);
        end
@@ -633,7 +633,7 @@ index f9b307f..94fc876 100644
        spectrum_in_sub = 0;
      endfunction
  
-@@ -841,7 +882,8 @@ package mollymawk_model_pkg;
+@@ -844,7 +885,8 @@ package mollymawk_model_pkg;
        tag_last_spectrum = (spectrum_in_sub == active.m - 1);
        tag_first_sub = (sub_in_integration == 0);
        tag_last_of_integration = tag_last_spectrum && (sub_in_integration == active.n - 1);
@@ -643,7 +643,7 @@ index f9b307f..94fc876 100644
        tag_dump_write = 0;
        if (tag_last_of_integration) begin
          tag_dump_write = !buffer_busy && cycle + 1 >= release_edge;
-@@ -862,6 +904,9 @@ package mollymawk_model_pkg;
+@@ -865,6 +907,9 @@ package mollymawk_model_pkg;
        int b;
        logic [63:0] word;
        b = bins_passed;
@@ -653,7 +653,7 @@ index f9b307f..94fc876 100644
        word = constants[b];
        if (!constant_loaded[b])
          complain($sformatf("constant word %0d was never loaded", b));
-@@ -903,8 +948,15 @@ package mollymawk_model_pkg;
+@@ -906,8 +951,15 @@ package mollymawk_model_pkg;
        w_re = tag_weights_first ? 0 : weight_re[a];
        w_im = tag_weights_first ? 0 : weight_im[a];
        cancel(y_re, y_im, r_re, r_im, w_re, w_im, active.mu, weight_width, z_re, z_im, new_re, new_im);
@@ -671,7 +671,7 @@ index f9b307f..94fc876 100644
  
        powers(z_re, z_im, power, square);
        if (tag_first_spectrum) begin
-@@ -1047,7 +1099,7 @@ package mollymawk_model_pkg;
+@@ -1050,7 +1102,7 @@ package mollymawk_model_pkg;
        low_edge = core.clocks.core_after(now);
        for (int r = 0; r < 4; r++) begin
          if (busy[r] && core.requests[r].waiting && !core.requests[r].executed) begin
@@ -680,7 +680,7 @@ index f9b307f..94fc876 100644
              core.requests[r].waiting = 0;
          end
        end
-@@ -1082,7 +1134,7 @@ package mollymawk_model_pkg;
+@@ -1085,7 +1137,7 @@ package mollymawk_model_pkg;
      function logic [7:0] field_mask(logic [7:0] a);
        case (a)
          REG_M: return 8'h7F;
@@ -689,7 +689,7 @@ index f9b307f..94fc876 100644
          REG_CONST_ADDR + 1: return 8'h01;
          default: return 8'hFF;
        endcase
-@@ -1092,7 +1144,8 @@ package mollymawk_model_pkg;
+@@ -1095,7 +1147,8 @@ package mollymawk_model_pkg;
        settings_t s;
        s.m = registers[REG_M];
        s.n = {registers[REG_N + 1], registers[REG_N]};
@@ -700,7 +700,7 @@ index f9b307f..94fc876 100644
        s.high = {registers[REG_HIGH + 1], registers[REG_HIGH]};
        return s;
 diff --git a/tb/mollymawk_tb.sv b/tb/mollymawk_tb.sv
-index 8f82fe4..9c2cd7d 100644
+index 7a7a484..ff2ba9e 100644
 --- a/tb/mollymawk_tb.sv
 +++ b/tb/mollymawk_tb.sv
 @@ -558,21 +558,21 @@ module mollymawk_tb;
@@ -754,10 +754,10 @@ index 8f82fe4..9c2cd7d 100644
    // request sequences that software would use
    class ring_controller;
 diff --git a/tb/mollymawk_tb_runs.svh b/tb/mollymawk_tb_runs.svh
-index e49fdb8..2f1503b 100644
+index 63e6525..f296f94 100644
 --- a/tb/mollymawk_tb_runs.svh
 +++ b/tb/mollymawk_tb_runs.svh
-@@ -808,6 +808,182 @@
+@@ -811,6 +811,182 @@
      frames_expected = 9;
    endtask
  
@@ -940,7 +940,7 @@ index e49fdb8..2f1503b 100644
    // Requests that meet: each event placed at several core edges across its
    // window, from before the first edge that can change the outcome to after
    // the last
-@@ -1117,15 +1293,17 @@
+@@ -1120,15 +1296,17 @@
      end
    endtask
  
@@ -960,7 +960,7 @@ index e49fdb8..2f1503b 100644
        lead_spectra(M_WINDOWS, lead_end);
        slot = ring_slot_after(lead_end + 100);
        visible = request_sample(slot) + PENDING_CYCLES;
-@@ -1196,6 +1374,202 @@
+@@ -1199,6 +1377,202 @@
      end
    endtask
  
@@ -1163,7 +1163,7 @@ index e49fdb8..2f1503b 100644
    // STATUS idle after a STOP, read by a SNAPSHOT captured at the edge before
    // its rise and at the rise itself, for a last passed bin that drains in 18
    // edges, one that writes the dump buffer (21) and bin 511 of a written dump
-@@ -1284,8 +1658,16 @@
+@@ -1295,8 +1669,16 @@
        window_commit();
        window_stop_last();
        window_reset_offer();
@@ -1181,7 +1181,7 @@ index e49fdb8..2f1503b 100644
  
      foreach (outcome_count[key])
        $display("WINDOW COUNT %0d x %s", outcome_count[key], key);
-@@ -1326,6 +1708,7 @@
+@@ -1337,6 +1719,7 @@
          "framing": run_framing();
          "stopstart": run_stopstart();
          "commit": run_commit();
@@ -1189,7 +1189,7 @@ index e49fdb8..2f1503b 100644
          "long": run_long();
          "windows": run_windows();
          "ring_resets": run_ring_resets();
-@@ -1345,6 +1728,7 @@
+@@ -1356,6 +1739,7 @@
          "constants", "ring": good &= controller.reads > 100;
          "windows": good &= words_compared > 0 && window_trials >= 30;
          "ring_resets": good &= words_compared > 0 && reset_trials >= 400 && stale_told > 0;
