@@ -174,6 +174,15 @@ integrated over the same sub-integrations. (Take M = 64 and an early
 ``chan_first`` after bin 299 of spectrum 63: bins 0 to 299 have already been
 added to the long accumulator, so only a restart keeps the dump even.)
 
+A framing error after a complete spectrum (a 513th bin, or a bin one cycle
+after bin 511) leaves no spectrum incomplete, but it abandons the
+sub-integration in progress all the same, since the channelizer's framing
+can no longer be trusted: the next accepted spectrum is the first of a new
+sub-integration. The long integration goes on, as each of its spectra was
+complete, and ``INTEGRATIONS_ABANDONED`` does not count it. (Take M = 16 and
+a 513th bin after spectrum 3: the next accepted spectrum starts the
+sub-integration again, which then runs for 16 more spectra.)
+
 Arithmetic
 ----------
 

@@ -817,6 +817,8 @@ package mollymawk_model_pkg;
       set_status(FIELD_FRAME_ERRORS, frame_errors, cycle + COUNT_CYCLES);
       if (framer == IN_SPECTRUM)
         spectrum_cut(cycle);
+      else if (framer == COMPLETE)
+        spectrum_in_sub = 0;
       framer = WAITING;
     endfunction
 

@@ -541,6 +541,17 @@
     queue_spectrum(spectrum_entry(30));
     spectra(1);
 
+    // A 513th bin, and a bin 0 one cycle after bin 511, in the middle of a
+    // sub-integration: the sub-integration starts again
+    run_until(0, 3);
+    queue_spectrum(spectrum_entry(2, BINS + 1));
+    queue_spectrum(spectrum_entry(30));
+    spectra(1);
+    run_until(0, 5);
+    queue_spectrum(spectrum_entry(1));
+    queue_spectrum(spectrum_entry(30));
+    spectra(1);
+
     // Two bins one cycle apart, in a spectrum and at bin 0
     queue_spectrum(spectrum_entry(2, BINS, 1, 100));
     spectra(1);
