@@ -1128,8 +1128,10 @@ each ring request's handshake with the same request right after it
 (``test=ring_resets``). In the windows run each synchronizer
 may take a change one edge late, at random from a seed, through a hook that
 only the bench compiles, and the model follows both outcomes. ``make
-late-edges`` repeats the windows, workload and ring reset runs that way and
-fails when an allowed second outcome of a window is never seen. The stop and start run also checks the
-edge at which the idle bit rises after a drain. A long run at M = 64 and N = 16
+late-edges`` repeats the windows, workload, ring reset and stop and start
+runs that way and fails when an allowed second outcome of a window is never
+seen. The stop and start run also checks the edge at which the idle bit
+rises after a STOP, at a 15 ns ring clock so that a SNAPSHOT can be captured
+at the STOP's own edge. A long run at M = 64 and N = 16
 (``make long-run``) is kept out of sign-off for its length. Each fault of the
 design review table names the run or report that covers it.
