@@ -513,8 +513,11 @@ and the ECO, the documents and the bench were then fixed as below.
        would survive.
      - high
      - The model takes the replacement as the document gives it, and the
-       commit run places bin 0 at every edge around a replacement, reads
-       STATUS across it and resets the ring inside its check.
+       commit run places bin 0 at every edge from E - 1 to E + 6 of a
+       replacement, reads STATUS at E + 1 and resets the ring again inside
+       the new commit's check. At the nominal clocks no SNAPSHOT can be
+       captured at E + 2 to E + 4, so STATUS commit pending there is
+       modelled but not read.
      - ``test=commit`` on revision C's RTL and netlists, and its mutants
        (run r13)
    * - C3
