@@ -170,3 +170,16 @@ decap cells. From r07 on it holds the spare cells and their tie cells
      - 520,423 (respin)
      - 29,962 synthesized (revision B's RTL), 36,397 design cells, 851 hold
        cells
+   * - `r13 <r13_release_1_4.rst>`_ release 1.4, clean checkout of 92b93d2,
+       1.1, revision B, the respin and revision C
+     - four GDS, four sign-offs, late edges and long runs, revision C's
+       hand-off, picture and changed layers
+     - +1.454 (revision C, func, slow)
+     - 0.00
+     - +0.017 (revision C, fast, both modes)
+     - no overflow after global routing (respin); revision C routes 27 nets
+       again with no rule violation
+     - 0
+     - 520,423 (revision C)
+     - 30,057 synthesized (revision C's RTL), 10 spare cells in use, 851
+       hold cells
