@@ -636,6 +636,17 @@ nominal clocks, and so after the drain, which ends within 21. A SNAPSHOT written
 taken first, as the synchronizers run in parallel and the run request waits
 three more cycles, but software should treat that order as free.
 
+A ring reset clears the request at once. Let X be the first ``clk_core`` edge
+after ``rst_ring_n`` falls, the first at which core's synchronizer samples the
+request low. With X at E + 3 or earlier, core drops the request and nothing
+of it is carried out. With X at E + 4 or later, core carries out a START,
+STOP, COMMIT, CONST_WRITE or CONST_READ with the values that it took at
+E + 2, but it never acknowledges it, so the ring's registers keep their reset
+values. A SNAPSHOT is dropped only with X at E or earlier, and otherwise core
+takes a copy that the ring never reads. The synchronizer may take the low
+request one edge late, so a real part may also carry out a request with X at
+E + 3 (a SNAPSHOT with X at E).
+
 Acknowledges on the ring
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -664,7 +675,8 @@ one finds the buffer busy, so its dump is dropped and counted.
 
 A dump offered at core edge D is sampled by the dump reader from the first
 ``clk_fmt`` edge after D, F1, and the reader takes it and raises its
-acknowledge at F1 + 2 (F1 + 3 in a real part). An fmt reset before that leaves
+acknowledge at F1 + 2 (F1 + 3 in a real part). ``m_axis_tvalid`` rises with
+word 0 at F1 + 6, so the formatter can take it at F1 + 7. An fmt reset before that leaves
 the dump offered, and it is sent whole from word 0 once fmt leaves reset. An
 fmt reset after the acknowledge has risen and before the first word is taken
 drops the frame without a word if core has seen the acknowledge, and the
@@ -673,6 +685,15 @@ takes the acknowledge at the first ``clk_core`` edge after it rises (the
 second in a real part). An fmt reset that clears the acknowledge before that
 edge leaves the dump offered, so the frame is sent whole as above. No counter
 shows the drop, as with a frame cut by an fmt reset.
+
+An fmt reset that cuts a frame, whether the frame is moving or stalled by
+``m_axis_tready`` low, clears ``m_axis_tvalid`` at once. Let X be the first
+core edge after ``rst_fmt_n`` falls. STATUS buffer busy falls at X + 1 (X + 2
+in a real part), and from that edge the buffer is free, so a SNAPSHOT whose
+copy is taken after edge X + 1 reads 0 and one taken after X reads 1. A dump
+offered while fmt is in reset is sent once it leaves reset, with F1 the first
+``clk_fmt`` edge that samples a port, that is, the third edge at which
+``rst_fmt_n`` is sampled high. Word 0 then comes at F1 + 6 as above.
 
 Core reset against other events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
