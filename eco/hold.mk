@@ -112,3 +112,8 @@ hold-long-run: $(HOLD_SRC)/design.json
 
 hold-late-edges: $(HOLD_SRC)/design.json
 	$(MAKE) --no-print-directory late-edges $(HOLD_BENCH_OVERRIDES)
+
+# One bench run on revision B's RTL, for example make hold-bench-run RUN="+test=hold"
+.PHONY: hold-bench-run
+hold-bench-run: $(HOLD_SRC)/design.json
+	$(MAKE) --no-print-directory bench-run $(HOLD_BENCH_OVERRIDES)

@@ -124,3 +124,8 @@ revc-long-run: $(REVC_SRC)/design.json
 
 revc-late-edges: $(REVC_SRC)/design.json
 	$(MAKE) --no-print-directory late-edges $(REVC_BENCH_OVERRIDES)
+
+# One bench run on revision C's RTL, for example make revc-bench-run RUN="+test=commit"
+.PHONY: revc-bench-run
+revc-bench-run: $(REVC_SRC)/design.json
+	$(MAKE) --no-print-directory bench-run $(REVC_BENCH_OVERRIDES)
