@@ -1344,6 +1344,7 @@
         "ring": run_ring();
         "flags": run_flags();
         "backpressure": run_backpressure();
+        "fmt_resets": run_fmt_resets();
         "ownership": run_ownership();
         "framing": run_framing();
         "stopstart": run_stopstart();
@@ -1364,6 +1365,7 @@
       case (tests[t])
         "passthrough": good &= passthrough_compared > 2000 && low_compared > 0;
         "resets": good &= low_compared > 0 && ring_compared > 0;
+        "fmt_resets": good &= words_compared > 0 && fmt_reset_trials >= 5 && fmt_reset_checks >= 23;
         "constants", "ring": good &= controller.reads > 100;
         "windows": good &= words_compared > 0 && window_trials >= 30;
         "ring_resets": good &= words_compared > 0 && reset_trials >= 400 && stale_told > 0;
