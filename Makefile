@@ -62,8 +62,8 @@ bench-run:
 
 # Second edges at the synchronizers: every synchronizer takes each change one edge late at random
 # (LATE_SEED, 0 for never). The windows are swept LATE_ROUNDS times, and the run fails if a window
-# never ends on a second edge. The workload, the ring resets and the stopstart run, with four
-# rounds of its idle checks at a STOP, then run with the same seed.
+# never ends on a second edge. The workload, the fmt resets, the ring resets and the stopstart run,
+# with four rounds of its idle checks at a STOP, then run with the same seed.
 LATE_SEED ?= 1
 LATE_ROUNDS ?= 6
 .PHONY: late-edges
@@ -75,6 +75,9 @@ late-edges:
 	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=workload +sync_late_seed=$(LATE_SEED)) \
 	  > $(CHECKS)/late_workload.log 2>&1; status=$$?; \
 	  $(call judge,$(CHECKS)/late_workload.log,^run workload,^BENCH PASS)
+	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=fmt_resets +sync_late_seed=$(LATE_SEED)) \
+	  > $(CHECKS)/late_fmt_resets.log 2>&1; status=$$?; \
+	  $(call judge,$(CHECKS)/late_fmt_resets.log,^FMT RESET COUNT,^BENCH PASS)
 	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=ring_resets +sync_late_seed=$(LATE_SEED)) \
 	  > $(CHECKS)/late_ring_resets.log 2>&1; status=$$?; \
 	  $(call judge,$(CHECKS)/late_ring_resets.log,^RING RESET,^BENCH PASS)
