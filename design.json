@@ -48,7 +48,7 @@
       "+test=constants",
       "+test=ring",
       "+test=flags",
-      "+test=backpressure",
+      "+test=backpressure,fmt_resets",
       "+test=ownership",
       "+test=framing",
       "+test=stopstart +ring_ns=15",
