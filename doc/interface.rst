@@ -676,7 +676,8 @@ one finds the buffer busy, so its dump is dropped and counted.
 A dump offered at core edge D is sampled by the dump reader from the first
 ``clk_fmt`` edge after D, F1, and the reader takes it and raises its
 acknowledge at F1 + 2 (F1 + 3 in a real part). ``m_axis_tvalid`` rises with
-word 0 at F1 + 6, so the formatter can take it at F1 + 7. An fmt reset before that leaves
+word 0 at F1 + 6 (F1 + 7 in a real part), so the formatter can take it at
+the edge after. An fmt reset before that leaves
 the dump offered, and it is sent whole from word 0 once fmt leaves reset. An
 fmt reset after the acknowledge has risen and before the first word is taken
 drops the frame without a word if core has seen the acknowledge, and the
@@ -689,11 +690,15 @@ shows the drop, as with a frame cut by an fmt reset.
 An fmt reset that cuts a frame, whether the frame is moving or stalled by
 ``m_axis_tready`` low, clears ``m_axis_tvalid`` at once. Let X be the first
 core edge after ``rst_fmt_n`` falls. STATUS buffer busy falls at X + 1 (X + 2
-in a real part), and from that edge the buffer is free, so a SNAPSHOT whose
-copy is taken after edge X + 1 reads 0 and one taken after X reads 1. A dump
+in a real part), and from that edge the buffer is free. So a SNAPSHOT whose
+copy is taken after edge X - 1 reads 1 and one taken after X + 2 reads 0.
+In between, the SNAPSHOT's own synchronizer and the acknowledge's make
+either value possible in a real part, and at the nominal edges the copy
+after X reads 1 and the one after X + 1 reads 0. A dump
 offered while fmt is in reset is sent once it leaves reset, with F1 the first
 ``clk_fmt`` edge that samples a port, that is, the third edge at which
-``rst_fmt_n`` is sampled high. Word 0 then comes at F1 + 6 as above.
+``rst_fmt_n`` is sampled high. Word 0 then comes at F1 + 6, or F1 + 7 in a
+real part, as above.
 
 Core reset against other events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -54,7 +54,7 @@ index 56445f4..c41e6db 100644
        "+test=constants",
 -      "+test=ring",
        "+test=flags",
-       "+test=backpressure",
+       "+test=backpressure,fmt_resets",
        "+test=ownership",
        "+test=framing",
        "+test=stopstart +ring_ns=15",
