@@ -1132,6 +1132,12 @@ late-edges`` repeats the windows, workload, ring reset and stop and start
 runs that way and fails when an allowed second outcome of a window is never
 seen. The stop and start run also checks the edge at which the idle bit
 rises after a STOP, at a 15 ns ring clock so that a SNAPSHOT can be captured
-at the STOP's own edge. A long run at M = 64 and N = 16
+at the STOP's own edge. The constant, flagging, back-pressure, ownership
+and framing runs take a 30 ns ring clock unless ``+ring_ns`` gives one,
+because none of them is about ring timing and at 10 MHz the constant load
+was a third of their time. The other runs keep 10 MHz, the workload so that
+its activity gives the power at the real ring clock. The constant load posts
+its frames without waiting for their answers and reads BUSY once, in the
+first ring slot from which the model has the request done. A long run at M = 64 and N = 16
 (``make long-run``) is kept out of sign-off for its length. Each fault of the
 design review table names the run or report that covers it.

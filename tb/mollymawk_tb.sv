@@ -243,6 +243,7 @@ module mollymawk_tb;
   bin_inputs_t fixed_inputs [int][$];
   longint fixed_from = 0;
 
+  event bin_sent;
   longint spectra_sent = 0;
   longint sent_spectrum = -1;
   int sent_bin = -1;
@@ -338,10 +339,12 @@ module mollymawk_tb;
       first_sent_cycle = core_cycle;
     sent_spectrum = spectrum;
     sent_bin = b;
+    ->bin_sent;
   endtask
 
   event plan_queued;
   event traffic_resumed;
+  event traffic_done;
 
   task automatic idle_bus();
     chan_valid = 1'b0;
@@ -367,7 +370,7 @@ module mollymawk_tb;
         else
           target = last_sent_cycle + 2;
         do begin
-          edges.core();
+          @(posedge clk_core);
           #(0.2 * core_period);
           if (core_cycle < target)
             idle_bus();
@@ -375,7 +378,7 @@ module mollymawk_tb;
         send_bin(spectra_sent, b, b < s.first_bins);
         if (b == s.pause_after) begin
           traffic_paused = 1;
-          edges.core();
+          @(posedge clk_core);
           #(0.2 * core_period);
           idle_bus();
           while (traffic_paused)
@@ -387,7 +390,8 @@ module mollymawk_tb;
       spectra_sent++;
       traffic_busy = plan.size() > 0;
       if (!traffic_busy) begin
-        edges.core();
+        ->traffic_done;
+        @(posedge clk_core);
         #(0.2 * core_period);
         idle_bus();
       end
@@ -416,15 +420,26 @@ module mollymawk_tb;
       queue_spectrum(spectrum_entry(k == 0 ? gap : 2));
   endtask
 
+  // Only the driver clears traffic_busy, and it signals traffic_done as it
+  // does, so a busy driver is waited for without a wake at every edge. The
+  // wait ends at the same edge as a poll would.
   task automatic wait_traffic();
-    while (!(plan.size() == 0 && !traffic_busy))
+    while (!(plan.size() == 0 && !traffic_busy)) begin
+      if (traffic_busy)
+        @(traffic_done);
       edges.core();
+    end
     core_slots(2);
   endtask
 
+  // Returns at the edge after the bin is sent, as a poll at every edge would
   task automatic wait_bin(longint spectrum_number, int b);
-    while (!(sent_spectrum > spectrum_number || (sent_spectrum == spectrum_number && sent_bin >= b)))
-      edges.core();
+    if (sent_spectrum > spectrum_number || (sent_spectrum == spectrum_number && sent_bin >= b))
+      return;
+    do
+      @(bin_sent);
+    while (!(sent_spectrum > spectrum_number || (sent_spectrum == spectrum_number && sent_bin >= b)));
+    edges.core();
   endtask
 
   task automatic resume_traffic();
@@ -731,6 +746,7 @@ module mollymawk_tb;
     task load_constants(bit random_words);
       logic [63:0] base;
       logic [63:0] word;
+      logic [63:0] loaded [BINS];
       base[15:0] = 16'($urandom_range(1000) - 500);
       base[31:16] = 16'(16384 + $urandom_range(1000) - 500);
       base[47:32] = 16'($urandom_range(1000) - 500);
@@ -741,9 +757,19 @@ module mollymawk_tb;
         word[55:48] = 8'($urandom);
         if (random_words)
           word = {$urandom, $urandom};
-        write_constant(b, word);
+        post_constant(b, word);
+        loaded[b] = word;
       end
+      wait_answers();
+
+      // A posted write that met a busy request would be ignored by the
+      // design and the model alike, so the words are held to the plan
+      foreach (loaded[b])
+        if (ring.core.constants[b] !== loaded[b])
+          complain($sformatf("constant word %0d loaded as %h, planned %h", b, ring.core.constants[b], loaded[b]));
     endtask
+
+    `include "mollymawk_tb_posted.svh"
   endclass
 
   ring_controller controller;
@@ -1082,7 +1108,8 @@ module mollymawk_tb;
       seed = 1;
     void'($urandom(seed));
     void'($value$plusargs("fmt_ns=%f", fmt_period));
-    void'($value$plusargs("ring_ns=%f", ring_period));
+    if (!$value$plusargs("ring_ns=%f", ring_period))
+      ring_period = run_ring_period();
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("error_lines=%d", error_lines));
     late_edges = $value$plusargs("sync_late_seed=%d", late_seed) && late_seed != 0;

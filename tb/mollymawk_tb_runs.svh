@@ -22,7 +22,8 @@
 
   task automatic read_constants(int first, int count);
     for (int b = first; b < first + count; b++)
-      read_constant(b);
+      controller.post_constant_read(b);
+    controller.wait_answers();
   endtask
 
   task automatic read_constant_sample();
@@ -221,7 +222,9 @@
 
   // Constant load and readback, with every bit random in a sample of words,
   // both bits together, requests while running (R5), and every word read back
-  // after a core reset while running
+  // after a core reset while running. The ring clock is 30 ns, because the
+  // run checks what is loaded and read, and the windows run holds the
+  // requests' timing at 100 ns.
   task automatic run_constants();
     logic [63:0] word;
     int address;
@@ -383,7 +386,8 @@
   endtask
 
   // Flagging at both bounds with M = 16 and M = 64, and bins that sit
-  // exactly on the bounds
+  // exactly on the bounds. The ring clock is 30 ns, because only the
+  // constant load and register writes use it.
   task automatic run_flags();
     noise_rms = 100;
     scene(BURST, 10, 8);
@@ -436,7 +440,8 @@
     frames_expected = 3;
   endtask
 
-  // Random back-pressure, then a dump overrun
+  // Random back-pressure, then a dump overrun. The ring clock is 30 ns,
+  // because only the constant load and register writes use it.
   task automatic run_backpressure();
     scene(BURST, 50, 4);
     load_constants(0);
@@ -463,7 +468,8 @@
 
   // Dump buffer ownership: fmt held in reset across a dump and released at
   // several points of the next write (R9), and a core reset while the
-  // formatter is part way through a frame
+  // formatter is part way through a frame. The ring clock is 30 ns, because
+  // only the constant load and register writes use it.
   task automatic run_ownership();
     int release_bin [3] = '{10, 256, 500};
     longint first_slot;
@@ -512,7 +518,8 @@
     frames_expected = 6;
   endtask
 
-  // Framing errors
+  // Framing errors. The ring clock is 30 ns, because only the constant load
+  // and register writes use it.
   task automatic run_framing();
     int cut_after [3] = '{1, 3, 255};
     configure(16, 1, 8, 16'h0000, 16'hFFFF);
@@ -1331,6 +1338,22 @@
         from = i + 1;
       end
     end
+  endfunction
+
+  // Runs that are not about the ring or its timing take a faster ring clock
+  // unless +ring_ns gives one, because at 100 ns the constant load is a
+  // third of their time. The model follows the clock, and the load's frames
+  // and requests are the same. The workload keeps 100 ns, because its
+  // activity gives the block's power.
+  function automatic real run_ring_period();
+    split_tests();
+    foreach (tests[t]) begin
+      case (tests[t])
+        "constants", "flags", "backpressure", "ownership", "framing": ;
+        default: return 100.0;
+      endcase
+    end
+    return 30.0;
   endfunction
 
   task automatic run_test();
