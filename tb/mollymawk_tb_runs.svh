@@ -1349,7 +1349,7 @@
     split_tests();
     foreach (tests[t]) begin
       case (tests[t])
-        "constants", "flags", "backpressure", "ownership", "framing": ;
+        "constants", "flags", "backpressure", "ownership", "framing", "fmt_resets": ;
         default: return 100.0;
       endcase
     end
