@@ -521,7 +521,9 @@ package mollymawk_model_pkg;
         offer_edge = NEVER;
       end
       forget_status(at);
-      status_now[FIELD_BUFFER] = buffer_busy;
+      // A buffer freed by a frame whose release edge the reset dropped stays free
+      status_now[FIELD_BUFFER] = !buffer_busy;
+      set_status(FIELD_BUFFER, buffer_busy, (!buffer_busy && release_edge > at) ? release_edge : at);
       active = reset_settings();
       commit_waiting = 0;
       constant_waiting = 0;
@@ -1178,6 +1180,14 @@ package mollymawk_model_pkg;
       for (int r = 0; r < 4; r++) begin
         if (!busy[r])
           continue;
+
+        // A core reset may clear the acknowledge after the ring has timed
+        // it: before the ring saw it the request is carried out again and
+        // timed afresh, and after it the ring's end follows the early fall
+        if (timed[r] && !copied[r] && !core.requests[r].executed)
+          timed[r] = 0;
+        if (timed[r] && core.requests[r].ack_fall != NEVER)
+          time_request(r);
         if (!timed[r]) begin
           if (!core.requests[r].waiting) begin
             busy[r] = 0;
