@@ -62,8 +62,9 @@ bench-run:
 
 # Second edges at the synchronizers: every synchronizer takes each change one edge late at random
 # (LATE_SEED, 0 for never). The windows are swept LATE_ROUNDS times, and the run fails if a window
-# never ends on a second edge. The workload, the ring resets and the stopstart run, with four
-# rounds of its idle checks at a STOP, then run with the same seed.
+# never ends on a second edge. The workload, the ring resets, the stopstart run, with four
+# rounds of its idle checks at a STOP, and the core resets then run with the same seed. The core
+# reset run fails if no trial ended on a second edge.
 LATE_SEED ?= 1
 LATE_ROUNDS ?= 6
 .PHONY: late-edges
@@ -81,6 +82,9 @@ late-edges:
 	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=stopstart +ring_ns=15 +sync_late_seed=$(LATE_SEED) \
 	  +idle_rounds=4 +late_required) > $(CHECKS)/late_stopstart.log 2>&1; status=$$?; \
 	  $(call judge,$(CHECKS)/late_stopstart.log,^WINDOW idle_,^BENCH PASS)
+	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=core_resets +sync_late_seed=$(LATE_SEED) \
+	  +late_required) > $(CHECKS)/late_core_resets.log 2>&1; status=$$?; \
+	  $(call judge,$(CHECKS)/late_core_resets.log,^CORE RESET COUNT,^BENCH PASS)
 
 # Constraints and taps on the placed design
 EARLY_OUT ?= build/signoff/early

@@ -1070,6 +1070,7 @@ module mollymawk_tb;
   `include "mollymawk_tb_runs.svh"
   `include "mollymawk_tb_idle.svh"
   `include "mollymawk_tb_ring_resets.svh"
+  `include "mollymawk_tb_core_resets.svh"
 
   initial begin
     real watchdog_us;

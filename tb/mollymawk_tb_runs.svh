@@ -1337,6 +1337,7 @@
     split_tests();
     foreach (tests[t]) begin
       case (tests[t])
+        "core_resets": run_core_resets();
         "workload": run_workload();
         "passthrough": run_passthrough();
         "resets": run_resets();
@@ -1362,6 +1363,7 @@
     good = frames_compared >= frames_expected && flags_seen;
     foreach (tests[t]) begin
       case (tests[t])
+        "core_resets": good &= words_compared > 0 && core_trials >= 300 && core_dumps >= 7 && core_told_apart > 0;
         "passthrough": good &= passthrough_compared > 2000 && low_compared > 0;
         "resets": good &= low_compared > 0 && ring_compared > 0;
         "constants", "ring": good &= controller.reads > 100;
