@@ -350,14 +350,15 @@
     end
   endtask
 
-  // Six words at 400 to 405 that differ from each other in every byte
+  // Words at 400 to 405 that differ in every byte from each other and from
+  // the words next to them
   function automatic logic [63:0] word_apart(int skip);
     logic [63:0] word;
     bit clash;
     do begin
       word = {$urandom, $urandom};
       clash = 0;
-      for (int a = 400; a <= 405; a++)
+      for (int a = 399; a <= 406; a++)
         for (int b = 0; b < 8; b++)
           clash |= a != skip && model.constant_loaded[a] && word[8 * b +: 8] == constant_of(a)[8 * b +: 8];
     end while (clash);
@@ -383,8 +384,7 @@
     logic [63:0] seen;
     logic [63:0] others [$];
     for (int a = 400; a <= 405; a++)
-      if (!model.constant_loaded[a] || a == 400)
-        write_constant(a, word_apart(a));
+      write_constant(a, word_apart(a));
     read_address = 405;
     written[5] = constant_of(405);
     previous[5] = constant_of(405);
