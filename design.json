@@ -45,7 +45,7 @@
       "+test=workload",
       "+test=passthrough",
       "+test=resets,ring_resets",
-      "+test=constants",
+      "+test=constants,core_resets",
       "+test=ring",
       "+test=flags",
       "+test=backpressure",
