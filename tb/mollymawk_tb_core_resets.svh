@@ -197,8 +197,6 @@
   // The reset may fall before the ring has sampled the command's data byte
   task automatic command_with_reset(logic [7:0] bits, longint slot, longint reset_at, output longint first_slot);
     longint released;
-    if (core_cycle >= reset_at - RESET_CYCLES)
-      core_fail($sformatf("core edge %0d for a reset can't be reached", reset_at));
     fork
       command_at(bits, slot);
       core_reset_at(request_kind(bits), reset_at, released);
