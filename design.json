@@ -52,7 +52,7 @@
       "+test=ownership",
       "+test=framing",
       "+test=stopstart +ring_ns=15",
-      "+test=commit",
+      "+test=commit,core_resets",
       "+test=windows +sync_late_seed=1"
     ]
   },

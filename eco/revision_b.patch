@@ -58,7 +58,7 @@ index 56445f4..c41e6db 100644
        "+test=ownership",
        "+test=framing",
        "+test=stopstart +ring_ns=15",
-       "+test=commit",
+       "+test=commit,core_resets",
 +      "+test=hold",
        "+test=windows +sync_late_seed=1"
      ]

@@ -1360,6 +1360,7 @@
     split_tests();
     foreach (tests[t]) begin
       case (tests[t])
+        "core_resets": run_core_resets();
         "workload": run_workload();
         "passthrough": run_passthrough();
         "resets": run_resets();
@@ -1386,6 +1387,7 @@
     good = frames_compared >= frames_expected && flags_seen;
     foreach (tests[t]) begin
       case (tests[t])
+        "core_resets": good &= words_compared > 0 && core_trials >= 300 && core_dumps >= 7 && core_told_apart > 0;
         "passthrough": good &= passthrough_compared > 2000 && low_compared > 0;
         "resets": good &= low_compared > 0 && ring_compared > 0;
         "fmt_resets": good &= words_compared > 0 && fmt_reset_trials >= 5 && fmt_reset_checks >= 23;
