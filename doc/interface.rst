@@ -713,7 +713,10 @@ Core reset against other events
        cleared it is complete. Any other request is carried out again after
        the reset, from the edge after core leaves reset, as if it had been
        written during the reset. A START or a COMMIT may so act twice, which
-       leaves the block as one would.
+       leaves the block as one would. A request that a ring reset withdrew
+       is not carried out again, as the ring no longer holds it, so a
+       withdrawn commit that still waits for its long integration is lost
+       and the reset values stay in use.
    * - a SNAPSHOT
      - the copy holds the status from before the reset if the ring sampled
        the acknowledge, and otherwise the status after it (stopped, counters

@@ -289,6 +289,10 @@ package mollymawk_model_pkg;
     // replace the held ones from E + 5 on.
     bit deferred [4];
 
+    // Requests that a ring reset withdrew while core still held them. The
+    // ring no longer holds them, so a core reset drops them.
+    bit withdrawn [4];
+
     // Edges that a copy of the model takes late: a request sampled at the
     // edge of its one outcome only, its acknowledge seen one ring edge
     // later, the buffer freed, the dump taken by the reader and the reader's
@@ -493,11 +497,17 @@ package mollymawk_model_pkg;
     // Core reset pin falls in this slot: from two edges later the block is
     // stopped with the reset settings and its memories kept. A dump whose
     // offer falls on a later edge is never offered, and a request that the
-    // ring has not seen acknowledged is carried out again after the reset.
+    // ring still holds and has not seen acknowledged is carried out again
+    // after the reset.
     function void reset_core(longint cycle);
       longint at;
       at = cycle + RESET_CYCLES;
       advance(at - 1);
+      for (int r = 0; r < 4; r++) begin
+        if (withdrawn[r])
+          requests[r].waiting = 0;
+        withdrawn[r] = 0;
+      end
       for (int r = 0; r < 4; r++) begin
         if (!requests[r].waiting || !requests[r].executed)
           continue;
@@ -561,6 +571,7 @@ package mollymawk_model_pkg;
       deferred[kind] = kind != BUSY_COMMIT && requests[kind].waiting && requests[kind].executed && requests[kind].ack == NEVER;
       if (deferred[kind])
         sample = LATER;
+      withdrawn[kind] = 0;
       requests[kind].waiting = 1;
       requests[kind].executed = 0;
       requests[kind].sample = sample;
@@ -1049,6 +1060,9 @@ package mollymawk_model_pkg;
     // confirmed, and carries out the others
     function void reset_now(real now);
       longint low_edge;
+      for (int r = 0; r < 4; r++)
+        if (busy[r] && core.requests[r].waiting)
+          core.withdrawn[r] = 1;
       low_edge = core.clocks.core_after(now);
       for (int r = 0; r < 4; r++) begin
         if (busy[r] && core.requests[r].waiting && !core.requests[r].executed) begin
