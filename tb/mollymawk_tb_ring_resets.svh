@@ -1,12 +1,15 @@
 // Ring resets against ring requests, included in mollymawk_tb
 
   // Trial counts and outcomes. A stale SNAPSHOT is told apart when the
-  // dropped request's capture differs from the follow-up's.
+  // dropped request's capture differs from the follow-up's, which every
+  // trial of the SNAPSHOT sweep arranges.
   int reset_trials = 0;
   int reset_outcomes [string];
   int reset_checks = 0;
   int stale_told = 0;
+  int stale_trials = 0;
   int other_answer_trials = 0;
+  string low_late_note = ", low taken late";
 
   // Channelizer that keeps sending while the trials run
   bit stream_on = 0;
@@ -80,18 +83,12 @@
     fork_late_sample(request_kind(bits));
   endtask
 
-  // The interface document says that core carries out a request that it had
-  // seen, but not up to which core edge a ring reset still drops one. From
-  // the edge after core's synchronizer first samples the request (that edge
-  // too, with late edges) to the edge before the one at which it first acts,
-  // both outcomes are accepted, each in a copy of the model. The model drops
-  // the request up to its sample + 3 (a SNAPSHOT only before its sample).
-  function automatic int acting_cycles(int kind);
-    case (kind)
-      BUSY_RUN: return RUN_CYCLES;
-      BUSY_SNAPSHOT: return CAPTURE_CYCLES;
-      default: return PENDING_CYCLES;
-    endcase
+  // The model drops a request when the ring reset is first sampled at its
+  // sample + 3 or earlier (a SNAPSHOT at its sample or earlier). With late
+  // edges, core's synchronizer may take the low request one edge late, so
+  // at that last edge alone a copy carries the request out.
+  function automatic int last_dropping_edge(int kind);
+    return (kind == BUSY_SNAPSHOT) ? 0 : 3;
   endfunction
 
   // Ring reset pin falls half a core period before the given core edge
@@ -110,10 +107,10 @@
         sample = m.requests[kind].sample;
         if (!hypotheses[h].ring.busy[kind] || !m.requests[kind].waiting || m.requests[kind].executed)
           continue;
-        if (reset_at < sample + (late_edges ? 0 : 1) || reset_at >= sample + acting_cycles(kind))
+        if (!late_edges || reset_at != sample + last_dropping_edge(kind))
           continue;
         copy = fork_hypothesis(hypotheses[h]);
-        copy.taken_edge = {hypotheses[h].taken_edge, ", other outcome"};
+        copy.taken_edge = {hypotheses[h].taken_edge, low_late_note};
         hypotheses.push_back(copy);
         copies.push_back(copy);
         kinds.push_back(kind);
@@ -146,10 +143,23 @@
     end
   endfunction
 
-  // Outcome names
+  // Outcome names, with the late edges that each copy took
+  function automatic bit ends_with(string text, string tail);
+    if (text.len() < tail.len())
+      return 0;
+    return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
   function automatic void name_outcomes(int kind);
-    foreach (hypotheses[h])
+    foreach (hypotheses[h]) begin
+      string taken;
+      taken = hypotheses[h].taken_edge;
       hypotheses[h].outcome = hypotheses[h].model.requests[kind].waiting ? "carried out" : "dropped";
+      if (taken.len() >= 6 && taken.substr(0, 5) == "second")
+        hypotheses[h].outcome = {hypotheses[h].outcome, ", sampled late"};
+      if (ends_with(taken, low_late_note))
+        hypotheses[h].outcome = {hypotheses[h].outcome, low_late_note};
+    end
   endfunction
 
   // Shortest ring reset: released half a period after the first ring edge
@@ -230,7 +240,15 @@
   // the bench goes on with the first.
   bit outcomes [string];
 
-  function automatic void close_trial(string request, string phase, longint offset);
+  // Outcomes are counted by the edge X at which the reset is first sampled,
+  // from E - 10 to E + 8, and by handshake phase beyond
+  function automatic string edge_label(string phase, longint offset);
+    if (offset < -10 || offset > 8)
+      return phase;
+    return (offset < 0) ? $sformatf("X = E - %0d", -offset) : $sformatf("X = E + %0d", offset);
+  endfunction
+
+  function automatic void close_trial(string request, string phase, longint offset, bit by_edge = 1);
     string key;
     string outcome;
     bit other;
@@ -248,7 +266,7 @@
       other &= (hypotheses[h].taken_edge != "first");
     if (other)
       other_answer_trials++;
-    key = $sformatf("%s, %s: %s", request, phase, outcome);
+    key = $sformatf("%s, %s: %s", request, by_edge ? edge_label(phase, offset) : phase, outcome);
     if (reset_outcomes.exists(key))
       reset_outcomes[key]++;
     else
@@ -356,7 +374,20 @@
 
   // Sweeps
 
-  // SNAPSHOT while the block runs, then a SNAPSHOT as the first access
+  // The channelizer waits in a spectrum after its bin 0. From the given
+  // edge, bin 0 of another spectrum comes early, a framing error that steps
+  // FRAME_ERRORS, and bin 0 of a third starts the next spectrum to wait in.
+  task automatic step_frame_errors(longint from);
+    while (!traffic_paused || core_cycle < from)
+      edges.core();
+    queue_spectrum(spectrum_entry(2, 1));
+    queue_spectrum(spectrum_entry(6, 1, 1, -1, 0));
+    resume_traffic();
+  endtask
+
+  // SNAPSHOT while the block runs, then a SNAPSHOT as the first access. A
+  // framing error between the dropped request's capture and the follow-up's
+  // tells a stale copy from a fresh one in every trial.
   task automatic sweep_snapshot();
     trial_edges_t w;
     longint slot;
@@ -366,33 +397,33 @@
     status_t old_capture;
     settings_t in_use;
     in_use = model.active;
+    stream_on = 0;
+    wait_traffic();
+    queue_spectrum(spectrum_entry(6, 1, 1, -1, 0));
     w = trial_window(ring_slot, SNAPSHOT_ACK_CYCLES);
     span = int'(w.busy_low - w.first);
     for (int k = 0; k <= span; k++) begin
       slot = ring_slot + 4;
-
-      // A dump offer due within reach falls between the two captures
-      if (model.framer == mollymawk_model::IN_SPECTRUM && model.tag_dump_write) begin
-        longint offer;
-        offer = first_sent_cycle + 2 * (BINS - 1) + OFFER_CYCLES;
-        if (request_sample(slot) + CAPTURE_CYCLES < offer - 30)
-          while (request_sample(slot + 1) + CAPTURE_CYCLES < offer - 30)
-            slot++;
-      end
       w = trial_window(slot, SNAPSHOT_ACK_CYCLES);
       reset_at = w.first + k;
       command_at(1 << CMD_SNAPSHOT, slot);
       ring_reset_before(reset_at);
       name_outcomes(BUSY_SNAPSHOT);
       model.status_at(w.sample + CAPTURE_CYCLES, old_capture);
+      fork
+        step_frame_errors(w.sample + CAPTURE_CYCLES + 2);
+      join_none
       release_with_command(1 << CMD_SNAPSHOT);
       wait_done(1 << BUSY_SNAPSHOT);
       for (int i = 0; i < 5; i++)
         controller.read(8'(REG_STATUS + i), seen[i]);
+      stale_trials++;
       check_snapshot_whole(seen, old_capture);
       check_settings(in_use, "SNAPSHOT trial");
       close_trial("SNAPSHOT", phase_name(w, reset_at), reset_at - w.sample);
     end
+    resume_traffic();
+    restart_stream();
   endtask
 
   // STOP while running, then START with SNAPSHOT as the first access, or
@@ -584,23 +615,164 @@
     end
   endtask
 
-  // COMMIT of other values made while running, which core has taken and
-  // holds for the next long integration: a ring reset, then a COMMIT of the
-  // reset values as the first access. The dumps of the two long integrations
-  // after it show which values each used.
-  task automatic trial_commit_waiting(int offset);
+  // Held commits: a COMMIT made while running, which core has taken and
+  // holds for the next long integration, a ring reset that withdraws it,
+  // and a follow-up COMMIT of other values. Each trial places the held
+  // commit at its own point of a long integration (sub-integration,
+  // spectrum and bin), and its follow-up sets the long integration of the
+  // next trial. The follow-ups keep M = 16, so that the long integrations
+  // stay short, and the dumps show which values each one used.
+  localparam int HELD_M [4] = '{20, 21, 22, 20};
+  localparam int HELD_MU [4] = '{4, 7, 4, 7};
+  localparam int HELD_LOW [4] = '{16'h1300, 16'h1200, 16'h1300, 16'h1200};
+  localparam int HELD_HIGH [4] = '{16'h3900, 16'h3A00, 16'h3900, 16'h3A00};
+  localparam int FOLLOW_N [4] = '{2, 1, 1, 1};
+  localparam int FOLLOW_MU [4] = '{6, 9, 6, 5};
+  localparam int FOLLOW_LOW [4] = '{16'h1500, 16'h1600, 16'h1500, 16'h1400};
+  localparam int FOLLOW_HIGH [4] = '{16'h3700, 16'h3600, 16'h3700, 16'h3800};
+  localparam int HELD_SPECTRUM [4] = '{1, 15, 8, 15};
+  localparam int HELD_BIN [4] = '{64, 64, 256, 64};
+
+  function automatic string held_place(int i);
+    case (i)
+      0: return "early in a sub-integration";
+      1: return "last spectrum of a sub-integration, not of the long integration";
+      2: return "middle of the long integration";
+      default: return "last spectrum of the long integration";
+    endcase
+  endfunction
+
+  function automatic settings_t settings_of(int m, int n, int mu, int low, int high);
+    settings_t s;
+    s = reset_settings();
+    s.m = m;
+    s.n = n;
+    s.mu = mu;
+    s.low = low;
+    s.high = high;
+    return s;
+  endfunction
+
+  // Waits for bin b of the given spectrum in the first sub-integration of a long integration
+  task automatic wait_integration(int spectrum, int b);
+    while (!(model.integration_open && model.framer == mollymawk_model::IN_SPECTRUM && model.sub_in_integration == 0 &&
+             model.spectrum_in_sub == spectrum && model.bins_passed >= b))
+      edges.core();
+  endtask
+
+  // COMMIT of the given values, held in core and then withdrawn by a ring reset
+  task automatic withdraw_held_commit(int m, int mu, int low, int high, int spectrum, int b, string trial);
     trial_edges_t w;
     longint slot;
-    set_registers(20, 1, 4, 16'h1300, 16'h3900);
+    set_registers(m, 1, mu, low, high);
+    wait_integration(spectrum, b);
     slot = ring_slot + 4;
     w = trial_window(slot, PENDING_CYCLES);
     command_at(1 << CMD_COMMIT, slot);
-    ring_reset_before(w.sample + offset);
+    ring_reset_before(w.sample + PENDING_CYCLES + 1);
     name_outcomes(BUSY_COMMIT);
-    release_with_command(1 << CMD_COMMIT);
-    wait_done(1 << BUSY_COMMIT, 400.0);
-    check_settings(reset_settings(), "COMMIT waiting trial");
-    close_trial("COMMIT waiting", "waiting", offset);
+    release_ring_reset(1, REG_MU);
+    if (!model.commit_waiting || !model.integration_open)
+      reset_fail($sformatf("%s: the commit before the ring reset does not wait for a long integration", trial));
+  endtask
+
+  task automatic trial_commit_held(int i);
+    settings_t follow;
+    follow = settings_of(16, FOLLOW_N[i], FOLLOW_MU[i], FOLLOW_LOW[i], FOLLOW_HIGH[i]);
+    withdraw_held_commit(HELD_M[i], HELD_MU[i], HELD_LOW[i], HELD_HIGH[i], HELD_SPECTRUM[i], HELD_BIN[i], "held COMMIT");
+    set_registers(follow.m, follow.n, follow.mu, follow.low, follow.high);
+    command(1 << CMD_COMMIT);
+    wait_commit_done();
+    check_settings(follow, $sformatf("held COMMIT trial, %s", held_place(i)));
+    foreach (hypotheses[h])
+      hypotheses[h].outcome = "follow-up in use from the next long integration";
+    close_trial("COMMIT held", held_place(i), PENDING_CYCLES + 1, 0);
+  endtask
+
+  // The bench keeps to the model's pace, so that a design that takes a
+  // commit one long integration late fails on its BUSY reads without
+  // drawing the run out
+  task automatic wait_commit_done();
+    while (ring.busy[BUSY_COMMIT])
+      edges.ring();
+    read_check(REG_BUSY);
+  endtask
+
+  // Stops the channelizer after the spectrum in progress, the last of its
+  // long integration, and waits until its dump has been offered. A core
+  // reset after the offer leaves the dump to be sent whole.
+  task automatic end_stream_after_offer();
+    int offered;
+    offered = model.frames_offered_total;
+    stream_on = 0;
+    edges.core();
+    while (plan.size() > 1)
+      void'(plan.pop_back());
+    wait_traffic();
+    if (model.frames_offered_total == offered)
+      reset_fail("core reset case: the long integration ended without a dump");
+    while (core_cycle <= model.offer_edge + 2)
+      edges.core();
+  endtask
+
+  task automatic core_reset_pulse();
+    longint first_slot;
+    assert_core_reset(0.3);
+    wait_us(1.0);
+    release_core_reset(first_slot);
+    wait_us(0.5);
+  endtask
+
+  task automatic restart_stream();
+    stream_on = 1;
+    fork
+      keep_stream();
+    join_none
+  endtask
+
+  // A ring reset withdraws a held commit in the last spectrum of a long
+  // integration, and a core reset follows before any bin 0 can take it,
+  // with or without a follow-up COMMIT written between them. The withdrawn
+  // commit is never carried out, so the committed values after the core
+  // reset are the reset values, or those of the follow-up, which the ring
+  // still holds. The next long integration shows them in its dump.
+  task automatic trial_commit_core_reset(bit follow_first, settings_t follow);
+    string label;
+    label = follow_first ? "follow-up before the core reset" : "no follow-up, next COMMIT after the core reset";
+    withdraw_held_commit(22, 4, 16'h1300, 16'h3900, 15, 64, label);
+    if (follow_first) begin
+      set_registers(follow.m, follow.n, follow.mu, follow.low, follow.high);
+      command(1 << CMD_COMMIT);
+      wait_us(1.0);
+    end
+    end_stream_after_offer();
+    core_reset_pulse();
+    if (follow_first)
+      wait_done(1 << BUSY_COMMIT);
+    check_settings(follow, label);
+    start_block();
+    restart_stream();
+    foreach (hypotheses[h])
+      hypotheses[h].outcome = "withdrawn commit never carried out";
+    close_trial("COMMIT held, core reset", label, PENDING_CYCLES + 1, 0);
+  endtask
+
+  // Every long integration of the held commits dumped and compared
+  task automatic wait_next_dump();
+    int offered;
+    offered = model.frames_offered_total;
+    while (model.frames_offered_total == offered)
+      edges.core();
+    while (model.buffer_busy)
+      edges.fmt();
+  endtask
+
+  task automatic held_commits();
+    for (int i = 0; i < 4; i++)
+      trial_commit_held(i);
+    trial_commit_core_reset(0, reset_settings());
+    trial_commit_core_reset(1, settings_of(16, 1, 5, 16'h1400, 16'h3800));
+    wait_next_dump();
   endtask
 
   // Ring reset while CONST_ADDR and CONST_DATA are written, in one slot of
@@ -637,13 +809,12 @@
         reset_fail($sformatf("constant word %0d reads %h after a ring reset in the bytes of %h, expected %h", address, seen, word,
                              previous));
       hypotheses[0].outcome = "nothing written";
-      close_trial("CONST_DATA bytes", $sformatf("frame %0d", k), 0);
+      close_trial("CONST_DATA bytes", $sformatf("frame %0d", k), 0, 0);
     end
   endtask
 
   task automatic run_ring_resets();
     bit loaded;
-    int frames_before;
     loaded = 1;
     foreach (model.constant_loaded[b])
       loaded &= model.constant_loaded[b];
@@ -666,19 +837,9 @@
     sweep_const_read();
     sweep_constant_bytes();
 
-    // Running, each dump checked. The dumps after the held commit show the
-    // values of the COMMIT sweep's last follow-up, of the held commit and of
-    // its follow-up.
+    // Running, each dump checked
     start_block();
-    frames_before = frames_compared;
-    trial_commit_waiting(6);
-    configure(16, 1, 5, 16'h1400, 16'h3800, 0);
-    wait_done(1 << BUSY_COMMIT, 400.0);
-
-    // Three whole dumps after the held commit, whichever long integration
-    // takes which values
-    while (frames_compared < frames_before + 3)
-      edges.fmt();
+    held_commits();
     sweep_snapshot();
     sweep_run(0);
     sweep_const_waiting(1);

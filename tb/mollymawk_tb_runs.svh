@@ -1359,7 +1359,7 @@
   // Each run must have compared what it is about
   function automatic bit required_checks();
     bit good;
-    good = frames_compared >= frames_expected && flags_seen;
+    good = frames_compared >= frames_expected && flags_seen && stale_told == stale_trials;
     foreach (tests[t]) begin
       case (tests[t])
         "passthrough": good &= passthrough_compared > 2000 && low_compared > 0;
