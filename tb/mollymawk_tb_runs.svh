@@ -1384,7 +1384,7 @@
   // Each run must have compared what it is about
   function automatic bit required_checks();
     bit good;
-    good = frames_compared >= frames_expected && flags_seen;
+    good = frames_compared >= frames_expected && flags_seen && stale_told == stale_trials;
     foreach (tests[t]) begin
       case (tests[t])
         "core_resets": good &= words_compared > 0 && core_trials >= 300 && core_dumps >= 7 && core_told_apart > 0;
