@@ -1125,11 +1125,17 @@ alone, constant load and readback, flagging at both bounds, back-pressure and
 dump overrun, framing errors, stop and start, commits, requests that meet
 near a crossing (``test=windows``), and a ring reset at every core edge of
 each ring request's handshake with the same request right after it
-(``test=ring_resets``). In the windows run each synchronizer
+(``test=ring_resets``). Two more reset runs follow the same pattern. The core
+reset run (``test=core_resets``) resets core at every core edge of the
+handshakes of STOP, START, CONST_WRITE, CONST_READ and COMMIT, with spectra
+arriving, and places bin 0 around the first edge at which a START held across
+a reset lets a spectrum start. The fmt reset run (``test=fmt_resets``) cuts
+frames held by ``m_axis_tready`` at words 0 to 1,023, reads STATUS buffer
+busy across each cut and checks the edge of word 0 of every frame. In the windows run each synchronizer
 may take a change one edge late, at random from a seed, through a hook that
 only the bench compiles, and the model follows both outcomes. ``make
-late-edges`` repeats the windows, workload, ring reset and stop and start
-runs that way and fails when an allowed second outcome of a window is never
+late-edges`` repeats the windows, workload, fmt reset, stop and start, core
+reset and ring reset runs that way and fails when an allowed second outcome of a window is never
 seen. The stop and start run also checks the edge at which the idle bit
 rises after a STOP, at a 15 ns ring clock so that a SNAPSHOT can be captured
 at the STOP's own edge. The constant, flagging, back-pressure, ownership
@@ -1138,6 +1144,6 @@ because none of them is about ring timing and at 10 MHz the constant load
 was a third of their time. The other runs keep 10 MHz, the workload so that
 its activity gives the power at the real ring clock. The constant load posts
 its frames without waiting for their answers and reads BUSY once, in the
-first ring slot from which the model has the request done. A long run at M = 64 and N = 16
-(``make long-run``) is kept out of sign-off for its length. Each fault of the
+first ring slot from which the model has the request done. A long run at M =
+64 and N = 16 (``make long-run``) is kept out of sign-off for its length. Each fault of the
 design review table names the run or report that covers it.
