@@ -636,6 +636,32 @@ first (the earlier commit is then applied once the pipeline has drained),
 then COMMIT and START, or waits for BUSY.commit to fall before relying on the
 new values.
 
+Release 1.5
+-----------
+
+Release 1.5 is revision C again, with the same layout and views as release
+1.4: its DEF, GDS and netlist are rebuilt unchanged from this checkout. What
+changed is the bench, which now resets core at every edge of each ring
+request's handshake, cuts frames stalled by ``m_axis_tready`` with an fmt
+reset and holds the ring reset run to exact edges, and the interface
+document, which gives four outcomes that it had left open. Software and the
+formatter may rely on them:
+
+- A ring reset drops a request when core first samples it low at edge E + 3
+  or earlier, and core carries it out, without an acknowledge, from E + 4
+  (a SNAPSHOT only with E or earlier). A real part may carry it out at
+  E + 3 as well.
+- Word 0 of a frame comes at ``clk_fmt`` edge F1 + 6 (F1 + 7 in a real
+  part), after an offer and after an fmt reset alike.
+- After an fmt reset that cuts a frame, STATUS buffer busy falls at the
+  second core edge after the reset, and the buffer is free from then.
+- A request that a ring reset withdrew is not carried out again at a later
+  core reset, so the reset values stay in use.
+
+None of the new cases found a fault of revision C. The designs of releases
+1.1 to 1.3 still keep the fault of a COMMIT written after a ring reset,
+with the usage rule above, and pass every other new case.
+
 Ring
 ----
 
