@@ -664,6 +664,11 @@ synchronizer was late may return either value of the bit, or either whole
 snapshot. A read before that window sees the old value, and a read after it
 the new one.
 
+A core reset that clears the acknowledge after the ring has sampled it ends
+the request early, and the request is complete (see Core reset against other
+events). BUSY then falls at Rb + 1, where Rb is the first ``clk_ring`` edge
+after the reset acts at core edge r + 1, and at Ra + 2 at the earliest.
+
 Dump buffer and formatter
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -718,7 +723,10 @@ Core reset against other events
        cleared it is complete. Any other request is carried out again after
        the reset, from the edge after core leaves reset, as if it had been
        written during the reset. A START or a COMMIT may so act twice, which
-       leaves the block as one would. A request that a ring reset withdrew
+       leaves the block as one would. A COMMIT carried out again together
+       with a START is in use from the first long integration after the
+       START, as is a COMMIT written in the same COMMAND byte as START,
+       whichever synchronizer takes an extra edge. A request that a ring reset withdrew
        is not carried out again, as the ring no longer holds it, so a
        withdrawn commit that still waits for its long integration is lost
        and the reset values stay in use.
