@@ -754,10 +754,10 @@ index 7a7a484..ff2ba9e 100644
    // request sequences that software would use
    class ring_controller;
 diff --git a/tb/mollymawk_tb_runs.svh b/tb/mollymawk_tb_runs.svh
-index 63e6525..f296f94 100644
+index d4beb25..51b5c12 100644
 --- a/tb/mollymawk_tb_runs.svh
 +++ b/tb/mollymawk_tb_runs.svh
-@@ -811,6 +811,182 @@
+@@ -829,6 +829,182 @@
      frames_expected = 9;
    endtask
  
@@ -940,7 +940,7 @@ index 63e6525..f296f94 100644
    // Requests that meet: each event placed at several core edges across its
    // window, from before the first edge that can change the outcome to after
    // the last
-@@ -1120,15 +1296,17 @@
+@@ -1138,15 +1314,17 @@
      end
    endtask
  
@@ -960,7 +960,7 @@ index 63e6525..f296f94 100644
        lead_spectra(M_WINDOWS, lead_end);
        slot = ring_slot_after(lead_end + 100);
        visible = request_sample(slot) + PENDING_CYCLES;
-@@ -1199,6 +1377,202 @@
+@@ -1217,6 +1395,202 @@
      end
    endtask
  
@@ -1163,7 +1163,7 @@ index 63e6525..f296f94 100644
    // STATUS idle after a STOP, read by a SNAPSHOT captured at the edge before
    // its rise and at the rise itself, for a last passed bin that drains in 18
    // edges, one that writes the dump buffer (21) and bin 511 of a written dump
-@@ -1295,8 +1669,16 @@
+@@ -1313,8 +1687,16 @@
        window_commit();
        window_stop_last();
        window_reset_offer();
@@ -1181,7 +1181,16 @@ index 63e6525..f296f94 100644
  
      foreach (outcome_count[key])
        $display("WINDOW COUNT %0d x %s", outcome_count[key], key);
-@@ -1337,6 +1719,7 @@
+@@ -1349,7 +1731,7 @@
+     split_tests();
+     foreach (tests[t]) begin
+       case (tests[t])
+-        "constants", "flags", "backpressure", "ownership", "framing", "fmt_resets": ;
++        "constants", "flags", "backpressure", "ownership", "framing", "fmt_resets", "hold": ;
+         default: return 100.0;
+       endcase
+     end
+@@ -1373,6 +1755,7 @@
          "framing": run_framing();
          "stopstart": run_stopstart();
          "commit": run_commit();
@@ -1189,7 +1198,7 @@ index 63e6525..f296f94 100644
          "long": run_long();
          "windows": run_windows();
          "ring_resets": run_ring_resets();
-@@ -1356,6 +1739,7 @@
+@@ -1394,6 +1777,7 @@
          "constants", "ring": good &= controller.reads > 100;
          "windows": good &= words_compared > 0 && window_trials >= 30;
          "ring_resets": good &= words_compared > 0 && reset_trials >= 400 && stale_told > 0;
