@@ -1139,7 +1139,8 @@ reset and ring reset runs that way and fails when an allowed second outcome of a
 seen. The stop and start run also checks the edge at which the idle bit
 rises after a STOP, at a 15 ns ring clock so that a SNAPSHOT can be captured
 at the STOP's own edge. The constant, flagging, back-pressure, fmt reset,
-ownership and framing runs take a 30 ns ring clock unless ``+ring_ns`` gives one,
+ownership and framing runs (and revision B's weight hold run) take a 30 ns
+ring clock unless ``+ring_ns`` gives one,
 because none of them is about ring timing and at 10 MHz the constant load
 was a third of their time. The other runs keep 10 MHz, the workload so that
 its activity gives the power at the real ring clock. The constant load posts
