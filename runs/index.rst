@@ -183,3 +183,15 @@ decap cells. From r07 on it holds the spare cells and their tie cells
      - 520,423 (revision C)
      - 30,057 synthesized (revision C's RTL), 10 spare cells in use, 851
        hold cells
+   * - `r14 <r14_release_1_5.rst>`_ release 1.5, clean checkout of 7e34eb5,
+       1.1, revision B, the respin and revision C, with the core and fmt
+       reset runs
+     - four GDS (DEFs equal to r13's), four sign-offs, late edges, long runs
+       and four hand-offs
+     - +1.454 (revision C, func, slow)
+     - 0.00
+     - +0.017 (revision C, fast, both modes)
+     - as r13
+     - 0
+     - 520,423 (revision C)
+     - as r13
