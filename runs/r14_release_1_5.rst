@@ -13,7 +13,9 @@ THREADS=4``, which builds 1.1, revision B, the respin and revision C from the
 sources to GDS, signs off each and runs the project's checks on each
 database, the four side by side. The three ``late-edges`` targets, the three
 long runs and the four hand-offs followed. Each hand-off was written and read
-back (revision C's spare list: 198 rows in 9 clusters, 10 in use).
+back (revision C's spare list: 198 rows in 9 clusters, 10 in use). ``make
+revc-masks`` then gave the same eight changed layers of 33 as r13, Metal2 to
+Metal5 and their vias, with the same areas (Metal3 170.2 um\ :sup:`2`).
 
 ::
 
