@@ -321,6 +321,13 @@ hold-buffer share is taken of the design's own cell area.
 Timing
 ------
 
+The three clocks are asynchronous to each other, at any phase, and each may
+differ from its nominal period by up to 1% (the plan's section on supported
+clocks gives the reason). The core runs at 100 MHz in releases 1.1 to 1.6,
+and a 120 MHz speed grade of revision C is planned. The interface document's
+outcomes, and the bench that checks them, hold at both core clocks over that
+range.
+
 The port budgets are those of the specification. The formatter's ready input
 ``m_axis_tready`` has no budget there, so we assume the formatter's own 11 ns
 and 1.0 ns, as for the other stream signals. The formatter's 1.0 ns hold is
@@ -333,12 +340,15 @@ Resets and power-up
 
 The three reset pins are asynchronous and active low. Each is synchronized in
 its own domain, so its clock must run for the reset to act and to end
-(``rst_core_n`` takes effect two ``clk_core`` edges after it falls). Each
+(``rst_core_n`` takes effect two ``clk_core`` edges after it falls, 20 ns at
+100 MHz and 16.7 ns at 120 MHz). Each
 domain can be reset alone. The interface document's section on resets gives
 the edges and what each reset clears and keeps.
 
 At power-up ``rst_core_n`` and ``rst_fmt_n`` must be low together for at least
-two ``clk_core`` edges, with ``clk_fmt`` running. The core's offer of a dump
+two ``clk_core`` edges, with ``clk_fmt`` running (the plan's table of
+supported clocks gives this and the other rules that rest on a ratio of the
+clocks at both core clocks). The core's offer of a dump
 survives a core reset alone, so that a frame being sent is never overwritten,
 and only the two resets together clear it. The three pins can then be
 released in any order, since the ring node holds its requests while the core
@@ -679,7 +689,8 @@ at a crossing. Two uses are left out, because no outcome can be promised for
 them, and the testbench treats them as errors of its stimulus.
 
 * ``rst_core_n`` must stay low for at least four ``clk_ring`` periods
-  (400 ns) whenever a ring request may be in progress. If the ring samples a
+  whenever a ring request may be in progress: 400 ns at the nominal ring
+  clock and 404 ns at its slowest, with the core at 100 MHz or at 120 MHz. If the ring samples a
   SNAPSHOT's or CONST_READ's acknowledge just before a core reset clears it,
   the ring copies the core's held data two ring cycles later. A shorter reset
   lets core take the still raised request again and change that data while

@@ -59,6 +59,95 @@ every register that drives an SRAM pin must change only just after a clock
 edge (see the design review table, case S6). The reset synchronizers are
 never scanned, and the tester holds the reset pins inactive in ``shift``.
 
+Supported clocks
+~~~~~~~~~~~~~~~~
+
+The three clocks come from three neighbours, each of which makes its own
+clock from its own reference. So no two of them have a fixed phase, and
+their frequencies differ slightly from the nominal ones and drift against
+each other. The block supports the clocks below at any phase between any two
+of them. A speed grade of revision C runs the core at 120 MHz inside the same
+boundary, with fmt and ring as in the nominal part. Its constraints and
+layout are a later release, but the function, the interface document and
+the testbench hold for both core clocks from release 1.6 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - nominal part
+     - 120 MHz speed grade
+     - tolerance on each period
+   * - ``clk_core``
+     - 10 ns
+     - 8.333 ns
+     - 1%
+   * - ``clk_fmt``
+     - 25 ns
+     - 25 ns
+     - 1%
+   * - ``clk_ring``
+     - 100 ns
+     - 100 ns
+     - 1%
+
+The neighbours' references agree to a few hundred ppm, and a spread-spectrum
+modulation of a chip clock, where one is used, lengthens its period by
+0.5% at most. We take 1% on each clock to cover both with room to spare. At
+1% the shortest core period is 9.9 ns (8.25 ns in the speed grade), which
+the 0.3 ns setup uncertainty already covers, so the setup constraints keep
+the nominal periods.
+
+Every handshake between the domains is four-phase with levels, and each
+side acts on what its own synchronizer samples, so no function of the block
+rests on a ratio of the clocks. The interface document gives each outcome at
+a crossing as an edge of the receiving domain after a stated event, or as a
+window with both its edges, so that it holds over the whole range. The rules
+below are the ones that follow from a ratio, given for both core clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - 100 MHz core
+     - 120 MHz core
+     - basis
+   * - ``rst_core_n`` low while a ring request may be in progress
+     - four ``clk_ring`` periods: 400 ns, 404 ns with the slowest ring
+       clock
+     - the same
+     - the ring copies a readback word or snapshot two ring cycles after it
+       samples the acknowledge, up to three ring periods after a core reset
+       clears it. Core can take the raised request again no sooner than
+       four core edges after the pin rises, so four ring periods leave one
+       ring period to spare at either core clock
+   * - crossing bound, ``set_max_delay -ignore_clock_latency``
+     - 10 ns
+     - 8.333 ns
+     - one core period, so that qualified data arrives before the
+       synchronized request or acknowledge that enables its capture, at the
+       fastest receiving clock. The ring and fmt ends take the same bound,
+       tighter than their own periods need
+   * - ``rst_core_n`` acts after it falls
+     - two ``clk_core`` edges, 20 ns
+     - 16.7 ns
+     - the two-flop synchronizer of the assertion
+   * - ``rst_core_n`` and ``rst_fmt_n`` low together at power-up
+     - two ``clk_core`` edges, 20 ns
+     - 16.7 ns
+     - the core reset must act while fmt is in reset, so that the offer of
+       a dump is cleared on both sides
+   * - spectrum period at full rate
+     - 10.24 us
+     - 8.53 us
+     - 1,024 core cycles
+   * - shortest interval between dumps (M = 16, N = 1)
+     - 163.8 us
+     - 136.5 us
+     - 16 spectra, against 25.6 us to send a frame of 1,024 words with
+       ``m_axis_tready`` high, so a formatter that keeps up never causes a
+       drop at either core clock
+
 Pipeline
 --------
 
@@ -206,8 +295,9 @@ and the responder acts only on a rising synchronized request while its own
 acknowledge is low, so a reset of one side can cut a transfer short but never
 start or repeat one. Held data is captured into registers whose names end in
 ``_cdc_q``. Each crossing is bounded in timing by ``set_max_delay
--ignore_clock_latency`` of at most 10 ns to those capture registers and to the
-synchronizers' first stages, with ``set_false_path -hold`` on the same paths.
+-ignore_clock_latency`` of one core period (10 ns, 8.333 ns in the speed
+grade) to those capture registers and to the synchronizers' first stages,
+with ``set_false_path -hold`` on the same paths.
 
 Floorplan
 ---------
