@@ -42,18 +42,18 @@
     "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=passthrough",
-      "+test=resets,ring_resets",
-      "+test=constants",
-      "+test=ring",
-      "+test=flags",
-      "+test=backpressure,fmt_resets",
-      "+test=ownership",
-      "+test=framing",
-      "+test=stopstart +ring_ns=15",
-      "+test=commit,core_resets",
-      "+test=windows +sync_late_seed=1"
+      "+test=workload +period_ns=10.013 +fmt_ns=25.037 +ring_ns=100.23",
+      "+test=passthrough +period_ns=10.029 +fmt_ns=25.061 +ring_ns=100.61",
+      "+test=resets,ring_resets +period_ns=10.041 +fmt_ns=25.017 +ring_ns=99.47",
+      "+test=constants +period_ns=10.007 +fmt_ns=25.089 +ring_ns=30.07",
+      "+test=ring +period_ns=10.026 +fmt_ns=25.043 +ring_ns=100.41",
+      "+test=flags +period_ns=10.052 +fmt_ns=25.023 +ring_ns=29.83",
+      "+test=backpressure,fmt_resets +period_ns=10.018 +fmt_ns=25.113 +ring_ns=30.19",
+      "+test=ownership +period_ns=10.034 +fmt_ns=25.049 +ring_ns=29.91",
+      "+test=framing +period_ns=10.061 +fmt_ns=25.071 +ring_ns=30.11",
+      "+test=stopstart +ring_ns=12.04 +period_ns=10.023 +fmt_ns=25.031",
+      "+test=commit,core_resets +period_ns=10.047 +fmt_ns=25.097 +ring_ns=100.83",
+      "+test=windows +sync_late_seed=1 +period_ns=10.037 +fmt_ns=25.011 +ring_ns=99.62"
     ]
   },
   "spec": "doc/interface.rst",

@@ -631,8 +631,12 @@ E + 1 instead. The acknowledge rises at the edge given last.
 
 So a SNAPSHOT holds every counter and status bit from one edge: each one from
 before an event or each one from after it, never a mix. A SNAPSHOT written
-after a STOP is taken at least 25 core cycles after the STOP's edge at the
-nominal clocks, and so after the drain, which ends within 21. A SNAPSHOT written with START or STOP is
+in a later frame than a STOP is taken after the drain whenever a ``clk_ring``
+period spans at least nine ``clk_core`` periods, as at the nominal clocks and
+with a 120 MHz core clock. Core then samples the two requests at least 27
+edges apart, so the copy is taken at least 21 edges after the STOP's run
+change even when the STOP's synchronizer takes an edge more, and the drain
+ends within 21. A SNAPSHOT written with START or STOP is
 taken first, as the synchronizers run in parallel and the run request waits
 three more cycles, but software should treat that order as free.
 
@@ -656,13 +660,14 @@ When core acknowledges at edge A, let Ra be the first ``clk_ring`` edge after
 A. The ring copies the snapshot into STATUS to DUMPS_OFFERED, or the readback
 into CONST_DATA, at edge Ra + 2 and drops the request. Let Ea be the first
 ``clk_core`` edge after that. Core drops its acknowledge at Ea + 2, and BUSY
-falls at Rb + 1, where Rb is the first ``clk_ring`` edge after Ea + 2. At the
-nominal clocks that is about five ring cycles after the acknowledge. Each of
-the four synchronizers on the way may take one edge more, so a read whose data
-byte is sampled between the nominal edge and the one at which every
-synchronizer was late may return either value of the bit, or either whole
-snapshot. A read before that window sees the old value, and a read after it
-the new one.
+falls at Rb + 1, where Rb is the first ``clk_ring`` edge after Ea + 2. When a
+``clk_ring`` period is longer than three ``clk_core`` periods, as at the
+nominal clocks, Rb is Ra + 3, so BUSY falls four to five ring periods after
+the acknowledge. Each of the four synchronizers on the way may take one edge
+more, so a read whose data byte is sampled between the nominal edge and the
+one at which every synchronizer was late may return either value of the bit,
+or either whole snapshot. A read before that window sees the old value, and
+a read after it the new one.
 
 A core reset that clears the acknowledge after the ring has sampled it ends
 the request early, and the request is complete (see Core reset against other
@@ -673,17 +678,22 @@ Dump buffer and formatter
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The formatter takes the last word of a frame at ``clk_fmt`` edge F, and the
-dump reader drops its acknowledge at F + 1. The buffer is free from the
-second ``clk_core`` edge after F + 1. The last spectrum of a long integration
+dump reader drops its acknowledge at F + 1. Core's synchronizer takes the
+fall at the first ``clk_core`` edge after F + 1 (the second in a real part),
+and from the edge after that the buffer is free and STATUS buffer busy
+reads 0. So the buffer is free from the second ``clk_core`` edge after
+F + 1, or the third in a real part. The last spectrum of a long integration
 whose bin 0 is sampled at that edge or later writes its dump, and an earlier
 one finds the buffer busy, so its dump is dropped and counted.
 
-A dump offered at core edge D is sampled by the dump reader from the first
-``clk_fmt`` edge after D, F1, and the reader takes it and raises its
-acknowledge at F1 + 2 (F1 + 3 in a real part). ``m_axis_tvalid`` rises with
-word 0 at F1 + 6 (F1 + 7 in a real part), so the formatter can take it at
-the edge after. An fmt reset before that leaves
-the dump offered, and it is sent whole from word 0 once fmt leaves reset. An
+A dump offered at core edge D is sampled by the dump reader from edge F1,
+the later of the first ``clk_fmt`` edge after D and the third edge at which
+``rst_fmt_n`` is sampled high after its last release. With fmt running, F1
+is simply the first ``clk_fmt`` edge after D. The reader takes the dump and
+raises its acknowledge at F1 + 2 (F1 + 3 in a real part). ``m_axis_tvalid``
+rises with word 0 at F1 + 6 (F1 + 7 in a real part), so the formatter can
+take it at the edge after. An fmt reset before the acknowledge leaves the
+dump offered, and it is sent whole from word 0 once fmt leaves reset. An
 fmt reset after the acknowledge has risen and before the first word is taken
 drops the frame without a word if core has seen the acknowledge, and the
 buffer is free from the second core edge after the reset. Core's synchronizer
@@ -698,12 +708,14 @@ core edge after ``rst_fmt_n`` falls. STATUS buffer busy falls at X + 1 (X + 2
 in a real part), and from that edge the buffer is free. So a SNAPSHOT whose
 copy is taken after edge X - 1 reads 1 and one taken after X + 2 reads 0.
 In between, the SNAPSHOT's own synchronizer and the acknowledge's make
-either value possible in a real part, and at the nominal edges the copy
-after X reads 1 and the one after X + 1 reads 0. A dump
-offered while fmt is in reset is sent once it leaves reset, with F1 the first
-``clk_fmt`` edge that samples a port, that is, the third edge at which
-``rst_fmt_n`` is sampled high. Word 0 then comes at F1 + 6, or F1 + 7 in a
-real part, as above.
+either value possible in a real part. When neither synchronizer takes an
+extra edge, the copy after X reads 1 and the one after X + 1 reads 0. In the
+same way the last spectrum of a long integration whose bin 0 is sampled at
+X + 1 or later writes its dump (X + 2 or later in a real part), and one
+sampled at X or earlier finds the buffer busy, so its dump is dropped and
+counted. A dump offered while fmt is in reset is sent once it leaves reset,
+with F1 the third edge at which ``rst_fmt_n`` is sampled high, as above, so
+word 0 comes at F1 + 6, or F1 + 7 in a real part.
 
 Core reset against other events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1220,15 +1220,15 @@ reset run (``test=core_resets``) resets core at every core edge of the
 handshakes of STOP, START, CONST_WRITE, CONST_READ and COMMIT, with spectra
 arriving, and places bin 0 around the first edge at which a START held across
 a reset lets a spectrum start. The fmt reset run (``test=fmt_resets``) cuts
-frames held by ``m_axis_tready`` at words 0 to 1,023, reads STATUS buffer
-busy across each cut and checks the edge of word 0 of every frame. In the windows run each synchronizer
+frames held by ``m_axis_tready`` at words 0 to 1,023 and reads STATUS buffer
+busy across each cut. Every run checks the edge of word 0 of every frame. In the windows run each synchronizer
 may take a change one edge late, at random from a seed, through a hook that
 only the bench compiles, and the model follows both outcomes. ``make
 late-edges`` repeats the windows, workload, fmt reset, stop and start, core
 reset and ring reset runs that way and fails when an allowed second outcome of a window is never
 seen. The stop and start run also checks the edge at which the idle bit
-rises after a STOP, at a 15 ns ring clock so that a SNAPSHOT can be captured
-at the STOP's own edge. The constant, flagging, back-pressure, fmt reset,
+rises after a STOP, at a ring clock of about 12 ns so that a SNAPSHOT can be
+captured at the STOP's own edge with a core clock of 100 or 120 MHz. The constant, flagging, back-pressure, fmt reset,
 ownership and framing runs (and revision B's weight hold run) take a 30 ns
 ring clock unless ``+ring_ns`` gives one,
 because none of them is about ring timing and at 10 MHz the constant load

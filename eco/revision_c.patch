@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index c0b35ef..c93a155 100644
+index a6fa799..791a895 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -9,8 +9,9 @@ integrates the clean bins. The formatter reads each integrated spectrum as a
@@ -56,7 +56,7 @@ index c0b35ef..c93a155 100644
 +
  So a SNAPSHOT holds every counter and status bit from one edge: each one from
  before an event or each one from after it, never a mix. A SNAPSHOT written
- after a STOP is taken at least 25 core cycles after the STOP's edge at the
+ in a later frame than a STOP is taken after the drain whenever a ``clk_ring``
 diff --git a/rtl/chan_input.sv b/rtl/chan_input.sv
 index ba4f027..d99c0f3 100644
 --- a/rtl/chan_input.sv
@@ -202,10 +202,10 @@ index 83e41f7..5d5f7c4 100644
    logic dump_ack_sync;
    logic fmt_active;
 diff --git a/tb/mollymawk_model.sv b/tb/mollymawk_model.sv
-index 024ec03..748bc3a 100644
+index 774a932..f5a8019 100644
 --- a/tb/mollymawk_model.sv
 +++ b/tb/mollymawk_model.sv
-@@ -278,6 +278,12 @@ package mollymawk_model_pkg;
+@@ -295,6 +295,12 @@ package mollymawk_model_pkg;
      settings_t waiting_settings;
      bit commit_waiting;
      longint commit_visible;
@@ -218,7 +218,7 @@ index 024ec03..748bc3a 100644
  
      // Constant request that waits for a stop
      bit constant_waiting;
-@@ -417,6 +423,9 @@ package mollymawk_model_pkg;
+@@ -438,6 +444,9 @@ package mollymawk_model_pkg;
        offer_edge = NEVER;
        release_edge = NEVER;
        commit_waiting = 0;
@@ -228,7 +228,7 @@ index 024ec03..748bc3a 100644
        constant_waiting = 0;
        hazards = 0;
        errors = 0;
-@@ -601,6 +610,10 @@ package mollymawk_model_pkg;
+@@ -631,6 +640,10 @@ package mollymawk_model_pkg;
        requests[kind].sample = sample;
        requests[kind].ack = NEVER;
        requests[kind].ack_fall = NEVER;
@@ -239,7 +239,7 @@ index 024ec03..748bc3a 100644
        exact[kind] = 0;
        ring_ack_extra[kind] = 0;
        withdraw_extra[kind] = 0;
-@@ -618,6 +631,8 @@ package mollymawk_model_pkg;
+@@ -648,6 +661,8 @@ package mollymawk_model_pkg;
        now = at;
        if (in_reset)
          return;
@@ -248,7 +248,7 @@ index 024ec03..748bc3a 100644
        for (int r = 0; r < 4; r++) begin
          longint sample;
          if (!requests[r].waiting || requests[r].executed || deferred[r])
-@@ -644,7 +659,9 @@ package mollymawk_model_pkg;
+@@ -674,7 +689,9 @@ package mollymawk_model_pkg;
        longint due;
        if (running || in_reset)
          return;
@@ -259,7 +259,7 @@ index 024ec03..748bc3a 100644
          due = ((idle_from > commit_visible) ? idle_from : commit_visible) + 1;
          if (at >= due) begin
            apply_commit(due);
-@@ -697,9 +714,30 @@ package mollymawk_model_pkg;
+@@ -727,9 +744,30 @@ package mollymawk_model_pkg;
      function void apply_commit(longint at);
        active = waiting_settings;
        commit_waiting = 0;
@@ -290,7 +290,7 @@ index 024ec03..748bc3a 100644
      function void run_constant(longint at);
        if (constant_is_write) begin
          constants[constant_address] = constant_data;
-@@ -720,7 +758,8 @@ package mollymawk_model_pkg;
+@@ -750,7 +788,8 @@ package mollymawk_model_pkg;
        waiting_settings.high = values.high;
        commit_waiting = 1;
        commit_visible = at;
@@ -300,7 +300,7 @@ index 024ec03..748bc3a 100644
        if (!running && !in_reset && at >= idle_from) begin
          apply_commit(at + 1);
          requests[1].ack = at + 1;
-@@ -1108,6 +1147,7 @@ package mollymawk_model_pkg;
+@@ -1141,6 +1180,7 @@ package mollymawk_model_pkg;
              core.requests[r].waiting = 0;
          end
        end
@@ -309,10 +309,10 @@ index 024ec03..748bc3a 100644
      endfunction
  
 diff --git a/tb/mollymawk_tb_runs.svh b/tb/mollymawk_tb_runs.svh
-index 4e2fe40..d586da4 100644
+index f06ef97..30d52c4 100644
 --- a/tb/mollymawk_tb_runs.svh
 +++ b/tb/mollymawk_tb_runs.svh
-@@ -819,7 +819,10 @@
+@@ -829,7 +829,10 @@
      spectra(21, 40);
      wait_traffic();
      drain_dumps();
@@ -324,7 +324,7 @@ index 4e2fe40..d586da4 100644
    endtask
  
    // Weight hold
-@@ -1653,6 +1656,215 @@
+@@ -1712,6 +1715,215 @@
      end
    endtask
  

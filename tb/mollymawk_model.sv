@@ -190,7 +190,8 @@ package mollymawk_model_pkg;
     return 0;
   endfunction
 
-  // Edge n of a clock lies at first + (n - 1) * period
+  // Edge n of a clock lies at first + (n - 1) * period, rounded to the
+  // picosecond as the bench places it
   class clock_plan;
     real core_first = 10.0;
     real core_period = 10.0;
@@ -199,29 +200,45 @@ package mollymawk_model_pkg;
     real fmt_first = 15.8;
     real fmt_period = 25.0;
 
+    function longint edge_ps(real first, real period, longint at);
+      return longint'((first + real'(at - 1) * period) * 1000.0);
+    endfunction
+
+    // First edge strictly after time t, compared on the picosecond grid
+    function longint edge_after(real first, real period, real t);
+      longint at;
+      longint t_ps;
+      t_ps = longint'(t * 1000.0);
+      at = longint'($floor((t - first) / period)) + 2;
+      while (edge_ps(first, period, at - 1) > t_ps)
+        at--;
+      while (edge_ps(first, period, at) <= t_ps)
+        at++;
+      return at;
+    endfunction
+
     function real core_time(longint at);
-      return core_first + real'(at - 1) * core_period;
+      return real'(edge_ps(core_first, core_period, at)) / 1000.0;
     endfunction
 
     function real ring_time(longint at);
-      return ring_first + real'(at - 1) * ring_period;
+      return real'(edge_ps(ring_first, ring_period, at)) / 1000.0;
     endfunction
 
     function real fmt_time(longint at);
-      return fmt_first + real'(at - 1) * fmt_period;
+      return real'(edge_ps(fmt_first, fmt_period, at)) / 1000.0;
     endfunction
 
-    // First edge strictly after time t
     function longint core_after(real t);
-      return longint'($floor((t - core_first) / core_period + 1.0e-9)) + 2;
+      return edge_after(core_first, core_period, t);
     endfunction
 
     function longint ring_after(real t);
-      return longint'($floor((t - ring_first) / ring_period + 1.0e-9)) + 2;
+      return edge_after(ring_first, ring_period, t);
     endfunction
 
     function longint fmt_after(real t);
-      return longint'($floor((t - fmt_first) / fmt_period + 1.0e-9)) + 2;
+      return edge_after(fmt_first, fmt_period, t);
     endfunction
   endclass
 

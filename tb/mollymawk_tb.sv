@@ -155,20 +155,41 @@ module mollymawk_tb;
       $display("ERROR: %0.1f ns: %s", $realtime, what);
   endfunction
 
-  // Clocks
+  // Clocks. Every rising edge is placed at the time that the model plans
+  // for it. Toggling every half period would round each half to the
+  // picosecond (4.1665 ns to 4.167 ns at 8.333 ns), and the error would
+  // grow by a picosecond per cycle against the model.
+  clock_plan clock_times = new();
+  bit clocks_planned = 0;
+
   initial begin
-    #3.3;
-    forever #(fmt_period / 2.0) clk_fmt = ~clk_fmt;
+    wait (clocks_planned);
+    for (longint n = 1; ; n++) begin
+      #(clock_times.fmt_time(n) - $realtime);
+      clk_fmt = 1'b1;
+      #(0.5 * fmt_period);
+      clk_fmt = 1'b0;
+    end
   end
 
   initial begin
-    #7.1;
-    forever #(ring_period / 2.0) clk_ring = ~clk_ring;
+    wait (clocks_planned);
+    for (longint n = 1; ; n++) begin
+      #(clock_times.ring_time(n) - $realtime);
+      clk_ring = 1'b1;
+      #(0.5 * ring_period);
+      clk_ring = 1'b0;
+    end
   end
 
   initial begin
-    #5.0;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    wait (clocks_planned);
+    for (longint n = 1; ; n++) begin
+      #(clock_times.core_time(n) - $realtime);
+      clk_core = 1'b1;
+      #(0.5 * core_period);
+      clk_core = 1'b0;
+    end
   end
 
   // Slot n is the time after rising edge n, in which the bench drives at 20%
@@ -934,7 +955,7 @@ module mollymawk_tb;
           frames_compared++;
           word_index = 0;
           frame_started = 0;
-          // The last word is taken at the next fmt edge and the acknowledge falls one edge later
+          // The last word is taken at edge F, the next fmt edge, and the acknowledge falls at F + 1
           if (late_fork == "release") begin
             late_fork = "";
             if (late_edges && hypotheses.size() == 1) begin
@@ -943,7 +964,7 @@ module mollymawk_tb;
             end
           end
           foreach (hypotheses[h])
-            hypotheses[h].model.release_frame($realtime + 1.2 * fmt_period);
+            hypotheses[h].model.release_frame(model.clocks.fmt_time(fmt_slot + 2));
         end
       end
     end else begin
@@ -1118,6 +1139,8 @@ module mollymawk_tb;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       watchdog_us = 30000.0;
 
+    $display("clocks: core %0.3f ns, fmt %0.3f ns, ring %0.3f ns", core_period, fmt_period, ring_period);
+
     for (int k = 0; k < 64; k++) begin
       cosine[k] = int'(1024.0 * $cos(6.283185307179586 * k / 64.0));
       sine[k] = int'(1024.0 * $sin(6.283185307179586 * k / 64.0));
@@ -1125,13 +1148,15 @@ module mollymawk_tb;
     for (int b = 0; b < BINS; b++)
       bin_kind[b] = NOISE;
 
+    clock_times.core_first = 5.0 + core_period / 2.0;
+    clock_times.core_period = core_period;
+    clock_times.ring_first = 7.1 + ring_period / 2.0;
+    clock_times.ring_period = ring_period;
+    clock_times.fmt_first = 3.3 + fmt_period / 2.0;
+    clock_times.fmt_period = fmt_period;
+    clocks_planned = 1;
     model = new();
-    model.clocks.core_first = 5.0 + core_period / 2.0;
-    model.clocks.core_period = core_period;
-    model.clocks.ring_first = 7.1 + ring_period / 2.0;
-    model.clocks.ring_period = ring_period;
-    model.clocks.fmt_first = 3.3 + fmt_period / 2.0;
-    model.clocks.fmt_period = fmt_period;
+    model.clocks = clock_times;
     ring = new(model);
     controller = new(clock_pins, ring);
     first_outcome = new();

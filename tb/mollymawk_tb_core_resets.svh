@@ -9,10 +9,14 @@
   int core_second_edges = 0;
   int core_dumps = 0;
   int core_told_apart = 0;
+  int core_late_releases = 0;
 
-  // The reset pin stays low for 41 core cycles, just over the four ring
-  // periods that the integration notes ask for while a request is in progress
-  localparam int CORE_HOLD_CYCLES = 41;
+  // Core cycles that the reset pin stays low, one more than the four ring
+  // periods that the integration notes ask for while a request is in
+  // progress (41 at the nominal clocks)
+  function automatic int core_hold_cycles();
+    return int'($ceil(4.0 * ring_period / core_period)) + 1;
+  endfunction
 
   // Changed values of the COMMIT sweep, against the reset values 16, 1, 8, 0x0000, 0xFFFF
   localparam int CHANGED_M = 17;
@@ -142,6 +146,8 @@
 
   // A copy in which core's synchronizer takes the raised request one edge
   // after it leaves reset
+  localparam string LATE_RELEASE = ", late after the reset";
+
   function automatic void fork_late_release(int kind);
     int count;
     hypothesis copy;
@@ -156,10 +162,20 @@
       copy = fork_hypothesis(hypotheses[h]);
       copy.model.requests[kind].sample++;
       copy.outcome = hypotheses[h].outcome;
-      copy.taken_edge = "second";
+      copy.taken_edge = {"second", ends_with(hypotheses[h].taken_edge, LATE_RELEASE) ? "" : LATE_RELEASE};
       hypotheses.push_back(copy);
     end
   endfunction
+
+  // Makes every synchronizer that leaves reset at the next core edge with its
+  // request raised take it one edge late. Called in the slot before that
+  // edge, with no frame in flight, so that only ring requests are held.
+  task automatic force_late_release();
+    sync_late_control::late_after_reset = 1'b1;
+    edges.core();
+    #(0.3 * core_period);
+    sync_late_control::late_after_reset = 1'b0;
+  endtask
 
   // Each outcome is named as the reset finds the request: complete once the
   // ring has sampled its acknowledge, and otherwise carried out again
@@ -175,7 +191,7 @@
   endfunction
 
   // Core reset pin falls in the slot two edges before reset_at, the first
-  // edge whose registers the reset clears, and rises CORE_HOLD_CYCLES later
+  // edge whose registers the reset clears, and rises core_hold_cycles() later
   task automatic core_reset_at(int kind, longint reset_at, output longint first_slot);
     longint release_slot;
     if (core_cycle >= reset_at - RESET_CYCLES)
@@ -185,7 +201,7 @@
     rst_core_n = 1'b0;
     reset_models(core_cycle);
     name_reset_outcomes(kind, reset_at);
-    release_slot = core_cycle + CORE_HOLD_CYCLES;
+    release_slot = core_cycle + core_hold_cycles();
     goto_core_slot(release_slot, 0.5);
     rst_core_n = 1'b1;
     first_slot = release_slot + 2;
@@ -210,22 +226,28 @@
     string outcome;
     string taken;
     string key;
+    bit late_release;
     foreach (hypotheses[h])
       names[hypotheses[h].outcome] = 1;
     outcome = "";
     foreach (names[name])
       outcome = (outcome == "") ? name : {outcome, " or ", name};
-    taken = hypotheses[0].taken_edge;
-    foreach (hypotheses[h])
-      if (hypotheses[h].taken_edge != taken)
+    taken = (hypotheses[0].taken_edge == "first") ? "first" : "second";
+    late_release = 1;
+    foreach (hypotheses[h]) begin
+      if ((hypotheses[h].taken_edge == "first") != (hypotheses[0].taken_edge == "first"))
         taken = "either";
+      late_release &= ends_with(hypotheses[h].taken_edge, LATE_RELEASE);
+    end
     if (taken == "second")
       core_second_edges++;
+    if (late_release)
+      core_late_releases++;
     if (outcome == "complete")
       core_complete++;
     if (outcome == "again")
       core_again++;
-    key = $sformatf("%s, %s: %s (%s edge)", request, phase, outcome, taken);
+    key = $sformatf("%s, %s: %s (%s edge%s)", request, phase, outcome, taken, late_release ? LATE_RELEASE : "");
     if (core_outcomes.exists(key))
       core_outcomes[key]++;
     else
@@ -298,20 +320,21 @@
   task automatic next_dump();
     int frames_before;
     int offered;
+    realtime limit;
     frames_before = frames_compared;
     offered = model.frames_offered_total;
     while (model.frames_offered_total == offered && hypotheses.size() == 1)
       edges.core();
+    // An outcome that no frame bears out would leave the wait to the watchdog
+    limit = $realtime + 1000000.0;
     if (hypotheses.size() > 1)
-      while (frames_compared == frames_before)
+      while (frames_compared == frames_before && $realtime < limit)
         edges.fmt();
+    if (frames_compared == frames_before && hypotheses.size() > 1)
+      core_fail("no frame came within 1 ms to decide between the outcomes");
     core_dumps++;
     frames_expected++;
   endtask
-
-  function automatic longint ack_seen_edge(longint ack);
-    return model.clocks.core_after(model.clocks.ring_time(ring_slot_after(ack)));
-  endfunction
 
   // Sweeps
 
@@ -415,6 +438,103 @@
     end
   endtask
 
+  // Constant requests made while running wait until the block is stopped. A
+  // core reset at an edge of that wait, counted from the request's sample E,
+  // or one edge after the run change of a STOP written behind it, in the
+  // drain, leaves the block stopped, and the request is carried out after
+  // the reset with no STOP. Pairs of CONST_WRITE and CONST_READ as in the
+  // stopped sweep check each word whole and each readback at its own address.
+  localparam int IN_DRAIN = 1000;
+  localparam int WAIT_RESETS [6] = '{-1, 1, 5, 6, 40, IN_DRAIN};
+
+  function automatic string wait_phase(int offset);
+    if (offset == IN_DRAIN)
+      return "in the drain after a STOP";
+    if (offset <= 0)
+      return "before the sample";
+    if (offset <= PENDING_CYCLES)
+      return "before it waits";
+    return "waiting";
+  endfunction
+
+  task automatic reset_waiting_constant(logic [7:0] bits, int offset, output longint from_sample);
+    longint slot;
+    longint stop_slot;
+    longint change;
+    longint reset_at;
+    longint first_slot;
+    if (!model.running)
+      start_block();
+    slot = ring_slot + 4;
+    if (offset != IN_DRAIN) begin
+      reset_at = request_sample(slot) + offset;
+      command_with_reset(bits, slot, reset_at, first_slot);
+    end else begin
+      command_at(bits, slot);
+      stop_slot = ring_slot + 4;
+      change = request_sample(stop_slot) + RUN_CYCLES;
+      reset_at = change + 1;
+
+      // The ring must not sample the STOP's acknowledge before the reset
+      // clears it, or the STOP would complete on one synchronizer edge and
+      // be carried out again on the other
+      if (model.clocks.ring_time(ring_slot_after(change)) <= model.clocks.core_time(reset_at))
+        core_fail($sformatf("STOP acknowledged at core edge %0d is sampled by the ring before the reset at %0d", change, reset_at));
+      fork
+        command_at(1 << CMD_STOP, stop_slot);
+        core_reset_at(BUSY_CONST, reset_at, first_slot);
+      join
+      wait_done(1 << BUSY_RUN);
+    end
+    from_sample = reset_at - request_sample(slot);
+    wait_done(1 << BUSY_CONST);
+    core_checks++;
+    if (model.running || model.constant_waiting)
+      core_fail($sformatf("after a core reset %s: model %s, constant request %s", wait_phase(offset), model.running ? "running" : "stopped",
+                          model.constant_waiting ? "still waiting" : "done"));
+  endtask
+
+  task automatic core_sweep_waiting_constants();
+    longint offset;
+    int address;
+    int read_address;
+    logic [63:0] previous [6];
+    logic [63:0] written [6];
+    logic [63:0] seen;
+    logic [63:0] others [$];
+    read_address = 405;
+    written[5] = constant_of(405);
+    previous[5] = constant_of(405);
+    foreach (WAIT_RESETS[k]) begin
+      address = 401 + k % 4;
+      previous[address - 400] = constant_of(address);
+      written[address - 400] = word_apart(address);
+      if (!model.running)
+        start_block();
+      load_word(address, written[address - 400]);
+      reset_waiting_constant(1 << CMD_CONST_WRITE, WAIT_RESETS[k], offset);
+      close_core_trial("CONST_WRITE waiting", wait_phase(WAIT_RESETS[k]), offset);
+
+      if (!model.running)
+        start_block();
+      point_at(read_address);
+      reset_waiting_constant(1 << CMD_CONST_READ, WAIT_RESETS[k], offset);
+      burst_word(seen);
+      check_word_whole(read_address, seen, previous[read_address - 400], written[read_address - 400]);
+      others = '{constant_of(read_address - 1), constant_of(read_address + 1), constant_of(address)};
+      check_own_word(read_address, seen, others);
+      read_address = address;
+      close_core_trial("CONST_READ waiting", wait_phase(WAIT_RESETS[k]), offset);
+    end
+
+    // The last word written
+    set_constant_address(read_address);
+    command(1 << CMD_CONST_READ);
+    wait_done(1 << BUSY_CONST);
+    burst_word(seen);
+    check_word_whole(read_address, seen, previous[read_address - 400], written[read_address - 400]);
+  endtask
+
   function automatic settings_t changed_settings();
     settings_t changed;
     changed.m = CHANGED_M;
@@ -456,17 +576,20 @@
   // E + 7 is the first edge that may start a spectrum. The dump shows which
   // bin 0 began the long integration. The START is written while core is in
   // reset, or acted on at its E + 6 and cut by a reset at E + 8, before the
-  // ring samples its acknowledge at E + 10, or written in the reset of a
+  // ring samples its acknowledge (E + 10 at the nominal clocks and later
+  // with a faster core clock), or written in the reset of a
   // COMMIT of changed values, at the edge at which the ring samples the
   // commit's acknowledge or at the edge before. A COMMIT carried out again
   // and the START then both act at E + 6, and the long integration of 34
-  // spectra uses the changed values.
+  // spectra uses the changed values. With force_late, core's synchronizers
+  // take the held requests one edge late after the reset, and the trial must
+  // end on that edge.
   localparam int DURING_RESET = 0;
   localparam int ACTED = 1;
   localparam int COMMIT_COMPLETE = 2;
   localparam int COMMIT_AGAIN = 3;
 
-  task automatic first_bin_trial(int mode, int offset);
+  task automatic first_bin_trial(int mode, int offset, bit force_late = 0);
     longint slot;
     longint sample;
     longint release_slot;
@@ -482,6 +605,8 @@
     wait_traffic();
     if (model.running)
       stop_block();
+    while (force_late && model.buffer_busy)
+      edges.fmt();
     commit_outcome = "";
     case (mode)
       DURING_RESET: begin
@@ -519,7 +644,7 @@
         read_check(REG_BUSY);
       end
     endcase
-    release_slot = model.reset_pin_slot + CORE_HOLD_CYCLES;
+    release_slot = model.reset_pin_slot + core_hold_cycles();
     if (release_slot <= core_cycle)
       release_slot = core_cycle + 1;
     first_slot = release_slot + 2;
@@ -529,6 +654,8 @@
     goto_core_slot(first_slot, 0.1);
     release_models(core_cycle);
     fork_late_release(BUSY_RUN);
+    if (force_late)
+      force_late_release();
 
     // One long integration from this bin 0, and one spectrum more where an
     // outcome discards it
@@ -560,6 +687,13 @@
       ACTED: request = "START acted and cut by the reset, bin 0";
       default: request = "START in the reset of a COMMIT, bin 0";
     endcase
+    if (force_late) begin
+      core_checks++;
+      foreach (hypotheses[h])
+        if (!ends_with(hypotheses[h].taken_edge, LATE_RELEASE))
+          core_fail($sformatf("START held across the reset with the late edge forced ended on the %s edge", hypotheses[h].taken_edge));
+      request = {request, ", late edge forced"};
+    end
     close_core_trial(request, $sformatf("at E + %0d", offset), offset);
   endtask
 
@@ -583,6 +717,7 @@
     start_block();
     next_dump();
     core_sweep_run(1, 0);
+    core_sweep_waiting_constants();
 
     // Stopped, with bins still arriving
     stop_block();
@@ -593,7 +728,7 @@
     first_bin_trial(COMMIT_COMPLETE, 0);
     first_bin_trial(DURING_RESET, 5);
     first_bin_trial(ACTED, 6);
-    first_bin_trial(COMMIT_AGAIN, 7);
+    first_bin_trial(COMMIT_AGAIN, 7, late_edges);
     first_bin_trial(ACTED, 8);
     first_bin_trial(DURING_RESET, 9);
 
@@ -602,8 +737,10 @@
     drain_dumps();
     if ($test$plusargs("late_required") && core_second_edges == 0)
       fail("no core reset trial ended on a synchronizer's second edge");
+    if ($test$plusargs("late_required") && core_late_releases == 0)
+      fail("no core reset trial ended on core's late edge for a request held across the reset");
     foreach (core_outcomes[key])
       $display("CORE RESET %0d x %s", core_outcomes[key], key);
-    $display("CORE RESET COUNT %0d trials, %0d checks, %0d complete, %0d carried out again, %0d on a second edge, %0d dumps, %0d readbacks told apart",
-             core_trials, core_checks, core_complete, core_again, core_second_edges, core_dumps, core_told_apart);
+    $display("CORE RESET COUNT %0d trials, %0d checks, %0d complete, %0d carried out again, %0d on a second edge (%0d late after the reset), %0d dumps, %0d readbacks told apart",
+             core_trials, core_checks, core_complete, core_again, core_second_edges, core_late_releases, core_dumps, core_told_apart);
   endtask

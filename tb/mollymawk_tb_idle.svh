@@ -62,7 +62,7 @@
       drain_end = stop_edge + lag;
       rise = (drain_end > stop_edge) ? drain_end : stop_edge;
       last_bin = drain_end - PLAIN_DRAIN - 1;
-      for (int gap = 3; gap <= 4; gap++)
+      for (int gap = 3; gap <= 8; gap++)
         if (spacing == 0 && request_sample(slot + gap) + CAPTURE_CYCLES == rise + offset && last_bin - 2 > core_cycle + 4)
           spacing = gap;
       if (spacing == 0)
@@ -80,7 +80,7 @@
     ring_push(1, WRITE_HEADER, -1, slot - 2);
     ring_push(1, REG_COMMAND);
     ring_push(1, 8'(1 << CMD_STOP), tag);
-    if (spacing == 4)
+    repeat (spacing - 3)
       ring_push(0, 8'($urandom));
     ring_push(1, WRITE_HEADER);
     ring_push(1, REG_COMMAND);
@@ -124,12 +124,13 @@
 
   // STOP after a drain that ended long before its run change, one edge
   // before it and one edge after it, each read one edge before the rise and
-  // at the rise. The stopstart run has a 15 ns ring clock for this. The
-  // SNAPSHOT follows the STOP in the next frame, 45 ns later, so core
-  // samples the two requests 4 or 5 edges apart by the clocks' phase, and
-  // the capture falls one edge before the run change or at it. One idle
-  // ring slot between the frames puts it one edge after. At the nominal
-  // 100 ns the capture comes 25 edges after the run change.
+  // at the rise. The SNAPSHOT follows the STOP in a later frame, with idle
+  // ring slots between the two where that places its capture. The capture
+  // can come one edge before the run change only where core may sample the
+  // two requests 4 edges apart, that is, where three ring periods are
+  // shorter than five core periods, so the stopstart run has a ring clock
+  // of about 12 ns. At the nominal 100 ns the capture comes 25 edges after
+  // the run change.
   task automatic check_idle_at_stop();
     int lags [3] = '{-100, -1, 1};
     int rounds;

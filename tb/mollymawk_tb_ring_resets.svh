@@ -185,6 +185,20 @@
     fork_late_sample(request_kind(bits));
   endtask
 
+  // The same with a second command in the frame after the first
+  task automatic release_with_commands(logic [7:0] first_bits, logic [7:0] second_bits);
+    longint last_slot;
+    release_with_command(first_bits);
+    last_slot = ring_slot + 3;
+    ring_push(1, WRITE_HEADER);
+    ring_push(1, REG_COMMAND);
+    ring_push(1, second_bits);
+    while (ring_slot < last_slot)
+      edges.ring();
+    #(0.3 * ring_period);
+    fork_late_sample(request_kind(second_bits));
+  endtask
+
   // Core edges of a trial's window
   typedef struct {
     longint first;
@@ -216,26 +230,6 @@
     return "acknowledge falling";
   endfunction
 
-  // A SNAPSHOT written with START or STOP is taken first in practice, though
-  // software must treat the order as free. So every outcome stays accepted,
-  // and the trial is only named after the outcomes whose earlier capture
-  // holds what was read.
-  string captured_outcome = "";
-
-  function automatic void name_by_capture(logic [7:0] status);
-    string named;
-    named = "";
-    foreach (hypotheses[h]) begin
-      if (hypotheses[h].ring.snapshot_values[0] != status)
-        continue;
-      if (named == "")
-        named = hypotheses[h].outcome;
-      else if (named != hypotheses[h].outcome)
-        named = "either";
-    end
-    captured_outcome = named;
-  endfunction
-
   // Outcomes that were never told apart left the block in the same state, so
   // the bench goes on with the first.
   bit outcomes [string];
@@ -258,9 +252,6 @@
     outcome = "";
     foreach (outcomes[name])
       outcome = (outcome == "") ? name : {outcome, " or ", name};
-    if (outcomes.size() > 1 && captured_outcome != "" && captured_outcome != "either")
-      outcome = {captured_outcome, " (by the SNAPSHOT's capture)"};
-    captured_outcome = "";
     other = 1;
     foreach (hypotheses[h])
       other &= (hypotheses[h].taken_edge != "first");
@@ -337,6 +328,17 @@
     if (!whole)
       reset_fail($sformatf("SNAPSHOT after the reset holds %p, not the status at its own capture %p (the dropped request's capture was %p)",
                            seen, capture[0], old_capture));
+  endfunction
+
+  // STATUS running from a SNAPSHOT taken after the request would have
+  // acted and before the follow-up does
+  function automatic void check_run_outcome(bit start, logic [7:0] status);
+    bit carried;
+    carried = hypotheses[0].outcome.substr(0, 10) == "carried out";
+    reset_checks++;
+    if (status[FIELD_RUNNING] !== (start == carried))
+      reset_fail($sformatf("STATUS %h after the reset: the %s was %s", status, start ? "START" : "STOP",
+                           carried ? "dropped, but should have been carried out" : "carried out, but should have been dropped"));
   endfunction
 
   // Run request acts once or not at all
@@ -426,10 +428,10 @@
     restart_stream();
   endtask
 
-  // STOP while running, then START with SNAPSHOT as the first access, or
-  // START while stopped, then STOP with SNAPSHOT. The SNAPSHOT shows whether
-  // the request acted before the follow-up, and a later one that it did not
-  // act after it.
+  // STOP while running, or START while stopped, then SNAPSHOT as the first
+  // access and the other run command in the next frame. The SNAPSHOT's
+  // STATUS running shows whether the request was carried out or dropped,
+  // and a later SNAPSHOT that it did not act after the follow-up.
   task automatic sweep_run(bit start);
     trial_edges_t w;
     longint slot;
@@ -442,7 +444,7 @@
     settings_t in_use;
     in_use = model.active;
     bits = start ? (1 << CMD_START) : (1 << CMD_STOP);
-    follow = (start ? (1 << CMD_STOP) : (1 << CMD_START)) | (1 << CMD_SNAPSHOT);
+    follow = start ? (1 << CMD_STOP) : (1 << CMD_START);
     request = start ? "START" : "STOP";
     w = trial_window(ring_slot, RUN_CYCLES);
     span = int'(w.busy_low - w.first);
@@ -453,10 +455,10 @@
       command_at(bits, slot);
       ring_reset_before(reset_at);
       name_outcomes(BUSY_RUN);
-      release_with_command(follow);
-      wait_done(busy_bits(follow));
+      release_with_commands(1 << CMD_SNAPSHOT, follow);
+      wait_done(busy_bits(follow | (1 << CMD_SNAPSHOT)));
       controller.read(REG_STATUS, status);
-      name_by_capture(status);
+      check_run_outcome(start, status);
       command(1 << CMD_SNAPSHOT);
       wait_done(1 << BUSY_SNAPSHOT);
       controller.read(REG_STATUS, status);
@@ -466,17 +468,101 @@
     end
   endtask
 
-  // COMMIT while stopped, of values other than the reset values, then a
-  // COMMIT of the reset values as the first access
+  // COMMIT while stopped, of a step exponent of 0 to 3, against 5 or 8 in
+  // use, then START as the first access, a spectrum cut short after bin J,
+  // and STOP with a COMMIT of the reset values. Bins 0 to J are written back
+  // in first-pass mode with the mu in use, so the weights of bin J keep the
+  // trial's outcome, as the trials after it stop at lower bins. The first
+  // long integration of the running part reads them with HOLD 1 and open
+  // bounds, and its dump shows every trial's outcome. The record bins carry
+  // set inputs with a strong reference, so that the two outcomes of a trial
+  // give weights and powers far apart. A trial whose outcome the late edges
+  // leave open records nothing, and its first access is the COMMIT.
+  localparam int RECORD_LOW = 8;
+  int record_top = -1;
+  int record_trials = 0;
+  int records_told = 0;
+
+  // Power of sideband-bin 2b + s in a held spectrum, after its weight was
+  // written in first-pass mode with step exponent mu
+  function automatic logic [31:0] record_power(int b, int s, int mu);
+    logic [63:0] word;
+    bin_inputs_t v;
+    int c_re;
+    int c_im;
+    int y_re;
+    int y_im;
+    int z_re;
+    int z_im;
+    int w_re;
+    int w_im;
+    int next_re;
+    int next_im;
+    logic [31:0] power;
+    logic [31:0] square;
+    v = fixed_inputs[b][0];
+    word = model.constants[b];
+    c_re = (s == 0) ? int'($signed(word[15:0])) : int'($signed(word[47:32]));
+    c_im = (s == 0) ? int'($signed(word[31:16])) : int'($signed(word[63:48]));
+    separate(v[0], v[1], v[2], v[3], c_re, c_im, y_re, y_im);
+    cancel(y_re, y_im, v[4], v[5], 0, 0, mu, model.weight_width, z_re, z_im, w_re, w_im);
+    cancel(y_re, y_im, v[4], v[5], w_re, w_im, mu, model.weight_width, z_re, z_im, next_re, next_im);
+    powers(z_re, z_im, power, square);
+    return power;
+  endfunction
+
+  // Bins 0 to top, the trial's record in bin top
+  task automatic record_spectrum(int top, int mu_before, int mu_trial);
+    int accepted;
+    bit carried;
+    int other;
+    accepted = model.spectra_accepted;
+    queue_spectrum(spectrum_entry(6, top + 1));
+    wait_traffic();
+    carried = hypotheses[0].outcome.substr(0, 10) == "carried out";
+    other = carried ? mu_before : mu_trial;
+    reset_checks++;
+    if (model.spectra_accepted != accepted + 1 || model.active.mu != (carried ? mu_trial : mu_before))
+      reset_fail($sformatf("COMMIT record in bin %0d: %0d spectra accepted with mu %0d, planned 1 with mu %0d", top,
+                           model.spectra_accepted - accepted, model.active.mu, carried ? mu_trial : mu_before));
+    record_trials++;
+    if ($test$plusargs("trial_lines"))
+      $display("RECORD of ring reset trial %0d in dump words %0d and %0d: mu %0d, against %0d for the other outcome", reset_trials, 2 * top,
+               2 * top + 1, model.active.mu, other);
+    if (record_power(top, 0, model.active.mu) != record_power(top, 0, other) && record_power(top, 1, model.active.mu) != record_power(top, 1, other))
+      records_told++;
+  endtask
+
+  function automatic bit outcomes_open(int kind);
+    foreach (hypotheses[h])
+      if (hypotheses[h].model.requests[kind].waiting != hypotheses[0].model.requests[kind].waiting)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic sweep_commit();
     trial_edges_t w;
     longint slot;
     longint reset_at;
     int span;
+    int mu_before;
+    stream_on = 0;
+    wait_traffic();
     w = trial_window(ring_slot, RUN_CYCLES);
     span = int'(w.busy_low - w.first);
+    record_top = RECORD_LOW + span;
+    for (int b = RECORD_LOW; b <= record_top; b++)
+      fixed_bin(b, 400 + 3 * b, -300, 200, 250 - 2 * b, 1500 - 5 * b, -1100 + 4 * b);
+
+    // Every weight is written once first, as HOLD 1 reads them all and the
+    // trials that run so far leave their spectra incomplete
+    start_block();
+    queue_spectrum(spectrum_entry(6));
+    wait_traffic();
+    stop_block();
     for (int k = 0; k <= span; k++) begin
-      ring_write(REG_MU, 8'(4 + k % 4));
+      mu_before = model.active.mu;
+      ring_write(REG_MU, 8'(k % 4));
       ring_write(REG_LOW + 1, 8'h14);
       slot = ring_slot + 4;
       w = trial_window(slot, RUN_CYCLES);
@@ -484,11 +570,28 @@
       command_at(1 << CMD_COMMIT, slot);
       ring_reset_before(reset_at);
       name_outcomes(BUSY_COMMIT);
-      release_with_command(1 << CMD_COMMIT);
-      wait_done(1 << BUSY_COMMIT);
+      if (outcomes_open(BUSY_COMMIT)) begin
+        release_with_command(1 << CMD_COMMIT);
+        wait_done(1 << BUSY_COMMIT);
+      end else begin
+        release_with_command(1 << CMD_START);
+        wait_done(1 << BUSY_RUN);
+        record_spectrum(record_top - k, mu_before, k % 4);
+        command((1 << CMD_STOP) | (1 << CMD_COMMIT));
+        wait_done((1 << BUSY_RUN) | (1 << BUSY_COMMIT));
+      end
       check_settings(reset_settings(), "COMMIT trial");
       close_trial("COMMIT", phase_name(w, reset_at), reset_at - w.sample);
     end
+    restart_stream();
+  endtask
+
+  // Noise again in the record bins once the long integration that reads
+  // the records has had all its spectra
+  task automatic end_records(int last);
+    while (model.spectra_accepted <= last)
+      @(bin_sent);
+    scene(NOISE, RECORD_LOW, record_top - RECORD_LOW + 1);
   endtask
 
   // CONST_WRITE while stopped, then a CONST_WRITE of the reset registers
@@ -570,7 +673,10 @@
   localparam int WAIT_OFFSETS [7] = '{0, 1, 2, 3, 4, 5, 40};
 
   // Constant request made while running, which waits for a STOP: a ring
-  // reset in the wait, then the same request as the first access, then STOP
+  // reset in the wait, then the same request as the first access, then STOP.
+  // With late edges each outcome gets a copy that takes the STOP one edge
+  // late, because that may pass one more bin, and the constant access
+  // follows the longer drain.
   task automatic sweep_const_waiting(bit write);
     trial_edges_t w;
     longint slot;
@@ -595,7 +701,8 @@
       ring_reset_before(reset_at);
       name_outcomes(BUSY_CONST);
       release_with_command(bits);
-      stop_block();
+      command_at(1 << CMD_STOP, ring_slot + 4);
+      wait_done(1 << BUSY_RUN);
       wait_done(1 << BUSY_CONST);
       if (write) begin
         readback(1, seen);
@@ -814,6 +921,7 @@
   endtask
 
   task automatic run_ring_resets();
+    int accepted;
     bit loaded;
     loaded = 1;
     foreach (model.constant_loaded[b])
@@ -837,8 +945,15 @@
     sweep_const_read();
     sweep_constant_bytes();
 
-    // Running, each dump checked
+    // Running, each dump checked. This release has no weight hold, so the
+    // running part writes the weights anew before a dump can read the
+    // COMMIT records.
+    configure(16, 1, 8, 16'h0000, 16'hFFFF);
+    accepted = model.spectra_accepted;
     start_block();
+    fork
+      end_records(accepted + 16);
+    join_none
     held_commits();
     sweep_snapshot();
     sweep_run(0);
@@ -854,6 +969,6 @@
     frames_expected += 3;
     foreach (reset_outcomes[key])
       $display("RING RESET %0d x %s", reset_outcomes[key], key);
-    $display("ring resets: %0d trials, %0d checks, %0d with a stale SNAPSHOT told apart, %0d on another answer than the model's first edge",
-             reset_trials, reset_checks, stale_told, other_answer_trials);
+    $display("ring resets: %0d trials, %0d checks, %0d with a stale SNAPSHOT told apart, %0d on another answer than the model's first edge, %0d of %0d COMMIT records told apart",
+             reset_trials, reset_checks, stale_told, other_answer_trials, records_told, record_trials);
   endtask

@@ -813,13 +813,16 @@
     wait_us(2.0);
     snapshot();
 
-    // Ring resets at 20 points in the two ring cycles after a commit of the
-    // values in use. Core may take the commit or drop it, and either way
-    // keeps these values, but it must never take the cleared registers.
+    // Ring resets at every core edge in the two ring cycles after a commit
+    // of the values in use (20 at the nominal clocks). Core may take the
+    // commit or drop it, and either way keeps these values, but it must
+    // never take the cleared registers. Only the values in use at the end
+    // show in a dump, so the latest reset comes first and the last commit
+    // that core carries out is the one nearest the edge from which it must.
     configure(20, 1, 6, 16'h1300, 16'h3900);
-    for (int k = 0; k < 20; k++) begin
+    for (int k = int'($ceil(2.0 * ring_period / core_period)) - 1; k >= 0; k--) begin
       set_registers(20, 1, 6, 16'h1300, 16'h3900);
-      commit_then_ring_reset(0.05 + 0.1 * k);
+      commit_then_ring_reset((0.5 + k) * core_period / ring_period);
     end
     read_check(REG_BUSY);
     start_block();
@@ -843,6 +846,11 @@
 
   function automatic longint ring_slot_after(longint cycle);
     return model.clocks.ring_after(model.clocks.core_time(cycle));
+  endfunction
+
+  // The first core edge after the ring edge that samples an acknowledge raised at this edge
+  function automatic longint ack_seen_edge(longint ack);
+    return model.clocks.core_after(model.clocks.ring_time(ring_slot_after(ack)));
   endfunction
 
   // A ring write whose data byte is driven in the given slot
@@ -989,17 +997,22 @@
     end
   endtask
 
-  // Core reset around a SNAPSHOT's capture and acknowledge, held for 600 ns
+  // Core reset around a SNAPSHOT's capture and acknowledge, and on the
+  // edges around the first one after the ring samples the acknowledge
+  // (E + 10 at the nominal clocks), held for 60 core cycles
   task automatic window_reset_snapshot();
-    int offsets [6] = '{2, 3, 4, 9, 10, 11};
+    longint offsets [6];
     logic [7:0] seen [5];
     longint slot;
     longint sample;
+    longint seen_at;
     longint first_slot;
-    foreach (offsets[i]) begin
+    for (int i = 0; i < 6; i++) begin
       bins_at('{core_cycle + 10, core_cycle + 12}, '{1, 1});
       slot = ring_slot + 8;
       sample = request_sample(slot);
+      seen_at = ack_seen_edge(sample + SNAPSHOT_ACK_CYCLES) - sample;
+      offsets = '{2, 3, 4, seen_at - 1, seen_at, seen_at + 1};
       arm_late("reset_snapshot", "snapshot_reset");
       fork
         write_at(REG_COMMAND, 1 << CMD_SNAPSHOT, slot);
@@ -1012,7 +1025,7 @@
       goto_core_slot(core_cycle + 60, 0.2);
       release_core_reset(first_slot);
       read_status(seen);
-      note_trial("reset_snapshot", offsets[i], $sformatf("frame errors %0d", seen[1]));
+      note_trial("reset_snapshot", int'(offsets[i]), $sformatf("frame errors %0d", seen[1]));
       start_block();
     end
   endtask
@@ -1048,6 +1061,8 @@
   endtask
 
   task automatic goto_fmt_slot(longint target);
+    if (target <= fmt_slot)
+      fail($sformatf("fmt slot %0d has passed", target));
     do begin
       edges.fmt();
       #(0.1 * fmt_period);
@@ -1074,14 +1089,26 @@
     end
   endtask
 
+  // The buffer is free from the second core edge after F + 1, where the
+  // formatter takes the last word at F, the edge after the release slot
+  function automatic longint free_edge_after(longint release_slot);
+    return model.clocks.core_after(model.clocks.fmt_time(release_slot + 2)) + 1;
+  endfunction
+
   // The last spectrum's bin 0 against the free_edge of the frame before,
-  // whose last word the formatter holds until then
+  // whose last word the formatter holds until then, and a SNAPSHOT whose
+  // copy falls on the edges around free_edge
   task automatic window_release_last();
     int offsets [3] = '{1, 0, -1};
     logic [7:0] seen [5];
+    logic [7:0] copy_seen [5];
     longint lead_end;
+    longint slot;
+    longint capture;
     longint release_slot;
     longint free_edge;
+    int copy_offset;
+    bit expected;
     tready_stop_word = ADDRESSES - 1;
     lead_spectra(M_WINDOWS, lead_end);
     foreach (offsets[i]) begin
@@ -1089,23 +1116,47 @@
       if (i > 0 && !model.buffer_busy)
         lead_spectra(M_WINDOWS, lead_end);
       lead_spectra(M_WINDOWS - 1, lead_end);
-      release_slot = model.clocks.fmt_after(model.clocks.core_time(lead_end + 200));
-      free_edge = model.clocks.core_after(model.clocks.fmt_time(release_slot + 2)) + 1;
+
+      // The first release slot whose free_edge is at or after capture + 1 - i
+      slot = ring_slot_after(lead_end + 200);
+      capture = request_sample(slot) + CAPTURE_CYCLES;
+      release_slot = model.clocks.fmt_after(model.clocks.core_time(capture - 12));
+      while (free_edge_after(release_slot) < capture + 1 - i)
+        release_slot++;
+      free_edge = free_edge_after(release_slot);
+      copy_offset = int'(capture - free_edge);
       spectrum_at(lead_end, free_edge - 1 + offsets[i]);
-      goto_fmt_slot(release_slot);
-      if (!(frame_started && word_index == ADDRESSES - 1))
-        fail("the frame is not held at its last word");
-      arm_late("release_last", "release");
-      tready_stop_word = -1;
-      while (model.buffer_busy)
-        edges.fmt();
-      if (model.release_edge != free_edge && !(hypotheses.size() > 1 && hypotheses[1].model.release_edge == free_edge + 1))
-        fail($sformatf("buffer released at core edge %0d, planned %0d", model.release_edge, free_edge));
-      tready_stop_word = ADDRESSES - 1;
+
+      fork
+        write_at(REG_COMMAND, 1 << CMD_SNAPSHOT, slot);
+        begin
+          goto_fmt_slot(release_slot);
+          if (!(frame_started && word_index == ADDRESSES - 1))
+            fail("the frame is not held at its last word");
+          arm_late("release_last", "release");
+          tready_stop_word = -1;
+          while (model.buffer_busy)
+            edges.fmt();
+          if (model.release_edge != free_edge && !(hypotheses.size() > 1 && hypotheses[1].model.release_edge == free_edge + 1))
+            fail($sformatf("buffer released at core edge %0d, planned %0d", model.release_edge, free_edge));
+          tready_stop_word = ADDRESSES - 1;
+        end
+      join
+
+      // STATUS buffer busy reads 0 from free_edge. Either value is allowed
+      // where the SNAPSHOT's synchronizer or the acknowledge's takes its
+      // second edge.
+      read_status(copy_seen);
+      expected = copy_offset < 0;
+      if (copy_seen[0][FIELD_BUFFER] !== expected && !(late_edges && (copy_offset == -1 || copy_offset == 0)))
+        fail($sformatf("STATUS buffer busy %0d with the copy after %s, expected %0d", copy_seen[0][FIELD_BUFFER],
+                       offset_name("free_edge", copy_offset), expected));
+
       wait_traffic();
       snapshot();
       read_status(seen);
-      note_trial("release_last", offsets[i], $sformatf("dumps dropped %0d", seen[2]));
+      note_trial("release_last", offsets[i], $sformatf("dumps dropped %0d, busy %0d with the copy after %s", seen[2],
+                                                       copy_seen[0][FIELD_BUFFER], offset_name("free_edge", copy_offset)));
     end
     drain_dumps();
   endtask
@@ -1220,10 +1271,11 @@
   // STATUS idle after a STOP, read by a SNAPSHOT captured at the edge before
   // its rise and at the rise itself, for a last passed bin that drains in 18
   // edges, one that writes the dump buffer (21) and bin 511 of a written dump
-  // (22). The SNAPSHOT's frame follows the STOP's, and its capture falls
-  // within the drain only with a ring clock of about 60 ns or less. At a
-  // faster ring clock idle slots between the two frames keep the capture
-  // about 13 edges after the run change, as at 60 ns.
+  // (22). The SNAPSHOT's frame follows the STOP's, with idle ring slots
+  // between the two that put its capture 13 edges or a little more after
+  // the run change. Each drain crosses the STOP when the capture comes at
+  // most 16 edges after it, so the ring period must be shorter than four
+  // core periods.
   task automatic check_idle_rise();
     int drains [3] = '{18, 21, 22};
     logic [7:0] seen [5];
@@ -1234,9 +1286,6 @@
     longint last_bin;
     int tag;
     int gap;
-    gap = 3;
-    while (gap * ring_period < 180.0)
-      gap++;
     stop_block();
     configure(M_WINDOWS, 1, 8, 16'h1400, 16'h3800);
     foreach (drains[i]) begin
@@ -1250,6 +1299,9 @@
           slot = (drains[i] == 21) ? ring_slot + 8 : ring_slot_after(lead_end + 1100);
         end
         stop_edge = request_sample(slot) + RUN_CYCLES;
+        gap = 3;
+        while (request_sample(slot + gap) + CAPTURE_CYCLES - stop_edge < 13)
+          gap++;
         capture = request_sample(slot + gap) + CAPTURE_CYCLES;
         last_bin = capture - d - drains[i] - 1;
         if (last_bin + 1 > stop_edge - 1 || last_bin + 1 + drains[i] <= stop_edge)
@@ -1390,10 +1442,10 @@
         "core_resets": good &= words_compared > 0 && core_trials >= 300 && core_dumps >= 7 && core_told_apart > 0;
         "passthrough": good &= passthrough_compared > 2000 && low_compared > 0;
         "resets": good &= low_compared > 0 && ring_compared > 0;
-        "fmt_resets": good &= words_compared > 0 && fmt_reset_trials >= 5 && fmt_reset_checks >= 23;
+        "fmt_resets": good &= words_compared > 0 && fmt_reset_trials >= 5 && fmt_reset_checks >= 27;
         "constants", "ring": good &= controller.reads > 100;
         "windows": good &= words_compared > 0 && window_trials >= 30;
-        "ring_resets": good &= words_compared > 0 && reset_trials >= 400 && stale_told > 0;
+        "ring_resets": good &= words_compared > 0 && reset_trials >= 400 && stale_told > 0 && record_trials > 0;
         default: good &= words_compared > 0;
       endcase
     end
