@@ -98,10 +98,10 @@
   longint head_last = 0;
   int fmt_drops = 0;
 
-  function automatic void queue_head();
+  task automatic queue_head();
     spectra(15);
     head_last = spectra_sent + plan.size() - 1;
-  endfunction
+  endtask
 
   // One trial: the frame held at stop_word is cut by an fmt reset placed so
   // that a SNAPSHOT's copy is taken after edge X + offset. With due, bin 0
