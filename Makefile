@@ -98,6 +98,13 @@ early: $(RESULTS)/3_place.odb
 ci:
 	scripts/ci_steps.sh
 
+# Checks of 1.1's placed design for make signoff: floorplan and scan targets, equivalence of the
+# placed netlist and the early sign-off. The whole sign-off run holds 1.1's bench, mutants and
+# coverage.
+.PHONY: placed-checks
+placed-checks:
+	$(MAKE) --no-print-directory -k check_floorplan equivalence early
+
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own
 # checks, for release 1.1, revision B, the respin and revision C. They run side by side under
 # make -j4 (THREADS each), and each runs to its end whatever the others give.
@@ -106,5 +113,7 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-base signoff-hold signoff-respin signoff-revc
 
 signoff-base: $(FINAL)/$(BLOCK).gds signoff/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); verdict=$$?; $(MAKE) --no-print-directory layout_checks; checks=$$?; \
-	  test $$verdict -eq 0 -a $$checks -eq 0
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); verdict=$$?; \
+	  $(MAKE) --no-print-directory layout_checks; checks=$$?; \
+	  $(MAKE) --no-print-directory placed-checks; placed=$$?; \
+	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$placed -eq 0

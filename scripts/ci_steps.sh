@@ -1,39 +1,85 @@
 #!/bin/bash
-# CI steps of the block: each runs to its end, and any failure fails the whole run.
+# CI steps of revision C. Steps that do not wait for each other run side by side, each into its own
+# log and verdict, and any failure fails the whole run.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
+rm -f build/ci/*.verdict
+begin=$SECONDS
 
+# Threads. Synthesis and placement always take 8, so the bench's sign-off runs beside them only
+# where CI_THREADS (the machine's cores unless given) leaves it 4 or more; otherwise the two lanes
+# run one after the other, each with all of CI_THREADS.
+cores=${CI_THREADS:-$(nproc)}
+layout_threads=8
+if [ $((cores - layout_threads)) -ge 4 ]; then
+  bench_threads=$((cores - layout_threads))
+  side_by_side=1
+else
+  bench_threads=$cores
+  side_by_side=0
+fi
+check_threads=$((layout_threads / 3))
+
+# step NAME COMMAND...: the command's output goes to build/ci/NAME.log, and its verdict and time
+# to build/ci/NAME.verdict.
 step() {
   local name=$1
   shift
   local started=$SECONDS
-  echo "=== $name: $*"
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- $name passed in $((SECONDS - started)) s"
-  else
-    failed=$((failed + 1))
-    echo "--- $name FAILED in $((SECONDS - started)) s, last lines of build/ci/$name.log:"
-    tail -40 "build/ci/$name.log"
-  fi
-  grep -h '^SIGNOFF ' "build/ci/$name.log" || true
+  local verdict=passed
+  echo "=== $name at $((started - begin)) s: $*"
+  "$@" > "build/ci/$name.log" 2>&1 || verdict=FAILED
+  echo "$verdict $((SECONDS - started))" > "build/ci/$name.verdict"
+  echo "--- $name $verdict in $((SECONDS - started)) s"
 }
 
-step bench make bench
-step hold_bench make hold-bench SIGNOFF_CHECKS=lock,design,bench
-step revc_bench make revc-bench SIGNOFF_CHECKS=lock,design,bench
-step model make model-check
-step place make place
-step floorplan_targets make check_floorplan
-step equivalence make equivalence
-step early make early
-step respin_place make respin-place
-step respin_floorplan_targets make respin-floorplan-check
-step respin_equivalence make respin-equivalence
-step respin_early make respin-early
+# Both lanes read the patched sources, so they are made once before the lanes start.
+step sources make hold-sources revc-sources
 
-echo "ci: $passed passed, $failed failed"
+bench_lane() {
+  step model make model-check
+  step revc_bench make revc-bench THREADS=$bench_threads
+}
+
+# The three checks of the placed respin read its database and write apart.
+layout_lane() {
+  step respin_place make respin-place
+  test "$(cut -d' ' -f1 build/ci/respin_place.verdict)" = passed || return
+  step respin_floorplan_targets make respin-floorplan-check THREADS=$check_threads &
+  step respin_equivalence make respin-equivalence THREADS=$check_threads &
+  step respin_early make respin-early THREADS=$check_threads &
+  wait
+}
+
+if [ "$(cut -d' ' -f1 build/ci/sources.verdict)" = passed ]; then
+  if [ $side_by_side -eq 1 ]; then
+    bench_lane &
+    layout_lane &
+    wait
+  else
+    layout_lane
+    bench_lane
+  fi
+fi
+
+# Summary
+echo "ci: $cores threads, bench sign-off with $bench_threads, $((SECONDS - begin)) s in all"
+failed=0
+for name in sources model revc_bench respin_place respin_floorplan_targets respin_equivalence respin_early; do
+  if [ ! -f "build/ci/$name.verdict" ]; then
+    failed=$((failed + 1))
+    echo "$name: not run"
+    continue
+  fi
+  read -r verdict seconds < "build/ci/$name.verdict"
+  printf '%-26s %-7s %6s s\n' "$name" "$verdict" "$seconds"
+  grep -h '^SIGNOFF ' "build/ci/$name.log"
+  if [ "$verdict" != passed ]; then
+    failed=$((failed + 1))
+    echo "last lines of build/ci/$name.log:"
+    tail -40 "build/ci/$name.log"
+  fi
+done
+echo "ci: $failed of 7 steps failed or not run"
 test "$failed" -eq 0
