@@ -64,30 +64,40 @@ bench-run:
 # (LATE_SEED, 0 for never). The windows are swept LATE_ROUNDS times, and the run fails if a window
 # never ends on a second edge. The workload, the fmt resets, the stopstart run, with four rounds of
 # its idle checks at a STOP, the core resets and the ring resets then run with the same seed. The
-# core reset run fails if no trial ended on a second edge.
+# core reset run fails if no trial ended on a second edge. Every step runs, and the last line names
+# those that failed.
 LATE_SEED ?= 1
 LATE_ROUNDS ?= 6
+
+# Each clock is within 1% of its nominal period and at no exact ratio of another, so that the phases
+# between domains move through the run. The stopstart and fmt reset runs keep their faster ring
+# clocks of 15 and 30 ns, drifting as well.
+LATE_CORE_NS ?= 9.98
+LATE_FMT_NS ?= 25.013
+LATE_RING_NS ?= 100.37
+LATE_STOPSTART_RING_NS ?= 15.04
+LATE_FMT_RESETS_RING_NS ?= 30.07
+late_clocks = +period_ns=$(LATE_CORE_NS) +fmt_ns=$(LATE_FMT_NS) +ring_ns=$(1)
+
+# $(call late_step,NAME,PLUSARGS,FIRST_LINE_OF_TABLE)
+late_step = $(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),$(2)) > $(CHECKS)/late_$(1).log 2>&1; \
+  status=$$?; ( $(call judge,$(CHECKS)/late_$(1).log,$(3),^BENCH PASS) ) || failed="$$failed $(1)"
+
 .PHONY: late-edges
 late-edges:
 	mkdir -p $(CHECKS)
-	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=windows +sync_late_seed=$(LATE_SEED) \
-	  +window_rounds=$(LATE_ROUNDS) +late_required +watchdog_us=60000) > $(CHECKS)/late_windows.log 2>&1; status=$$?; \
-	  $(call judge,$(CHECKS)/late_windows.log,^WINDOW COUNT,^BENCH PASS)
-	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=workload +sync_late_seed=$(LATE_SEED)) \
-	  > $(CHECKS)/late_workload.log 2>&1; status=$$?; \
-	  $(call judge,$(CHECKS)/late_workload.log,^run workload,^BENCH PASS)
-	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=fmt_resets +sync_late_seed=$(LATE_SEED)) \
-	  > $(CHECKS)/late_fmt_resets.log 2>&1; status=$$?; \
-	  $(call judge,$(CHECKS)/late_fmt_resets.log,^FMT RESET COUNT,^BENCH PASS)
-	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=stopstart +ring_ns=15 +sync_late_seed=$(LATE_SEED) \
-	  +idle_rounds=4 +late_required) > $(CHECKS)/late_stopstart.log 2>&1; status=$$?; \
-	  $(call judge,$(CHECKS)/late_stopstart.log,^WINDOW idle_,^BENCH PASS)
-	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=core_resets +sync_late_seed=$(LATE_SEED) \
-	  +late_required) > $(CHECKS)/late_core_resets.log 2>&1; status=$$?; \
-	  $(call judge,$(CHECKS)/late_core_resets.log,^CORE RESET COUNT,^BENCH PASS)
-	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=ring_resets +sync_late_seed=$(LATE_SEED)) \
-	  > $(CHECKS)/late_ring_resets.log 2>&1; status=$$?; \
-	  $(call judge,$(CHECKS)/late_ring_resets.log,^RING RESET,^BENCH PASS)
+	failed=; \
+	$(call late_step,windows,+test=windows +sync_late_seed=$(LATE_SEED) +window_rounds=$(LATE_ROUNDS) +late_required \
+	  +watchdog_us=60000 $(call late_clocks,$(LATE_RING_NS)),^WINDOW COUNT); \
+	$(call late_step,workload,+test=workload +sync_late_seed=$(LATE_SEED) $(call late_clocks,$(LATE_RING_NS)),^run workload); \
+	$(call late_step,fmt_resets,+test=fmt_resets +sync_late_seed=$(LATE_SEED) \
+	  $(call late_clocks,$(LATE_FMT_RESETS_RING_NS)),^FMT RESET COUNT); \
+	$(call late_step,stopstart,+test=stopstart +sync_late_seed=$(LATE_SEED) +idle_rounds=4 +late_required \
+	  $(call late_clocks,$(LATE_STOPSTART_RING_NS)),^WINDOW idle_); \
+	$(call late_step,core_resets,+test=core_resets +sync_late_seed=$(LATE_SEED) +late_required \
+	  $(call late_clocks,$(LATE_RING_NS)),^CORE RESET COUNT); \
+	$(call late_step,ring_resets,+test=ring_resets +sync_late_seed=$(LATE_SEED) $(call late_clocks,$(LATE_RING_NS)),^RING RESET); \
+	test -z "$$failed" || { echo "late-edges FAILED:$$failed (logs in $(CHECKS)/late_*.log)"; exit 1; }
 
 # Constraints and taps on the placed design
 EARLY_OUT ?= build/signoff/early
