@@ -43,10 +43,19 @@ BENCH_DEFINES = $(call bench_list,defines)
 # and too long for the sign-off runs. The run prints its largest dump word as figures.
 LONG_RUN_LOG = $(CHECKS)/long_run.log
 LONG_RUN_ARGS ?=
-.PHONY: long-run
+.PHONY: long-run long-run-netlist
 long-run:
-	mkdir -p $(CHECKS)
+	mkdir -p $(dir $(LONG_RUN_LOG))
 	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=long +watchdog_us=60000 $(LONG_RUN_ARGS)) \
+	  > $(LONG_RUN_LOG) 2>&1; status=$$?; \
+	  $(call judge,$(LONG_RUN_LOG),^long run:,^BENCH PASS); \
+	  grep -q '^FIGURE long_max_exponent' $(LONG_RUN_LOG) || { echo "FAILED, no figure in $(LONG_RUN_LOG)"; exit 1; }
+
+# The same run on a netlist, the routed database's unless LONG_RUN_NETLIST names another
+LONG_RUN_NETLIST ?= $(SIM_NETLIST)
+long-run-netlist: $(LONG_RUN_NETLIST)
+	mkdir -p $(dir $(LONG_RUN_LOG))
+	$(call netlist_sim,mollymawk_tb,$(SIM_MODELS) $(LONG_RUN_NETLIST) $(BENCH_FILES),+test=long +watchdog_us=60000 $(LONG_RUN_ARGS)) \
 	  > $(LONG_RUN_LOG) 2>&1; status=$$?; \
 	  $(call judge,$(LONG_RUN_LOG),^long run:,^BENCH PASS); \
 	  grep -q '^FIGURE long_max_exponent' $(LONG_RUN_LOG) || { echo "FAILED, no figure in $(LONG_RUN_LOG)"; exit 1; }

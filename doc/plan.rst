@@ -1137,8 +1137,10 @@ only the bench compiles, and the model follows both outcomes. ``make
 late-edges`` repeats the windows, workload, fmt reset, stop and start, core
 reset and ring reset runs that way and fails when an allowed second outcome of a window is never
 seen. Its steps run each clock off its nominal period by less than 1% and at no exact ratio of
-the others, so that the phase between two domains moves through the run. The stop and start run
-also checks the edge at which the idle bit
+the others, so that the phase between two domains moves through the run. ``make revc-clocks``
+repeats revision C's sign-off runs on the RTL and both netlists, the late-edge steps and the long
+run with the core at 120 MHz, with fmt and ring at their nominal periods and drifting. The stop and
+start run also checks the edge at which the idle bit
 rises after a STOP, at a 15 ns ring clock so that a SNAPSHOT can be captured
 at the STOP's own edge. The constant, flagging, back-pressure, fmt reset,
 ownership and framing runs (and revision B's weight hold run) take a 30 ns
