@@ -43,10 +43,19 @@ BENCH_DEFINES = $(call bench_list,defines)
 # and too long for the sign-off runs. The run prints its largest dump word as figures.
 LONG_RUN_LOG = $(CHECKS)/long_run.log
 LONG_RUN_ARGS ?=
-.PHONY: long-run
+.PHONY: long-run long-run-netlist
 long-run:
-	mkdir -p $(CHECKS)
+	mkdir -p $(dir $(LONG_RUN_LOG))
 	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=long +watchdog_us=60000 $(LONG_RUN_ARGS)) \
+	  > $(LONG_RUN_LOG) 2>&1; status=$$?; \
+	  $(call judge,$(LONG_RUN_LOG),^long run:,^BENCH PASS); \
+	  grep -q '^FIGURE long_max_exponent' $(LONG_RUN_LOG) || { echo "FAILED, no figure in $(LONG_RUN_LOG)"; exit 1; }
+
+# The same run on a netlist, the routed database's unless LONG_RUN_NETLIST names another
+LONG_RUN_NETLIST ?= $(SIM_NETLIST)
+long-run-netlist: $(LONG_RUN_NETLIST)
+	mkdir -p $(dir $(LONG_RUN_LOG))
+	$(call netlist_sim,mollymawk_tb,$(SIM_MODELS) $(LONG_RUN_NETLIST) $(BENCH_FILES),+test=long +watchdog_us=60000 $(LONG_RUN_ARGS)) \
 	  > $(LONG_RUN_LOG) 2>&1; status=$$?; \
 	  $(call judge,$(LONG_RUN_LOG),^long run:,^BENCH PASS); \
 	  grep -q '^FIGURE long_max_exponent' $(LONG_RUN_LOG) || { echo "FAILED, no figure in $(LONG_RUN_LOG)"; exit 1; }
@@ -64,30 +73,40 @@ bench-run:
 # (LATE_SEED, 0 for never). The windows are swept LATE_ROUNDS times, and the run fails if a window
 # never ends on a second edge. The workload, the fmt resets, the stopstart run, with four rounds of
 # its idle checks at a STOP, the core resets and the ring resets then run with the same seed. The
-# core reset run fails if no trial ended on a second edge.
+# core reset run fails if no trial ended on a second edge. Every step runs, and the last line names
+# those that failed.
 LATE_SEED ?= 1
 LATE_ROUNDS ?= 6
+
+# Each clock is within 1% of its nominal period and at no exact ratio of another, so that the phases
+# between domains move through the run. The stopstart and fmt reset runs keep their faster ring
+# clocks of about 12 and 30 ns, drifting as well.
+LATE_CORE_NS ?= 9.98
+LATE_FMT_NS ?= 25.013
+LATE_RING_NS ?= 100.37
+LATE_STOPSTART_RING_NS ?= 12.04
+LATE_FMT_RESETS_RING_NS ?= 30.07
+late_clocks = +period_ns=$(LATE_CORE_NS) +fmt_ns=$(LATE_FMT_NS) +ring_ns=$(1)
+
+# $(call late_step,NAME,PLUSARGS,FIRST_LINE_OF_TABLE)
+late_step = $(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),$(2)) > $(CHECKS)/late_$(1).log 2>&1; \
+  status=$$?; ( $(call judge,$(CHECKS)/late_$(1).log,$(3),^BENCH PASS) ) || failed="$$failed $(1)"
+
 .PHONY: late-edges
 late-edges:
 	mkdir -p $(CHECKS)
-	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=windows +sync_late_seed=$(LATE_SEED) \
-	  +window_rounds=$(LATE_ROUNDS) +late_required +watchdog_us=60000) > $(CHECKS)/late_windows.log 2>&1; status=$$?; \
-	  $(call judge,$(CHECKS)/late_windows.log,^WINDOW COUNT,^BENCH PASS)
-	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=workload +sync_late_seed=$(LATE_SEED)) \
-	  > $(CHECKS)/late_workload.log 2>&1; status=$$?; \
-	  $(call judge,$(CHECKS)/late_workload.log,^run workload,^BENCH PASS)
-	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=fmt_resets +sync_late_seed=$(LATE_SEED)) \
-	  > $(CHECKS)/late_fmt_resets.log 2>&1; status=$$?; \
-	  $(call judge,$(CHECKS)/late_fmt_resets.log,^FMT RESET COUNT,^BENCH PASS)
-	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=stopstart +ring_ns=15 +sync_late_seed=$(LATE_SEED) \
-	  +idle_rounds=4 +late_required) > $(CHECKS)/late_stopstart.log 2>&1; status=$$?; \
-	  $(call judge,$(CHECKS)/late_stopstart.log,^WINDOW idle_,^BENCH PASS)
-	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=core_resets +sync_late_seed=$(LATE_SEED) \
-	  +late_required) > $(CHECKS)/late_core_resets.log 2>&1; status=$$?; \
-	  $(call judge,$(CHECKS)/late_core_resets.log,^CORE RESET COUNT,^BENCH PASS)
-	$(call bench_sim,mollymawk_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=ring_resets +sync_late_seed=$(LATE_SEED)) \
-	  > $(CHECKS)/late_ring_resets.log 2>&1; status=$$?; \
-	  $(call judge,$(CHECKS)/late_ring_resets.log,^RING RESET,^BENCH PASS)
+	failed=; \
+	$(call late_step,windows,+test=windows +sync_late_seed=$(LATE_SEED) +window_rounds=$(LATE_ROUNDS) +late_required \
+	  +watchdog_us=60000 $(call late_clocks,$(LATE_RING_NS)),^WINDOW COUNT); \
+	$(call late_step,workload,+test=workload +sync_late_seed=$(LATE_SEED) $(call late_clocks,$(LATE_RING_NS)),^run workload); \
+	$(call late_step,fmt_resets,+test=fmt_resets +sync_late_seed=$(LATE_SEED) \
+	  $(call late_clocks,$(LATE_FMT_RESETS_RING_NS)),^FMT RESET COUNT); \
+	$(call late_step,stopstart,+test=stopstart +sync_late_seed=$(LATE_SEED) +idle_rounds=4 +late_required \
+	  $(call late_clocks,$(LATE_STOPSTART_RING_NS)),^WINDOW idle_); \
+	$(call late_step,core_resets,+test=core_resets +sync_late_seed=$(LATE_SEED) +late_required \
+	  $(call late_clocks,$(LATE_RING_NS)),^CORE RESET COUNT); \
+	$(call late_step,ring_resets,+test=ring_resets +sync_late_seed=$(LATE_SEED) $(call late_clocks,$(LATE_RING_NS)),^RING RESET); \
+	test -z "$$failed" || { echo "late-edges FAILED:$$failed (logs in $(CHECKS)/late_*.log)"; exit 1; }
 
 # Constraints and taps on the placed design
 EARLY_OUT ?= build/signoff/early
@@ -98,6 +117,13 @@ early: $(RESULTS)/3_place.odb
 ci:
 	scripts/ci_steps.sh
 
+# Checks of 1.1's placed design for make signoff: floorplan and scan targets, equivalence of the
+# placed netlist and the early sign-off. The whole sign-off run holds 1.1's bench, mutants and
+# coverage.
+.PHONY: placed-checks
+placed-checks:
+	$(MAKE) --no-print-directory -k check_floorplan equivalence early
+
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own
 # checks, for release 1.1, revision B, the respin and revision C. They run side by side under
 # make -j4 (THREADS each), and each runs to its end whatever the others give.
@@ -106,5 +132,7 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-base signoff-hold signoff-respin signoff-revc
 
 signoff-base: $(FINAL)/$(BLOCK).gds signoff/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); verdict=$$?; $(MAKE) --no-print-directory layout_checks; checks=$$?; \
-	  test $$verdict -eq 0 -a $$checks -eq 0
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); verdict=$$?; \
+	  $(MAKE) --no-print-directory layout_checks; checks=$$?; \
+	  $(MAKE) --no-print-directory placed-checks; placed=$$?; \
+	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$placed -eq 0

@@ -95,7 +95,8 @@ revc-bench: $(REVC_SRC)/design.json
 signoff-revc: revc-layout $(REVC_SRC)/design.json signoff/power_sources.toml
 	signoff run $(REVC_CONFIG) --out build/signoff/mollymawk_revc -j $(THREADS); verdict=$$?; \
 	  $(MAKE) --no-print-directory revc-checks; checks=$$?; \
-	  test $$verdict -eq 0 -a $$checks -eq 0
+	  $(MAKE) --no-print-directory revc-clocks; clocks=$$?; \
+	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$clocks -eq 0
 
 # The frozen table starts from the respin's DEF.
 signoff-revc: $(RESPIN_FINAL)/$(BLOCK).def
@@ -115,9 +116,9 @@ revc-masks: $(REVC)/masks.txt
 	cat $<
 
 # The long run and late-edge sweep on revision C's RTL and bench
-REVC_BENCH_OVERRIDES = RTL_FILES="$(call revc_list,files)" \
-  BENCH_FILES="$(shell python3 -c "import json; print(' '.join(json.load(open('$(REVC_SRC)/design.json'))['bench']['files']))" 2>/dev/null)" \
-  CHECKS=$(REVC)/checks
+REVC_BENCH_CHECKS ?= $(REVC)/checks
+revc_bench_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(REVC_SRC)/design.json'))['bench']['files']))" 2>/dev/null)
+REVC_BENCH_OVERRIDES = RTL_FILES="$(call revc_list,files)" BENCH_FILES="$(revc_bench_files)" CHECKS=$(REVC_BENCH_CHECKS)
 .PHONY: revc-long-run revc-late-edges
 revc-long-run: $(REVC_SRC)/design.json
 	$(MAKE) --no-print-directory long-run $(REVC_BENCH_OVERRIDES)
@@ -129,3 +130,59 @@ revc-late-edges: $(REVC_SRC)/design.json
 .PHONY: revc-bench-run
 revc-bench-run: $(REVC_SRC)/design.json
 	$(MAKE) --no-print-directory bench-run $(REVC_BENCH_OVERRIDES)
+
+# Clock cases of revision C. The core runs at CASE_CORE_NS (120 MHz), with fmt and ring at their
+# nominal periods (case core) or at the drifting periods that each sign-off run gives itself (case
+# drift). Each case has its own design description, which sign-off's second configuration of
+# revision C reads, so that the sign-off runs the bench's twelve runs on the RTL and on both
+# netlists with its own clock periods. The late-edge steps take CASE_FMT_NS and CASE_RING_NS, each
+# within 1% of nominal and at no exact ratio of the core, in case drift.
+CASE_CORE_NS ?= 8.333
+CASE_FMT_NS ?= 25.013
+CASE_RING_NS ?= 100.37
+CLOCK_CASES = $(REVC)/clocks
+REVC_CLOCKS_CONFIG = signoff/mollymawk_revc_clocks.toml
+case_periods_core = $(CASE_CORE_NS) nominal
+case_periods_drift = $(CASE_CORE_NS) own
+
+CLOCK_CASE_SIGNOFF = revc-clocks-signoff-core revc-clocks-signoff-drift
+.PHONY: $(CLOCK_CASE_SIGNOFF)
+$(CLOCK_CASE_SIGNOFF): revc-clocks-signoff-%: revc-layout
+	rm -rf $(CLOCK_CASES)/$* && mkdir -p $(CLOCK_CASES)/$*
+	python3 scripts/clock_case.py $(REVC_SRC)/design.json $(CLOCK_CASES)/$*/design.json $(case_periods_$*)
+	signoff run $(REVC_CLOCKS_CONFIG) -D case=$* --only bench,gatesim --out build/signoff/revc_clocks_$* -j $(THREADS)
+
+# Late edges on the RTL alone, since only its synchronizers have the hook. The stopstart and fmt reset
+# steps keep their faster ring clocks, at 12 and 30 ns in case core and drifting in case drift.
+.PHONY: revc-clocks-late-edges-core revc-clocks-late-edges-drift
+revc-clocks-late-edges-core: $(REVC_SRC)/design.json
+	$(MAKE) --no-print-directory revc-late-edges REVC_BENCH_CHECKS=$(CLOCK_CASES)/late_edges_core LATE_CORE_NS=$(CASE_CORE_NS) \
+	  LATE_FMT_NS=25 LATE_RING_NS=100 LATE_STOPSTART_RING_NS=12 LATE_FMT_RESETS_RING_NS=30
+
+revc-clocks-late-edges-drift: $(REVC_SRC)/design.json
+	$(MAKE) --no-print-directory revc-late-edges REVC_BENCH_CHECKS=$(CLOCK_CASES)/late_edges_drift LATE_CORE_NS=$(CASE_CORE_NS) \
+	  LATE_FMT_NS=$(CASE_FMT_NS) LATE_RING_NS=$(CASE_RING_NS)
+
+# The long run with the core at CASE_CORE_NS, on the RTL, the synthesized netlist and the routed one
+CASE_LONG_RUN_ARGS = LONG_RUN_ARGS=+period_ns=$(CASE_CORE_NS)
+.PHONY: revc-clocks-long-run-rtl revc-clocks-long-run-synth revc-clocks-long-run-routed
+revc-clocks-long-run-rtl: $(REVC_SRC)/design.json
+	$(MAKE) --no-print-directory revc-long-run $(CASE_LONG_RUN_ARGS) LONG_RUN_LOG=$(CLOCK_CASES)/long_run_rtl.log
+
+revc-clocks-long-run-synth: revc-synth
+	$(call revc_make,long-run-netlist $(CASE_LONG_RUN_ARGS) LONG_RUN_NETLIST=$(REVC)/synth/$(BLOCK).v \
+	  BENCH_FILES="$(revc_bench_files)" LONG_RUN_LOG=$(CLOCK_CASES)/long_run_synth.log)
+
+revc-clocks-long-run-routed: revc-layout
+	$(call revc_make,long-run-netlist $(CASE_LONG_RUN_ARGS) BENCH_FILES="$(revc_bench_files)" \
+	  LONG_RUN_LOG=$(CLOCK_CASES)/long_run_routed.log)
+
+# Every clock case. Each part runs to its end, and the last line names those that failed.
+CLOCK_CASE_PARTS = $(CLOCK_CASE_SIGNOFF) revc-clocks-late-edges-core revc-clocks-late-edges-drift \
+  revc-clocks-long-run-rtl revc-clocks-long-run-synth revc-clocks-long-run-routed
+.PHONY: revc-clocks
+revc-clocks: revc-layout
+	failed=; for part in $(CLOCK_CASE_PARTS); do \
+	  echo "=== $$part"; $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	test -z "$$failed" || { echo "revc-clocks FAILED:$$failed"; exit 1; }
