@@ -672,6 +672,44 @@ None of the new cases found a fault of revision C. The designs of releases
 1.1 to 1.3 still keep the fault of a COMMIT written after a ring reset,
 with the usage rule above, and pass every other new case.
 
+Release 1.6
+-----------
+
+Release 1.6 is revision C again, with the same layout and views as releases
+1.4 and 1.5. What changed is the bench, which now holds at any phase and
+ratio of the three clocks, and the documents, which state the clocks that
+the block supports. The plan's section on supported clocks gives them: the
+core at 100 MHz, or at 120 MHz in the planned speed grade, fmt at 40 MHz and
+ring at 10 MHz, each asynchronous to the other two at any phase and within
+1% of its nominal period. The rules that rest on a ratio of the clocks are
+given there for both core clocks. The usage rule on the core reset's length
+stays four ring periods at either core clock.
+
+The interface document states these outcomes more exactly, and software and
+the formatter may rely on them:
+
+- F1, the ``clk_fmt`` edge from which the dump reader samples an offer, is
+  the later of the first edge after the offer and the third edge at which
+  ``rst_fmt_n`` is sampled high. Word 0 comes at F1 + 6 (F1 + 7 in a real
+  part), as before.
+- After the last word of a frame at ``clk_fmt`` edge F, the buffer is free
+  and STATUS buffer busy reads 0 from the second ``clk_core`` edge after
+  F + 1, or the third in a real part.
+- After an fmt reset that cuts a frame, a last spectrum whose bin 0 is
+  sampled at X + 1 or later writes its dump (X + 2 in a real part), and one
+  sampled at X or earlier is dropped and counted, where X is the first core
+  edge after ``rst_fmt_n`` falls.
+- A SNAPSHOT written in a later ring frame than a STOP is taken after the
+  drain whenever a ring period spans at least nine core periods, which holds
+  at both core clocks.
+- BUSY of a request falls four to five ring periods after core's
+  acknowledge whenever a ring period is longer than three core periods.
+
+None of the runs at the new clocks found a fault of revision C, at 100 MHz
+or at 120 MHz. The designs of releases 1.1 to 1.3 keep the fault of a
+COMMIT written after a ring reset, with the usage rule of release 1.4, and
+pass every other run at the new clocks.
+
 Ring
 ----
 

@@ -1218,27 +1218,38 @@ each ring request's handshake with the same request right after it
 (``test=ring_resets``). Two more reset runs follow the same pattern. The core
 reset run (``test=core_resets``) resets core at every core edge of the
 handshakes of STOP, START, CONST_WRITE, CONST_READ and COMMIT, with spectra
-arriving, and places bin 0 around the first edge at which a START held across
-a reset lets a spectrum start. The fmt reset run (``test=fmt_resets``) cuts
-frames held by ``m_axis_tready`` at words 0 to 1,023 and reads STATUS buffer
-busy across each cut. Every run checks the edge of word 0 of every frame. In the windows run each synchronizer
-may take a change one edge late, at random from a seed, through a hook that
-only the bench compiles, and the model follows both outcomes. ``make
-late-edges`` repeats the windows, workload, fmt reset, stop and start, core
-reset and ring reset runs that way and fails when an allowed second outcome of a window is never
-seen. Its steps run each clock off its nominal period by less than 1% and at no exact ratio of
-the others, so that the phase between two domains moves through the run. ``make revc-clocks``
-repeats revision C's sign-off runs on the RTL and both netlists, the late-edge steps and the long
-run with the core at 120 MHz, with fmt and ring at their nominal periods and drifting. The stop and
-start run also checks the edge at which the idle bit
-rises after a STOP, at a ring clock of about 12 ns so that a SNAPSHOT can be
-captured at the STOP's own edge with a core clock of 100 or 120 MHz. The constant, flagging, back-pressure, fmt reset,
-ownership and framing runs (and revision B's weight hold run) take a 30 ns
-ring clock unless ``+ring_ns`` gives one,
-because none of them is about ring timing and at 10 MHz the constant load
-was a third of their time. The other runs keep 10 MHz, the workload so that
+arriving, cuts constant requests that wait while the block runs, and places
+bin 0 around the first edge at which a START held across a reset lets a
+spectrum start. The fmt reset run (``test=fmt_resets``) cuts frames held by
+``m_axis_tready`` at words 0 to 1,023, reads STATUS buffer busy across each
+cut and lets a dump fall due one edge before, at and after the edge at which
+the cut frees the buffer. Every run checks the edge of word 0 of every frame.
+
+The bench and the model place every clock edge from the periods that a run
+sets, so any ratio of the clocks can be run. Each sign-off run takes its own
+periods, each within 1% of nominal and at no exact ratio of the others, so
+that the phase between two domains moves through the run and the twelve
+runs see different offsets. In the windows run each synchronizer may take a
+change one edge late, at random from a seed, through a hook that only the
+bench compiles, and the model follows both outcomes. ``make late-edges``
+repeats the windows, workload, fmt reset, stop and start, core reset and
+ring reset runs that way, at drifting clocks, and fails when an allowed
+second outcome of a window is never seen. The core reset run then also
+forces the late edge of a request held across a core reset. ``make
+revc-clocks`` repeats revision C's sign-off runs on the RTL and both
+netlists, the late-edge steps and the long run with the core at 120 MHz,
+with fmt and ring at their nominal periods and drifting.
+
+The stop and start run also checks the edge at which the idle bit rises
+after a STOP, at a ring clock of about 12 ns so that a SNAPSHOT can be
+captured at the STOP's own edge with a core clock of 100 or 120 MHz. The
+constant, flagging, back-pressure, fmt reset, ownership and framing runs
+(and revision B's weight hold run) take a ring clock of about 30 ns, because
+none of them is about ring timing and at 10 MHz the constant load was a
+third of their time. The other runs keep about 10 MHz, the workload so that
 its activity gives the power at the real ring clock. The constant load posts
 its frames without waiting for their answers and reads BUSY once, in the
 first ring slot from which the model has the request done. A long run at M =
-64 and N = 16 (``make long-run``) is kept out of sign-off for its length. Each fault of the
-design review table names the run or report that covers it.
+64 and N = 16 (``make long-run``) is kept out of sign-off for its length.
+Each fault of the design review table names the run or report that covers
+it.
