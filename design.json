@@ -42,7 +42,7 @@
     "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +period_ns=10.013 +fmt_ns=25.037 +ring_ns=100.23",
+      "+test=workload +fmt_ns=24.987 +ring_ns=99.83",
       "+test=passthrough +period_ns=10.029 +fmt_ns=25.061 +ring_ns=100.61",
       "+test=resets,ring_resets +period_ns=10.041 +fmt_ns=25.017 +ring_ns=99.47",
       "+test=constants +period_ns=10.007 +fmt_ns=25.089 +ring_ns=30.07",

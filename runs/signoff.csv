@@ -1,7 +1,7 @@
 name,figure,value
 mollymawk,bench_cycles_per_spectrum,1024
-mollymawk,bench_workload_end_ns,2.07078e+06
-mollymawk,bench_workload_start_ns,1.08646e+06
+mollymawk,bench_workload_end_ns,2.06457e+06
+mollymawk,bench_workload_start_ns,1.08153e+06
 mollymawk,cell_area_um2,529988
 mollymawk,core_area_um2,3.71005e+06
 mollymawk,die_area_um2,3.7714e+06
@@ -16,8 +16,8 @@ mollymawk,synth_cells,29857
 mollymawk,timed_endpoints,19135
 mollymawk,wire_length_um,1.89179e+06
 mollymawk_hold,bench_cycles_per_spectrum,1024
-mollymawk_hold,bench_workload_end_ns,2.07078e+06
-mollymawk_hold,bench_workload_start_ns,1.08646e+06
+mollymawk_hold,bench_workload_end_ns,2.06457e+06
+mollymawk_hold,bench_workload_start_ns,1.08153e+06
 mollymawk_hold,cell_area_um2,529988
 mollymawk_hold,core_area_um2,3.71005e+06
 mollymawk_hold,die_area_um2,3.7714e+06
@@ -32,8 +32,8 @@ mollymawk_hold,synth_cells,29962
 mollymawk_hold,timed_endpoints,19170
 mollymawk_hold,wire_length_um,1.89707e+06
 mollymawk_respin,bench_cycles_per_spectrum,1024
-mollymawk_respin,bench_workload_end_ns,2.07078e+06
-mollymawk_respin,bench_workload_start_ns,1.08646e+06
+mollymawk_respin,bench_workload_end_ns,2.06457e+06
+mollymawk_respin,bench_workload_start_ns,1.08153e+06
 mollymawk_respin,cell_area_um2,520423
 mollymawk_respin,core_area_um2,3.71005e+06
 mollymawk_respin,die_area_um2,3.7714e+06
@@ -48,8 +48,8 @@ mollymawk_respin,synth_cells,29962
 mollymawk_respin,timed_endpoints,19170
 mollymawk_respin,wire_length_um,1.8617e+06
 mollymawk_revc,bench_cycles_per_spectrum,1024
-mollymawk_revc,bench_workload_end_ns,2.07078e+06
-mollymawk_revc,bench_workload_start_ns,1.08646e+06
+mollymawk_revc,bench_workload_end_ns,2.06457e+06
+mollymawk_revc,bench_workload_start_ns,1.08153e+06
 mollymawk_revc,cell_area_um2,520423
 mollymawk_revc,core_area_um2,3.71005e+06
 mollymawk_revc,die_area_um2,3.7714e+06

@@ -48,7 +48,7 @@ max = 58.82
 # Power of the sustained workload, after the constants are loaded, fed where
 # the chip's TopMetal2 straps cross our TopMetal1 (power_sources.toml)
 [power]
-workload = "test=workload"
+workload = "test=workload,fmt_ns=24.987,ring_ns=99.83"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
