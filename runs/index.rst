@@ -195,3 +195,15 @@ decap cells. From r07 on it holds the spare cells and their tie cells
      - 0
      - 520,423 (revision C)
      - as r13
+   * - `r15 <r15_release_1_6.rst>`_ release 1.6, clean checkout of 3ea9127,
+       1.1, revision B, the respin and revision C, with the bench at any
+       clock ratio and revision C's 120 MHz clock cases
+     - four GDS (DEFs equal to r14's), four sign-offs, revision C's clock
+       cases, late edges and long runs
+     - +1.454 (revision C, func, slow)
+     - 0.00
+     - +0.017 (revision C, fast, both modes)
+     - as r14
+     - 0
+     - 520,423 (revision C)
+     - as r14
