@@ -67,9 +67,9 @@ clock from its own reference. So no two of them have a fixed phase, and
 their frequencies differ slightly from the nominal ones and drift against
 each other. The block supports the clocks below at any phase between any two
 of them. A speed grade of revision C runs the core at 120 MHz inside the same
-boundary, with fmt and ring as in the nominal part. Its constraints and
-layout are a later release, but the function, the interface document and
-the testbench hold for both core clocks from release 1.6 on.
+boundary, with fmt and ring as in the nominal part (release 1.7, below). The
+function, the interface document and the testbench hold for both core clocks
+from release 1.6 on.
 
 .. list-table::
    :header-rows: 1
@@ -1157,6 +1157,239 @@ routes at the slow corner, without on-chip variation, gives these endpoints
 3.2 ns of setup slack, against about 7 ns before, far from the block's worst
 paths. The base layers and
 TopMetal1 are held by sign-off's frozen check against the respin's DEF.
+
+Release 1.7: the 120 MHz speed grade
+------------------------------------
+
+The speed grade is revision C's function laid out anew with ``clk_core`` at
+8.333 ns (120 MHz), in revision C's boundary: the same outline, ports, pins and
+pin order, so that the chip can take either part with nothing changed around
+it. ``clk_fmt``, ``clk_ring`` and the shift mode stay as they are. Its RTL,
+bench, model and interface document are revision C's, and its own sources are
+revision C's patched copy with the speed grade's constraints
+(``eco/speed_grade.patch``). Those differ from revision C's in two places. The
+core period is 8.333 ns, and every ``set_max_delay`` is 8.333 ns, because the
+crossing bound is one core period and the speed grade's limits hold every
+bound of both modes to it. The scan input and reset bounds, which are also
+one core period, follow. All exceptions keep their reasons.
+
+The layout is the respin's flow with its own settings file
+(``flow/config_120.mk``), selected by the make targets ``grade-*`` under
+``build/grade``, so no earlier release builds differently.
+
+Where revision C misses at 8.333 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed revision C's routed database (release 1.6) with the speed grade's
+functional constraints at the slow corner, with 5% on-chip variation, the
+0.3 ns setup uncertainty and the parasitics that the project's checks extract
+(``make path-classes``, run r16). The table gives the worst path of each class
+and its slack at both periods. Clock arrivals are at the launching and
+capturing pins at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst path at 8.333 ns
+     - slack at 10 ns
+     - slack at 8.333 ns
+   * - read of ``u_acc_ram``
+     - ``A_DOUT[20]`` to ``g_read_a.a_rdata_q[20]``, clocks 1.308 and
+       1.754 ns
+     - 1.673
+     - 0.006
+   * - read of ``u_sqsum_ram``
+     - ``A_DOUT[11]`` to ``a_rdata_q[11]``
+     - 1.713
+     - 0.046
+   * - read of ``u_weight_ram``
+     - ``A_DOUT[0]`` to ``a_rdata_q[0]``
+     - 1.797
+     - 0.130
+   * - read of ``u_psum_ram``
+     - ``A_DOUT[0]`` to ``a_rdata_q[0]``
+     - 1.842
+     - 0.175
+   * - read of ``u_const_ram``
+     - ``A_DOUT[0]`` to ``rdata_q[0]``
+     - 2.702
+     - 1.035
+   * - read of ``u_dump_ram`` (port B, ``clk_fmt``)
+     - ``B_DOUT[9]`` to ``b_rdata_q[9]``
+     - 15.489
+     - 15.489
+   * - address, data and enable into the six SRAMs
+     - enable of ``u_psum_ram`` from ``u_kurtosis.tags_q[1]`` is the worst;
+       addresses 5.99 ns and more, data 6.30 ns and more
+     - 5.955
+     - 4.288
+   * - canceller to kurtosis
+     - ``u_canceller.z_im_3_q[7]`` to ``u_kurtosis.power_1_q[27]``
+     - 1.305
+     - -0.362
+   * - other core logic
+     - ``u_kurtosis.tags_q[15]`` to ``u_kurtosis.s1_4_q[25]``, the S1 adder
+     - 1.536
+     - -0.131
+   * - crossings under the 8.333 ns bound
+     - scan hop ``scan_lockup_9`` into pass-through stage 1; the worst
+       functional one is ``u_sequencer`` to ``u_ring_node``'s snapshot
+       registers at 6.835 ns
+     - 3.100
+     - 2.267
+   * - channelizer inputs
+     - ``chan_r_im[6]`` to ``u_chan_input.pin_r_im_q[6]``
+     - 4.899
+     - 3.232
+   * - ring, stream and pass-through ports
+     - all on ``clk_ring`` or ``clk_fmt``, unchanged
+     - 9.138 and more
+     - 9.138 and more
+
+The project's extraction reads the canceller path 0.15 ns worse than
+sign-off does (1.305 against 1.454 ns at 10 ns), so the table errs on the safe
+side. Only three classes miss or come to zero: the reads of the four core
+two-port macros, the canceller to kurtosis path and the kurtosis stage's own
+sums.
+
+Budgets at 8.333 ns
+~~~~~~~~~~~~~~~~~~~
+
+From the kit's Liberty at slow, with 5% on each delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SRAM read
+     - canceller to kurtosis
+   * - period less setup uncertainty
+     - 8.033 ns
+     - 8.033 ns
+   * - launch, clock to output
+     - 7.90 ns (the macro's 7.52 ns at the loads of a short wire)
+     - 0.45 ns (``sg13g2_sdfrbpq_2``)
+   * - capture setup
+     - 0.32 ns for the scan flip-flop ``sg13g2_sdfrbpq_1`` (0.19 ns for
+       the plain ``sg13g2_dfrbpq_1``)
+     - 0.32 ns
+   * - left for wires and logic, equal clocks
+     - -0.19 ns
+     - 7.26 ns, against 7.61 ns of logic in revision C
+   * - clock arrival, launch and capture
+     - 1.31 and 1.75 ns in revision C: the SRAM is 0.44 ns early, and
+       0.11 ns of common path comes back as pessimism removal
+     - 1.74 and 1.76 ns, both on the datapath's gated tree
+   * - what revision C spends between them
+     - 0.19 ns in a ``max_cap`` buffer and the wire of a register placed
+       70 um from its pin (up to 200 um)
+     - none
+
+So an SRAM read meets 8.333 ns only with the SRAM clock early and nothing
+between the macro's output and its register. With the SRAM 0.44 ns early, a
+register at the pin and no buffer, the read keeps about 0.2 ns. The skew
+target bounds how far this can go: every sink of ``clk_core``, the SRAM pins
+included, must lie within 0.6 ns, and the datapath registers spread over about
+0.15 ns, so the SRAM can come about 0.45 ns ahead of the latest register and
+no more. At that offset the SRAM reads alone would close at about 7.9 ns
+(127 MHz).
+
+The logic path needs 0.36 ns from synthesis and placement. It squares the two
+16-bit components of the cancelled bin, adds them and converts the sum to the
+32-bit sum format, about 55 gates deep. Revision C's netlist was synthesized
+for 10 ns with 1.0 ns of margin, so synthesis at 8.333 ns with the same margin
+asks 1.67 ns more of it.
+
+Fixes and their cost
+~~~~~~~~~~~~~~~~~~~~
+
+- Read-data registers at the macro outputs. After global placement, and before
+  the scan chains are stitched, a hook (``flow/capture_place.tcl``) moves each
+  register that an SRAM output drives into the first free row outside the
+  macro's halo, under its own pin, in as many rows as the pins' pitch needs
+  (two for the 64-bit constant macro). Detailed placement then makes it legal.
+  The wire becomes about 15 um, and repair has no reason for a buffer. This
+  gains about 0.2 ns on every read. Cost: the registers' loads in the band are
+  further away, but those paths start with 6 ns or more of slack.
+- SRAM clock arrival. The tree builder already brings the SRAM clock pins to
+  the early end of the window, bounded by ``-max_skew`` (0.5 ns, with about
+  50 ps for routing), which revision C's layout shows as 0.44 ns. We keep that
+  bound and add no latency by hand, because the 0.6 ns target leaves no more.
+  An earlier SRAM clock takes setup slack from the paths into the macros (at
+  least 4.29 ns at 8.333 ns, so 0.1 ns costs nothing) and gives it to their
+  input hold at fast, where revision C's worst address pin has 0.022 ns.
+  Insertion delay stays about 1.7 ns at slow, within 2.7 ns.
+- Logic paths. Synthesis takes the speed grade's constraints, so it maps the
+  power and sum paths for 8.333 ns, and setup repair after the tree aims at
+  0.2 ns of margin instead of revision C's 1.2 ns at 10 ns. Placement keeps the
+  respin's settings.
+- An RTL change only if these leave a path unmet in three layouts. The
+  candidate is to split the power conversion so that the leading-zero count
+  and shift of the sum format start a stage later, which moves a register
+  boundary inside the kurtosis stage and keeps every port's timing; it would
+  be proved against revision C by the locked bench and mutants, since its
+  registers do not map one to one.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold does not depend on the period. The port classes keep revision C's figure,
+because the input and output budgets and the tree's insertion are unchanged.
+The SRAM pins need what they needed in revision C, or less where the SRAM
+clock comes earlier. Moving the read registers changes no hold path into a
+macro. So we estimate the speed grade at revision C's hold buffers by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - revision C (r15)
+     - estimate
+   * - ports
+     - 531 cells, 6,227 um\ :sup:`2`
+     - about 530
+   * - SRAM pins
+     - 319, 3,749 um\ :sup:`2`
+     - about 300
+   * - scan
+     - 1
+     - 1
+   * - crossings
+     - 0
+     - 0
+   * - all
+     - 851, 9,992 um\ :sup:`2`, 1.93% of cell area
+     - about 830, near 1.9%, against 8%
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Revision C's workload draws 58.814 mW at 100 MHz (r15): 33.03 mW in the
+macros, 4.76 mW in the clock network, 0.04 mW of leakage and the rest in
+registers and logic. Everything but leakage follows the clock, so the same
+layout at 120 MHz would draw 1.2 x 58.777 + 0.037 = 70.57 mW, with 5.72 mW in
+the clock network. The goal is 70.6 mW (58.82 mW times 120/100), so it leaves
+about 0.03 mW, and the speed grade's extra cells for timing count against it.
+Synthesis at 8.333 ns gives 30,942 cells against revision C's 30,057, 3% more
+and nearly all of them logic. If the logic's 7.72 mW grows by twice that share
+(faster cells are larger), the workload gains about 0.5 mW at 120 MHz. The
+estimate is therefore 70.6 to 71.1 mW, at the goal or up to 0.5 mW above it,
+and the power goal is the target most likely to miss. What can come back is
+in cells that do no work of the function: fewer hold buffers, a setup repair
+that stops at its margin, and shorter read wires.
+
+Static drop follows the current. Revision C drops 0.039% on its worst rail
+(0.46 mV); at 1.2 times the current that is about 0.047%, far inside 3%.
+
+Where the estimate cannot reach 8.333 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the fixes above every class reaches 8.333 ns on the estimate. The reads
+stop at about 7.9 ns, set by the macro's access and the skew target. The power
+path stops where synthesis and repair stop; if they leave it short, the period
+that closes is revision C's path delay plus its overheads, about 8.7 ns
+(115 MHz), and the RTL change above is the way past it.
 
 Budgets
 -------
