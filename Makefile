@@ -21,6 +21,9 @@ include flow/respin.mk
 # Revision C, the commit that takes the place of a withdrawn one, as an ECO on the respin's layout
 include eco/revision_c.mk
 
+# Release 1.7, the 120 MHz speed grade of revision C, laid out anew in its boundary
+include flow/speed_grade.mk
+
 # Sign-off checks of the sources: lock, design description, testbench, mutants and coverage
 SIGNOFF_CONFIG = signoff/mollymawk.toml
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
