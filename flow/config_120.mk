@@ -1,0 +1,10 @@
+# Layout settings of the 120 MHz speed grade: the respin's, with the read-data registers at their
+# SRAM pins and the repair margin of the shorter core period
+include $(dir $(lastword $(MAKEFILE_LIST)))config_respin.mk
+
+# Read-data registers beside their SRAM output pins, ahead of the scan chains
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_place.tcl
+
+# The canceller to kurtosis path and the SRAM reads are the longest at 8.333 ns. Repair aims at
+# 0.2 ns in hand for the change from estimated to extracted wires.
+export SETUP_SLACK_MARGIN = 0.2
