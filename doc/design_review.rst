@@ -561,6 +561,101 @@ that only the commit's responder can meet a new request after a ring reset.
 Not worked by the reviewer: a gate-level simulation of the ECO's netlist, and
 a SNAPSHOT inside the window E + 2 to E + 4.
 
+Seventh review: the 120 MHz speed grade
+---------------------------------------
+
+The reviewer had the requirements, the plan with its section on the speed
+grade, the speed grade's limits and the kit's Liberty and LEF views, and
+worked by reading and calculation, with no flow or simulation. The review
+ran after the speed grade's first layout (run r16), and the plan and the
+layout hook were then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan's budget table keeps a setup repair margin of 1.2 ns for the
+       canceller to kurtosis path, and the speed grade repairs to 0.2 ns. If
+       routing took 0.67 to 1.11 ns from that path, it would end at -0.47 to
+       -0.91 ns.
+     - high
+     - No change of the flow. The 1.2 ns bought extra slack on one path at
+       10 ns; routing did not take it away (repaired to zero, the path kept
+       0.67 to 1.11 ns after routing). The speed grade lost 0.13 ns from the
+       tree to the ECO and ended at +0.061 ns on that path. The budget table
+       now gives the speed grade's margin beside revision C's.
+     - setup at slow of the speed grade's sign-off (run r16)
+   * - G2
+     - An SRAM read closes only with the SRAM clock early, and the plan's
+       7.9 ns for the shortest read period ignores that revision C's 0.44 ns
+       is where the tree builder happened to put it. With the SRAM clock at
+       the register mean a read falls to -0.19 ns. With 0.44 ns and a
+       register at the pin it keeps about 0.2 ns, so reads close at about
+       8.13 ns, and 7.98 ns with the whole skew window.
+     - medium
+     - Plan corrected to about 8.1 ns (123 MHz). The early SRAM clock is not
+       held by a separate check: the sign-off's setup check fails any read
+       that loses it, and the clock check of the layout prints each SRAM's
+       arrival against its domain.
+     - the read class of ``make path-classes`` and the sign-off's setup
+       (run r16)
+   * - G3
+     - The crossing bound of 8.333 ns is above the fastest receiving core
+       period, 8.25 ns, and ``set_max_delay -ignore_clock_latency`` takes no
+       uncertainty, so a crossing of 8.30 ns would pass the bound and break
+       the plan's rule of one period at the fastest clock.
+     - low
+     - The bound stays at the limits' 8.333 ns, and the plan now states the
+       rule's real margin. Qualified data is captured no sooner than two
+       receiving edges after the request or acknowledge that enables it
+       arrives, so a data path may exceed the request's by up to one
+       receiving period. The worst functional crossing of the speed grade is
+       6.79 ns.
+     - the sign-off's crossings and exceptions checks (run r16)
+   * - G4
+     - The hook that moves read registers to the SRAM pins also moves the
+       dump buffer's port-B registers on ``clk_fmt``, which have 15 ns of
+       slack and share a tap whose group already spans most of the 0.6 ns
+       window. The first layout's ``clk_fmt`` skew rose from 0.476 to
+       0.548 ns. The cost on the paths out of the moved registers is not
+       given.
+     - low
+     - The hook now moves only registers on ``clk_core``. The paths out of
+       the read registers are in the class "other core logic", at +0.471 ns
+       in the first layout.
+     - the clock check's ``clk_fmt`` skew and ``make path-classes`` (run r16)
+   * - G5
+     - The power goal of 70.6 mW is not among the locked limits, and
+       scaling the nominal part's 59.12 mW goal instead of revision C's
+       58.82 mW would give 70.94 mW.
+     - low
+     - No change. The goal is the speed grade's own, in its sign-off
+       configuration, and it scales revision C's goal, since the speed grade
+       is revision C's function.
+     - the sign-off's goals check (run r16)
+   * - G6
+     - The reset rows of the plan's table of supported clocks give two core
+       edges at the nominal period (20 and 16.7 ns), while the ring row
+       takes the slowest clock (404 ns). Two edges of the slowest core clock
+       are 20.2 and 16.83 ns.
+     - low
+     - Plan corrected to 20.2 ns and 16.9 ns.
+     - the core reset runs of the bench at each run's own periods (run r16)
+
+Cases that showed no fault: hold at an SRAM address pin at fast with the
+SRAM clock earlier, which only gains; writes into the SRAMs at slow, whose
+worst (4.29 ns) keeps at least 4.13 ns with the whole skew window spent;
+the channelizer inputs (3.23 ns of setup, hold unchanged); the scan hop
+between trees in shift, which the lockup latch holds for half a period; and
+the workload's power and IR drop arithmetic (70.57 mW before the added
+logic, about 0.047% of drop).
+
 Surviving mutant
 ----------------
 

@@ -124,17 +124,19 @@ below are the ones that follow from a ratio, given for both core clocks.
    * - crossing bound, ``set_max_delay -ignore_clock_latency``
      - 10 ns
      - 8.333 ns
-     - one core period, so that qualified data arrives before the
-       synchronized request or acknowledge that enables its capture, at the
-       fastest receiving clock. The ring and fmt ends take the same bound,
-       tighter than their own periods need
+     - one core period. The qualified data is captured no sooner than two
+       receiving edges after the synchronizer's first flop samples the
+       request or acknowledge that enables it, so a data path may exceed
+       that request's by about one receiving period, also at the fastest
+       clock of the range (8.25 ns in the speed grade). The ring and fmt
+       ends take the same bound, tighter than their own periods need
    * - ``rst_core_n`` acts after it falls
-     - two ``clk_core`` edges, 20 ns
-     - 16.7 ns
+     - two ``clk_core`` edges, 20.2 ns at the slowest core clock
+     - 16.9 ns
      - the two-flop synchronizer of the assertion
    * - ``rst_core_n`` and ``rst_fmt_n`` low together at power-up
-     - two ``clk_core`` edges, 20 ns
-     - 16.7 ns
+     - two ``clk_core`` edges, 20.2 ns
+     - 16.9 ns
      - the core reset must act while fmt is in reset, so that the offer of
        a dump is cleared on both sides
    * - spectrum period at full rate
@@ -1290,10 +1292,11 @@ So an SRAM read meets 8.333 ns only with the SRAM clock early and nothing
 between the macro's output and its register. With the SRAM 0.44 ns early, a
 register at the pin and no buffer, the read keeps about 0.2 ns. The skew
 target bounds how far this can go: every sink of ``clk_core``, the SRAM pins
-included, must lie within 0.6 ns, and the datapath registers spread over about
-0.15 ns, so the SRAM can come about 0.45 ns ahead of the latest register and
-no more. At that offset the SRAM reads alone would close at about 7.9 ns
-(127 MHz).
+included, must lie within 0.6 ns, and revision C already spends 0.44 ns of it
+on the SRAMs. At that offset the reads close at about 8.13 ns (123 MHz), and
+with the whole window at about 8.0 ns. Nothing holds the SRAM clock early but
+the tree builder's bounded skew, so the sign-off's setup check is what shows a
+read that has lost it.
 
 The logic path needs 0.36 ns from synthesis and placement. It squares the two
 16-bit components of the cancelled bin, adds them and converts the sum to the
@@ -1310,8 +1313,10 @@ Fixes and their cost
   macro's halo, under its own pin, in as many rows as the pins' pitch needs
   (two for the 64-bit constant macro). Detailed placement then makes it legal.
   The wire becomes about 15 um, and repair has no reason for a buffer. This
-  gains about 0.2 ns on every read. Cost: the registers' loads in the band are
-  further away, but those paths start with 6 ns or more of slack.
+  gains about 0.2 ns on every read. Only registers on ``clk_core`` move, since
+  the dump buffer's port B on ``clk_fmt`` has 15 ns to spare and its registers
+  share the reader's clock tap. Cost: the registers' loads in the band are
+  further away, on paths that come in the class of other core logic.
 - SRAM clock arrival. The tree builder already brings the SRAM clock pins to
   the early end of the window, bounded by ``-max_skew`` (0.5 ns, with about
   50 ps for routing), which revision C's layout shows as 0.44 ns. We keep that
@@ -1386,7 +1391,7 @@ Where the estimate cannot reach 8.333 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the fixes above every class reaches 8.333 ns on the estimate. The reads
-stop at about 7.9 ns, set by the macro's access and the skew target. The power
+stop at about 8.1 ns, set by the macro's access and the skew target. The power
 path stops where synthesis and repair stop; if they leave it short, the period
 that closes is revision C's path delay plus its overheads, about 8.7 ns
 (115 MHz), and the RTL change above is the way past it.
@@ -1417,10 +1422,12 @@ Budgets
      - about 1.0 ns over 2.6 mm
      - strong buffers about 600 um apart
    * - setup repair margin, slow
-     - 1.2 ns
+     - 1.2 ns, and 0.2 ns in the speed grade
      - the kurtosis stage's power of the cancelled bin, the longest path,
        kept 0.67 to 1.11 ns after routing in four builds when repaired to
-       zero
+       zero, and the margin buys more of it at 10 ns. At 8.333 ns the
+       speed grade repairs to 0.2 ns, which routing and the timing ECO
+       turned into +0.07 ns (run r16)
    * - hold buffers
      - at most 8% of standard-cell area
      - counted on the routed database by domain and by class
