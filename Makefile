@@ -120,6 +120,19 @@ early: $(RESULTS)/3_place.odb
 ci:
 	scripts/ci_steps.sh
 
+# The lock check of every sign-off configuration. Revision C's clock cases read a design
+# description that their targets make, so their configuration is checked with case core.
+LOCK_CONFIGS = mollymawk mollymawk_hold mollymawk_respin mollymawk_revc mollymawk_revc_clocks mollymawk_120
+.PHONY: locks
+locks:
+	failed=; for name in $(LOCK_CONFIGS); do \
+	  vars=; test $$name = mollymawk_revc_clocks && vars="-D case=core"; \
+	  signoff run signoff/$$name.toml $$vars --only lock --out build/signoff/lock_$$name -j $(THREADS) \
+	    > build/signoff/lock_$$name.log 2>&1 || failed="$$failed $$name"; \
+	  grep -h '^PASS  lock\|^FAIL  lock' build/signoff/lock_$$name.log | sed "s/^/$$name: /"; \
+	done; \
+	test -z "$$failed" || { echo "locks FAILED:$$failed"; exit 1; }
+
 # Checks of 1.1's placed design for make signoff: floorplan and scan targets, equivalence of the
 # placed netlist and the early sign-off. The whole sign-off run holds 1.1's bench, mutants and
 # coverage.
@@ -128,11 +141,11 @@ placed-checks:
 	$(MAKE) --no-print-directory -k check_floorplan equivalence early
 
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own
-# checks, for release 1.1, revision B, the respin and revision C. They run side by side under
-# make -j4 (THREADS each), and each runs to its end whatever the others give.
+# checks, for release 1.1, revision B, the respin, revision C and the speed grade. They run side by
+# side under make -j5 (THREADS each), and each runs to its end whatever the others give.
 .PHONY: signoff signoff-base
 signoff:
-	$(MAKE) --no-print-directory -k signoff-base signoff-hold signoff-respin signoff-revc
+	$(MAKE) --no-print-directory -k signoff-base signoff-hold signoff-respin signoff-revc signoff-grade
 
 signoff-base: $(FINAL)/$(BLOCK).gds signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); verdict=$$?; \

@@ -44,10 +44,12 @@ respin-checks: respin-layout hold-buffers-revision-b
 respin-handoff: respin-layout hold-buffers-revision-b
 	$(call respin_make,handoff)
 
+# The placed checks of the respin ran in CI up to release 1.6, and run here since.
 signoff-respin: respin-layout signoff/power_sources.toml
 	signoff run $(RESPIN_CONFIG) --out build/signoff/mollymawk_respin -j $(THREADS); verdict=$$?; \
 	  $(MAKE) --no-print-directory respin-checks; checks=$$?; \
-	  test $$verdict -eq 0 -a $$checks -eq 0
+	  $(MAKE) --no-print-directory -k respin-floorplan-check respin-equivalence respin-early; placed=$$?; \
+	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$placed -eq 0
 
 # The frozen table starts from revision B's DEF.
 signoff-respin: $(HOLD_FINAL)/$(BLOCK).def

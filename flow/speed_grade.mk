@@ -90,15 +90,15 @@ path-classes: $(GRADE_SRC)/design.json
 	sed -n '/^Setup at/,/^===/p' $(PATHS_OUT) | grep -v '^==='
 
 # Late edges and the long run with the core at the speed grade's period: late edges on the RTL
-# alone, since only its synchronizers have the hook, and the long run on the RTL and the routed
-# netlist. Each part runs to its end, and the last line names those that failed.
+# alone, since only its synchronizers have the hook, with fmt and ring drifting as in late-edges,
+# and the long run on the RTL and the routed netlist. Each part runs to its end, and the last line names those that failed.
 GRADE_CLOCKS = $(GRADE)/clocks
 grade_bench_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(GRADE_SRC)/design.json'))['bench']['files']))" 2>/dev/null)
 GRADE_BENCH_OVERRIDES = RTL_FILES="$(call grade_list,files)" BENCH_FILES="$(grade_bench_files)"
 GRADE_LONG_RUN_ARGS = LONG_RUN_ARGS=+period_ns=$(GRADE_CORE_NS)
 .PHONY: grade-late-edges grade-long-run-rtl grade-long-run-routed grade-clocks
 grade-late-edges: $(GRADE_SRC)/design.json
-	$(MAKE) --no-print-directory late-edges $(GRADE_BENCH_OVERRIDES) CHECKS=$(GRADE_CLOCKS)/late_edges LATE_CORE_NS=8.317
+	$(MAKE) --no-print-directory late-edges $(GRADE_BENCH_OVERRIDES) CHECKS=$(GRADE_CLOCKS)/late_edges LATE_CORE_NS=$(GRADE_CORE_NS)
 
 grade-long-run-rtl: $(GRADE_SRC)/design.json
 	$(MAKE) --no-print-directory long-run $(GRADE_BENCH_OVERRIDES) $(GRADE_LONG_RUN_ARGS) LONG_RUN_LOG=$(GRADE_CLOCKS)/long_run_rtl.log

@@ -1,5 +1,5 @@
 #!/bin/bash
-# CI steps of revision C. Steps that do not wait for each other run side by side, each into its own
+# CI steps of release 1.7: revision C's sources and the speed grade's layout through placement. Steps that do not wait for each other run side by side, each into its own
 # log and verdict, and any failure fails the whole run.
 set -u
 cd "$(dirname "$0")/.."
@@ -35,20 +35,21 @@ step() {
 }
 
 # Both lanes read the patched sources, so they are made once before the lanes start.
-step sources make hold-sources revc-sources
+step sources make hold-sources revc-sources grade-sources
 
 bench_lane() {
+  step locks make locks THREADS=$bench_threads
   step model make model-check
   step revc_bench make revc-bench THREADS=$bench_threads
 }
 
-# The three checks of the placed respin read its database and write apart.
+# The three checks of the placed speed grade read its database and write apart.
 layout_lane() {
-  step respin_place make respin-place
-  test "$(cut -d' ' -f1 build/ci/respin_place.verdict)" = passed || return
-  step respin_floorplan_targets make respin-floorplan-check THREADS=$check_threads &
-  step respin_equivalence make respin-equivalence THREADS=$check_threads &
-  step respin_early make respin-early THREADS=$check_threads &
+  step grade_place make grade-place
+  test "$(cut -d' ' -f1 build/ci/grade_place.verdict)" = passed || return
+  step grade_floorplan_targets make grade-floorplan-check THREADS=$check_threads &
+  step grade_equivalence make grade-equivalence THREADS=$check_threads &
+  step grade_early make grade-early THREADS=$check_threads &
   wait
 }
 
@@ -66,7 +67,7 @@ fi
 # Summary
 echo "ci: $cores threads, bench sign-off with $bench_threads, $((SECONDS - begin)) s in all"
 failed=0
-for name in sources model revc_bench respin_place respin_floorplan_targets respin_equivalence respin_early; do
+for name in sources locks model revc_bench grade_place grade_floorplan_targets grade_equivalence grade_early; do
   if [ ! -f "build/ci/$name.verdict" ]; then
     failed=$((failed + 1))
     echo "$name: not run"
@@ -81,5 +82,5 @@ for name in sources model revc_bench respin_place respin_floorplan_targets respi
     tail -40 "build/ci/$name.log"
   fi
 done
-echo "ci: $failed of 7 steps failed or not run"
+echo "ci: $failed of 8 steps failed or not run"
 test "$failed" -eq 0
