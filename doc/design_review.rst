@@ -626,9 +626,11 @@ layout hook were then fixed as below.
        0.548 ns. The cost on the paths out of the moved registers is not
        given.
      - low
-     - The hook now moves only registers on ``clk_core``. The paths out of
-       the read registers are in the class "other core logic", at +0.471 ns
-       in the first layout.
+     - No change of the layout. A second layout whose hook moved only the
+       registers on ``clk_core`` routed at -0.027 ns and stopped in its
+       timing ECO (run r16), so the first stands, with ``clk_fmt`` skew at
+       0.548 ns, within 0.6 ns at every corner. The paths out of the read
+       registers are in the class of other core logic, at +0.471 ns.
      - the clock check's ``clk_fmt`` skew and ``make path-classes`` (run r16)
    * - G5
      - The power goal of 70.6 mW is not among the locked limits, and

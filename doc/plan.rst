@@ -1313,9 +1313,9 @@ Fixes and their cost
   macro's halo, under its own pin, in as many rows as the pins' pitch needs
   (two for the 64-bit constant macro). Detailed placement then makes it legal.
   The wire becomes about 15 um, and repair has no reason for a buffer. This
-  gains about 0.2 ns on every read. Only registers on ``clk_core`` move, since
-  the dump buffer's port B on ``clk_fmt`` has 15 ns to spare and its registers
-  share the reader's clock tap. Cost: the registers' loads in the band are
+  gains about 0.2 ns on every read. The dump buffer's port-B registers on
+  ``clk_fmt`` move too, although they have 15 ns to spare, and this widens
+  that tree's reader group a little. Cost: the registers' loads in the band are
   further away, on paths that come in the class of other core logic.
 - SRAM clock arrival. The tree builder already brings the SRAM clock pins to
   the early end of the window, bounded by ``-max_skew`` (0.5 ns, with about
