@@ -140,6 +140,15 @@ locks:
 placed-checks:
 	$(MAKE) --no-print-directory -k check_floorplan equivalence early
 
+# Make targets side by side, each into DIR/TARGET.log, each to its end whatever the others give:
+# $(call run_parts,NAME,DIR,TARGETS)
+run_parts = mkdir -p $(2); rm -f $(2)/*.status; \
+  for part in $(3); do ( $(MAKE) --no-print-directory $$part > $(2)/$$part.log 2>&1; echo $$? > $(2)/$$part.status ) & done; \
+  wait; failed=; for part in $(3); do \
+    status=$$(cat $(2)/$$part.status 2>/dev/null || echo missing); echo "$(1): $$part exit $$status ($(2)/$$part.log)"; \
+    test "$$status" = 0 || failed="$$failed $$part"; done; \
+  test -z "$$failed" || { echo "$(1) FAILED:$$failed"; exit 1; }
+
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own
 # checks, for release 1.1, revision B, the respin, revision C and the speed grade. They run side by
 # side under make -j5 (THREADS each), and each runs to its end whatever the others give.

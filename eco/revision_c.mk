@@ -177,12 +177,10 @@ revc-clocks-long-run-routed: revc-layout
 	$(call revc_make,long-run-netlist $(CASE_LONG_RUN_ARGS) BENCH_FILES="$(revc_bench_files)" \
 	  LONG_RUN_LOG=$(CLOCK_CASES)/long_run_routed.log)
 
-# Every clock case. Each part runs to its end, and the last line names those that failed.
+# Every clock case. The parts run side by side, each into its own log, and each runs to its end.
+# The last line names those that failed.
 CLOCK_CASE_PARTS = $(CLOCK_CASE_SIGNOFF) revc-clocks-late-edges-core revc-clocks-late-edges-drift \
   revc-clocks-long-run-rtl revc-clocks-long-run-synth revc-clocks-long-run-routed
 .PHONY: revc-clocks
 revc-clocks: revc-layout
-	failed=; for part in $(CLOCK_CASE_PARTS); do \
-	  echo "=== $$part"; $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
-	done; \
-	test -z "$$failed" || { echo "revc-clocks FAILED:$$failed"; exit 1; }
+	$(call run_parts,revc-clocks,$(CLOCK_CASES)/parts,$(CLOCK_CASE_PARTS))

@@ -109,10 +109,7 @@ grade-long-run-routed: grade-layout
 
 GRADE_CLOCK_PARTS = grade-late-edges grade-long-run-rtl grade-long-run-routed
 grade-clocks: grade-layout
-	failed=; for part in $(GRADE_CLOCK_PARTS); do \
-	  echo "=== $$part"; $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
-	done; \
-	test -z "$$failed" || { echo "grade-clocks FAILED:$$failed"; exit 1; }
+	$(call run_parts,grade-clocks,$(GRADE_CLOCKS)/parts,$(GRADE_CLOCK_PARTS))
 
 # Picture of the speed grade's routed layout
 runs/mollymawk_120.png: $(GRADE_FINAL)/$(BLOCK).gds flow/picture.tcl
