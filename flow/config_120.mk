@@ -8,3 +8,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_place.tcl
 # The canceller to kurtosis path and the SRAM reads are the longest at 8.333 ns. Repair aims at
 # 0.2 ns in hand for the change from estimated to extracted wires.
 export SETUP_SLACK_MARGIN = 0.2
+
+# Sign-off read the west pass-through input pt_in_data[1] 0.048 ns worse at slow than the timing
+# ECO did (-0.016 against +0.032 ns), on the wires that the ECO had routed. The ECO keeps
+# 0.08 ns of hold in hand.
+export ECO_HOLD_MARGIN = 0.08

@@ -153,9 +153,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_cell_moves
-# Hold is repaired to 0.03 ns past zero, to cover the small differences between this timing and
-# sign-off's.
-repair_timing -hold -hold_margin 0.03 -skip_cell_moves {*}[repair_options]
+# Hold is repaired past zero by ECO_HOLD_MARGIN, to cover the small differences between this
+# timing and sign-off's.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves {*}[repair_options]
 
 # Only new and resized cells move: every other placed cell is locked while they are legalized.
 set locked {}

@@ -116,7 +116,7 @@ eco_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_1_fill.odb
 
-ECO_SETTINGS = DECAP_TARGET_PF DECAP_CELLS DECAP_CLOCK_RADIUS DECAP_BIN DECAP_DENSE_SHARE
+ECO_SETTINGS = DECAP_TARGET_PF DECAP_CELLS DECAP_CLOCK_RADIUS DECAP_BIN DECAP_DENSE_SHARE ECO_HOLD_MARGIN
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/decap.tcl flow/modes.tcl $(LAYOUT_TOOL_CHECKS) $(FUNC_SDC) $(SHIFT_SDC)
 	rm -f $@ && mkdir -p $(dir $@) $(dir $(ECO_LOG)) $(ECO_WORK)
