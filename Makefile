@@ -125,6 +125,7 @@ ci:
 LOCK_CONFIGS = mollymawk mollymawk_hold mollymawk_respin mollymawk_revc mollymawk_revc_clocks mollymawk_120
 .PHONY: locks
 locks:
+	mkdir -p build/signoff
 	failed=; for name in $(LOCK_CONFIGS); do \
 	  vars=; test $$name = mollymawk_revc_clocks && vars="-D case=core"; \
 	  signoff run signoff/$$name.toml $$vars --only lock --out build/signoff/lock_$$name -j $(THREADS) \
