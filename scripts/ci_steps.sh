@@ -7,16 +7,17 @@ mkdir -p build/ci
 rm -f build/ci/*.verdict
 begin=$SECONDS
 
-# Threads. Synthesis and placement always take 8, so the bench's sign-off runs beside them only
-# where CI_THREADS (the machine's cores unless given) leaves it 4 or more; otherwise the two lanes
-# run one after the other, each with all of CI_THREADS.
+# Threads. Synthesis and placement always take 8, but the layout lane ends within about a minute and a
+# half (87 s of a 1,486 s CI run beside a sign-off), while the bench's sign-off, with its mutants,
+# takes the rest. So the bench's sign-off takes all of CI_THREADS (the machine's cores unless
+# given) and runs beside the layout lane wherever there are 12 or more; otherwise the two lanes run
+# one after the other.
 cores=${CI_THREADS:-$(nproc)}
 layout_threads=8
-if [ $((cores - layout_threads)) -ge 4 ]; then
-  bench_threads=$((cores - layout_threads))
+bench_threads=$cores
+if [ "$cores" -ge 12 ]; then
   side_by_side=1
 else
-  bench_threads=$cores
   side_by_side=0
 fi
 check_threads=$((layout_threads / 3))
