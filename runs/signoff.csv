@@ -15,6 +15,22 @@ mollymawk,setup_slack_ns,1.50713
 mollymawk,synth_cells,29857
 mollymawk,timed_endpoints,19135
 mollymawk,wire_length_um,1.89179e+06
+mollymawk_120,bench_cycles_per_spectrum,1024
+mollymawk_120,bench_workload_end_ns,1.85068e+06
+mollymawk_120,bench_workload_start_ns,1.03151e+06
+mollymawk_120,cell_area_um2,524222
+mollymawk_120,core_area_um2,3.71005e+06
+mollymawk_120,die_area_um2,3.7714e+06
+mollymawk_120,excepted_endpoints,1030
+mollymawk_120,exceptions,19
+mollymawk_120,hold_slack_ns,0.040419
+mollymawk_120,max_delays_ns,8.333
+mollymawk_120,period_ns,8.333
+mollymawk_120,power_mw,70.13
+mollymawk_120,setup_slack_ns,0.189523
+mollymawk_120,synth_cells,30936
+mollymawk_120,timed_endpoints,19170
+mollymawk_120,wire_length_um,1.95348e+06
 mollymawk_hold,bench_cycles_per_spectrum,1024
 mollymawk_hold,bench_workload_end_ns,2.06457e+06
 mollymawk_hold,bench_workload_start_ns,1.08153e+06
