@@ -710,6 +710,63 @@ or at 120 MHz. The designs of releases 1.1 to 1.3 keep the fault of a
 COMMIT written after a ring reset, with the usage rule of release 1.4, and
 pass every other run at the new clocks.
 
+Release 1.7
+-----------
+
+Release 1.7 has two parts with the same function, the same interface
+document and the same boundary, so that the chip can take either with
+nothing changed around it:
+
+- revision C at 100 MHz, the layout and views of releases 1.4 to 1.6,
+  unchanged (``make revc-layout`` and ``make revc-handoff``, into
+  ``build/revc/``);
+- the 120 MHz speed grade of revision C, ``clk_core`` at 8.333 ns, laid out
+  anew (``make grade-layout`` into ``build/grade/final/`` and ``make
+  grade-handoff`` into ``build/grade/handoff/``).
+
+What the chip sees of the speed grade against revision C:
+
+- The same boundary. The outline (2598.24 x 1451.52 um), the ports, their
+  pins and the pin order are revision C's, which the sign-off's frozen check
+  compares with revision C's DEF. The abstract and the pin order of the
+  hand-off are read back as revision C's are.
+- Every mask is new. Synthesis, placement, clock trees and routing were run
+  again, so no base or metal layer is revision C's, and the netlist and the
+  spare list are new. The six SRAMs stand at the same places.
+- New timing views, both modes at the three corners
+  (``build/grade/handoff/mollymawk_<mode>_<corner>.lib``), written as
+  revision C's are, one corner a session. The port budgets of the
+  specification hold for both parts, and the sign-off checks them at
+  8.333 ns, but every arc differs from revision C's, so timing at the chip
+  must take the speed grade's views when it takes the speed grade. The
+  ``clk_core`` pin's minimum period is that of 8.333 ns with the 0.3 ns
+  setup uncertainty.
+- Scan is stitched afresh: 12 chains of 273 and 274 flip-flops, with
+  lockup latches on chain 0 (``clk_ring`` to ``clk_core``) and chain 9
+  (``clk_core`` to ``clk_fmt``), so shift patterns must be generated for
+  the speed grade; revision C's patterns do not apply.
+- Nine fresh spare clusters of 16 cells, none in use
+  (``build/grade/handoff/mollymawk_spares.csv``).
+- Power of the workload at 120 MHz: 70.13 mW, 5.79 mW of it in the clock
+  network and 39.62 mW in the SRAMs, against revision C's 58.81 mW at 100
+  MHz (run r16). The static drop is 0.048% with chip straps every 200 um
+  per net, as for revision C.
+
+Usage rules at 120 MHz:
+
+- ``clk_core`` at 8.333 ns within 1% (8.25 to 8.416 ns), at any phase to
+  ``clk_fmt`` (25 ns) and ``clk_ring`` (100 ns), each also within 1%. The
+  speed grade is signed off at 8.333 ns; its static timing only gains
+  slack at a longer core period, but its netlists were simulated with the
+  core at 8.333 ns only.
+- The rules of the plan's section on supported clocks for the 120 MHz
+  core: ``rst_core_n`` low for at least four ``clk_ring`` periods whenever
+  a ring request may be in progress (404 ns at the slowest ring clock, as at
+  100 MHz), and the core reset acts 16.9 ns after it falls at the slowest
+  core clock of the range.
+- Every other usage rule of revision C holds unchanged, since the RTL is
+  revision C's.
+
 Ring
 ----
 

@@ -207,3 +207,37 @@ decap cells. From r07 on it holds the spare cells and their tie cells
      - 0
      - 520,423 (revision C)
      - as r14
+   * - `r16 <r16_release_1_7.rst>`_ speed grade, first layout: read
+       registers at their SRAM pins, timing ECO with 0.03 ns of hold in hand
+     - GDS and a whole sign-off (FAIL on hold alone)
+     - +0.190 (func, slow)
+     - 0.00
+     - -0.016 (slow, ``pt_in_data[1]`` into pass-through stage 1)
+     - routed, 0 router violations
+     - 0
+     - 522,290
+     - 30,936 synthesized, 760 hold cells by the project's count
+   * - `r16 <r16_release_1_7.rst>`_ speed grade, second layout: the hook
+       limited to the registers on ``clk_core``
+     - routed; timing ECO stopped (an unchanged cell moved)
+     - -0.027 (routed, the flow's estimate)
+     - not kept
+     - not judged
+     - routed
+     - not judged
+     - not kept
+     - not kept
+   * - `r16 <r16_release_1_7.rst>`_ release 1.7, clean checkout of 1eaa498,
+       1.1, revision B, the respin, revision C and the 120 MHz speed grade
+       (first layout, timing ECO with 0.08 ns of hold in hand)
+     - five GDS (four DEFs equal to r15's), five sign-offs, the clock cases
+       of revision C and of the speed grade, the speed grade's hand-off
+     - +0.190 (speed grade, func, slow, at 8.333 ns); +1.454 (revision C)
+     - 0.00
+     - +0.040 (speed grade, slow); +0.017 (revision C, fast)
+     - as r15 for revision C; the speed grade routed with 0 router
+       violations
+     - 0
+     - 524,222 (speed grade); 520,423 (revision C)
+     - 30,936 synthesized (speed grade), 982 hold cells, none of the spare
+       cells in use
