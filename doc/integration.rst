@@ -739,8 +739,12 @@ What the chip sees of the speed grade against revision C:
   specification hold for both parts, and the sign-off checks them at
   8.333 ns, but every arc differs from revision C's, so timing at the chip
   must take the speed grade's views when it takes the speed grade. The
-  ``clk_core`` pin's minimum period is that of 8.333 ns with the 0.3 ns
-  setup uncertainty.
+  ``clk_core`` pin's minimum period is 8.272 ns in the slow functional
+  view (5.223 ns typical, 3.454 ns fast), and it holds our 0.3 ns setup
+  uncertainty. At the short end of the supported range, 8.25 ns, a chip's
+  check of that arc reads 22 ps short; the plan's section on supported
+  clocks takes the 1% on the period out of that uncertainty, so the block's
+  own paths keep 0.28 ns of it there.
 - Scan is stitched afresh: 12 chains of 273 and 274 flip-flops, with
   lockup latches on chain 0 (``clk_ring`` to ``clk_core``) and chain 9
   (``clk_core`` to ``clk_fmt``), so shift patterns must be generated for
