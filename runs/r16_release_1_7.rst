@@ -322,6 +322,9 @@ bench's sign-off now takes all the machine's cores.
        cases (two sign-off runs at 3 jobs)
      - 14 min 5 s (layout lane 107 s, bench lane 828 s: bench and coverage
        739 s, mutants 87 s more); passed
+   * - the same steps, fresh clone of 9ae6160 (this record's commit) with
+       an empty HOME, 15 threads, on a quiet machine
+     - 12 min 32 s (layout lane 109 s, bench lane 737 s); passed
 
 CI is within its 20-minute aim on this machine. Almost all of it is the
 bench's two builds in the sign-off's simulator and its twelve runs.
