@@ -658,6 +658,83 @@ between trees in shift, which the lockup latch holds for half a period; and
 the workload's power and IR drop arithmetic (70.57 mW before the added
 logic, about 0.047% of drop).
 
+Eighth review: the compact outline
+----------------------------------
+
+The reviewer had the requirements, the plan with its section on the compact
+outline, the compact limits and the kit's LEF and Liberty views of the
+macros and cells, and worked by reading and calculation before the first
+layout. The cases were the pin count of each edge against its free span and
+pitch, the band's routing demand with the pass-through bus in place, the read
+of the SRAM farthest from its capture logic at slow, hold at an SRAM address
+pin at fast, a channelizer input at 4.5 ns, the ``clk_fmt`` span from its
+east pin to pass-through stage 1, the scan hop between trees in shift, the
+grid's drop with the decap that fits, and the workload's power. The plan was
+fixed as below before any layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The requirements ask for a starting utilization of 52%. The compact
+       core holds revision C's floorplan at 1,928,848 / 2,936,196 um\ :sup:`2`
+       = 65.7%, and 52% would need a core of 3.709 mm\ :sup:`2`, revision
+       C's, which the die limit of 3.0 mm\ :sup:`2` rules out. The plan held
+       the check to 66% and still said every target was met.
+     - high
+     - The plan states the conflict. The compact floorplan is held to 66%
+       with its reason, and the 52% target stands unmet for this
+       configuration in ``signoff/pending`` with its figure.
+     - the floorplan check on the compact settings, and the pending row
+   * - H2
+     - The estimate gave the reads revision C's slack "since the read
+       registers sit at the pins in both", but revision C's placer puts them
+       70 to 200 um away behind a buffer, and only the speed grade has the
+       read-register hook. The plan also put the dump reader next to the
+       port-B pins, which in the speed grade cost 0.07 ns of ``clk_fmt``
+       skew.
+     - medium
+     - No hook in the compact flow. The reads are estimated from revision
+       C's placement, and the dump reader is left to the placer.
+     - ``make path-classes`` and the clock check on the compact database
+   * - H3
+     - The chip's straps feed VDD at seven heights and VSS at six, not six
+       and seven, and the feed points fall from 344 and 301 to 266 and 228,
+       so each carries 29 to 32% more, not 13%. The band's cells are also
+       1.6 times as dense. The drop is nearer 0.05 to 0.06% than 0.045%.
+     - low
+     - Plan corrected. The figure stays far within 3%.
+     - the sign-off's drop check with the compact feed points
+   * - H4
+     - Metal3's tracks are 0.42 um apart, not 0.48 um. The 1,617
+       horizontal tracks are Metal3's 599 and Metal5's 1,018 together. A die
+       of 4,841 sites also fits under 3.0 mm\ :sup:`2` (aspect 1.803).
+     - low
+     - Plan corrected; the chosen die is the largest at an aspect of 1.800.
+     - review only
+   * - H5
+     - The compact limits carry no power goal, so nothing planned would
+       hold the workload to 58.82 mW, which revision C meets by 6 uW.
+     - low
+     - The plan names the compact sign-off configuration with the
+       ``power_mw`` goal of 58.82 mW and the compact feed points.
+     - the sign-off's goals check on the compact configuration
+
+Cases that showed no fault: the outline and the macro places on the site
+grid, every pin group in a span clear of the macros' blockages at 1.41 to
+2.93 um, the band's routing at about 20% with the bus in it, the read of
+``u_acc_ram`` at slow with more than 1.2 ns of slack, SRAM address hold at
+fast within what repair adds, the channelizer inputs at about 4.8 ns, the
+``clk_fmt`` insertion of about 1.7 ns with the planned tap offsets, the
+lockup latches' half period at each scan hop, 0.43 mm\ :sup:`2` of decap in
+0.80 mm\ :sup:`2` of white space, and the power estimate.
+
 Surviving mutant
 ----------------
 

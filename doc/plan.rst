@@ -1396,6 +1396,410 @@ path stops where synthesis and repair stop; if they leave it short, the period
 that closes is revision C's path delay plus its overheads, about 8.7 ns
 (115 MHz), and the RTL change above is the way past it.
 
+Release 1.8: the compact outline
+--------------------------------
+
+The compact outline is revision C laid out in a smaller boundary, so that the
+chip can give the freed area to the neighbours. Function, RTL, clocks, both
+modes' constraints and the port budgets are revision C's, and its sources are
+revision C's patched copy with no further patch. The die must be at most
+3.0 mm\ :sup:`2`, 20% below revision C's 3,771,397 um\ :sup:`2`, and keeps
+1.8:1 with the long side east-west. The outline, the pin positions and the
+abstract are new, but every pin stays on its side and in its order: the
+channelizer north, the stream and the pass-through outputs east, the
+pass-through inputs west, the ring, scan and resets south, with bit 0 of the
+pass-through southmost on both edges. The layout is the respin's flow with its
+own settings file (``flow/config_compact.mk``), selected by the make targets
+``compact-*`` under ``build/compact``, so no earlier release builds
+differently.
+
+Outline
+~~~~~~~
+
+At 1.8:1 a die of 3.0 mm\ :sup:`2` is at most 2,323.8 by 1,291.0 um. On the
+kit's grid (0.48 um sites, 3.78 um rows) the largest die inside that at an
+aspect of 1.800 is 4,834 sites by 341 rows, 2,320.32 by 1,288.98 um, or
+2,990,846 um\ :sup:`2`. With revision C's margin of 16 sites and two rows, the core is
+2,304.96 by 1,273.86 um (2,936,196 um\ :sup:`2`).
+
+Revision C's floorplan holds 410,343 um\ :sup:`2` of cells, 47,566
+um\ :sup:`2` more once the scan flip-flops are swapped in, and 1,470,939
+um\ :sup:`2` of macros (run r16). In the compact core that is
+1,928,848 / 2,936,196 = 65.7% at the floorplan. The floorplan check's target
+for this configuration is therefore 66% with revision C's margin of 2 points.
+A netlist that needs more than 68% no longer fits the outline that the chip
+has placed, as with revision C's 52%.
+
+Note that the requirements ask for a starting utilization of 52%, which was
+revision C's, at its outline frozen with the RTL. The same cells at 52% need a
+core of 3.709 mm\ :sup:`2`, which the compact outline's die limit of
+3.0 mm\ :sup:`2` rules out, so the compact outline cannot meet both. Its
+floorplan is held to 66%, and the 52% target stands unmet for this
+configuration in ``signoff/pending`` with its figure.
+
+Macros
+~~~~~~
+
+The six macros keep revision C's rows, orientation and order, because the
+data flow fixes them: each unit sits in the band between the memories that it
+uses, west to east. The north row (R0, pins down) holds ``u_weight_ram``,
+``u_psum_ram`` and ``u_acc_ram`` (3 x 685.49 um and two 60 um channels,
+2,176.47 um), packed against the east core edge as in revision C. It leaves a
+gap of 127.2 um at the west end, from the core edge to ``u_weight_ram`` at
+x = 134.88 um, for the channelizer's pins.
+
+The south row (MX, pins up) holds ``u_const_ram``, ``u_sqsum_ram`` and
+``u_dump_ram`` (784.48 + 2 x 685.49 um and two channels, 2,275.46 um), which
+leaves only 29.5 um of the 2,304.96 um core. Revision C packed the row west
+and put the ring and scan pins in the 330 um that it left at the east end. In
+the compact core that span is too narrow for 46 pins. So the row is split
+after ``u_const_ram``: the constant macro stays flush west, and
+``u_sqsum_ram`` and ``u_dump_ram`` are packed against the east core edge with
+one 60 um channel between them. The gap between ``u_const_ram`` and
+``u_sqsum_ram`` becomes 88.64 um (x = 792.16 to 880.80 um) and takes the
+south pins. It opens north into the space above the constant macro, which is
+191.34 um high against the others' 385.37 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - lower left, um
+     - upper right, um
+   * - ``u_weight_ram``
+     - R0
+     - 134.88, 896.05
+     - 820.37, 1,281.42
+   * - ``u_psum_ram``
+     - R0
+     - 880.80, 896.05
+     - 1,566.29, 1,281.42
+   * - ``u_acc_ram``
+     - R0
+     - 1,626.72, 896.05
+     - 2,312.21, 1,281.42
+   * - ``u_const_ram``
+     - MX
+     - 7.68, 7.56
+     - 792.16, 198.90
+   * - ``u_sqsum_ram``
+     - MX
+     - 880.80, 7.56
+     - 1,566.29, 392.93
+   * - ``u_dump_ram``
+     - MX
+     - 1,626.72, 7.56
+     - 2,312.21, 392.93
+
+Each macro keeps its 10 um halo, and each channel between two macros that
+face each other is a placement blockage over their common height, as in
+revision C. The band between the rows is 1,273.86 - 2 x 385.37 = 503.12 um
+high (y = 392.93 to 896.05 um), against revision C's 665.66 um, and
+1,159,671 um\ :sup:`2`, 67% of revision C's.
+
+Utilization by region
+~~~~~~~~~~~~~~~~~~~~~
+
+The placeable area is the core less the macros, their halos and the
+channels. Revision C's routed database holds 517,695 um\ :sup:`2` of design
+cells with the hold buffers, 437,477 um\ :sup:`2` of decap cells for 1,230 pF
+and 2,727 um\ :sup:`2` of spare cells (r16). We expect the same in the compact
+outline, with the cells spread by the data flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - placeable, mm\ :sup:`2`
+     - design cells, estimate
+     - with decap and spares
+   * - band, y = 402.9 to 886.1 um
+     - 1.114
+     - 0.43 mm\ :sup:`2`, 39%
+     - 76%
+   * - beside the constant macro, x = 7.7 to 792.2 um, y = 208.9 to 392.9 um
+     - 0.144
+     - 0.06 mm\ :sup:`2` (separator, constant wrapper, part of the input), 42%
+     - 75%
+   * - north pin gap, 117 by 375 um
+     - 0.045
+     - 0.02 mm\ :sup:`2` (channelizer input registers), 44%
+     - 70%
+   * - south pin gap above the constant macro, 69 by 194 um
+     - 0.013
+     - ring node's port registers, small
+     - 60%
+   * - channels between macros
+     - 0 (blocked)
+     - none
+     - none
+   * - all
+     - 1.316
+     - 0.52 mm\ :sup:`2`, 39%
+     - 73%
+
+The decap target of 1,230 pF needs about 0.44 mm\ :sup:`2` of decap cells, as
+in revision C, and fits in the 0.80 mm\ :sup:`2` that the design cells leave,
+so the plan's decap target is kept. What is left after decap, about 27% of the
+placeable area, goes to fill cells. Revision C had 1.14 mm\ :sup:`2` of fill,
+the compact outline will have about 0.35 mm\ :sup:`2`. Global placement keeps
+revision C's density of 0.60, which is above the design cells' 39% in every
+region.
+
+Pins
+~~~~
+
+West and east pins are on Metal3, whose tracks are 0.42 um apart, and north
+and south pins on Metal4, whose tracks are 0.48 um apart. A pin can be reached only outside the macros' blockages,
+which cover Metal1 to Metal4, so each group lies in a span that the macros
+leave open on its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - free span
+     - pins, in order (west to east, or south to north)
+     - pitch
+   * - north
+     - x = 17.7 to 124.9 um, the west gap less the halo
+     - ``chan_valid``, ``chan_first``, ``chan_i_re``, ``chan_i_im``,
+       ``chan_q_re``, ``chan_q_im``, ``chan_r_re``, ``chan_r_im`` (bit 0
+       first in each), ``rst_core_n``, ``clk_core``: 76 pins
+     - 1.41 um, about three tracks
+   * - south
+     - x = 802.2 to 870.8 um, the gap between ``u_const_ram`` and
+       ``u_sqsum_ram`` less the halos
+     - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``, ``clk_ring``, ``rst_ring_n``, ``rst_fmt_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``: 46 pins
+     - 1.49 um, about three tracks
+   * - east
+     - y = 402.9 to 886.1 um, the band less the halos
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tready``, ``clk_fmt`` (y = 402.9 to 508.3 um), then
+       ``pt_out_data[0]`` to ``[128]``: 165 pins
+     - 2.93 um, about seven tracks
+   * - west
+     - the same heights as the pass-through outputs
+     - ``pt_in_data[0]`` to ``[128]``, each at the height of its output
+     - 2.93 um
+
+Revision C had the stream below the band, beside the dump buffer, but the
+compact core puts ``u_dump_ram`` flush with its east edge, so the stream and
+``clk_fmt`` move into the band span of the same edge, south of the
+pass-through. The dump reader is left to the placer, in the band's south-east
+between ``u_dump_ram``'s port-B pins and the stream pins. The pin script finds each span from the placed macros: the widest
+open span of the north and south edges, and the band on the east and west.
+Which edges the groups take, and whether the stream shares the band, come
+from the settings file. The pin order is a hand-off view written from the
+layout, as revision C's is.
+
+Routing
+~~~~~~~
+
+We measured revision C's global routing on the respin's global-routed
+database (r16), which revision C's ECO did not route again, with
+``scripts/routing_usage.tcl``. It counts the nets that cross each gcell edge
+on each layer, from the router's guides, against the tracks that the layer
+adjustments leave (Metal2 40%, Metal3 50%, Metal4 and Metal5 85%). The
+router's own report gives the whole die, the script the band alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - whole die, router's report
+     - band, revision C
+     - band, compact estimate
+   * - Metal2
+     - 16.4%
+     - 16.1%
+     - 20%
+   * - Metal3
+     - 16.6%
+     - 18.6%
+     - 24%
+   * - Metal4
+     - 13.4%
+     - 11.2%
+     - 14%
+   * - Metal5
+     - 11.0%
+     - 18.8%
+     - 24%
+   * - all
+     - 13.2%, no overflow
+     - 16.0%
+     - 20%
+
+The fullest gcells of revision C's band are on Metal2 in the row just beside
+the north macros' pin edges (up to 11 nets against 6 tracks, at x = 778 and
+1,526 um), where the SRAM pins come down and the router takes the pin
+access. Their count follows the pins, which the compact outline keeps, so they
+stay as they are. The rest of the band's demand follows wire length. The
+compact band has 67% of revision C's area, and its nets shorten by about 11%
+(the width) for the long ones and 15 to 18% for local ones, so its demand is
+about 85% of revision C's over 67% of the capacity, a factor of 1.26.
+
+The pass-through is the largest single load. Its 129 bits run in three
+stages, from the west pins to stage 1 in a 50 um strip at the west core edge,
+from stage 1 to stage 2 in the middle of the band (1,150 um), from stage 2 to
+stage 3 at the east core edge (1,150 um) and to the east pins. The bus runs
+straight and horizontal through the band at the height of its pins, on Metal3
+and Metal5, since both are horizontal and over the macros only Metal5 is open.
+Each column of the band has 503.12 / 0.42 = 1,198 tracks on each of Metal3
+and Metal5. The adjustments leave 599 on Metal3 and 1,018 on Metal5, 1,617
+together, so the bus takes 8% of the band's horizontal capacity along its
+whole length. The kurtosis stage and the
+integrator run their wiring east-west along the band between the psum, sqsum
+and acc macros' pins, as in revision C, and the clock trunks take a few tracks
+of Metal4 and Metal5. No gcell is expected to pass its capacity.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built by revision C's script with the respin's planned
+arrival, from the new sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - span
+     - revision C at slow, insertion and skew (r16)
+     - compact estimate at slow
+   * - ``clk_core``
+     - from the north-west pin over the band, 2,305 by 503 um, and the ten
+       core SRAM clock pins on its edges
+     - 1.720 and 0.503 ns
+     - 1.6 and 0.5 ns (the builder's bound)
+   * - ``clk_fmt``
+     - from the east pin in the band, a trunk of 2.3 mm west to pass-through
+       stage 1, stage 2 in the middle, the dump reader and ``u_dump_ram``'s
+       port B
+     - 1.734 and 0.476 ns
+     - 1.65 and 0.45 ns
+   * - ``clk_ring``
+     - local to the ring node, 218 sinks
+     - 1.430 and 0.061 ns
+     - 1.4 and 0.06 ns
+
+The ``clk_fmt`` trunk keeps strong buffers (``sg13g2_buf_16``) about 600 um
+apart. It is 11% shorter, so its trunk delay drops by about 0.1 ns. The
+respin's planned arrival for hold is carried over. Pass-through stage 1 taps
+the trunk 0.45 ns before the east and dump-reader taps, and stage 2 0.25 ns
+before, so the west inputs' hold (1.0 ns minimum input delay) needs less
+padding and the hops between stages share the offset. The tree script derives
+the pad buffers on the east and reader taps from the trunk's delays as built,
+so the settings carry over unchanged. The east outputs still need at least
+0.9 ns of insertion at fast for the formatter's 1.0 ns hold, against about
+0.75 ns as estimated, which the hold repair pads at the output registers, as
+in revision C. Skew and insertion are held to 0.6 and 2.7 ns per domain at
+every corner, and the port registers within 0.5 ns of their domain's mean.
+
+Power grid
+~~~~~~~~~~
+
+The grid script is revision C's and takes the outline from the floorplan:
+vertical TopMetal1 stripes, 4 um wide in pairs every 60 um from x = 20 um
+(38 pairs over the 2,305 um core against 43 in revision C), Metal1 rails, and
+horizontal Metal5 stripes over the macros that cross their Metal4 supply pins.
+The chip's TopMetal2 straps, every 200 um, feed VDD at seven heights and VSS
+at six, against eight and seven in revision C, so the feed points fall from
+344 and 301 to 266 and 228. The current is revision C's, so each feed
+carries 29 to 32% more, and the band's cells are 1.6 times as dense, which
+loads the Metal1 rails between stripes more. The worst drop grows from
+revision C's 0.039% to about 0.05 to 0.06% of the supply, far within 3% per
+rail. The feed points are written
+from the compact grid (``signoff/power_sources_compact.toml``).
+
+The decoupling target stays at 1,230 pF, from the charge of one core clock
+edge (see the decap section). It needs 0.44 mm\ :sup:`2` of decap cells and
+fits in the white space of the compact outline, so the droop stays within the
+planned 10%.
+
+Scan, spares and the timing ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan flip-flops are stitched by location into twelve chains within 10% of
+each other, with a lockup latch at each hop between trees, as in revision C.
+The chains now begin and end at the south pin gap, so the stitch starts each
+chain there. The nine spare clusters are placed fresh, each at the median of
+its unit's registers, with the cells and ties of revision C.
+
+The timing ECO's hold margin is set from a measured spread. On the compact
+layout the worst 20 setup and 20 hold paths of each corner are listed as the
+ECO's timing gives them, beside the sign-off's figures on the same database
+(``make eco-spread``), and the margin is the largest difference with room.
+The same table is made for the speed grade's database, whose 0.08 ns rests on
+one path.
+
+Estimates against revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision C (r16, the query at slow for classes)
+     - compact estimate
+   * - setup, func, slow (sign-off)
+     - 1.454 ns
+     - 1.3 to 1.5 ns
+   * - reads of the four core two-port SRAMs
+     - 1.673 to 1.842 ns
+     - about the same. As in revision C the placer puts the read registers
+       70 to 200 um from the pins, behind a buffer, since the compact flow
+       has no read-register hook
+   * - read of ``u_const_ram``
+     - 2.702 ns
+     - the same
+   * - canceller to kurtosis
+     - 1.305 ns
+     - 1.2 to 1.4 ns, with shorter wires and a denser band
+   * - other core logic
+     - 1.536 ns
+     - 1.4 to 1.6 ns
+   * - channelizer inputs
+     - 4.899 ns
+     - 4.8 ns, the core tree about 0.1 ns earlier
+   * - crossings and scan hops
+     - 3.100 ns
+     - 3.1 ns
+   * - hold buffers: ports, SRAM pins, scan, crossings
+     - 531, 319, 1, 0 (851 cells, 1.93% of cell area)
+     - about 500, 320, 1, 0 (about 1.9%), against 8%
+   * - power of the workload
+     - 58.814 mW (clock network 4.76 mW)
+     - 58.2 to 58.6 mW (clock network about 4.5 mW), against 58.82 mW
+   * - wire length
+     - 1,863,077 um
+     - about 1.65 million um
+   * - static IR drop, worst rail
+     - 0.039%
+     - 0.05 to 0.06%
+
+Hold does not depend on the outline, except through insertion. A tree 0.1 ns
+shallower needs about 0.1 ns less padding at each input port at slow, so the
+port class should shrink a little. The SRAM pins keep their hold windows on
+the same trees. The power saving is in the wires: shorter nets in the logic
+and the trees, and nothing in the macros' 33.03 mW.
+
+The sign-off configuration ``signoff/mollymawk_compact.toml`` includes the
+compact limits and holds the workload's power to revision C's goal of
+58.82 mW, which the locked limits do not carry. It has no frozen table, since
+the boundary is new.
+
+The estimate reaches 3.0 mm\ :sup:`2` with every target met but the starting
+utilization of 52% (see above). The smallest
+outline that it reaches is set by the south row: 2,155.46 um of macros, one
+60 um channel and a pin gap of at least 66 um for 46 pins at two tracks each
+and the halos, 2,281.5 um of core. At 1.8:1 that is a die of about 2,297 by
+1,276 um, or 2.93 mm\ :sup:`2`. Below that the constant macro would have to
+leave the south row, and the band, already 503 um, would lose its height.
+
 Budgets
 -------
 
