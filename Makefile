@@ -24,6 +24,9 @@ include eco/revision_c.mk
 # Release 1.7, the 120 MHz speed grade of revision C, laid out anew in its boundary
 include flow/speed_grade.mk
 
+# Release 1.8, revision C laid out anew in the compact outline
+include flow/compact.mk
+
 # Sign-off checks of the sources: lock, design description, testbench, mutants and coverage
 SIGNOFF_CONFIG = signoff/mollymawk.toml
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
@@ -122,7 +125,7 @@ ci:
 
 # The lock check of every sign-off configuration. Revision C's clock cases read a design
 # description that their targets make, so their configuration is checked with case core.
-LOCK_CONFIGS = mollymawk mollymawk_hold mollymawk_respin mollymawk_revc mollymawk_revc_clocks mollymawk_120
+LOCK_CONFIGS = mollymawk mollymawk_hold mollymawk_respin mollymawk_revc mollymawk_revc_clocks mollymawk_120 mollymawk_compact
 .PHONY: locks
 locks:
 	mkdir -p build/signoff
@@ -151,14 +154,18 @@ run_parts = mkdir -p $(2); rm -f $(2)/*.status; \
   test -z "$$failed" || { echo "$(1) FAILED:$$failed"; exit 1; }
 
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own
-# checks, for release 1.1, revision B, the respin, revision C and the speed grade. They run side by
-# side under make -j5 (THREADS each), and each runs to its end whatever the others give.
+# checks, for release 1.1, revision B, the respin, revision C, the speed grade and the compact
+# outline. They run side by side under make -j6 (THREADS each), and each runs to its end whatever
+# the others give.
 .PHONY: signoff signoff-base
 signoff:
-	$(MAKE) --no-print-directory -k signoff-base signoff-hold signoff-respin signoff-revc signoff-grade
+	$(MAKE) --no-print-directory -k signoff-base signoff-hold signoff-respin signoff-revc signoff-grade signoff-compact
 
 signoff-base: $(FINAL)/$(BLOCK).gds signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); verdict=$$?; \
 	  $(MAKE) --no-print-directory layout_checks; checks=$$?; \
 	  $(MAKE) --no-print-directory placed-checks; placed=$$?; \
 	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$placed -eq 0
+
+# Timing ECO beside sign-off, endpoint by endpoint
+include flow/spread.mk

@@ -108,7 +108,7 @@ hold_buffers: $(HOLD_DB) scripts/hold_buffers.tcl $(FUNC_SDC) $(HOLD_AREA_BASE_L
 # the spare cells that it wired in, one instance a line.
 SPARES_IN_USE ?=
 check_floorplan_final: $(ROUTED_DB) scripts/check_floorplan.tcl
-	LAYOUT_DB=$(ROUTED_DB) CHECK_STAGE=final SPARES_IN_USE='$(SPARES_IN_USE)' $(call pnr_script,scripts/check_floorplan.tcl)
+	LAYOUT_DB=$(ROUTED_DB) CHECK_STAGE=final CHECK_SETTINGS=$(FLOW_CONFIG) SPARES_IN_USE='$(SPARES_IN_USE)' $(call pnr_script,scripts/check_floorplan.tcl)
 
 # Hold delay that each class of endpoint needs on a database at every corner, the figures behind
 # the plan's section on clock arrival (a query, not a check)

@@ -13,6 +13,7 @@ foreach corner $::env(CORNERS) {
   }
 }
 read_db $::env(ECO_FROM)
+source [file join [file dirname [info script]] cut_resistance.tcl]
 set block [ord::get_db_block]
 if {[llength $::env(DONT_USE_CELLS)] == 0} {
   error "ECO: the flow's list of barred cells is empty"

@@ -52,8 +52,16 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 
 # Floorplan and scan targets, on the floorplan and on the placed design
 check_floorplan: $(RESULTS)/3_place.odb
-	LAYOUT_DB=$(RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan $(call pnr_script,scripts/check_floorplan.tcl)
-	LAYOUT_DB=$(RESULTS)/3_place.odb CHECK_STAGE=place $(call pnr_script,scripts/check_floorplan.tcl)
+	LAYOUT_DB=$(RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan CHECK_SETTINGS=$(FLOW_CONFIG) $(call pnr_script,scripts/check_floorplan.tcl)
+	LAYOUT_DB=$(RESULTS)/3_place.odb CHECK_STAGE=place CHECK_SETTINGS=$(FLOW_CONFIG) $(call pnr_script,scripts/check_floorplan.tcl)
+
+# Global-routing usage by layer over the band, on the global-routed database (a query, not a check)
+.PHONY: routing-usage
+routing-usage: $(RESULTS)/5_1_grt.odb
+	adjustments="$$($(ORFS) print-ROUTE_LAYER_ADJUSTMENTS | sed -n 's/^ROUTE_LAYER_ADJUSTMENTS: //p')"; \
+	  LAYOUT_DB=$< ROUTE_LAYER_ADJUSTMENTS="$$adjustments" $(call pnr_script,scripts/routing_usage.tcl) \
+	  > $(BUILD)/routing_usage.log 2>&1 || { tail -20 $(BUILD)/routing_usage.log; exit 1; }
+	sed -n '/^Band:/,$$p' $(BUILD)/routing_usage.log
 
 # The placed netlist against the RTL, in functional mode
 EQUIV = $(BUILD)/equivalence
@@ -118,7 +126,8 @@ eco: $(ECO_RESULTS)/6_1_fill.odb
 
 ECO_SETTINGS = DECAP_TARGET_PF DECAP_CELLS DECAP_CLOCK_RADIUS DECAP_BIN DECAP_DENSE_SHARE ECO_HOLD_MARGIN
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/decap.tcl flow/modes.tcl $(LAYOUT_TOOL_CHECKS) $(FUNC_SDC) $(SHIFT_SDC)
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/decap.tcl flow/modes.tcl flow/cut_resistance.tcl \
+  $(LAYOUT_TOOL_CHECKS) $(FUNC_SDC) $(SHIFT_SDC)
 	rm -f $@ && mkdir -p $(dir $@) $(dir $(ECO_LOG)) $(ECO_WORK)
 	for name in $(ECO_SETTINGS); do \
 	  value="$$($(ORFS) print-$$name | sed -n "s/^$$name: //p")"; \
@@ -126,7 +135,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/decap.tcl 
 	  export $$name="$$value"; \
 	done; \
 	barred="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')"; \
-	  ECO_FROM=$< ECO_OUT=$@ ECO_WORK=$(ECO_WORK) DONT_USE_CELLS="$$barred" RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  cuts="$$($(ORFS) print-ECO_CUT_RESISTANCE | sed -n 's/^ECO_CUT_RESISTANCE: //p')"; \
+	  ECO_CUT_RESISTANCE="$$cuts" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef ECO_FROM=$< ECO_OUT=$@ ECO_WORK=$(ECO_WORK) DONT_USE_CELLS="$$barred" RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CORNERS="slow typ fast" \
 	  SLOW_LIB_FILES="$(call eco_libs,slow_1p08V_125C)" TYP_LIB_FILES="$(call eco_libs,typ_1p20V_25C)" \
 	  FAST_LIB_FILES="$(call eco_libs,fast_1p32V_m40C)" \

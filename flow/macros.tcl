@@ -19,10 +19,17 @@ foreach wrapper [lreverse $::env(MACROS_NORTH)] {
   set x [expr {$x - $channel}]
 }
 
-# South row: MX with pins up, packed against the west edge so that the ring span is east
+# South row: MX with pins up, packed against the west edge so that the ring span is east. Where
+# the settings split the row after one macro, the macros after it are packed against the east edge
+# instead, and the open span lies between the two parts.
+set split_after [expr {[info exists ::env(MACRO_SOUTH_SPLIT_AFTER)] ? $::env(MACRO_SOUTH_SPLIT_AFTER) : ""}]
+set split_at [expr {$split_after eq "" ? [llength $::env(MACROS_SOUTH)] : [lsearch -exact $::env(MACROS_SOUTH) $split_after] + 1}]
+if {$split_at == 0} {
+  error "Macros: MACRO_SOUTH_SPLIT_AFTER names $split_after, which is not in the south row"
+}
 set x [$core xMin]
 set south {}
-foreach wrapper $::env(MACROS_SOUTH) {
+foreach wrapper [lrange $::env(MACROS_SOUTH) 0 [expr {$split_at - 1}]] {
   set macro [$block findInst $wrapper.u_macro]
   set master [$macro getMaster]
   $macro setOrient MX
@@ -30,6 +37,17 @@ foreach wrapper $::env(MACROS_SOUTH) {
   $macro setPlacementStatus FIRM
   lappend south $macro
   set x [expr {[$core xMin] + ([[$macro getBBox] xMax] - [$core xMin] + $channel + $site - 1) / $site * $site}]
+}
+set x [$core xMax]
+foreach wrapper [lreverse [lrange $::env(MACROS_SOUTH) $split_at end]] {
+  set macro [$block findInst $wrapper.u_macro]
+  set master [$macro getMaster]
+  set x [expr {[$core xMin] + ($x - [$master getWidth] - [$core xMin]) / $site * $site}]
+  $macro setOrient MX
+  $macro setLocation $x [$core yMin]
+  $macro setPlacementStatus FIRM
+  lappend south $macro
+  set x [expr {$x - $channel}]
 }
 
 # Keep-outs: a halo round each macro and the whole channel between neighbours

@@ -6,21 +6,40 @@ set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 
 # Open spans, found from the placed macros
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set north_west [$core xMax]
 set band_top [$core yMax]
 set band_bottom [$core yMin]
-set south_east [$core xMin]
+set north_boxes {}
+set south_boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {[$box yMin] > $centre_y} {
-    set north_west [expr {min($north_west, [$box xMin])}]
     set band_top [expr {min($band_top, [$box yMin])}]
+    lappend north_boxes [list [$box xMin] [$box xMax]]
   } else {
-    set south_east [expr {max($south_east, [$box xMax])}]
     set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    lappend south_boxes [list [$box xMin] [$box xMax]]
   }
 }
+
+# The widest stretch of a macro row's edge that no macro covers, the first of equals
+proc widest_span {boxes low high} {
+  set best [list $low $low]
+  set from $low
+  foreach box [lsort -integer -index 0 $boxes] {
+    lassign $box xl xh
+    if {$xl - $from > [lindex $best 1] - [lindex $best 0]} {
+      set best [list $from $xl]
+    }
+    set from [expr {max($from, $xh)}]
+  }
+  if {$high - $from > [lindex $best 1] - [lindex $best 0]} {
+    set best [list $from $high]
+  }
+  return $best
+}
+lassign [widest_span $north_boxes [$core xMin] [$core xMax]] north_low north_high
+lassign [widest_span $south_boxes [$core xMin] [$core xMax]] south_low south_high
 
 proc bus {name width} {
   set bits {}
@@ -53,25 +72,34 @@ proc place_side {ports side from to} {
   }
 }
 
-# Pass-through straight across the band, bit 0 southmost on both edges
+# Pass-through straight across the band, bit 0 southmost on both edges. The stream and its clock
+# sit on the east edge below the band, beside the dump buffer, or where the settings put them in
+# the band, south of the pass-through at the same pitch.
 set band_low [expr {$band_bottom + $halo}]
 set band_high [expr {$band_top - $halo}]
-place_side [bus pt_in_data 129] west $band_low $band_high
-place_side [bus pt_out_data 129] east $band_low $band_high
+set stream [concat [bus m_axis_tdata 32] m_axis_tvalid m_axis_tlast m_axis_tready clk_fmt]
+set in_band [expr {[info exists ::env(STREAM_PINS_IN_BAND)] && $::env(STREAM_PINS_IN_BAND)}]
+set pass_low $band_low
+if {$in_band} {
+  set pass_low [expr {$band_low + ($band_high - $band_low) * [llength $stream] / double([llength $stream] + 129)}]
+}
+place_side [bus pt_in_data 129] west $pass_low $band_high
+place_side [bus pt_out_data 129] east $pass_low $band_high
+if {$in_band} {
+  place_side $stream east $band_low $pass_low
+} else {
+  place_side $stream east [expr {[$core yMin] + $halo}] [expr {$band_bottom - $halo}]
+}
 
-# Stream and its clock on the east edge below the band, beside the dump buffer
-place_side [concat [bus m_axis_tdata 32] m_axis_tvalid m_axis_tlast m_axis_tready clk_fmt] east \
-  [expr {[$core yMin] + $halo}] [expr {$band_bottom - $halo}]
-
-# Channelizer, core clock and core reset in the north-west pin gap
+# Channelizer, core clock and core reset in the widest open span of the north edge
 set chan [concat chan_valid chan_first [bus chan_i_re 12] [bus chan_i_im 12] [bus chan_q_re 12] \
   [bus chan_q_im 12] [bus chan_r_re 12] [bus chan_r_im 12]]
-place_side [concat $chan rst_core_n clk_core] north [expr {[$core xMin] + $halo}] [expr {$north_west - $halo}]
+place_side [concat $chan rst_core_n clk_core] north [expr {$north_low + $halo}] [expr {$north_high - $halo}]
 
-# Ring, scan, ring clock and the other resets in the south-east span
+# Ring, scan, ring clock and the other resets in the widest open span of the south edge
 set ring [concat ring_in_valid [bus ring_in_data 8] ring_out_valid [bus ring_out_data 8]]
 set scan [concat scan_en [bus scan_in 12] [bus scan_out 12]]
-place_side [concat $ring clk_ring rst_ring_n rst_fmt_n $scan] south [expr {$south_east + $halo}] [expr {[$core xMax] - $halo}]
+place_side [concat $ring clk_ring rst_ring_n rst_fmt_n $scan] south [expr {$south_low + $halo}] [expr {$south_high - $halo}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -62,12 +62,19 @@ grade-checks: grade-layout
 grade-handoff: grade-layout
 	$(call grade_make,handoff)
 
+# Floorplan and scan targets, equivalence of the placed netlist and the early sign-off. They ran in
+# CI up to release 1.7, and run here since.
+.PHONY: grade-placed-checks
+grade-placed-checks: grade-place
+	$(MAKE) --no-print-directory -k grade-floorplan-check grade-equivalence grade-early
+
 # The frozen table starts from revision C's DEF.
 signoff-grade: grade-layout $(GRADE_SRC)/design.json signoff/power_sources.toml $(REVC_FINAL)/$(BLOCK).def
 	signoff run $(GRADE_CONFIG) --out build/signoff/mollymawk_120 -j $(THREADS); verdict=$$?; \
 	  $(MAKE) --no-print-directory grade-checks; checks=$$?; \
 	  $(MAKE) --no-print-directory grade-clocks; clocks=$$?; \
-	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$clocks -eq 0
+	  $(MAKE) --no-print-directory grade-placed-checks; placed=$$?; \
+	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$clocks -eq 0 -a $$placed -eq 0
 
 # Sign-off checks of the speed grade's sources alone: lock, design, bench, mutants and coverage
 .PHONY: grade-bench
@@ -119,3 +126,9 @@ grade-picture: runs/mollymawk_120.png
 
 # The speed grade's own placement hook
 $(GRADE)/results/ihp-sg13g2/$(BLOCK)/base/3_place.odb: flow/capture_place.tcl
+
+# The timing ECO beside sign-off on the speed grade's database, the basis of its ECO hold margin
+GRADE_SPREAD_SIGNOFF ?= build/signoff/mollymawk_120
+.PHONY: grade-eco-spread
+grade-eco-spread:
+	$(call grade_make,eco-spread SPREAD_SIGNOFF=$(GRADE_SPREAD_SIGNOFF) SPREAD_OUT=$(GRADE)/checks/eco_spread.log)

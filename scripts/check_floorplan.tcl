@@ -22,19 +22,26 @@ proc um {dbu} {
   ord::dbu_to_microns $dbu
 }
 
-# Flow settings as written in flow/config.mk
+# Flow settings as written in the settings file (CHECK_SETTINGS, flow/config.mk by default) and
+# the files that it includes, a later value taking the place of an earlier one
+set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne "" ? $::env(CHECK_SETTINGS) : "flow/config.mk"}]
 set settings [dict create]
-set config [open flow/config.mk]
-foreach line [split [string map [list "\\\n" " "] [read $config]] \n] {
-  if {[regexp {^export\s+(\w+)\s*:?=\s*(.*)$} $line -> name value]} {
-    dict set settings $name [string trim $value]
+proc read_settings {path} {
+  set config [open $path]
+  foreach line [split [string map [list "\\\n" " "] [read $config]] \n] {
+    if {[regexp {^include\s.*[^\w.]([\w.]+\.mk)$} $line -> included]} {
+      read_settings [file join [file dirname $path] $included]
+    } elseif {[regexp {^export\s+(\w+)\s*:?=\s*(.*)$} $line -> name value]} {
+      dict set ::settings $name [string trim $value]
+    }
   }
+  close $config
 }
-close $config
+read_settings $settings_file
 foreach name {MAX_ROUTING_LAYER MIN_ROUTING_LAYER MACRO_HALO SCAN_CHAINS DIE_AREA CORE_AREA CORE_UTILIZATION_TARGET CORE_UTILIZATION_MARGIN
     SPARE_CLUSTERS SPARE_CELLS DECAP_TARGET_PF DECAP_CELLS} {
   if {![dict exists $settings $name]} {
-    error "flow/config.mk sets no $name"
+    error "$settings_file sets no $name"
   }
 }
 

@@ -13,6 +13,9 @@ set grid_y [$grid getGridY]
 set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
 set layers {Metal2 Metal3 Metal4 Metal5}
+if {[llength $::env(ROUTE_LAYER_ADJUSTMENTS)] == 0} {
+  error "Routing usage: no layer adjustments given"
+}
 array set held {}
 foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set held($layer) $share
