@@ -1,5 +1,5 @@
 #!/bin/bash
-# CI steps of release 1.7: revision C's sources and the speed grade's layout through placement. Steps that do not wait for each other run side by side, each into its own
+# CI steps of release 1.8: revision C's sources and the compact outline's layout through placement. Steps that do not wait for each other run side by side, each into its own
 # log and verdict, and any failure fails the whole run.
 set -u
 cd "$(dirname "$0")/.."
@@ -36,7 +36,7 @@ step() {
 }
 
 # Both lanes read the patched sources, so they are made once before the lanes start.
-step sources make hold-sources revc-sources grade-sources
+step sources make hold-sources revc-sources
 
 bench_lane() {
   step locks make locks THREADS=$bench_threads
@@ -44,13 +44,13 @@ bench_lane() {
   step revc_bench make revc-bench THREADS=$bench_threads
 }
 
-# The three checks of the placed speed grade read its database and write apart.
+# The three checks of the placed compact outline read its database and write apart.
 layout_lane() {
-  step grade_place make grade-place
-  test "$(cut -d' ' -f1 build/ci/grade_place.verdict)" = passed || return
-  step grade_floorplan_targets make grade-floorplan-check THREADS=$check_threads &
-  step grade_equivalence make grade-equivalence THREADS=$check_threads &
-  step grade_early make grade-early THREADS=$check_threads &
+  step compact_place make compact-place
+  test "$(cut -d' ' -f1 build/ci/compact_place.verdict)" = passed || return
+  step compact_floorplan_targets make compact-floorplan-check THREADS=$check_threads &
+  step compact_equivalence make compact-equivalence THREADS=$check_threads &
+  step compact_early make compact-early THREADS=$check_threads &
   wait
 }
 
@@ -68,7 +68,7 @@ fi
 # Summary
 echo "ci: $cores threads, bench sign-off with $bench_threads, $((SECONDS - begin)) s in all"
 failed=0
-for name in sources locks model revc_bench grade_place grade_floorplan_targets grade_equivalence grade_early; do
+for name in sources locks model revc_bench compact_place compact_floorplan_targets compact_equivalence compact_early; do
   if [ ! -f "build/ci/$name.verdict" ]; then
     failed=$((failed + 1))
     echo "$name: not run"
