@@ -1729,12 +1729,32 @@ The chains now begin and end at the south pin gap, so the stitch starts each
 chain there. The nine spare clusters are placed fresh, each at the median of
 its unit's registers, with the cells and ties of revision C.
 
-The timing ECO's hold margin is set from a measured spread. On the compact
-layout the worst 20 setup and 20 hold paths of each corner are listed as the
-ECO's timing gives them, beside the sign-off's figures on the same database
-(``make eco-spread``), and the margin is the largest difference with room.
-The same table is made for the speed grade's database, whose 0.08 ns rests on
-one path.
+The timing ECO's hold margin is set from a measured spread. The worst 20
+setup and 20 hold endpoints of each mode and corner are listed as the ECO's
+timing gives them, beside the sign-off's slack for the same endpoints on the
+same database (``make eco-spread``), and the margin is the largest
+difference with room.
+
+On the speed grade's database (``make grade-eco-spread``, with the sign-off
+run that recorded its row, on the DEF that r16 rebuilt) the sign-off reads
+hold at slow up to 0.069 ns worse than the ECO, on ``u_chan_input.pin_valid_q``
+and the west pass-through inputs, and the canceller's setup up to 0.12 ns
+better. At typical and fast the largest difference is 0.015 ns. The cause is
+the via resistance. The platform's RC settings give each cut a tenth of the
+technology LEF's resistance (2 against 20 ohm on Via1 to Via4), and the ECO's
+extraction took them from the database, while the sign-off takes the LEF's.
+With ten times the via resistance the ``clk_fmt`` trunk reads about 0.05 ns
+later at stage 1, so the west inputs lose that much hold, and the
+canceller's capture clock gains. Timed with the LEF's values, the same
+database gives differences of 0.003 ns at slow and 0.012 ns at typical and
+fast.
+
+The compact outline's ECO therefore extracts with the LEF's via resistance
+(``ECO_CUT_RESISTANCE``), and keeps revision C's hold margin of 0.03 ns, which
+covers the 0.013 ns that remains on its layout with room (see its run
+record). The earlier configurations keep their settings, so their layouts do
+not change. The speed grade's 0.08 ns now has a basis: it covers the measured
+0.069 ns by 0.011 ns.
 
 Estimates against revision C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
