@@ -771,6 +771,83 @@ Usage rules at 120 MHz:
 - Every other usage rule of revision C holds unchanged, since the RTL is
   revision C's.
 
+Release 1.8
+-----------
+
+Release 1.8 adds a third part, revision C in the compact outline, for a chip
+that wants the area back. Its function, RTL, clocks, both modes' constraints
+and port budgets are revision C's, so every usage rule of revision C holds
+for it unchanged. It is built by ``make compact-layout`` into
+``build/compact/final/`` and ``make compact-handoff`` into
+``build/compact/handoff/``. Revision C at 100 MHz and its speed grade at
+120 MHz stay as they were in release 1.7.
+
+What the chip sees of the compact outline against revision C:
+
+- A new outline: a die of 2320.32 x 1288.98 um (2,990,846 um\ :sup:`2`,
+  1.8:1 with the long side east-west) against revision C's 2598.24 x
+  1451.52 um, 20.7% smaller, and a new abstract
+  (``build/compact/handoff/mollymawk.lef``).
+- Every pin on the same side and in the same order as in revision C, at new
+  positions (``mollymawk_pins.csv``):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - edge
+       - pins, west to east or south to north
+       - span
+     * - north
+       - ``chan_valid``, ``chan_first``, ``chan_i_re``, ``chan_i_im``,
+         ``chan_q_re``, ``chan_q_im``, ``chan_r_re``, ``chan_r_im``,
+         ``rst_core_n``, ``clk_core`` (Metal4)
+       - x = 18.24 to 124.32 um
+     * - east
+       - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+         ``m_axis_tready``, ``clk_fmt``, then ``pt_out_data[0]`` to
+         ``[128]`` (Metal3)
+       - y = 404.46 to 884.52 um
+     * - south
+       - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+         ``ring_out_data``, ``clk_ring``, ``rst_ring_n``, ``rst_fmt_n``,
+         ``scan_en``, ``scan_in``, ``scan_out`` (Metal4)
+       - x = 803.04 to 870.24 um
+     * - west
+       - ``pt_in_data[0]`` to ``[128]``, each at the height of its output
+         (Metal3)
+       - y = 509.88 to 884.52 um
+
+  The stream and ``clk_fmt`` now lie in the band's span of the east edge,
+  below the pass-through, since ``u_dump_ram`` is flush with the east core
+  edge. The south pins lie in the gap between ``u_const_ram`` and
+  ``u_sqsum_ram``.
+- Every mask is new. The netlist, the spare list, the scan chains and the
+  SRAM places are new, so shift patterns must be generated for this part.
+- New timing views and SPEF, both modes at the three corners, written as
+  revision C's are, one corner a session. The port budgets are the
+  specification's and the sign-off checks them, but every arc differs from
+  revision C's.
+- The grid: TopMetal1 stripes every 60 um as before, 38 pairs over the core.
+  The drop figure assumes the chip's TopMetal2 straps every 200 um per net
+  as before, which cross the block at seven heights for ``VDD`` and six for
+  ``VSS`` (``signoff/power_sources_compact.toml``).
+- Power of the workload at 100 MHz: 59.01 mW, 4.98 mW of it in the clock
+  network and 33.03 mW in the SRAMs, against revision C's 58.81 mW. This is
+  0.19 mW above revision C's goal of 58.82 mW, which the compact outline does
+  not meet (``signoff/pending``). The static drop is 0.087% on ``VDD``
+  (1.04 mV) and 0.029% on ``VSS``, within our 1% share of the 3%.
+- Hold buffers 1.62% of the cell area (661 cells), scan 12 chains of 273 and
+  274 flip-flops with lockup latches on chain 0 (``clk_ring`` to
+  ``clk_core``) and chain 9 (``clk_core`` to ``clk_fmt``), and nine fresh
+  spare clusters, none in use.
+- Insertion delays at slow of 1.660 ns (``clk_core``), 1.643 ns (``clk_fmt``)
+  and 0.915 ns (``clk_ring``), at typical 1.058, 1.055 and 0.580 ns, and at
+  fast 0.720, 0.734 and 0.400 ns, all shorter than revision C's, with skews
+  within 0.6 ns (0.545 ns on ``clk_core`` at slow).
+
+The figures are those of the compact outline's sign-off and ``make
+clock_targets`` on the database that run r17 rebuilt.
+
 Ring
 ----
 
