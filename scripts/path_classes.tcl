@@ -69,14 +69,22 @@ proc pin_name {pin} {
   get_full_name $pin
 }
 
+# An unclocked start, such as an input held by case analysis, counts as its own group.
+proc clock_name {clock} {
+  if {$clock eq "" || $clock eq "NULL"} {
+    return unclocked
+  }
+  get_name $clock
+}
+
 # Worst path of each class over every endpoint of one kind of check
 proc worst_by_class {delay} {
   set worst [dict create]
   foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set from [pin_name [get_property $path startpoint]]
     set to [pin_name [get_property $path endpoint]]
-    set launch [get_name [get_property $path startpoint_clock]]
-    set capture [get_name [get_property $path endpoint_clock]]
+    set launch [clock_name [get_property $path startpoint_clock]]
+    set capture [clock_name [get_property $path endpoint_clock]]
     set slack [get_property $path slack]
     if {![string is double -strict $slack]} continue
     set class [path_class $from $to $launch $capture]
@@ -95,7 +103,6 @@ proc clock_arrival {pin} {
     return "port"
   }
   set inst [lindex [split $pin /] 0]
-  set master [get_property [get_cells $inst] ref_name]
   foreach clock_pin {CLK A_CLK B_CLK GATE} {
     set found [get_pins -quiet $inst/$clock_pin]
     if {[llength $found]} {

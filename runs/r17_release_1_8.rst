@@ -1,0 +1,334 @@
+r17: release 1.8, revision C in the compact outline
+===================================================
+
+Release 1.8 adds a third part to revision C at 100 MHz and its 120 MHz speed
+grade: revision C's RTL and constraints laid out anew in a die of at most
+3.0 mm\ :sup:`2`, 1.8:1, with every pin on its old side and in its old order.
+The testbench, model, interface document and the patches of revisions B and C
+are locked and did not change, and no RTL change was made. The plan's section
+on the compact outline and the eighth review (five faults, all fixed in the
+plan) came before the first layout.
+
+A fresh clone of commit 7c4cfc3, with an empty build folder, ran ``make -j6
+signoff THREADS=2``, which builds 1.1, revision B, the respin, revision C,
+the speed grade and the compact outline from the sources to GDS at 8 layout
+threads, signs off each, runs the project's checks on each database, the
+placed checks of 1.1, the respin, the speed grade and the compact outline,
+the clock cases of revision C and of the speed grade, and the long run on the
+compact outline's routed netlist, the six side by side, and ended with its
+own exit status. ``make compact-handoff`` followed in the same clone. Later
+commits change only documents and the reason text of a pending row.
+
+::
+
+R17_OUTCOME
+
+The five earlier DEFs are byte for byte r16's (MD5 4b5320ad... for 1.1,
+086d37f5... for revision B, 470a7a9b... for the respin, 2fd58a51... for
+revision C and 5465b5c0... for the speed grade). The compact outline's DEF
+(6acffc96...) is the one whose sign-off with ``--record`` gave its row in
+``runs/signoff.csv``, built from the same sources in a working build before
+this run. That sign-off came out SIGNOFF FAIL on the power goal alone, with
+28 checks passed, and the power row was then added to ``signoff/pending``.
+
+The compact outline is not signed off. Its workload draws 59.014 mW against
+revision C's goal of 58.82 mW, and its starting utilization of 65.7% stands
+against the requirements' 52%, which the 3.0 mm\ :sup:`2` limit rules out.
+Every other check of the sign-off and of the project passed on it.
+
+The layout
+----------
+
+The plan's outline was built as planned: a die of 2320.32 by 1288.98 um,
+the north row packed east as in revision C, and the south row split after
+``u_const_ram`` so that the 88.64 um gap between it and ``u_sqsum_ram`` takes
+the ring, scan and reset pins. The stream and ``clk_fmt`` share the band's
+span of the east edge, south of the pass-through. The macro, pin and
+floorplan scripts take this from the settings file (``MACRO_SOUTH_SPLIT_AFTER``,
+``STREAM_PINS_IN_BAND``) and find the spans from the placed macros, and the
+respin's floorplan and placement came out byte for byte as before the change
+(checked in a working build, then by the DEFs of this run).
+
+Each stage was judged before the next. At the floorplan, utilization was
+65.7% against the target of 66 +- 2 and every floorplan target passed; after
+placement 66.8%, with the scan chains, spares and keep-outs met. After the
+clock trees and repair, setup at slow was +1.490 ns on the flow's estimate and
+hold met at both corners with 463 hold buffers. At global routing:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+    Metal2          146926         34910           23.76%             0 /  0 /  0
+    Metal3          231909         59984           25.87%             0 /  0 /  0
+    Metal4          293151         53874           18.38%             0 /  0 /  0
+    Metal5          729912         89297           12.23%             0 /  0 /  0
+    Total          1401898        238065           16.98%             0 /  0 /  0
+    Tightest area (1497.6, 590.4) (1526.4, 619.2) um: 93% of what detailed routing can fill
+
+The band alone, by ``make compact-routing`` against revision C's
+(respin's) global routing by the same script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - revision C, band
+     - compact, band
+     - plan's estimate
+   * - Metal2
+     - 16.1%
+     - 23.5%
+     - 20%
+   * - Metal3
+     - 18.6%
+     - 30.2%
+     - 24%
+   * - Metal4
+     - 11.2%
+     - 15.7%
+     - 14%
+   * - Metal5
+     - 18.8%
+     - 25.3%
+     - 24%
+   * - all
+     - 16.0%
+     - 23.1%
+     - 20%
+
+The band is 16% fuller than the plan estimated, mostly on Metal3, and still
+far from full. Its fullest gcells are on Metal2 just below the north macros'
+pin edges, as in revision C, and one on Metal3 at (1317.6, 453.6) um beside
+pass-through stage 2, 13 nets against 8.5 tracks. Setup was +1.739 ns at
+global routing on the estimate, so the layout was routed. The timing ECO
+found 87 hold ends at slow and 20 at fast short by up to 0.047 ns, and
+repaired them:
+
+::
+
+    ECO timing after the change (ns, violations)
+      mode   corner setup WNS  hold WNS  setup   hold   slew    cap fanout
+      func   slow       1.350     0.044      0      0      0      0      0
+      func   typ        3.516     0.067      0      0      0      0      0
+      func   fast       3.761     0.031      0      0      0      0      0
+
+.. image:: mollymawk_compact.png
+   :width: 600
+   :alt: the compact outline's routed layout, the south row split after the constant macro
+
+One layout was made. The outline met 3.0 mm\ :sup:`2` at the first floorplan
+with every timing, clock, routing and layout target met, so no second
+floorplan was needed; the power goal is the one that misses.
+
+The ECO's hold margin
+---------------------
+
+``make grade-eco-spread`` on the speed grade's database, against the sign-off
+run that recorded its row (the same DEF as this run's), listed the worst 20
+setup and 20 hold endpoints of each mode and corner as the timing ECO times
+them beside the sign-off's slack. At slow the sign-off reads hold about
+0.05 ns worse than the ECO on every west pass-through input and 0.069 ns worse
+on ``u_chan_input.pin_valid_q``, and the canceller's setup about 0.12 ns
+better:
+
+::
+
+    func slow_1p08V_125C (ns, sign-off worst setup 0.190, hold 0.040)
+      kind  endpoint                                       ECO sign-off difference
+      setup u_kurtosis.power_1_q[8]$_DFF_P_/D            0.072    0.190      0.117
+      hold  u_passthrough.stage1_q[3]$_DFF_PN0_/D        0.091    0.040     -0.050
+      hold  u_chan_input.pin_valid_q$_DFF_PN0_/D         0.111    0.042     -0.069
+    Largest difference, sign-off minus ECO (ns)
+      func   slow_1p08V_125C  setup     -0.005  u_acc_ram.g_read_a.a_rdata_q[13]$_DFF_P_/D
+      func   slow_1p08V_125C  hold      -0.069  u_chan_input.pin_valid_q$_DFF_PN0_/D
+      func   typ_1p20V_25C    hold      -0.015  u_weight_ram.u_macro/B_ADDR[3]
+      func   fast_1p32V_m40C  hold      -0.012  u_weight_ram.u_macro/B_ADDR[3]
+
+The ECO's timing reproduced the sign-off's exactly once it read the sign-off's
+SPEF, so the difference is in the extraction. The router's database carries
+the platform's via resistance, 2 ohm on Via1 to Via4 against the technology
+LEF's 20 ohm, and the ECO extracted with it. The ``clk_fmt`` trunk's wires
+then read up to 0.05 ns short, so pass-through stage 1 is clocked earlier in
+the ECO's view and its inputs' hold looks better. With the LEF's values the
+differences fell to 0.003 ns at slow and 0.012 ns at typical and fast. The
+speed grade's 0.08 ns margin therefore covers its measured 0.069 ns by
+0.011 ns; its layout is left as it is.
+
+The compact outline's ECO takes the LEF's values (``ECO_CUT_RESISTANCE =
+lef``) and keeps the margin of 0.03 ns. ``make compact-eco-spread`` on its
+database against its recorded sign-off gives at most 0.013 ns:
+
+::
+
+    Largest difference, sign-off minus ECO (ns)
+      mode   corner           kind  difference      ECO sign-off  endpoint
+      func   slow_1p08V_125C  setup     -0.002    1.727    1.725  u_sqsum_ram.g_read_a.a_rdata_q[3]$_DFF_P_/D
+      func   slow_1p08V_125C  hold       0.006    0.049    0.055  u_passthrough.stage1_q[86]$_DFF_PN0_/D
+      func   typ_1p20V_25C    hold      -0.013    0.086    0.074  u_dump_ram.u_macro/A_DIN[17]
+      func   fast_1p32V_m40C  setup     -0.010    5.257    5.247  u_chan_input.pin_q_re_q[10]$_DFF_P_/D
+      func   fast_1p32V_m40C  hold      -0.010    0.046    0.036  u_dump_ram.u_macro/A_DIN[22]
+
+The rest, up to 0.013 ns on SRAM data pins at typical and fast, comes from
+2 to 4% more load on a few nets in the ECO's extraction of the database than
+in the sign-off's of the DEF; it was not traced further. The worst hold of the
+compact outline at sign-off is +0.026 ns at fast, against the ECO's +0.031 ns.
+
+Power
+-----
+
+The sign-off's power by group and the project's count of clock cells from its
+instance table, revision C (r16) against the compact outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - revision C
+     - compact outline
+   * - macros
+     - 33.033 mW
+     - 33.028 mW
+   * - sequential
+     - 13.296 mW
+     - 13.400 mW
+   * - combinational
+     - 7.722 mW
+     - 7.601 mW
+   * - clock network
+     - 4.763 mW
+     - 4.984 mW
+   * - all
+     - 58.814 mW
+     - 59.014 mW
+   * - clock leaf buffers (power)
+     - 509 (3.038 mW)
+     - 553 (3.281 mW)
+   * - ``clk_core`` tree: leaf buffers, levels
+     - 392, 8
+     - 440, 9
+
+The tree builder put the ungated ``clk_core`` registers of the sequencer and
+the input stage into 107 leaves of three or four sinks (none in revision C),
+although those registers spread over about the same area in both layouts,
+and made 179 leaves ``sg13g2_buf_8`` against 51. Why it split them was not
+traced, and no second layout was made to try another tree setting. Wire
+length fell by 6% (1,752,960 against 1,863,077 um), which the combinational
+logic shows, but the clock network and the registers more than take it back.
+
+Revision C against the compact outline
+--------------------------------------
+
+Sign-off figures are from the compact outline's recorded sign-off on the DEF
+that this run rebuilt and from r16 for revision C. The clock figures are from
+``make clock_targets``, the classes from ``make path-classes`` at slow on the
+project's extraction (a query, not a sign-off figure), and the band's usage
+from ``make compact-routing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision C
+     - compact outline
+   * - die; core
+     - 2598.24 x 1451.52 um (3,771,397 um\ :sup:`2`); 2582.88 x 1436.40 um
+     - 2320.32 x 1288.98 um (2,990,846 um\ :sup:`2`, 20.7% less); 2304.96 x
+       1273.86 um
+   * - utilization at the floorplan; routed
+     - 52.0%; 53.7%
+     - 65.7%; 67.7%
+   * - wire length; vias
+     - 1,863,077 um; 254,339
+     - 1,752,960 um; 258,131
+   * - global routing, whole die: usage Metal2 / 3 / 4 / 5; overflow
+     - 16.4 / 16.6 / 13.4 / 11.0%; 0
+     - 23.8 / 25.9 / 18.4 / 12.2%; 0
+   * - setup, func, slow / typical / fast
+     - 1.454 / 3.514 / 3.752 ns
+     - 1.454 / 3.517 / 3.761 ns
+   * - setup, shift, slow / typical / fast
+     - 8.523 / 9.133 / 9.459 ns
+     - 8.689 / 9.209 / 9.493 ns
+   * - reads of the four core SRAMs (query)
+     - 1.673 to 1.842 ns
+     - 1.727 to 1.865 ns
+   * - read of ``u_const_ram``; of ``u_dump_ram`` (port B)
+     - 2.702; 15.489 ns
+     - 2.694; 16.158 ns
+   * - canceller to kurtosis (query)
+     - 1.305 ns
+     - 1.555 ns
+   * - other core logic (query)
+     - 1.536 ns
+     - 1.350 ns, the estimator's square (sign-off 1.454 ns)
+   * - channelizer inputs; crossings (scan hop into stage 1)
+     - 4.899; 3.100 ns
+     - 4.969; 3.089 ns
+   * - hold, slow / typical / fast
+     - 0.080 / 0.057 / 0.017 ns
+     - 0.050 / 0.063 / 0.026 ns
+   * - hold buffers, cells and um\ :sup:`2`
+     - 851, 9,991.9 (1.93%)
+     - 661, 8,308.1 (1.62%)
+   * - by class: ports, SRAM pins, scan, crossings, other (cells)
+     - 531, 319, 1, 0, 0
+     - 406, 250, 3, 0, 2
+   * - by domain: core, fmt, ring (cells)
+     - 420, 431, 0
+     - 350, 311, 0
+   * - cells at synthesis; design cells routed; cell area (sign-off)
+     - 30,057; 36,397; 520,423 um\ :sup:`2`
+     - 30,057; 36,112; 517,042 um\ :sup:`2`
+   * - skew, core / fmt / ring: slow, typical, fast
+     - 0.503 / 0.476 / 0.061, 0.314 / 0.309 / 0.053, 0.216 / 0.215 / 0.053 ns
+     - 0.545 / 0.482 / 0.042, 0.348 / 0.309 / 0.015, 0.244 / 0.215 / 0.011 ns
+   * - insertion, core / fmt / ring: slow, typical, fast
+     - 1.720 / 1.734 / 1.430, 1.081 / 1.120 / 0.917, 0.724 / 0.778 / 0.627 ns
+     - 1.660 / 1.643 / 0.915, 1.058 / 1.055 / 0.580, 0.720 / 0.734 / 0.400 ns
+   * - port registers from the mean, worst (slow)
+     - 0.297 ns (fmt)
+     - 0.259 ns (fmt)
+   * - power; clock network
+     - 58.814; 4.76 mW
+     - 59.014; 4.98 mW (goal 58.82 mW, missed)
+   * - static IR drop, VDD / VSS
+     - 0.039% worst rail
+     - 0.087% / 0.029%
+   * - decap: cells, capacitance, bins of 200 um with decap
+     - 36,112, 1,230 pF, 68 of 68
+     - 36,213, 1,230 pF, 43 of 45
+   * - DRC, LVS, antennas, router violations
+     - 0, passed, 0, 0
+     - 0, passed, 0, 0
+   * - stage times in r17
+     - R17_REVC_TIMES
+     - R17_COMPACT_TIMES
+
+The compact outline keeps revision C's timing: the same worst setup at slow
+to the picosecond (1.454 ns, on the estimator's square where revision C's is
+the canceller to the kurtosis stage), more hold in hand, and 190 fewer
+hold cells, mostly at the ports, since its trees are 0.06 to 0.23 ns
+shallower at slow. The drop doubled against revision C's, with fewer feed
+points and denser cells, and is still far within 3%.
+
+CI
+--
+
+CI on a fresh clone of 7c4cfc3 with an empty HOME, beside the first part of
+this run, took 14 min 6 s (846 s; the layout lane 113 s with the compact
+outline's placement and its three checks, the bench lane 842 s) and passed.
+Release 1.7's CI took 14 min 5 s beside r16 and 12 min 32 s on a quiet
+machine, with the speed grade's placement instead. Both are within the
+20-minute aim.
+
+Not run or not checked
+----------------------
+
+- ``make late-edges`` and ``make hold-late-edges`` are not part of ``make
+  signoff`` and were not run.
+- No second or third floorplan of the compact outline was made, since the
+  first met 3.0 mm\ :sup:`2`; no outline below 2.99 mm\ :sup:`2` was tried
+  (the plan puts the smallest at about 2.93 mm\ :sup:`2`).
+- No layout was tried to bring the power under the goal.
+- The compact outline's netlists were simulated at the nominal clocks only,
+  through the sign-off's runs and the long run on the routed netlist.
