@@ -1686,6 +1686,16 @@ arrival, from the new sinks.
      - 1.430 and 0.061 ns
      - 1.4 and 0.06 ns
 
+The builder's own bound on the span of a leaf's cluster suits revision C's
+band, where about 30% of the rows are filled. In the compact band, about 46%
+full, it put the ungated ``clk_core`` registers of the sequencer and the input
+stage, which spread over about 330 by 260 um in both layouts, into 107 leaves
+of three or four, so that ``clk_core`` took 440 leaf buffers against revision
+C's 392 and the clock network 0.22 mW more (run r17, first layout). The
+compact outline's settings therefore let a cluster span 400 um
+(``CTS_CLUSTER_DIAMETER``), which fills the leaves to their limit of eight
+pins and gives ``clk_core`` 331 leaf buffers.
+
 The ``clk_fmt`` trunk keeps strong buffers (``sg13g2_buf_16``) about 600 um
 apart. It is 11% shorter, so its trunk delay drops by about 0.1 ns. The
 respin's planned arrival for hold is carried over. Pass-through stage 1 taps

@@ -24,6 +24,10 @@ set tree_buffers {}
 if {[info exists ::env(CTS_BUF_LIST)] && [llength $::env(CTS_BUF_LIST)]} {
   set tree_buffers [list -buf_list $::env(CTS_BUF_LIST)]
 }
+# A settings file may also bound the span of a leaf's cluster.
+if {[info exists ::env(CTS_CLUSTER_DIAMETER)] && $::env(CTS_CLUSTER_DIAMETER) ne ""} {
+  lappend tree_buffers -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $::env(CTS_MAX_SKEW) -no_inverters {*}$tree_buffers
 
 # Band between the macro rows

@@ -21,3 +21,9 @@ export STREAM_PINS_IN_BAND = 1
 # settings, as sign-off does. On the speed grade's database the platform's values read the clk_fmt
 # trunk about 0.05 ns early, and the west inputs' hold that much better than sign-off.
 export ECO_CUT_RESISTANCE = lef
+
+# Leaf clusters of the clock trees may span 400 um. At the builder's own bound the sequencer's and
+# input stage's ungated registers, spread over about 330 by 260 um in the denser band, fell into
+# 107 leaves of three or four, and clk_core took 440 leaf buffers against revision C's 392. With
+# this bound it takes 331, and the workload drew 58.50 mW against 59.01 mW.
+export CTS_CLUSTER_DIAMETER = 400
