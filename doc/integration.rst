@@ -831,22 +831,22 @@ What the chip sees of the compact outline against revision C:
   The drop figure assumes the chip's TopMetal2 straps every 200 um per net
   as before, which cross the block at seven heights for ``VDD`` and six for
   ``VSS`` (``signoff/power_sources_compact.toml``).
-- Power of the workload at 100 MHz: 59.01 mW, 4.98 mW of it in the clock
-  network and 33.03 mW in the SRAMs, against revision C's 58.81 mW. This is
-  0.19 mW above revision C's goal of 58.82 mW, which the compact outline does
-  not meet (``signoff/pending``). The static drop is 0.087% on ``VDD``
-  (1.04 mV) and 0.029% on ``VSS``, within our 1% share of the 3%.
-- Hold buffers 1.62% of the cell area (661 cells), scan 12 chains of 273 and
+- Power of the workload at 100 MHz: 58.50 mW, 4.43 mW of it in the clock
+  network and 33.03 mW in the SRAMs, against revision C's 58.81 mW. The
+  static drop is 0.066% on ``VDD`` (0.79 mV) and 0.032% on ``VSS``, within
+  our 1% share of the 3%.
+- Hold buffers 1.65% of the cell area (663 cells), scan 12 chains of 273 and
   274 flip-flops with lockup latches on chain 0 (``clk_ring`` to
   ``clk_core``) and chain 9 (``clk_core`` to ``clk_fmt``), and nine fresh
   spare clusters, none in use.
-- Insertion delays at slow of 1.660 ns (``clk_core``), 1.643 ns (``clk_fmt``)
-  and 0.915 ns (``clk_ring``), at typical 1.058, 1.055 and 0.580 ns, and at
-  fast 0.720, 0.734 and 0.400 ns, all shorter than revision C's, with skews
-  within 0.6 ns (0.545 ns on ``clk_core`` at slow).
+- Insertion delays at slow of 1.679 ns (``clk_core``), 1.635 ns (``clk_fmt``)
+  and 0.986 ns (``clk_ring``), at typical 1.057, 1.049 and 0.624 ns, and at
+  fast 0.701, 0.729 and 0.422 ns, all shorter than revision C's, with skews
+  within 0.6 ns (0.507 ns on ``clk_core`` at slow).
 
 The figures are those of the compact outline's sign-off and ``make
-clock_targets`` on the database that run r17 rebuilt.
+clock_targets`` on its second layout in a working build (run r17). Its
+release run is still to be made.
 
 Ring
 ----

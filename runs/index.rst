@@ -241,3 +241,37 @@ decap cells. From r07 on it holds the spare cells and their tie cells
      - 524,222 (speed grade); 520,423 (revision C)
      - 30,936 synthesized (speed grade), 982 hold cells, none of the spare
        cells in use
+   * - `r17 <r17_compact_outline.rst>`_ compact outline, first layout: die
+       2320.32 x 1288.98 um, south row split after the constant macro,
+       timing ECO with the LEF's via resistance (working build)
+     - GDS and a whole sign-off with its record (FAIL on the power goal
+       alone, 59.014 mW against 58.82)
+     - +1.454 (func, slow)
+     - 0.00
+     - +0.026 (fast)
+     - 0 at global routing (16.98% used, band 23.1%)
+     - 0
+     - 517,042
+     - 30,057 synthesized, 661 hold cells
+   * - `r17 <r17_compact_outline.rst>`_ release run of 7c4cfc3, six
+       configurations side by side, with a trial sign-off beside it
+     - six GDS (five DEFs equal to r16's), then stopped: memory ran out,
+       1.1's DRC and the speed grade's sign-off were killed
+     - not judged
+     - not judged
+     - not judged
+     - as r16 for the earlier five
+     - 1.1: DRC run killed
+     - not judged
+     - not judged
+   * - `r17 <r17_compact_outline.rst>`_ compact outline, second layout:
+       clock leaf clusters up to 400 um (working build)
+     - GDS, a whole sign-off with its record, and a whole sign-off that
+       passed (SIGNOFF PASS)
+     - +1.108 (func, slow)
+     - 0.00
+     - +0.028 (fast)
+     - 0 at global routing (band 23.1%)
+     - 0
+     - 515,204
+     - 30,057 synthesized, 663 hold cells, 58.503 mW

@@ -34,19 +34,19 @@ mollymawk_120,wire_length_um,1.95348e+06
 mollymawk_compact,bench_cycles_per_spectrum,1024
 mollymawk_compact,bench_workload_end_ns,2.06457e+06
 mollymawk_compact,bench_workload_start_ns,1.08153e+06
-mollymawk_compact,cell_area_um2,517042
+mollymawk_compact,cell_area_um2,515204
 mollymawk_compact,core_area_um2,2.9362e+06
 mollymawk_compact,die_area_um2,2.99085e+06
-mollymawk_compact,excepted_endpoints,1030
+mollymawk_compact,excepted_endpoints,1034
 mollymawk_compact,exceptions,19
-mollymawk_compact,hold_slack_ns,0.025954
+mollymawk_compact,hold_slack_ns,0.027576
 mollymawk_compact,max_delays_ns,10
 mollymawk_compact,period_ns,10
-mollymawk_compact,power_mw,59.0135
-mollymawk_compact,setup_slack_ns,1.45364
+mollymawk_compact,power_mw,58.5026
+mollymawk_compact,setup_slack_ns,1.10819
 mollymawk_compact,synth_cells,30057
-mollymawk_compact,timed_endpoints,19170
-mollymawk_compact,wire_length_um,1.75296e+06
+mollymawk_compact,timed_endpoints,19172
+mollymawk_compact,wire_length_um,1.7464e+06
 mollymawk_hold,bench_cycles_per_spectrum,1024
 mollymawk_hold,bench_workload_end_ns,2.06457e+06
 mollymawk_hold,bench_workload_start_ns,1.08153e+06

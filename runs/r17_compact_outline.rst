@@ -1,43 +1,31 @@
-r17: release 1.8, revision C in the compact outline
-===================================================
+r17: the compact outline, its two layouts, and a release run stopped
+===================================================================
 
-Release 1.8 adds a third part to revision C at 100 MHz and its 120 MHz speed
-grade: revision C's RTL and constraints laid out anew in a die of at most
-3.0 mm\ :sup:`2`, 1.8:1, with every pin on its old side and in its old order.
-The testbench, model, interface document and the patches of revisions B and C
-are locked and did not change, and no RTL change was made. The plan's section
-on the compact outline and the eighth review (five faults, all fixed in the
-plan) came before the first layout.
+Release 1.8 is to add a third part to revision C at 100 MHz and its 120 MHz
+speed grade: revision C's RTL and constraints laid out anew in a die of at
+most 3.0 mm\ :sup:`2`, 1.8:1, with every pin on its old side and in its old
+order. The testbench, model, interface document and the patches of revisions
+B and C are locked and did not change, and no RTL change was made. The plan's
+section on the compact outline and the eighth review (five faults, all fixed
+in the plan) came before the first layout.
 
-A fresh clone of commit 7c4cfc3, with an empty build folder, ran ``make -j6
-signoff THREADS=2``, which builds 1.1, revision B, the respin, revision C,
-the speed grade and the compact outline from the sources to GDS at 8 layout
-threads, signs off each, runs the project's checks on each database, the
-placed checks of 1.1, the respin, the speed grade and the compact outline,
-the clock cases of revision C and of the speed grade, and the long run on the
-compact outline's routed netlist, the six side by side, and ended with its
-own exit status. ``make compact-handoff`` followed in the same clone. Later
-commits change only documents and the reason text of a pending row.
+This record covers the compact outline's two layouts, each built and signed
+off whole in a working build, and a release run that was stopped. The second
+layout gave SIGNOFF PASS (29 checks passed, with ``goals`` among them),
+after its record row was written by a run with ``--record`` whose only miss
+was a pending row for the power goal that nothing failed under any more:
 
 ::
 
-R17_OUTCOME
+R17_PASS_LINE
 
-The five earlier DEFs are byte for byte r16's (MD5 4b5320ad... for 1.1,
-086d37f5... for revision B, 470a7a9b... for the respin, 2fd58a51... for
-revision C and 5465b5c0... for the speed grade). The compact outline's DEF
-(6acffc96...) is the one whose sign-off with ``--record`` gave its row in
-``runs/signoff.csv``, built from the same sources in a working build before
-this run. That sign-off came out SIGNOFF FAIL on the power goal alone, with
-28 checks passed, and the power row was then added to ``signoff/pending``.
+No release run has completed for release 1.8, so release 1.7 (run r16)
+stays the signed-off release. The release run of this checkout, a clean
+clone running ``make signoff`` for the six configurations, is still to be
+made.
 
-The compact outline is not signed off. Its workload draws 59.014 mW against
-revision C's goal of 58.82 mW, and its starting utilization of 65.7% stands
-against the requirements' 52%, which the 3.0 mm\ :sup:`2` limit rules out.
-Every other check of the sign-off and of the project passed on it.
-
-The layout
-----------
+First layout
+------------
 
 The plan's outline was built as planned: a die of 2320.32 by 1288.98 um,
 the north row packed east as in revision C, and the south row split after
@@ -47,7 +35,8 @@ span of the east edge, south of the pass-through. The macro, pin and
 floorplan scripts take this from the settings file (``MACRO_SOUTH_SPLIT_AFTER``,
 ``STREAM_PINS_IN_BAND``) and find the spans from the placed macros, and the
 respin's floorplan and placement came out byte for byte as before the change
-(checked in a working build, then by the DEFs of this run).
+(checked in a working build, and by the DEFs that the stopped release run
+rebuilt, below).
 
 Each stage was judged before the next. At the floorplan, utilization was
 65.7% against the target of 66 +- 2 and every floorplan target passed; after
@@ -116,9 +105,12 @@ repaired them:
    :width: 600
    :alt: the compact outline's routed layout, the south row split after the constant macro
 
-One layout was made. The outline met 3.0 mm\ :sup:`2` at the first floorplan
-with every timing, clock, routing and layout target met, so no second
-floorplan was needed; the power goal is the one that misses.
+Its whole sign-off with ``--record`` (DEF MD5 6acffc96...) gave SIGNOFF FAIL
+on the power goal alone, 59.014 mW against 58.82 mW, with 28 checks passed:
+setup +1.454 ns, hold +0.026 ns at fast, 661 hold cells, DRC, LVS and
+antennas clean. The outline met 3.0 mm\ :sup:`2` at the first floorplan with
+every timing, clock, routing and layout target met, so no second floorplan
+was needed.
 
 The ECO's hold margin
 ---------------------
@@ -156,7 +148,7 @@ speed grade's 0.08 ns margin therefore covers its measured 0.069 ns by
 
 The compact outline's ECO takes the LEF's values (``ECO_CUT_RESISTANCE =
 lef``) and keeps the margin of 0.03 ns. ``make compact-eco-spread`` on its
-database against its recorded sign-off gives at most 0.013 ns:
+first layout against its recorded sign-off gave at most 0.013 ns:
 
 ::
 
@@ -170,57 +162,107 @@ database against its recorded sign-off gives at most 0.013 ns:
 
 The rest, up to 0.013 ns on SRAM data pins at typical and fast, comes from
 2 to 4% more load on a few nets in the ECO's extraction of the database than
-in the sign-off's of the DEF; it was not traced further. The worst hold of the
-compact outline at sign-off is +0.026 ns at fast, against the ECO's +0.031 ns.
+in the sign-off's of the DEF; it was not traced further. On the second layout
+the largest difference is 0.008 ns (hold at typical and fast, SRAM pins), and
+the sign-off's worst hold is +0.028 ns at fast against the ECO's +0.033 ns.
 
 Power
 -----
 
 The sign-off's power by group and the project's count of clock cells from its
-instance table, revision C (r16) against the compact outline:
+instance table, revision C (r16) against the compact outline's two layouts:
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - revision C
-     - compact outline
+     - first layout
+     - second layout
    * - macros
      - 33.033 mW
      - 33.028 mW
+     - 33.031 mW
    * - sequential
      - 13.296 mW
      - 13.400 mW
+     - 13.392 mW
    * - combinational
      - 7.722 mW
      - 7.601 mW
+     - 7.648 mW
    * - clock network
      - 4.763 mW
      - 4.984 mW
+     - 4.432 mW
    * - all
      - 58.814 mW
      - 59.014 mW
-   * - clock leaf buffers (power)
-     - 509 (3.038 mW)
-     - 553 (3.281 mW)
+     - 58.503 mW
+   * - clock cells in the power table
+     - 656
+     - 698
+     - 572
    * - ``clk_core`` tree: leaf buffers, levels
      - 392, 8
      - 440, 9
+     - 331, 9
 
 The tree builder put the ungated ``clk_core`` registers of the sequencer and
 the input stage into 107 leaves of three or four sinks (none in revision C),
-although those registers spread over about the same area in both layouts,
-and made 179 leaves ``sg13g2_buf_8`` against 51. Why it split them was not
-traced, and no second layout was made to try another tree setting. Wire
+although those registers spread over about the same area in both layouts
+(about 330 by 260 um), and made 179 leaves ``sg13g2_buf_8`` against 51. Wire
 length fell by 6% (1,752,960 against 1,863,077 um), which the combinational
-logic shows, but the clock network and the registers more than take it back.
+logic shows, but the clock network and the registers more than took it back.
+The builder forms each leaf's cluster within a bound on its span, and the
+band's rows round the sequencer are about 46% full at placement against 30%
+in revision C, so we read the small clusters as that bound at work.
+
+Second layout
+-------------
+
+The builder's ``-sink_clustering_max_diameter`` was tried at 150 um and at
+400 um after the clock trees of the first layout's placement, judged by the
+leaf count: 150 um gave ``clk_core`` 416 leaf buffers against 440 before,
+and 400 um 331, with 329 of the 444 leaves of
+all trees driving eight sinks. The second layout is the first with the
+clusters allowed 400 um (``CTS_CLUSTER_DIAMETER`` in
+``flow/config_compact.mk``, read by ``flow/clock_tree.tcl`` only where a
+settings file sets it), from the same floorplan and placement. Its clock
+network dropped by 0.55 mW to 4.43 mW, below revision C's, and the workload to
+58.503 mW. Setup at slow fell from +1.454 to +1.108 ns at sign-off, on the
+estimator's square, since the fuller leaves move that path's clocks apart, and
+``clk_core`` skew at slow came down from 0.545 to 0.507 ns. The ECO added 166
+cells, resized 8 and routed 308 nets again, with no rule, antenna or wiring
+fault. Its whole sign-off with ``--record`` (DEF MD5 3d5231c7...) passed every
+check but ``goals``, which failed only because the pending row of the power
+goal no longer had a miss under it. With the row removed, the whole sign-off
+passed (above).
+
+Release run stopped
+-------------------
+
+A release run of commit 7c4cfc3 (the first layout) started at 21:47 with
+``make -j6 signoff THREADS=2`` in a fresh clone. Its six layouts rebuilt with
+the five earlier DEFs byte for byte r16's (MD5 4b5320ad..., 086d37f5...,
+470a7a9b..., 2fd58a51..., 5465b5c0...) and the compact outline's equal to
+the first layout's (6acffc96...), and the speed grade's clock cases and placed
+checks passed. While it ran, a second whole sign-off, of the trial layout at
+3 jobs, was started beside it. The six sign-offs with their DRC decks (4 to
+6 GB each) and the trial's then passed the machine's 47 GB: the kernel killed
+a sign-off process and three KLayout DRC runs between 22:30 and 23:15, and
+1.1's sign-off came out SIGNOFF FAIL on ``drc`` (klayout exited with -9). The
+run was stopped at 23:24 and the trial's sign-off with it. Six sign-offs side
+by side already use most of the memory, so the release run must have the
+machine to itself.
+
 
 Revision C against the compact outline
 --------------------------------------
 
-Sign-off figures are from the compact outline's recorded sign-off on the DEF
-that this run rebuilt and from r16 for revision C. The clock figures are from
-``make clock_targets``, the classes from ``make path-classes`` at slow on the
+Sign-off figures are from the second layout's whole sign-off (DEF MD5
+3d5231c7...) and from r16 for revision C. The clock figures are from ``make
+clock_targets``, the classes from ``make path-classes`` at slow on the
 project's extraction (a query, not a sign-off figure), and the band's usage
 from ``make compact-routing``.
 
@@ -229,106 +271,118 @@ from ``make compact-routing``.
 
    * - figure
      - revision C
-     - compact outline
+     - compact outline, second layout
    * - die; core
      - 2598.24 x 1451.52 um (3,771,397 um\ :sup:`2`); 2582.88 x 1436.40 um
      - 2320.32 x 1288.98 um (2,990,846 um\ :sup:`2`, 20.7% less); 2304.96 x
        1273.86 um
    * - utilization at the floorplan; routed
      - 52.0%; 53.7%
-     - 65.7%; 67.7%
+     - 65.7%; 67.6%
    * - wire length; vias
      - 1,863,077 um; 254,339
-     - 1,752,960 um; 258,131
+     - 1,746,403 um; 254,944
    * - global routing, whole die: usage Metal2 / 3 / 4 / 5; overflow
      - 16.4 / 16.6 / 13.4 / 11.0%; 0
-     - 23.8 / 25.9 / 18.4 / 12.2%; 0
+     - 23.6 / 25.7 / 18.2 / 12.2%; 0
+   * - global routing over the band: all, Metal2 / 3 / 4 / 5
+     - 16.0%: 16.1 / 18.6 / 11.2 / 18.8%
+     - 23.1%: 23.4 / 30.1 / 15.7 / 25.3%
    * - setup, func, slow / typical / fast
      - 1.454 / 3.514 / 3.752 ns
-     - 1.454 / 3.517 / 3.761 ns
+     - 1.108 / 3.498 / 3.753 ns
    * - setup, shift, slow / typical / fast
      - 8.523 / 9.133 / 9.459 ns
-     - 8.689 / 9.209 / 9.493 ns
+     - 8.717 / 9.225 / 9.502 ns
    * - reads of the four core SRAMs (query)
      - 1.673 to 1.842 ns
-     - 1.727 to 1.865 ns
+     - 1.673 to 1.833 ns
    * - read of ``u_const_ram``; of ``u_dump_ram`` (port B)
      - 2.702; 15.489 ns
-     - 2.694; 16.158 ns
+     - 2.719; 16.154 ns
    * - canceller to kurtosis (query)
      - 1.305 ns
-     - 1.555 ns
+     - 1.362 ns
    * - other core logic (query)
      - 1.536 ns
-     - 1.350 ns, the estimator's square (sign-off 1.454 ns)
+     - 0.977 ns, the estimator's square (sign-off 1.108 ns)
    * - channelizer inputs; crossings (scan hop into stage 1)
      - 4.899; 3.100 ns
-     - 4.969; 3.089 ns
+     - 4.938; 3.050 ns
    * - hold, slow / typical / fast
      - 0.080 / 0.057 / 0.017 ns
-     - 0.050 / 0.063 / 0.026 ns
+     - 0.060 / 0.075 / 0.028 ns
    * - hold buffers, cells and um\ :sup:`2`
      - 851, 9,991.9 (1.93%)
-     - 661, 8,308.1 (1.62%)
+     - 663, 8,464.2 (1.65%)
    * - by class: ports, SRAM pins, scan, crossings, other (cells)
      - 531, 319, 1, 0, 0
-     - 406, 250, 3, 0, 2
+     - 405, 256, 2, 0, 0
    * - by domain: core, fmt, ring (cells)
      - 420, 431, 0
-     - 350, 311, 0
+     - 352, 311, 0
    * - cells at synthesis; design cells routed; cell area (sign-off)
      - 30,057; 36,397; 520,423 um\ :sup:`2`
-     - 30,057; 36,112; 517,042 um\ :sup:`2`
+     - 30,057; 35,985; 515,204 um\ :sup:`2`
    * - skew, core / fmt / ring: slow, typical, fast
      - 0.503 / 0.476 / 0.061, 0.314 / 0.309 / 0.053, 0.216 / 0.215 / 0.053 ns
-     - 0.545 / 0.482 / 0.042, 0.348 / 0.309 / 0.015, 0.244 / 0.215 / 0.011 ns
+     - 0.507 / 0.481 / 0.026, 0.327 / 0.307 / 0.016, 0.218 / 0.213 / 0.012 ns
    * - insertion, core / fmt / ring: slow, typical, fast
      - 1.720 / 1.734 / 1.430, 1.081 / 1.120 / 0.917, 0.724 / 0.778 / 0.627 ns
-     - 1.660 / 1.643 / 0.915, 1.058 / 1.055 / 0.580, 0.720 / 0.734 / 0.400 ns
+     - 1.679 / 1.635 / 0.986, 1.057 / 1.049 / 0.624, 0.701 / 0.729 / 0.422 ns
    * - port registers from the mean, worst (slow)
      - 0.297 ns (fmt)
-     - 0.259 ns (fmt)
+     - 0.260 ns (fmt)
    * - power; clock network
      - 58.814; 4.76 mW
-     - 59.014; 4.98 mW (goal 58.82 mW, missed)
+     - 58.503; 4.43 mW (goal 58.82 mW)
    * - static IR drop, VDD / VSS
      - 0.039% worst rail
-     - 0.087% / 0.029%
+     - 0.066% / 0.032%
    * - decap: cells, capacitance, bins of 200 um with decap
      - 36,112, 1,230 pF, 68 of 68
-     - 36,213, 1,230 pF, 43 of 45
+     - 36,192, 1,230 pF, 43 of 45
    * - DRC, LVS, antennas, router violations
      - 0, passed, 0, 0
      - 0, passed, 0, 0
-   * - stage times in r17
-     - R17_REVC_TIMES
-     - R17_COMPACT_TIMES
+   * - layout time
+     - the respin's flow to GDS 132 s, then revision C's ECO and GDS 26 s
+       (r16, beside four others)
+     - floorplan to GDS 87 s in a working build, alone (clock trees and
+       repair 23 s, global routing 11 s, detailed routing 3 s); the whole
+       sign-off about 35 minutes at 14 jobs, alone
 
-The compact outline keeps revision C's timing: the same worst setup at slow
-to the picosecond (1.454 ns, on the estimator's square where revision C's is
-the canceller to the kurtosis stage), more hold in hand, and 190 fewer
-hold cells, mostly at the ports, since its trees are 0.06 to 0.23 ns
-shallower at slow. The drop doubled against revision C's, with fewer feed
-points and denser cells, and is still far within 3%.
+The compact outline keeps revision C's timing within its margins: setup at
+slow 0.35 ns less, on the estimator's square, more hold in hand, and 188
+fewer hold cells, mostly at the ports, since its trees are 0.04 to 0.44 ns
+shallower at slow. The drop rose against revision C's, with fewer feed points
+and denser cells, and is still far within 3%. The power is 0.31 mW below
+revision C's.
 
 CI
 --
 
 CI on a fresh clone of 7c4cfc3 with an empty HOME, beside the first part of
-this run, took 14 min 6 s (846 s; the layout lane 113 s with the compact
+the stopped release run, took 14 min 6 s (846 s; the layout lane 113 s with the compact
 outline's placement and its three checks, the bench lane 842 s) and passed.
 Release 1.7's CI took 14 min 5 s beside r16 and 12 min 32 s on a quiet
 machine, with the speed grade's placement instead. Both are within the
-20-minute aim.
+20-minute aim. The second layout changes the clock trees only, which CI does
+not build.
 
 Not run or not checked
 ----------------------
 
-- ``make late-edges`` and ``make hold-late-edges`` are not part of ``make
-  signoff`` and were not run.
+- No release run of release 1.8 has completed: ``make signoff`` of the six
+  configurations in a clean clone is still to be run, and with it the five
+  earlier configurations' sign-offs of this checkout.
+- The compact outline's sign-offs, project checks, long run and hand-off ran
+  in a working build whose other folders hold r16's results, not in a clean
+  clone.
 - No second or third floorplan of the compact outline was made, since the
   first met 3.0 mm\ :sup:`2`; no outline below 2.99 mm\ :sup:`2` was tried
   (the plan puts the smallest at about 2.93 mm\ :sup:`2`).
-- No layout was tried to bring the power under the goal.
+- The trial at a 150 um cluster span was judged by its leaf count alone; the
+  400 um one was the only one taken to a sign-off.
 - The compact outline's netlists were simulated at the nominal clocks only,
   through the sign-off's runs and the long run on the routed netlist.
