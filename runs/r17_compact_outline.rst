@@ -11,13 +11,13 @@ in the plan) came before the first layout.
 
 This record covers the compact outline's two layouts, each built and signed
 off whole in a working build, and a release run that was stopped. The second
-layout gave SIGNOFF PASS (29 checks passed, with ``goals`` among them),
+layout gave SIGNOFF PASS (30 checks passed, with ``goals`` among them),
 after its record row was written by a run with ``--record`` whose only miss
 was a pending row for the power goal that nothing failed under any more:
 
 ::
 
-R17_PASS_LINE
+    SIGNOFF PASS mollymawk_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 No release run has completed for release 1.8, so release 1.7 (run r16)
 stays the signed-off release. The release run of this checkout, a clean
