@@ -155,8 +155,8 @@ run_parts = mkdir -p $(2); rm -f $(2)/*.status; \
 
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own
 # checks, for release 1.1, revision B, the respin, revision C, the speed grade and the compact
-# outline. They run side by side under make -j6 (THREADS each), and each runs to its end whatever
-# the others give.
+# outline. Each runs to its end whatever the others give. Run at most four side by side (make -j4):
+# six sign-offs with their DRC decks need more than 47 GB, and the kernel then kills a DRC run.
 .PHONY: signoff signoff-base
 signoff:
 	$(MAKE) --no-print-directory -k signoff-base signoff-hold signoff-respin signoff-revc signoff-grade signoff-compact
