@@ -275,3 +275,32 @@ decap cells. From r07 on it holds the spare cells and their tie cells
      - 0
      - 515,204
      - 30,057 synthesized, 663 hold cells, 58.503 mW
+   * - `r17 <r17_compact_outline.rst>`_ release run of f99c5ef, six
+       configurations side by side (``make -j6``), the machine alone
+     - six GDS (five DEFs equal to r16's, the compact outline's equal to
+       its second layout's), then stopped: free memory fell to 0.26 GB,
+       1.1's DRC and the speed grade's sign-off were killed
+     - not judged
+     - not judged
+     - not judged
+     - as r16 for the earlier five
+     - 1.1: DRC run killed
+     - not judged
+     - not judged
+   * - `r17 <r17_compact_outline.rst>`_ release 1.8, clean checkout of
+       f4fe4aa, six configurations four at a time (``make -j4``), then the
+       compact outline's hand-off
+     - six GDS (five DEFs equal to r16's, the compact outline's equal to
+       its second layout's), six sign-offs (SIGNOFF PASS for revision C,
+       the speed grade and the compact outline), the clock cases, the
+       compact outline's hand-off
+     - +1.108 (compact, func, slow); +1.454 (revision C); +0.190 (speed
+       grade)
+     - 0.00
+     - +0.028 (compact, fast); +0.017 (revision C, fast); +0.040 (speed
+       grade, slow)
+     - as the second layout's for the compact outline, as r16 for the
+       earlier five
+     - 0
+     - 515,204 (compact)
+     - 663 hold cells and 58.503 mW (compact)

@@ -1,5 +1,5 @@
-r17: the compact outline, its two layouts, and a release run stopped
-===================================================================
+r17: the compact outline, its two layouts, and release 1.8's release run
+=========================================================================
 
 Release 1.8 is to add a third part to revision C at 100 MHz and its 120 MHz
 speed grade: revision C's RTL and constraints laid out anew in a die of at
@@ -10,19 +10,20 @@ section on the compact outline and the eighth review (five faults, all fixed
 in the plan) came before the first layout.
 
 This record covers the compact outline's two layouts, each built and signed
-off whole in a working build, and a release run that was stopped. The second
-layout gave SIGNOFF PASS (30 checks passed, with ``goals`` among them),
-after its record row was written by a run with ``--record`` whose only miss
-was a pending row for the power goal that nothing failed under any more:
+off whole in a working build, and three release runs, of which the third
+completed. The second layout gave SIGNOFF PASS (30 checks passed, with
+``goals`` among them), after its record row was written by a run with
+``--record`` whose only miss was a pending row for the power goal that
+nothing failed under any more:
 
 ::
 
     SIGNOFF PASS mollymawk_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-No release run has completed for release 1.8, so release 1.7 (run r16)
-stays the signed-off release. The release run of this checkout, a clean
-clone running ``make signoff`` for the six configurations, is still to be
-made.
+The release run, a clean clone of commit f4fe4aa running ``make signoff``
+for the six configurations and then the compact outline's hand-off, rebuilt
+the same DEF and signed off revision C, the speed grade and the compact
+outline (below), so release 1.8 is signed off.
 
 First layout
 ------------
@@ -239,29 +240,67 @@ check but ``goals``, which failed only because the pending row of the power
 goal no longer had a miss under it. With the row removed, the whole sign-off
 passed (above).
 
-Release run stopped
--------------------
+Release runs
+------------
 
-A release run of commit 7c4cfc3 (the first layout) started at 21:47 with
-``make -j6 signoff THREADS=2`` in a fresh clone. Its six layouts rebuilt with
-the five earlier DEFs byte for byte r16's (MD5 4b5320ad..., 086d37f5...,
-470a7a9b..., 2fd58a51..., 5465b5c0...) and the compact outline's equal to
-the first layout's (6acffc96...), and the speed grade's clock cases and placed
-checks passed. While it ran, a second whole sign-off, of the trial layout at
-3 jobs, was started beside it. The six sign-offs with their DRC decks (4 to
-6 GB each) and the trial's then passed the machine's 47 GB: the kernel killed
-a sign-off process and three KLayout DRC runs between 22:30 and 23:15, and
-1.1's sign-off came out SIGNOFF FAIL on ``drc`` (klayout exited with -9). The
-run was stopped at 23:24 and the trial's sign-off with it. Six sign-offs side
-by side already use most of the memory, so the release run must have the
-machine to itself.
+Three release runs were started, each in a fresh clone with an empty build
+folder. The first two were stopped when memory ran out, and the third
+completed.
+
+The first, of commit 7c4cfc3 (the first layout), started at 21:47 with
+``make -j6 signoff THREADS=2``. Its six layouts rebuilt with the five earlier
+DEFs byte for byte r16's (MD5 4b5320ad..., 086d37f5..., 470a7a9b...,
+2fd58a51..., 5465b5c0...) and the compact outline's equal to the first
+layout's (6acffc96...), and the speed grade's clock cases and placed checks
+passed. A second whole sign-off, of the trial layout at 3 jobs, was started
+beside it. The kernel then killed a sign-off process and three KLayout DRC
+runs between 22:30 and 23:15, and 1.1's sign-off came out SIGNOFF FAIL on
+``drc`` (klayout exited with -9). The run was stopped at 23:24.
+
+The second, of commit f99c5ef, ran the same command with the machine to
+itself, on a machine that had been replaced since the first. Its six layouts
+rebuilt with the same five DEFs and the compact outline's equal to the
+second layout's (3d5231c7...). With six sign-offs and their DRC decks side by
+side, each sign-off process held 3.3 to 4.7 GB and each KLayout DRC run 3 to
+4.5 GB, and free memory fell to 0.26 GB at 02:54. The kernel killed 1.1's
+DRC after 3,877 s (``klayout exited with -9: no output``) and the speed
+grade's sign-off process, which ended without a verdict. The run was stopped
+at 03:19. Six sign-offs cannot run side by side on this machine, so ``make
+signoff`` is now run four at a time (``make -j4``), as the Makefile and
+README say.
+
+The third, of commit f4fe4aa, ran ``make -j4 signoff THREADS=3`` from 03:20,
+then ``make compact-handoff``. Available memory stayed above 13.8 GB. It
+rebuilt the five earlier DEFs byte for byte r16's and the compact outline's
+equal to the second layout's (3d5231c7...), and gave these verdicts:
+
+::
+
+    SIGNOFF OPEN mollymawk (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF OPEN mollymawk_hold (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF OPEN mollymawk_respin (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS mollymawk_revc: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS mollymawk_120: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS mollymawk_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Revision C's and the speed grade's figures are r16's (setup at slow +1.454
+and +0.190 ns, hold +0.017 ns at fast and +0.040 ns at slow, 58.814 and
+70.13 mW), and the compact outline's those of its second layout. The
+clone's parent folder holds no lock, so the sign-off had nothing to compare
+and reported ``lock`` as not applicable in each configuration. ``make locks`` on a clone of the same commit where the
+lock is found passed for all seven configurations (``PASS  lock`` in each).
+1.1, revision B and the respin come out SIGNOFF OPEN on the pending rows of
+the ring reset run alone, as in r16. The speed grade's clock cases passed every part. Revision C's
+clock cases and the compact outline's hand-off had not finished when this
+record was written.
 
 
 Revision C against the compact outline
 --------------------------------------
 
-Sign-off figures are from the second layout's whole sign-off (DEF MD5
-3d5231c7...) and from r16 for revision C. The clock figures are from ``make
+Sign-off figures are from the release run's sign-off, which gave the same
+figures as the second layout's whole sign-off in the working build (DEF MD5
+3d5231c7... in both) and from r16 for revision C. The clock figures are from ``make
 clock_targets``, the classes from ``make path-classes`` at slow on the
 project's extraction (a query, not a sign-off figure), and the band's usage
 from ``make compact-routing``.
@@ -348,9 +387,11 @@ from ``make compact-routing``.
    * - layout time
      - the respin's flow to GDS 132 s, then revision C's ECO and GDS 26 s
        (r16, beside four others)
-     - floorplan to GDS 87 s in a working build, alone (clock trees and
-       repair 23 s, global routing 11 s, detailed routing 3 s); the whole
-       sign-off about 35 minutes at 14 jobs, alone
+     - synthesis to GDS 137 s in the release run, beside five others
+       (clock trees and repair 40 s, global routing 16 s, detailed routing
+       4 s, GDS 7 s); its whole sign-off 6,008 s at 3 jobs, beside three
+       others; in a working build alone, floorplan to GDS 87 s and the
+       whole sign-off about 35 minutes at 14 jobs
 
 The compact outline keeps revision C's timing within its margins: setup at
 slow 0.35 ns less, on the estimator's square, more hold in hand, and 188
@@ -373,12 +414,9 @@ not build.
 Not run or not checked
 ----------------------
 
-- No release run of release 1.8 has completed: ``make signoff`` of the six
-  configurations in a clean clone is still to be run, and with it the five
-  earlier configurations' sign-offs of this checkout.
-- The compact outline's sign-offs, project checks, long run and hand-off ran
-  in a working build whose other folders hold r16's results, not in a clean
-  clone.
+- The release run's sign-offs found no lock to compare (``lock`` not
+  applicable); the lock check of each configuration ran by ``make locks`` on
+  a separate clone of the same commit.
 - No second or third floorplan of the compact outline was made, since the
   first met 3.0 mm\ :sup:`2`; no outline below 2.99 mm\ :sup:`2` was tried
   (the plan puts the smallest at about 2.93 mm\ :sup:`2`).
