@@ -303,4 +303,4 @@ decap cells. From r07 on it holds the spare cells and their tie cells
        earlier five
      - 0
      - 515,204 (compact)
-     - 663 hold cells and 58.503 mW (compact)
+     - 663 hold cells and 58.503 mW (compact); exit 0 after 14,196 s

@@ -272,7 +272,7 @@ README say.
 The third, of commit f4fe4aa, ran ``make -j4 signoff THREADS=3`` from 03:20,
 then ``make compact-handoff``. Available memory stayed above 13.8 GB. It
 rebuilt the five earlier DEFs byte for byte r16's and the compact outline's
-equal to the second layout's (3d5231c7...), and gave these verdicts:
+equal to the second layout's (3d5231c7...), and ``make signoff`` ended with exit status 0 after 14,196 s (3 h 57 min):
 
 ::
 
@@ -290,9 +290,10 @@ clone's parent folder holds no lock, so the sign-off had nothing to compare
 and reported ``lock`` as not applicable in each configuration. ``make locks`` on a clone of the same commit where the
 lock is found passed for all seven configurations (``PASS  lock`` in each).
 1.1, revision B and the respin come out SIGNOFF OPEN on the pending rows of
-the ring reset run alone, as in r16. The speed grade's clock cases passed every part. Revision C's
-clock cases and the compact outline's hand-off had not finished when this
-record was written.
+the ring reset run alone, as in r16. The clock cases of revision C (``make revc-clocks``, seven parts) and of
+the speed grade (three parts) passed every part. ``make compact-handoff``
+then built and read back the compact outline's views in 27 s (``pass``
+lines for the views of both modes), with exit status 0.
 
 
 Revision C against the compact outline
