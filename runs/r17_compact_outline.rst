@@ -409,7 +409,12 @@ the stopped release run, took 14 min 6 s (846 s; the layout lane 113 s with the 
 outline's placement and its three checks, the bench lane 842 s) and passed.
 Release 1.7's CI took 14 min 5 s beside r16 and 12 min 32 s on a quiet
 machine, with the speed grade's placement instead. Both are within the
-20-minute aim. The second layout changes the clock trees only, which CI does
+20-minute aim. After the release run, CI on a fresh clone of acbee79 with
+an empty HOME on a quiet machine took 11 min 1 s (661 s, 15 threads). Its
+seven other steps passed, and its lock step failed, since that clone's
+parent folder holds no lock and the sign-off reported ``lock`` as not
+applicable. ``make locks`` passed on a clone of f4fe4aa where the lock is
+found. The second layout changes the clock trees only, which CI does
 not build.
 
 Not run or not checked
