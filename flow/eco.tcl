@@ -56,10 +56,11 @@ proc count_violations {scene args} {
 }
 
 # Worst slack in ns and the count of each kind of violation, a row for each mode and corner. The
-# total goes to ::violations.
+# total goes to ::violations, and the worst hold slack of all to ::hold_worst.
 proc timing_table {} {
   set rows {}
   set ::violations 0
+  set ::hold_worst inf
   foreach mode {func shift} {
     foreach corner $::env(CORNERS) {
       set scene [expr {$mode eq "func" ? $corner : "shift_$corner"}]
@@ -80,6 +81,7 @@ proc timing_table {} {
         lset counts 1 1
       }
       lappend rows [format "  %-6s %-6s %9.3f %9.3f %6d %6d %6d %6d %6d" $mode $corner $setup $hold {*}$counts]
+      set ::hold_worst [expr {min($::hold_worst, $hold)}]
       incr ::violations [tcl::mathop::+ {*}$counts]
     }
   }
@@ -104,16 +106,23 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Timing as routed
+# Timing as routed. The database stays as it is only with no violation and hold at least
+# ECO_HOLD_MARGIN in hand everywhere, since a hold path that is met by less than the margin can
+# still fail sign-off's timing.
 extract routed
 set routed_rows [timing_table]
-if {$::violations == 0} {
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {$::violations == 0 && $::hold_worst >= $hold_margin} {
   print_table "ECO timing as routed (ns, violations)" $routed_rows
   # The copy keeps the time of its source, which make would take for a stale result.
   file copy -force $::env(ECO_FROM) $::env(ECO_OUT)
   file mtime $::env(ECO_OUT) [clock seconds]
-  puts "eco: pass, no change: no setup, hold, slew, capacitance or fanout violation in any mode or corner"
+  puts "eco: pass, no change: no setup, slew, capacitance or fanout violation, and hold at least\
+    $hold_margin ns in every mode and corner"
   exit 0
+}
+if {$::violations == 0} {
+  puts [format "ECO: worst hold slack %.3f ns is under the margin of %s ns" $::hold_worst $hold_margin]
 }
 
 print_table "Timing as routed (ns, violations)" $routed_rows
@@ -156,17 +165,29 @@ repair_design
 repair_timing -setup -setup_margin 0 -skip_cell_moves
 # Hold is repaired past zero by ECO_HOLD_MARGIN, to cover the small differences between this
 # timing and sign-off's.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves {*}[repair_options]
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}[repair_options]
 
 # Only new and resized cells move: every other placed cell is locked while they are legalized.
+# Hold repair can shift a neighbour to make room for a buffer, so such a cell goes back to its
+# own site first, and its nets are routed again below.
 set locked {}
+set restored {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$place_before($name) ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      lassign $place_before($name) x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      lappend restored $inst
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+if {[llength $restored] > 0} {
+  puts "ECO: [llength $restored] cells that the repair shifted put back on their own sites"
 }
 detailed_placement
 foreach inst $locked {
@@ -210,8 +231,8 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-foreach change $resized {
-  foreach iterm [[$block findInst [lindex $change 0]] getITerms] {
+foreach inst [concat [lmap change $resized {$block findInst [lindex $change 0]}] $restored] {
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
