@@ -148,7 +148,7 @@ reason = "dump acknowledge, a four-phase level held on clk_fmt"
 scheme = "reset"
 from = ["rst_core_n", "rst_fmt_n", "rst_ring_n"]
 modes = ["func"]
-reason = "reset pins, each taken by the two-flop synchronizer of its own domain"
+reason = "reset pins, each taken by the two-flop synchronizer of its own domain, and rst_fmt_n also by u_sequencer.u_rst_fmt_seen, a reset synchronizer on clk_core that clears the dump offer together with the core reset"
 
 [[crossing]]
 scheme = "static"
