@@ -21,10 +21,14 @@ include flow/respin.mk
 # Revision C, the commit that takes the place of a withdrawn one, as an ECO on the respin's layout
 include eco/revision_c.mk
 
-# Release 1.7, the 120 MHz speed grade of revision C, laid out anew in its boundary
+# Revision D, a request that core has seen kept beside a withdrawn one, laid out anew in revision C's
+# boundary
+include flow/revision_d.mk
+
+# The 120 MHz speed grade of revision D, laid out anew in its boundary
 include flow/speed_grade.mk
 
-# Release 1.8, revision C laid out anew in the compact outline
+# Revision D laid out anew in the compact outline
 include flow/compact.mk
 
 # Sign-off checks of the sources: lock, design description, testbench, mutants and coverage
@@ -125,7 +129,8 @@ ci:
 
 # The lock check of every sign-off configuration. Revision C's clock cases read a design
 # description that their targets make, so their configuration is checked with case core.
-LOCK_CONFIGS = mollymawk mollymawk_hold mollymawk_respin mollymawk_revc mollymawk_revc_clocks mollymawk_120 mollymawk_compact
+LOCK_CONFIGS = mollymawk mollymawk_hold mollymawk_respin mollymawk_revc mollymawk_revc_clocks mollymawk_revd mollymawk_120 \
+  mollymawk_compact
 .PHONY: locks
 locks:
 	mkdir -p build/signoff
@@ -154,12 +159,13 @@ run_parts = mkdir -p $(2); rm -f $(2)/*.status; \
   test -z "$$failed" || { echo "$(1) FAILED:$$failed"; exit 1; }
 
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then the project's own
-# checks, for release 1.1, revision B, the respin, revision C, the speed grade and the compact
-# outline. Each runs to its end whatever the others give. Run at most four side by side (make -j4):
-# six sign-offs with their DRC decks need more than 47 GB, and the kernel then kills a DRC run.
+# checks, for revision D at 100 MHz, its speed grade and its compact outline. Each runs to its end
+# whatever the others give (make -j3). The earlier releases' targets (signoff-base, signoff-hold,
+# signoff-respin and signoff-revc) are not part of it. Run at most four sign-offs side by side: six
+# with their DRC decks need more than 47 GB, and the kernel then kills a DRC run.
 .PHONY: signoff signoff-base
 signoff:
-	$(MAKE) --no-print-directory -k signoff-base signoff-hold signoff-respin signoff-revc signoff-grade signoff-compact
+	$(MAKE) --no-print-directory -k signoff-revd signoff-grade signoff-compact
 
 signoff-base: $(FINAL)/$(BLOCK).gds signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); verdict=$$?; \

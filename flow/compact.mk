@@ -1,4 +1,4 @@
-# Release 1.8: revision C in the compact outline. Revision C's patched sources and constraints are
+# Revision D in the compact outline. Revision D's patched sources and constraints are
 # laid out anew in a die of 3.0 mm2 at most with the settings of flow/config_compact.mk, under
 # build/compact. Each target runs 1.1's rule of the same name with the compact outline's overrides,
 # as the respin's and the speed grade's do.
@@ -7,8 +7,8 @@ COMPACT_CONFIG = signoff/mollymawk_compact.toml
 COMPACT_FINAL = $(COMPACT)/final
 
 COMPACT_OVERRIDES = BUILD=$(COMPACT) FLOW_CONFIG=flow/config_compact.mk \
-  RTL_FILES="$(call revc_list,files)" RTL_INCLUDES="$(call revc_list,inc)" \
-  FUNC_SDC=$(REVC_SRC)/constraints/mollymawk_func.sdc SHIFT_SDC=$(abspath $(REVC_SRC)/constraints/mollymawk_shift.sdc) \
+  RTL_FILES="$(call revd_list,files)" RTL_INCLUDES="$(call revd_list,inc)" \
+  FUNC_SDC=$(REVD_SRC)/constraints/mollymawk_func.sdc SHIFT_SDC=$(abspath $(REVD_SRC)/constraints/mollymawk_shift.sdc) \
   REPAIR_TIMING_ARGS="$(RESPIN_REPAIR_TIMING_ARGS)" CHECKS=$(COMPACT)/checks SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
   EARLY_OUT=build/signoff/compact_early HOLD_AREA_BASE_LOG=
 compact_make = $(MAKE) --no-print-directory $(1) $(COMPACT_OVERRIDES)
@@ -16,7 +16,7 @@ compact_make = $(MAKE) --no-print-directory $(1) $(COMPACT_OVERRIDES)
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-layout compact-equivalence \
   compact-floorplan-check compact-early compact-placed-checks compact-checks compact-handoff signoff-compact \
   compact-picture compact-long-run-routed compact-routing
-compact-synth compact-floorplan compact-place compact-cts compact-grt compact-layout: $(REVC_SRC)/design.json
+compact-synth compact-floorplan compact-place compact-cts compact-grt compact-layout: $(REVD_SRC)/design.json
 compact-synth:
 	$(call compact_make,synth)
 compact-floorplan:
@@ -57,7 +57,7 @@ compact-handoff: compact-layout
 
 # The long run on the routed netlist, at the nominal clocks
 compact-long-run-routed: compact-layout
-	$(call compact_make,long-run-netlist BENCH_FILES="$(revc_bench_files)" LONG_RUN_LOG=$(COMPACT)/checks/long_run_routed.log)
+	$(call compact_make,long-run-netlist BENCH_FILES="$(revd_bench_files)" LONG_RUN_LOG=$(COMPACT)/checks/long_run_routed.log)
 
 # Feed points of the sign-off's drop analysis, from the compact outline's routed grid
 signoff/power_sources_compact.toml: $(COMPACT_FINAL)/$(BLOCK).odb scripts/power_sources.tcl
@@ -67,16 +67,16 @@ $(COMPACT_FINAL)/$(BLOCK).odb: | compact-layout ;
 endif
 
 # The boundary is new, so the configuration has no frozen table.
-signoff-compact: compact-layout $(REVC_SRC)/design.json signoff/power_sources_compact.toml
+signoff-compact: compact-layout $(REVD_SRC)/design.json signoff/power_sources_compact.toml
 	signoff run $(COMPACT_CONFIG) --out build/signoff/mollymawk_compact -j $(THREADS); verdict=$$?; \
 	  $(MAKE) --no-print-directory compact-checks; checks=$$?; \
 	  $(MAKE) --no-print-directory compact-placed-checks; placed=$$?; \
 	  $(MAKE) --no-print-directory compact-long-run-routed; long=$$?; \
 	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$placed -eq 0 -a $$long -eq 0
 
-# Sign-off checks of revision C's sources alone, under the compact configuration
+# Sign-off checks of revision D's sources alone, under the compact configuration
 .PHONY: compact-bench
-compact-bench: $(REVC_SRC)/design.json
+compact-bench: $(REVD_SRC)/design.json
 	signoff run $(COMPACT_CONFIG) --only $(SIGNOFF_CHECKS) --out build/signoff/compact_bench -j $(THREADS)
 
 # Picture of the compact outline's routed layout

@@ -1,5 +1,5 @@
-# Release 1.7: the 120 MHz speed grade of revision C. Revision C's patched sources, with the speed
-# grade's constraints (eco/speed_grade.patch), are laid out anew in revision C's boundary with the
+# The 120 MHz speed grade of revision D. Revision D's patched sources, with the speed grade's
+# constraints (eco/speed_grade.patch), are laid out anew in revision D's boundary with the
 # settings of flow/config_120.mk, under build/grade. Each target runs 1.1's rule of the same name
 # with the speed grade's overrides, as the respin's do.
 GRADE = build/grade
@@ -9,13 +9,13 @@ GRADE_CORE_NS = 8.333
 GRADE_CONFIG = signoff/mollymawk_120.toml
 GRADE_FINAL = $(GRADE)/final
 
-# Sources: revision C's patched copy, patched again, with a design description whose clocks are
+# Sources: revision D's patched copy, patched again, with a design description whose clocks are
 # the speed grade's
-$(GRADE_SRC)/design.json: $(REVC_SRC)/design.json $(GRADE_PATCH) scripts/speed_grade_design.py
+$(GRADE_SRC)/design.json: $(REVD_SRC)/design.json $(GRADE_PATCH) scripts/speed_grade_design.py
 	rm -rf $(GRADE_SRC) $(GRADE_SRC).new && mkdir -p $(GRADE_SRC).new
-	cp -r $(REVC_SRC)/rtl $(REVC_SRC)/tb $(REVC_SRC)/doc $(REVC_SRC)/constraints $(GRADE_SRC).new/
+	cp -r $(REVD_SRC)/rtl $(REVD_SRC)/tb $(REVD_SRC)/doc $(REVD_SRC)/constraints $(GRADE_SRC).new/
 	patch -p1 -s --no-backup-if-mismatch -d $(GRADE_SRC).new < $(GRADE_PATCH)
-	python3 scripts/speed_grade_design.py $(REVC_SRC)/design.json $(GRADE_SRC).new/design.json $(REVC_SRC) $(GRADE_SRC) $(GRADE_CORE_NS)
+	python3 scripts/speed_grade_design.py $(REVD_SRC)/design.json $(GRADE_SRC).new/design.json $(REVD_SRC) $(GRADE_SRC) $(GRADE_CORE_NS)
 	python3 -c "import json, os; d = json.load(open('$(GRADE_SRC).new/design.json')); \
 	  paths = d['files'] + d['bench']['files'] + d['bench']['inc'] + [d['spec'], d['model']]; \
 	  bad = [p for p in paths if not p.startswith('$(GRADE_SRC)/') or not os.path.exists(p.replace('$(GRADE_SRC)/', '$(GRADE_SRC).new/', 1))]; \
@@ -68,8 +68,8 @@ grade-handoff: grade-layout
 grade-placed-checks: grade-place
 	$(MAKE) --no-print-directory -k grade-floorplan-check grade-equivalence grade-early
 
-# The frozen table starts from revision C's DEF.
-signoff-grade: grade-layout $(GRADE_SRC)/design.json signoff/power_sources.toml $(REVC_FINAL)/$(BLOCK).def
+# The frozen table starts from revision D's DEF.
+signoff-grade: grade-layout $(GRADE_SRC)/design.json signoff/power_sources.toml $(REVD_FINAL)/$(BLOCK).def
 	signoff run $(GRADE_CONFIG) --out build/signoff/mollymawk_120 -j $(THREADS); verdict=$$?; \
 	  $(MAKE) --no-print-directory grade-checks; checks=$$?; \
 	  $(MAKE) --no-print-directory grade-clocks; clocks=$$?; \

@@ -1,5 +1,5 @@
 #!/bin/bash
-# CI steps of release 1.8: revision C's sources and the compact outline's layout through placement. Steps that do not wait for each other run side by side, each into its own
+# CI steps: revision D's sources and the compact outline's layout through placement. Steps that do not wait for each other run side by side, each into its own
 # log and verdict, and any failure fails the whole run.
 set -u
 cd "$(dirname "$0")/.."
@@ -36,12 +36,12 @@ step() {
 }
 
 # Both lanes read the patched sources, so they are made once before the lanes start.
-step sources make hold-sources revc-sources
+step sources make hold-sources revc-sources revd-sources
 
 bench_lane() {
   step locks make locks THREADS=$bench_threads
   step model make model-check
-  step revc_bench make revc-bench THREADS=$bench_threads
+  step revd_bench make revd-bench THREADS=$bench_threads
 }
 
 # The three checks of the placed compact outline read its database and write apart.
@@ -68,7 +68,7 @@ fi
 # Summary
 echo "ci: $cores threads, bench sign-off with $bench_threads, $((SECONDS - begin)) s in all"
 failed=0
-for name in sources locks model revc_bench compact_place compact_floorplan_targets compact_equivalence compact_early; do
+for name in sources locks model revd_bench compact_place compact_floorplan_targets compact_equivalence compact_early; do
   if [ ! -f "build/ci/$name.verdict" ]; then
     failed=$((failed + 1))
     echo "$name: not run"

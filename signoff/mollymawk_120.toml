@@ -1,21 +1,21 @@
-# Mollymawk-2SB back end, release 1.7: the 120 MHz speed grade of revision C, laid out anew in
-# revision C's boundary
+# Mollymawk-2SB back end: the 120 MHz speed grade of revision D, laid out anew in revision D's
+# boundary
 
 include = ["signoff/mollymawk_120.limits.toml", "signoff/power_sources.toml"]
 design = "build/grade/src/design.json"
 
-# Revision C's RTL, synthesized for 8.333 ns, is the netlist that the layout's logic is proved against.
+# Revision D's RTL, synthesized for 8.333 ns, is the netlist that the layout's logic is proved against.
 [files]
 synth = "build/grade/synth/mollymawk.v"
 def = "build/grade/final/mollymawk.def"
 gds = "build/grade/final/mollymawk.gds"
 
-# The chip takes either part without a change around it, so the speed grade keeps revision C's
+# The chip takes either part without a change around it, so the speed grade keeps revision D's
 # boundary: the same outline, ports, pins and pin order. Everything inside the outline is new.
 [frozen]
-start = "build/revc/final/mollymawk.def"
+start = "build/revd/final/mollymawk.def"
 keep = ["pins", "pin_order", "outline", "ports"]
-reason = "a 120 MHz part in revision C's boundary, which chip integration keeps for both parts"
+reason = "a 120 MHz part in revision D's boundary, which chip integration keeps for both parts"
 
 # The workload's power at 120 MHz stays within revision C's 58.82 mW times 120/100.
 [[goal]]
@@ -125,7 +125,7 @@ reason = "dump acknowledge, a four-phase level held on clk_fmt"
 scheme = "reset"
 from = ["rst_core_n", "rst_fmt_n", "rst_ring_n"]
 modes = ["func"]
-reason = "reset pins, each taken by the two-flop synchronizer of its own domain"
+reason = "reset pins, each taken by the two-flop synchronizer of its own domain, and rst_fmt_n also by u_sequencer.u_rst_fmt_seen, a reset synchronizer on clk_core that clears the dump offer together with the core reset"
 
 [[crossing]]
 scheme = "static"

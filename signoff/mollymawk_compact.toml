@@ -1,9 +1,9 @@
-# Mollymawk-2SB back end, release 1.8: revision C laid out anew in the compact outline
+# Mollymawk-2SB back end: revision D laid out anew in the compact outline
 
 include = ["signoff/mollymawk_compact.limits.toml", "signoff/power_sources_compact.toml"]
-design = "build/revc/src/design.json"
+design = "build/revd/src/design.json"
 
-# Revision C's RTL, synthesized for the compact outline's layout, is the netlist that the layout's
+# Revision D's RTL, synthesized for the compact outline's layout, is the netlist that the layout's
 # logic is proved against. The boundary is new (outline, pins and abstract), so there is no frozen
 # table.
 [files]
@@ -23,14 +23,14 @@ workload = "test=workload,fmt_ns=24.987,ring_ns=99.83"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# Modes, with the constraints of revision B, unchanged in revision C
+# Modes, with revision D's constraints
 [[mode]]
 name = "func"
-sdc = ["build/revc/src/constraints/mollymawk_func.sdc"]
+sdc = ["build/revd/src/constraints/mollymawk_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/revc/src/constraints/mollymawk_shift.sdc"]
+sdc = ["build/revd/src/constraints/mollymawk_shift.sdc"]
 
 # SRAM macros of the kit. Their fast views are characterized at 1.32 V and
 # -55 C, and the fast corner takes them by role.
@@ -119,7 +119,7 @@ reason = "dump acknowledge, a four-phase level held on clk_fmt"
 scheme = "reset"
 from = ["rst_core_n", "rst_fmt_n", "rst_ring_n"]
 modes = ["func"]
-reason = "reset pins, each taken by the two-flop synchronizer of its own domain"
+reason = "reset pins, each taken by the two-flop synchronizer of its own domain, and rst_fmt_n also by u_sequencer.u_rst_fmt_seen, a reset synchronizer on clk_core that clears the dump offer together with the core reset"
 
 [[crossing]]
 scheme = "static"
