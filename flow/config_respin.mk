@@ -17,3 +17,8 @@ export CLOCK_TAP_OFFSETS = west -0.45 middle -0.25 east 0 reader 0
 # Hold repair before routing aims at zero. Its estimates of the wires at the ports and the SRAM
 # pins are not those of routing, so the ECO on the extracted wires sets the final margin.
 export HOLD_SLACK_MARGIN = 0
+
+# Revision D gates the clocks of the sequencer's held ring values, which open only at a capture.
+# A spare flip-flop there could not take part in a fix of the sequencer's state, so both of the
+# sequencer's spares stay on clk_core. Revision B has no such gates.
+export SPARE_CLOCK_GATES_SKIPPED = u_sequencer.u_gate_cfg_held u_sequencer.u_gate_const_held

@@ -26,6 +26,21 @@ proc clock_port {net} {
   error "Spares: no clock port behind net [$net getName]"
 }
 
+# Clock gates whose outputs take no spare flip-flop (SPARE_CLOCK_GATES_SKIPPED)
+set ::skipped_gates [expr {[info exists ::env(SPARE_CLOCK_GATES_SKIPPED)] ? $::env(SPARE_CLOCK_GATES_SKIPPED) : ""}]
+
+proc skipped_clock {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach gate $::skipped_gates {
+      if {[string match $gate.* [[$iterm getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc median {values} {
   set sorted [lsort -integer $values]
   lindex $sorted [expr {[llength $sorted] / 2}]
@@ -72,7 +87,7 @@ foreach entry $::env(SPARE_CLUSTERS) {
   set clock_count {}
   foreach flop $flops {
     set clock [[$flop findITerm CLK] getNet]
-    if {$clock ne "NULL"} {
+    if {$clock ne "NULL" && ![skipped_clock $clock]} {
       dict incr clock_count [$clock getName]
     }
   }

@@ -22,6 +22,19 @@ proc um {dbu} {
   ord::dbu_to_microns $dbu
 }
 
+# A clock net driven by one of the gates that take no spare flip-flop
+proc skipped_clock {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach gate $::skipped_gates {
+      if {[string match $gate.* [[$iterm getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Flow settings as written in the settings file (CHECK_SETTINGS, flow/config.mk by default) and
 # the files that it includes, a later value taking the place of an earlier one
 set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne "" ? $::env(CHECK_SETTINGS) : "flow/config.mk"}]
@@ -38,6 +51,7 @@ proc read_settings {path} {
   close $config
 }
 read_settings $settings_file
+set skipped_gates [expr {[dict exists $settings SPARE_CLOCK_GATES_SKIPPED] ? [dict get $settings SPARE_CLOCK_GATES_SKIPPED] : ""}]
 foreach name {MAX_ROUTING_LAYER MIN_ROUTING_LAYER MACRO_HALO SCAN_CHAINS DIE_AREA CORE_AREA CORE_UTILIZATION_TARGET CORE_UTILIZATION_MARGIN
     SPARE_CLUSTERS SPARE_CELLS DECAP_TARGET_PF DECAP_CELLS} {
   if {![dict exists $settings $name]} {
@@ -479,7 +493,7 @@ if {$stage ne "floorplan"} {
       foreach inst [$block getInsts] {
         if {[string match $unit.* [$inst getName]] && [[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
           set net [[$inst findITerm CLK] getNet]
-          if {$net ne "NULL"} {
+          if {$net ne "NULL" && ![skipped_clock $net]} {
             dict set unit_clocks [$net getName] 1
           }
         }
