@@ -154,8 +154,9 @@ $(FINAL)/$(BLOCK).gds: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_final.def $(FINAL)/$(BLOCK).def
 $(FINAL)/$(BLOCK).odb $(FINAL)/$(BLOCK).def: $(FINAL)/$(BLOCK).gds ;
 
-# Feed points of the sign-off's drop analysis, from the routed grid
-signoff/power_sources.toml: $(FINAL)/$(BLOCK).odb scripts/power_sources.tcl
+# Feed points of the sign-off's drop analysis, from the routed grid of revision D at 100 MHz. Every
+# layout in revision C's boundary has the same grid, 1.1's and the speed grade's among them.
+signoff/power_sources.toml: build/revd/final/$(BLOCK).odb scripts/power_sources.tcl
 	LAYOUT_DB=$< SOURCES=$@ $(call pnr_script,scripts/power_sources.tcl)
 
 # Picture of where the decap and spare cells lie in the routed layout
