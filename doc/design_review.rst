@@ -735,6 +735,142 @@ fast within what repair adds, the channelizer inputs at about 4.8 ns, the
 lockup latches' half period at each scan hop, 0.43 mm\ :sup:`2` of decap in
 0.80 mm\ :sup:`2` of white space, and the power estimate.
 
+Ninth review: revision D, a request beside a withdrawn one
+----------------------------------------------------------
+
+The reviewer had the requirements, the plan with its sections on crossings,
+revision C and revision D, the interface document as revised for revision D,
+and revision D's RTL of the responder and the sequencer. The cases were two
+and three requests of one kind with a ring reset at every edge of the check
+(X from E to E + 8), a commit whose withdrawn predecessor is tagged, taken,
+switching or applied while stopped at each edge around the new one's E to
+E + 5, a STOP, START or core reset in the middle, the core at 120 MHz, and
+the constant accesses after a STOP. The reviewer traced them edge by edge
+and confirmed the faults in a unit simulation of the sequencer. One fault
+was found in an earlier draft of the RTL, fixed before the layouts, and is
+listed first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The draft moved the second slot up, or took a new request into the
+       first, at the edge at which the first slot's work was done. For a
+       commit applied while stopped at edge c, the datapath loads mu and the
+       bounds at c + 1 from the first slot's values, so a new commit taken
+       at c put its mu and bounds into use beside the old M, N and HOLD,
+       and a second ring reset then dropped it. The testbench's held
+       requests run found the same mix (case 3 with X = E + 3: M of the
+       earlier commit, mu and bounds of the new one).
+     - high
+     - A request is taken only into a free first slot, and the second slot
+       moves up at the edge after the first one's work is done.
+     - ``test=held_requests``, case 3
+   * - J2
+     - The second of two constant requests is accessed from I + 7 only if
+       its own E + 6 is not later. With a STOP frame followed at once by a
+       CONST_WRITE and the last bin before the STOP being bin 511 of a
+       written dump, E = I + 3, and the access starts at I + 9 with the
+       acknowledge at I + 13, against the document's I + 7 and I + 11.
+     - medium
+     - Document: from I + 7, or from its own E + 6 if that is later.
+     - ``test=held_requests``, late second request trials
+   * - J3
+     - The document gave the third constant request's E as the first edge at
+       which core samples it after the earlier of the two is done, I + 6
+       after a STOP. The RTL takes it at I + 7, so its E is I + 5, and a
+       third ring reset with X at I + 9 leaves it to be carried out, where
+       the document predicted a drop. Its access and acknowledge edges were
+       not given.
+     - medium
+     - Document: its E is the edge at which the earlier of the two is done,
+       each request moves up at the edge after the one ahead of it is done,
+       and the third is accessed from I + 13 and acknowledged at I + 17.
+     - ``test=held_requests``, third request trials
+   * - J4
+     - The document said that both requests are carried out, the withdrawn
+       one first, and also that a waiting withdrawn commit gives way at
+       E + 5 and is never applied. The weight hold table's row for b < E + 5
+       ignored a withdrawn commit that still waits, and the document still
+       described revision C. The edge from which a commit that moved up can
+       be taken was missing: it moves up at k + 15 after a bin 0 at k took
+       the earlier one, and a bin 0 at k + 14 does not take it, which a
+       framing error that cuts the first spectrum can reach.
+     - low
+     - Document reworded: commits are carried out in order except that a
+       waiting withdrawn commit gives way, the weight hold row names the
+       withdrawn commit's HOLD, and the move-up edge is given.
+     - ``test=held_requests``, move-up trials; the commit run's replacement
+       windows
+   * - J5
+     - The plan said that the second slot moves up within 14 edges (it is
+       15), and rested three claims on the ratio of the ring and core
+       clocks without saying so: START, STOP and SNAPSHOT never meet a held
+       request, commits never need a third slot, and a COMMIT cannot meet a
+       commit applied while stopped at the supported clocks, one of the
+       three cases the plan listed.
+     - low
+     - Plan corrected, and the table of supported clocks gives the ratio
+       and the edges. The bench reaches the third case with a ring clock of
+       about 30 ns.
+     - review only
+
+Cases that showed no fault: a request taken at E + 2 into either slot and
+checked over E + 3 to E + 5, and dropped with X at E + 3 or earlier, also
+while it moves up during its check; a waiting commit's bin 0 at E + 4 taking
+the earlier values and at E + 5 the new ones; no replacement while the
+earlier commit is tagged, taken, switching or applied; no request taken
+twice; no acknowledge for a withdrawn request, with BUSY and STATUS commit
+pending consistent across the move-up; a core reset clearing both slots; a
+START during the first access leaving the second for the next STOP, as the
+document allows; the new ``*_queued_cdc_q`` registers enabled by the
+synchronized request and matching the crossing constraints' patterns; 142
+registers; and the same core-edge rules at 120 MHz. Not checked by the
+reviewer: the full bench, a run with late synchronizer edges, synthesis and
+layout, and the model.
+
+The clock gates of the held values were added after the first layouts,
+when the workload's power came out over its goals, and were reviewed in the
+same way by a second reader, with the plan's paragraph on them, the RTL, both
+modes' constraints and the clock-tree and scan scripts. The reader compared
+the gated sequencer with an ungated copy under random stimulus (three seeds
+of 200,000 cycles, with captures, queued captures, move-ups and core resets)
+and ran the bench on three copies with one enable term dropped each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J6
+     - The spare stage gives a unit's spare flip-flops its clock nets in
+       turn, most registers first. The sequencer now has three, so its
+       second spare flip-flop went onto the constants' gated clock, which
+       pulses only at a capture. A fix of the sequencer's state such as
+       revision B's, which needed both sequencer spares on ``clk_core``,
+       would no longer fit.
+     - low
+     - ``SPARE_CLOCK_GATES_SKIPPED`` names the two gates, whose nets the
+       spare stage and the floorplan check leave out.
+     - the floorplan check at placement, and the hand-off's spare list
+
+The second reader found the gates sound otherwise: every load of the gated
+registers falls on an edge at which their gate is open, the datapath and the
+constant memory read the same values at the same edges, the constant load
+while stopped keeps its ungated wrapper and control (fault R5), ``scan_en``
+opens both gates in shift, and the registers stay qualified data for the
+constraints and the sign-off's crossing rules.
+
 Surviving mutant
 ----------------
 

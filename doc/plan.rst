@@ -149,6 +149,13 @@ below are the ones that follow from a ratio, given for both core clocks.
      - 16 spectra, against 25.6 us to send a frame of 1,024 words with
        ``m_axis_tready`` high, so a formatter that keeps up never causes a
        drop at either core clock
+   * - a new ring request after a ring reset reaches core no sooner than
+     - 49 core edges at the tolerance limits
+     - 59 core edges
+     - five ring edges (two to leave reset, a three-byte frame). A START or
+       STOP is done within 10 edges of its E and a SNAPSHOT within 3, so
+       neither keeps a second slot, and a commit that is being put in use is
+       done within 15 edges, so commits need no third (revision D)
 
 Pipeline
 --------
@@ -1073,10 +1080,11 @@ cycles withdraws the new commit too, and then neither is applied, because
 the old values were overwritten at the capture. A commit that core had seen
 is then not carried out, against the general rule of the ring reset, and
 revision C's document states this case. Revision C's interface document states
-these edges. Only the commit's responder replaces. A constant request that
-waits is carried out and the new one after it, which the document asks, and
-START, STOP and SNAPSHOT never wait long enough for a new request to meet
-them after a ring reset.
+these edges. Only the commit's responder replaces. A new constant request
+that meets a withdrawn one, and a new commit that meets one being put in use,
+are not taken until the earlier one is done, so a second ring reset in that
+wait loses them (see revision D). START, STOP and SNAPSHOT never wait long
+enough for a new request to meet them after a ring reset.
 
 The RTL change is a replace input on the request responder, held low for the
 run, constant and snapshot requests, an output of ``chan_input`` for the edge
@@ -1876,6 +1884,120 @@ Budgets
    * - cells limit
      - 58,000
      - twice the planned size, a ceiling against a runaway synthesis
+
+Revision D: a request beside a withdrawn one
+--------------------------------------------
+
+Core carries out a ring request that it has seen, even when a ring reset
+withdraws it before the acknowledge. In revision C the responder holds one
+request, so a new request of the same kind that comes while a withdrawn one
+waits is neither taken nor checked. Its values stay only in the ring's
+registers, and a second ring reset clears them although core had sampled the
+request. Three cases reach this:
+
+- a CONST_WRITE or CONST_READ while a withdrawn constant request waits for a
+  STOP (with the block running this can last any time),
+- a COMMIT while a withdrawn commit is being put in use (tagged, taken,
+  switching) in a long integration,
+- a COMMIT while a withdrawn commit is being applied while stopped.
+
+Take the nominal clocks, a constant write of word a that waits for a STOP, a
+ring reset, a write of word b and a second ring reset some microseconds
+later. After the STOP word a holds its new value and word b its old one, and
+nothing shows the loss. Revision C's replacement has the same fault from the
+other side. The new commit is written over the withdrawn one at E + 2, before
+its check, so a second ring reset with X at E + 3 or earlier loses both.
+
+Revision D gives the commit's and the constants' responders a second slot.
+The slot has its own pending bit, check count and withdrawn bit, and the
+sequencer holds a second copy of the values that the request captures (60
+bits for a commit, 74 for a constant request). The rules are:
+
+- a request is taken into the first slot when it is free, and into the second
+  when the first holds withdrawn work, at E + 2 in both cases, and checked
+  over E + 3 to E + 5 in either slot;
+- at the edge after the first slot's work is done, the second slot moves up,
+  with what is left of its check. Not at the same edge, because a commit
+  applied while stopped is loaded by the datapath one edge after it is done,
+  from the first slot's values;
+- a withdrawn commit that still waits for its long integration, or for the
+  drain after a STOP, gives way to the second slot's commit once that commit
+  has passed its check (E + 5), as both would take effect together and the
+  later values hold. If the check fails, the withdrawn commit stays and is
+  carried out;
+- while both slots are held, no third request is taken. It waits in the ring
+  with its BUSY bit high, and it is taken when the first slot's work is done.
+
+The START and STOP request and the snapshot keep one slot. A run request is
+done within four edges of its check, and a snapshot at once, while a new
+request reaches core no sooner than five ring edges after a ring reset (two
+to leave reset, a three-byte frame), 49 core edges at the tolerance limits and
+59 at 120 MHz. A third constant request can only follow two ring resets while
+the block runs, and it is left in the ring because a deeper queue would only
+move the limit. Commits never need a third slot, since the second one moves
+up within 15 edges of the first one's bin 0. These rest on the ratio of the
+ring and core clocks, and the plan's table of supported clocks gives them.
+So does the third case above: at the supported clocks a COMMIT cannot meet a
+commit being applied while stopped, since one written with the STOP has
+passed its check before the drain ends, and one written in a later frame
+comes after it. The bench reaches that case with a ring clock of about
+30 ns.
+
+Two constant requests held at a STOP are carried out in the order taken. The
+first is accessed from the edge after idle rises (I + 1) to I + 4 and done at
+I + 5, and the second moves up at I + 6 and is accessed from I + 7, or from its
+own E + 6 if it was taken late. A third, taken at I + 7 into the freed slot,
+is accessed from I + 13. STATUS
+commit pending reads the second slot's checked commit as well as the first
+slot's, so a commit that meets a withdrawn one keeps it at 1 from E + 5,
+across the edge at which it moves up. The interface document gives these
+edges.
+
+Synthesis adds 142 registers (134 value bits and 8 state bits), 620 cells and
+0.54% of area to revision C (30,683 cells against 30,063, with today's
+synthesis of both). The value registers load only on a capture. They are
+qualified-data registers like the first slot's, named ``*_queued_cdc_q``, so
+the crossing constraints and sign-off's crossing rules cover them unchanged.
+The path from the second copy to the first stays on ``clk_core`` and is timed
+as any core path.
+
+The first layouts of revision D drew 59.26 mW on the workload at 100 MHz,
+0.44 mW over revision C's goal of 58.82 mW, the speed grade 70.81 mW against
+its 70.6 mW, and the compact outline 59.23 mW (run r18). The held values are the cause: 266 registers of the
+sequencer (the commit's 59 and the constants' 74 bits in each slot) take
+every core edge and keep their contents, and the power report gave them and
+their load multiplexers 1.15 mW, half of it in the new slot. Revision D
+therefore gates their clocks, with one ``clock_gate`` for the commit's values
+and one for the constants', each enabled by a capture into either slot or a
+move-up, and with ``scan_en`` as the test enable, as the datapath's gate has.
+This is not the gate that review fault R5 removed from the constant loads:
+these gates open at the edge at which the registers load, whether the block
+runs or not, and the constant memory's wrapper and load control stay on the
+ungated core clock. The weight hold's two bits and the run level stay
+ungated. The spare stage gives a unit's spare flip-flops its clock nets in
+turn, which would put one of the sequencer's two on a gate that opens only at
+a capture. Both stay on ``clk_core`` instead (``SPARE_CLOCK_GATES_SKIPPED``),
+so that a fix of the sequencer's state can still use them.
+
+Revision D cannot be a metal change: it needs 142 new registers, and each of
+the nine spare clusters has two flip-flops. Its three parts are laid out
+anew. The 100 MHz part takes the respin's settings (``flow/config_respin.mk``)
+in the respin's and revision C's boundary, which sign-off's frozen table
+holds against the respin's DEF. The speed grade and the compact outline take
+their own settings files on revision D's sources, in revision D's boundary
+and in the compact outline.
+
+Two faults of the flow are mended in the same pass. The timing ECO left the
+database as it was when nothing failed at zero slack, so a hold path met by
+less than ``ECO_HOLD_MARGIN`` stayed so, although that margin is there
+because sign-off reads hold up to 0.069 ns worse than the ECO. The ECO now
+leaves the database only with hold at least ``ECO_HOLD_MARGIN`` in every mode
+and corner. The reset constraints said that each reset pin feeds only the
+synchronizer of its own domain. ``rst_fmt_n`` also feeds
+``u_sequencer.u_rst_fmt_seen``, a reset synchronizer on ``clk_core`` whose
+output clears the dump offer together with the core reset, under the same
+bound. The constraints' comment and each sign-off configuration's reset
+crossing reason now name it.
 
 Verification
 ------------
