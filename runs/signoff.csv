@@ -18,35 +18,35 @@ mollymawk,wire_length_um,1.89179e+06
 mollymawk_120,bench_cycles_per_spectrum,1024
 mollymawk_120,bench_workload_end_ns,1.85068e+06
 mollymawk_120,bench_workload_start_ns,1.03151e+06
-mollymawk_120,cell_area_um2,524222
+mollymawk_120,cell_area_um2,538884
 mollymawk_120,core_area_um2,3.71005e+06
 mollymawk_120,die_area_um2,3.7714e+06
-mollymawk_120,excepted_endpoints,1030
+mollymawk_120,excepted_endpoints,1566
 mollymawk_120,exceptions,19
-mollymawk_120,hold_slack_ns,0.040419
+mollymawk_120,hold_slack_ns,0.046533
 mollymawk_120,max_delays_ns,8.333
 mollymawk_120,period_ns,8.333
-mollymawk_120,power_mw,70.13
-mollymawk_120,setup_slack_ns,0.189523
-mollymawk_120,synth_cells,30936
-mollymawk_120,timed_endpoints,19170
-mollymawk_120,wire_length_um,1.95348e+06
+mollymawk_120,power_mw,69.2365
+mollymawk_120,setup_slack_ns,0.174929
+mollymawk_120,synth_cells,31702
+mollymawk_120,timed_endpoints,19904
+mollymawk_120,wire_length_um,1.97642e+06
 mollymawk_compact,bench_cycles_per_spectrum,1024
 mollymawk_compact,bench_workload_end_ns,2.06457e+06
 mollymawk_compact,bench_workload_start_ns,1.08153e+06
-mollymawk_compact,cell_area_um2,515204
+mollymawk_compact,cell_area_um2,532211
 mollymawk_compact,core_area_um2,2.9362e+06
 mollymawk_compact,die_area_um2,2.99085e+06
-mollymawk_compact,excepted_endpoints,1034
+mollymawk_compact,excepted_endpoints,1570
 mollymawk_compact,exceptions,19
-mollymawk_compact,hold_slack_ns,0.027576
+mollymawk_compact,hold_slack_ns,0.029199
 mollymawk_compact,max_delays_ns,10
 mollymawk_compact,period_ns,10
-mollymawk_compact,power_mw,58.5026
-mollymawk_compact,setup_slack_ns,1.10819
-mollymawk_compact,synth_cells,30057
-mollymawk_compact,timed_endpoints,19172
-mollymawk_compact,wire_length_um,1.7464e+06
+mollymawk_compact,power_mw,57.9457
+mollymawk_compact,setup_slack_ns,1.65854
+mollymawk_compact,synth_cells,30573
+mollymawk_compact,timed_endpoints,19906
+mollymawk_compact,wire_length_um,1.77581e+06
 mollymawk_hold,bench_cycles_per_spectrum,1024
 mollymawk_hold,bench_workload_end_ns,2.06457e+06
 mollymawk_hold,bench_workload_start_ns,1.08153e+06
@@ -95,3 +95,19 @@ mollymawk_revc,setup_slack_ns,1.4538
 mollymawk_revc,synth_cells,30057
 mollymawk_revc,timed_endpoints,19170
 mollymawk_revc,wire_length_um,1.86308e+06
+mollymawk_revd,bench_cycles_per_spectrum,1024
+mollymawk_revd,bench_workload_end_ns,2.06457e+06
+mollymawk_revd,bench_workload_start_ns,1.08153e+06
+mollymawk_revd,cell_area_um2,532998
+mollymawk_revd,core_area_um2,3.71005e+06
+mollymawk_revd,die_area_um2,3.7714e+06
+mollymawk_revd,excepted_endpoints,1566
+mollymawk_revd,exceptions,19
+mollymawk_revd,hold_slack_ns,0.026851
+mollymawk_revd,max_delays_ns,10
+mollymawk_revd,period_ns,10
+mollymawk_revd,power_mw,57.9307
+mollymawk_revd,setup_slack_ns,1.61011
+mollymawk_revd,synth_cells,30573
+mollymawk_revd,timed_endpoints,19904
+mollymawk_revd,wire_length_um,1.90351e+06
