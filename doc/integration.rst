@@ -9,9 +9,12 @@ the floorplan and clocking in the plan.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into
-``build/mollymawk/handoff/`` and reads the abstract, the pin order, the spare
-list and every Liberty view back. None of them is committed, since every one
+Each part's hand-off target (``make revd-handoff``, ``make grade-handoff``
+and ``make compact-handoff`` for release 1.9) writes the views of its routed
+block into its own folder (``build/revd/handoff/`` and so on) and reads the
+abstract, the pin order, the spare list and every Liberty view back. The
+table names the files of ``make handoff``, release 1.1's, which each part's
+folder holds under the same names. None of them is committed, since every one
 is rebuilt from the sources. The corners are ``slow_1p08V_125C``,
 ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
@@ -323,8 +326,8 @@ Timing
 
 The three clocks are asynchronous to each other, at any phase, and each may
 differ from its nominal period by up to 1% (the plan's section on supported
-clocks gives the reason). The core runs at 100 MHz in releases 1.1 to 1.6,
-and a 120 MHz speed grade of revision C is planned. The interface document's
+clocks gives the reason). The core runs at 100 MHz, or at 120 MHz in the
+speed grade of releases 1.7 to 1.9. The interface document's
 outcomes, and the bench that checks them, hold at both core clocks over that
 range.
 
@@ -846,6 +849,66 @@ What the chip sees of the compact outline against revision C:
 
 The figures are those of the compact outline's sign-off and ``make
 clock_targets`` in release run r17, on the DEF of its second layout.
+
+Release 1.9
+-----------
+
+Release 1.9 replaces the three parts of release 1.8 with revision D: at 100
+MHz, as the 120 MHz speed grade and in the compact outline. Revision D is
+revision C with one change in the sequencer. In releases 1.1 to 1.8, a
+COMMIT, CONST_WRITE or CONST_READ written after a ring reset, while core
+still held a request of the same kind that the reset had withdrawn, was not
+taken until that request was done, so a second ring reset before then lost
+it without a trace, although core had sampled it. Revision D takes and
+checks the new request at once and carries out both, as revision D's
+interface document gives (``make revd-sources``, into
+``build/revd/src/doc/``). Its section on ring requests in core gives the
+edges, and its CONST_WRITE row the order and edges of two constant accesses
+after a STOP.
+
+What the chip sees change against release 1.8:
+
+- The same boundaries. Revision D at 100 MHz and the speed grade keep the
+  outline, ports, pins and pin order of revision C (2598.24 x 1451.52 um),
+  which the sign-off's frozen checks compare with the respin's DEF and with
+  revision D's DEF, and the compact outline keeps release 1.8's
+  (2320.32 x 1288.98 um) with the same pin order, in the spans of the
+  table under Release 1.8.
+- Every mask is new in every part. The netlists, spare lists and scan
+  chains are new, so shift patterns must be generated again. The six SRAMs
+  stand at the same places in each outline.
+- 142 more registers in the sequencer, and two clock gates on ``clk_core``
+  (``u_sequencer.u_gate_cfg_held`` and ``u_gate_const_held``, with
+  ``scan_en`` as test enable) for the held ring values, which load only at a
+  capture. Both of the sequencer's spare flip-flops stay on ``clk_core``.
+- New timing views and SPEF for each part, written as before. The port
+  budgets are unchanged, and no port's arc passes through the new logic.
+- ``rst_fmt_n`` also feeds ``u_sequencer.u_rst_fmt_seen``, a reset
+  synchronizer on ``clk_core`` whose output clears the dump offer together
+  with the core reset, as in every earlier release. The functional
+  constraints now say so, under the same bound of one core period.
+- Power of the workload: 57.93 mW at 100 MHz (4.39 mW in the clock
+  network), 69.24 mW at 120 MHz (5.52 mW) and 57.95 mW in the compact
+  outline (4.29 mW), against 58.81, 70.13 and 58.50 mW in release 1.8. The
+  static drop is 0.035%, 0.042% and 0.035% on ``VDD``, with chip straps every
+  200 um per net as before.
+- Hold buffers 1.75%, 2.08% and 1.70% of the cell area (795, 1,032 and 714
+  cells), scan 12 chains of 284 and 285 flip-flops in each part with lockup
+  latches on chain 0 (``clk_ring`` to ``clk_core``) and chain 9
+  (``clk_core`` to ``clk_fmt``), and nine fresh spare clusters, none in use.
+- Insertion delays at slow of 1.678, 1.707 and 1.035 ns (``clk_core``,
+  ``clk_fmt``, ``clk_ring``) at 100 MHz, 1.572, 1.689 and 0.944 ns in the
+  speed grade and 1.886, 1.710 and 0.790 ns in the compact outline, with
+  skews within 0.6 ns (``clk_core`` 0.543, 0.559 and 0.558 ns at slow).
+
+The figures are those of each part's sign-off and ``make clock_targets`` in
+run r18.
+
+On releases 1.1 to 1.8, software that resets the ring should stop the
+block and wait for STATUS idle before its next COMMIT or constant request.
+Core then holds no withdrawn request when the new one comes, since a held
+commit is applied and held constant requests are carried out once the
+pipeline has drained.
 
 Ring
 ----
