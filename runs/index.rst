@@ -304,3 +304,36 @@ decap cells. From r07 on it holds the spare cells and their tie cells
      - 0
      - 515,204 (compact)
      - 663 hold cells and 58.503 mW (compact); exit 0 after 14,196 s
+   * - `r18 <r18_revision_d.rst>`_ revision D's first layouts (second slot,
+       no clock gates), three parts, working build
+     - GDS, ``signoff run --only slack,power,goals``
+     - +1.640 (revision D); +0.164 (speed grade); +1.624 (compact)
+     - 0.00
+     - +0.018; +0.028; +0.024
+     - 0
+     - not run
+     - not judged
+     - power 59.263, 70.808 and 59.231 mW, over the goals of 58.82, 70.6
+       and 58.82 mW
+   * - `r18 <r18_revision_d.rst>`_ revision D with gated held values, three
+       parts, working build
+     - GDS, ``signoff run --only slack,power,goals``
+     - +1.483 (revision D); +0.175 (speed grade)
+     - 0.00
+     - +0.028; +0.069
+     - 0
+     - not run
+     - not judged
+     - power 58.383 and 69.258 mW; the sequencer's second spare flip-flop on
+       a gated clock (review J6)
+   * - `r18 <r18_revision_d.rst>`_ release 1.9's layouts, working build,
+       whole sign-off with ``--record``
+     - three GDS, three sign-offs (SIGNOFF PASS each), project checks,
+       placed checks, clock checks
+     - +1.610 (revision D); +0.175 (speed grade); +1.659 (compact)
+     - 0.00
+     - +0.027; +0.047; +0.029
+     - 0 (router); 0 markers (DRC deck)
+     - 0
+     - 532,998; 538,880; 532,211
+     - 795, 1,032 and 714 hold cells; 57.931, 69.237 and 57.946 mW
