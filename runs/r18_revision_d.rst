@@ -234,6 +234,17 @@ revision D against the sign-off's guide of 40 s, which it notes.
 A release run from a clean clone of commit 5f1ea04 (``make -j3 signoff
 THREADS=4``, then the three hand-offs) followed these records.
 
+CI
+--
+
+CI on a fresh clone of 5f1ea04 with an empty HOME, with ``CI_THREADS=4``
+beside the release run, took 3,506 s and passed every step: the sources,
+the lock check of the eight configurations, the model check, revision D's
+bench, mutants and coverage (3,402 s of it, at 4 threads on a loaded
+machine), and the compact outline's placement with its floorplan targets,
+equivalence and early sign-off. It was not timed on a quiet machine, where
+release 1.8's took 661 s.
+
 Not run or not checked
 ----------------------
 
