@@ -337,3 +337,16 @@ decap cells. From r07 on it holds the spare cells and their tie cells
      - 0
      - 532,998; 538,880; 532,211
      - 795, 1,032 and 714 hold cells; 57.931, 69.237 and 57.946 mW
+   * - `r18 <r18_revision_d.rst>`_ release 1.9, clean checkout of 5f1ea04,
+       three parts side by side (``make -j3 signoff THREADS=4``), then the
+       three hand-offs
+     - three GDS (DEFs equal to the working build's), three sign-offs
+       (SIGNOFF PASS each, ``lock`` and ``record`` applied), project checks,
+       hand-offs
+     - +1.610 (revision D); +0.175 (speed grade); +1.659 (compact)
+     - 0.00
+     - +0.027; +0.047; +0.029
+     - 0 (router); 0 markers (DRC deck)
+     - 0
+     - 532,998; 538,880; 532,211
+     - exit 0 after 8,189 s

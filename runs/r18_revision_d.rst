@@ -231,8 +231,22 @@ clock of the 133 first-slot registers that revision C clocked every edge.
 Setup and hold moved within their margins. The bench's runs took 41 s on
 revision D against the sign-off's guide of 40 s, which it notes.
 
-A release run from a clean clone of commit 5f1ea04 (``make -j3 signoff
-THREADS=4``, then the three hand-offs) followed these records.
+The release run, a clean clone of commit 5f1ea04 under a folder where the
+lock is found, ran ``make -j3 signoff THREADS=4`` and then the three
+hand-offs. It rebuilt the DEFs of the working build byte for byte (revision D
+773c1e1e..., speed grade 7c5545dc..., compact 1fcd254e..., and the respin's
+470a7a9b...), and ``make signoff`` ended with exit status 0 after 8,189 s,
+partly beside CI:
+
+::
+
+    SIGNOFF PASS mollymawk_revd: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS mollymawk_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mollymawk_120: 31 passed; not applicable: rebuilt, levels, faults
+
+``make revd-handoff``, ``make grade-handoff`` and ``make compact-handoff``
+then built and read back every view in 33, 25 and 27 s, each with exit
+status 0. Release 1.9 is signed off.
 
 CI
 --
