@@ -99,7 +99,8 @@ export CLOCK_TAP_STEP = 0.05
 # Timing is repaired at both corners in both modes, with 0.1 ns of hold in hand for the change
 # from estimated to extracted wires.
 export HOLD_SLACK_MARGIN = 0.1
-# The timing ECO on extracted wires repairs hold to 0.03 ns past zero.
+# The timing ECO on extracted wires repairs setup to zero and hold to 0.03 ns past zero.
+export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 0.03
 # The kurtosis stage's power of the cancelled bin is the longest path of the block. Repaired to
 # zero, it kept 0.67 to 1.11 ns at the slow corner after routing in four builds with the spare and

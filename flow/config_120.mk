@@ -13,3 +13,8 @@ export SETUP_SLACK_MARGIN = 0.2
 # ECO did (-0.016 against +0.032 ns), on the wires that the ECO had routed. The ECO keeps
 # 0.08 ns of hold in hand.
 export ECO_HOLD_MARGIN = 0.08
+
+# The slow functional timing view gives clk_core a minimum period of 8.333 ns less the worst setup
+# slack that the ECO reads. The ECO keeps 0.12 ns of setup in hand, so that the minimum period
+# stays clear of 8.25 ns, the short end of the speed grade's clock range.
+export ECO_SETUP_MARGIN = 0.12

@@ -56,10 +56,12 @@ proc count_violations {scene args} {
 }
 
 # Worst slack in ns and the count of each kind of violation, a row for each mode and corner. The
-# total goes to ::violations, and the worst hold slack of all to ::hold_worst.
+# total goes to ::violations, and the worst setup and hold slack of all to ::setup_worst and
+# ::hold_worst.
 proc timing_table {} {
   set rows {}
   set ::violations 0
+  set ::setup_worst inf
   set ::hold_worst inf
   foreach mode {func shift} {
     foreach corner $::env(CORNERS) {
@@ -81,6 +83,7 @@ proc timing_table {} {
         lset counts 1 1
       }
       lappend rows [format "  %-6s %-6s %9.3f %9.3f %6d %6d %6d %6d %6d" $mode $corner $setup $hold {*}$counts]
+      set ::setup_worst [expr {min($::setup_worst, $setup)}]
       set ::hold_worst [expr {min($::hold_worst, $hold)}]
       incr ::violations [tcl::mathop::+ {*}$counts]
     }
@@ -106,22 +109,26 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Timing as routed. The database stays as it is only with no violation and hold at least
-# ECO_HOLD_MARGIN in hand everywhere, since a hold path that is met by less than the margin can
-# still fail sign-off's timing.
+# Timing as routed. The database stays as it is only with no violation, setup at least
+# ECO_SETUP_MARGIN and hold at least ECO_HOLD_MARGIN in hand everywhere, since a hold path that is
+# met by less than the margin can still fail sign-off's timing.
 extract routed
 set routed_rows [timing_table]
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {$::violations == 0 && $::hold_worst >= $hold_margin} {
+if {$::violations == 0 && $::setup_worst >= $setup_margin && $::hold_worst >= $hold_margin} {
   print_table "ECO timing as routed (ns, violations)" $routed_rows
   # The copy keeps the time of its source, which make would take for a stale result.
   file copy -force $::env(ECO_FROM) $::env(ECO_OUT)
   file mtime $::env(ECO_OUT) [clock seconds]
-  puts "eco: pass, no change: no setup, slew, capacitance or fanout violation, and hold at least\
-    $hold_margin ns in every mode and corner"
+  puts "eco: pass, no change: no slew, capacitance or fanout violation, setup at least\
+    $setup_margin ns and hold at least $hold_margin ns in every mode and corner"
   exit 0
 }
-if {$::violations == 0} {
+if {$::violations == 0 && $::setup_worst < $setup_margin} {
+  puts [format "ECO: worst setup slack %.3f ns is under the margin of %s ns" $::setup_worst $setup_margin]
+}
+if {$::violations == 0 && $::hold_worst < $hold_margin} {
   puts [format "ECO: worst hold slack %.3f ns is under the margin of %s ns" $::hold_worst $hold_margin]
 }
 
@@ -162,7 +169,9 @@ foreach net [$block getNets] {
 # Repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -skip_cell_moves
+# Setup is repaired past zero by ECO_SETUP_MARGIN, which is 0 unless a configuration's clock
+# needs more in hand.
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 # Hold is repaired past zero by ECO_HOLD_MARGIN, to cover the small differences between this
 # timing and sign-off's.
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}[repair_options]
@@ -285,6 +294,12 @@ foreach change $removed {
 
 print_table "ECO timing as routed (ns, violations)" $routed_rows
 print_table "ECO timing after the change (ns, violations)" $changed_rows
+if {$::setup_worst < $setup_margin} {
+  puts [format "ECO: worst setup slack %.3f ns after the change, under the margin of %s ns" $::setup_worst $setup_margin]
+}
+if {$::hold_worst < $hold_margin} {
+  puts [format "ECO: worst hold slack %.3f ns after the change, under the margin of %s ns" $::hold_worst $hold_margin]
+}
 puts "ECO changes: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed,\
   [dict size $touched] nets routed again"
 puts "ECO routing: $drc_count rule violations, $antenna_count antenna violations, $wiring_count wiring faults"
