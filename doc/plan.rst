@@ -405,12 +405,15 @@ After detailed routing and the stock finish, a timing ECO (``make eco``,
 ``flow/eco.tcl``) reads the routed database with the constraints of both modes
 at the slow, typical and fast corners. Parasitics are extracted with the
 platform's rules, and capacitance is scaled by 1.12, 1 and 0.88 as sign-off
-does. Where a setup, hold, slew, capacitance or fanout check misses, the ECO
-sizes cells and adds buffers, repairing hold to a margin of 0.03 ns. Only new
-and resized cells are legalized, and the touched nets are routed again
+does. Where a setup, hold, slew, capacitance or fanout check misses, or
+setup or hold keeps less than its margin, the ECO sizes cells and adds
+buffers, repairing setup to its margin (0, and 0.12 ns in the speed grade)
+and hold to a margin of 0.03 ns (0.08 ns in the speed grade). Only new and
+resized cells are legalized, and the touched nets are routed again
 incrementally. The build stops if any timing violation, rule violation,
-antenna violation or wiring fault is left. When nothing misses, the database
-goes on unchanged and nothing is routed again. The final views are the ECO's
+antenna violation or wiring fault is left. When nothing misses and every end
+keeps its margin, the database goes on unchanged and nothing is routed
+again. The final views are the ECO's
 result, streamed out with the SRAM layouts merged.
 
 Decoupling and spare cells
@@ -1336,7 +1339,10 @@ Fixes and their cost
 - Logic paths. Synthesis takes the speed grade's constraints, so it maps the
   power and sum paths for 8.333 ns, and setup repair after the tree aims at
   0.2 ns of margin instead of revision C's 1.2 ns at 10 ns. Placement keeps the
-  respin's settings.
+  respin's settings. The timing ECO on the routed database keeps 0.12 ns of
+  setup on the project's extraction, so that the minimum period of the
+  slow functional view stays under 8.25 ns, the short end of the speed
+  grade's clock range.
 - An RTL change only if these leave a path unmet in three layouts. The
   candidate is to split the power conversion so that the leading-zero count
   and shift of the sum format start a stage later, which moves a register
@@ -1870,6 +1876,14 @@ Budgets
        zero, and the margin buys more of it at 10 ns. At 8.333 ns the
        speed grade repairs to 0.2 ns, which routing and the timing ECO
        turned into +0.07 ns (run r16)
+   * - setup margin of the timing ECO, slow
+     - 0, and 0.12 ns in the speed grade
+     - the slow functional view gives ``clk_core`` a minimum period of the
+       period less the worst setup slack on the project's extraction, which
+       the ECO also reads. Repaired only to zero, revision D's speed grade
+       kept +0.036 ns there, a minimum period of 8.297 ns against the 8.25 ns
+       at the short end of its clock range. With 0.12 ns the ECO reads
+       +0.168 ns and the view gives 8.166 ns (run r19)
    * - hold buffers
      - at most 8% of standard-cell area
      - counted on the routed database by domain and by class
