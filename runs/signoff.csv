@@ -18,16 +18,16 @@ mollymawk,wire_length_um,1.89179e+06
 mollymawk_120,bench_cycles_per_spectrum,1024
 mollymawk_120,bench_workload_end_ns,1.85068e+06
 mollymawk_120,bench_workload_start_ns,1.03151e+06
-mollymawk_120,cell_area_um2,538884
+mollymawk_120,cell_area_um2,538886
 mollymawk_120,core_area_um2,3.71005e+06
 mollymawk_120,die_area_um2,3.7714e+06
 mollymawk_120,excepted_endpoints,1566
 mollymawk_120,exceptions,19
-mollymawk_120,hold_slack_ns,0.046533
+mollymawk_120,hold_slack_ns,0.046532
 mollymawk_120,max_delays_ns,8.333
 mollymawk_120,period_ns,8.333
-mollymawk_120,power_mw,69.2365
-mollymawk_120,setup_slack_ns,0.174929
+mollymawk_120,power_mw,69.2366
+mollymawk_120,setup_slack_ns,0.237515
 mollymawk_120,synth_cells,31702
 mollymawk_120,timed_endpoints,19904
 mollymawk_120,wire_length_um,1.97642e+06
