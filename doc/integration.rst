@@ -10,7 +10,7 @@ Hand-off views
 --------------
 
 Each part's hand-off target (``make revd-handoff``, ``make grade-handoff``
-and ``make compact-handoff`` for release 1.9) writes the views of its routed
+and ``make compact-handoff`` for release 1.10) writes the views of its routed
 block into its own folder (``build/revd/handoff/`` and so on) and reads the
 abstract, the pin order, the spare list and every Liberty view back. The
 table names the files of ``make handoff``, release 1.1's, which each part's
@@ -909,6 +909,45 @@ block and wait for STATUS idle before its next COMMIT or constant request.
 Core then holds no withdrawn request when the new one comes, since a held
 commit is applied and held constant requests are carried out once the
 pipeline has drained.
+
+Release 1.10
+------------
+
+Release 1.10 is release 1.9 with a new timing ECO on the speed grade. Revision
+D at 100 MHz and the compact outline are unchanged, with the same DEFs and
+views as in release 1.9.
+
+In release 1.9 the speed grade's slow functional view gave the ``clk_core``
+pin a minimum period of 8.297 ns, so at 8.25 ns, the short end of the speed
+grade's clock range, a chip's check of that arc read 47 ps short. The timing
+ECO had repaired setup only to zero, and the worst path, from the canceller
+to the kurtosis stage (``u_canceller.z_re_3_q[4]`` to
+``u_kurtosis.power_1_q[27]``), kept +0.036 ns on the project's extraction,
+which the views also take. The sign-off read +0.175 ns on the same path,
+because it takes the technology LEF's via resistance (the plan's section on
+scan, spares and the timing ECO of the speed grade). The ECO of the speed
+grade now repairs setup to 0.12 ns.
+
+What the chip sees change in the speed grade against release 1.9:
+
+- The same boundary, ports, pins and pin order, clock trees and scan
+  chains. Against release 1.9's database, three cells
+  have another size, three decap cells stand elsewhere and 21 nets are
+  routed differently, so the GDS is new in the base layers of those cells
+  and in the metal of those nets.
+- New timing views. The ``clk_core`` minimum period is 8.166 ns in the slow
+  functional view (8.166 ns in shift), 5.117 ns typical and 3.393 ns fast.
+  At 8.25 ns a chip's check of that arc passes with 84 ps to spare, so the
+  block's own paths keep the whole 0.3 ns of setup uncertainty over the
+  supported range. Every other arc is within 7 ps of release 1.9's. The
+  largest change is the clock-to-output of ``pt_out_data[126]``, 7 ps
+  earlier at slow, whose wire was routed again.
+- Setup of +0.238 ns at slow in the sign-off (release 1.9: +0.175 ns). Hold
+  (+0.047 ns at slow), the 1,032 hold cells, the clock trees' figures and
+  the power of the workload (69.24 mW) are release 1.9's.
+
+The figures are from the speed grade's sign-off and ``make grade-handoff``
+in run r19. Every usage rule of release 1.9 holds.
 
 Ring
 ----
