@@ -350,3 +350,29 @@ decap cells. From r07 on it holds the spare cells and their tie cells
      - 0
      - 532,998; 538,880; 532,211
      - exit 0 after 8,189 s
+   * - `r19 <r19_speed_grade_period.rst>`_ speed grade, timing ECO with
+       0.12 ns of setup margin, working build, whole sign-off with
+       ``--record``
+     - GDS, sign-off (SIGNOFF PASS), project checks, placed checks, clock
+       checks, hand-off
+     - +0.238 (speed grade; +0.168 in the ECO, view's minimum period
+       8.166 ns)
+     - 0.00
+     - +0.047
+     - 0 (router); 0 markers (DRC deck)
+     - 0
+     - 538,886
+     - 1,032 hold cells; 69.237 mW
+   * - `r19 <r19_speed_grade_period.rst>`_ release 1.10, clean checkout of
+       e213e35, three parts side by side (``make -j3 signoff THREADS=4``),
+       then the three hand-offs
+     - three GDS (DEFs equal to the working builds'), three sign-offs
+       (SIGNOFF PASS each, ``lock`` and ``record`` applied), project checks,
+       hand-offs
+     - +1.610 (revision D); +0.238 (speed grade); +1.659 (compact)
+     - 0.00
+     - +0.027; +0.047; +0.029
+     - 0 (router); 0 markers (DRC deck)
+     - 0
+     - 532,998; 538,886; 532,211
+     - exit 0 after 8,479 s
